@@ -20,7 +20,7 @@ package mpa_pkg;
 
   // credits on the links between the spine and a slice
   localparam int INGRESS_CREDITS = 64;
-  localparam int EGRESS_CREDITS = 8;
+  localparam int EGRESS_CREDITS = 3;
   localparam int EVENT_CREDITS = 4;
 
   // input descriptor fields

@@ -1,0 +1,19 @@
+# Koherun-MPA build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include $(sort $(wildcard mk/*.mk))
+include tools/flow.mk
+
+.PHONY: help units ci
+
+# list the main targets
+help:
+	@echo "make units     unit benches of the CRC, the slice, the spine and the reference model"
+	@echo "make sim       top-level testbench, every run, in Verilator"
+	@echo "make model     protocol models (outside CI)"
+	@echo "make ci        the checks that run on every landing"
+
+# run every unit bench
+units: unit-crc unit-slice unit-top ref-test

@@ -1,0 +1,147 @@
+// Ingress port
+
+module mpa_ingress_port
+  import mpa_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           test_mode,
+
+  input  logic                           in_valid,
+  output logic                           in_ready,
+  input  logic [DATA_BITS-1:0]           in_data,
+  input  logic [DESC_BITS-1:0]           in_desc,
+
+  output logic [SLICES-1:0]              bus_valid,
+  output logic [DESC_BITS+DATA_BITS-1:0] bus_beat,
+
+  input  logic [SLICES-1:0]              credit_return,
+  output logic                           slices_ready
+);
+
+  localparam int BEAT_BITS = DESC_BITS + DATA_BITS;
+  localparam int SLICE_BITS = $clog2(SLICES);
+
+  logic                 head_valid;
+  logic [BEAT_BITS-1:0] head_beat;
+  logic                 skid_valid;
+  logic [BEAT_BITS-1:0] skid_beat;
+  logic                 ready_q;
+
+  logic [6:0]           credit_count [SLICES];
+  logic [SLICES-1:0]    credit_available;
+  logic [SLICES-1:0]    first_credit_seen;
+
+  logic                  push;
+  logic                  pop;
+  logic                  skid_valid_next;
+  logic [SLICE_BITS-1:0] head_slice;
+  logic [SLICES-1:0]     head_target;
+
+  assign head_target = SLICES'(1) << head_slice;
+
+  // send the head when its slice holds a credit
+  assign push = in_valid && ready_q;
+  assign pop = head_valid && credit_available[head_slice];
+
+  // head and skid registers
+  always_comb begin
+    skid_valid_next = skid_valid;
+    if (head_valid && !pop && push) begin
+      skid_valid_next = 1'b1;
+    end else if (pop) begin
+      skid_valid_next = skid_valid && push;
+    end
+  end
+
+  // Keep the head's slice number in flops with a reset, so that the credit
+  // select is never unknown after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_slice <= '0;
+      skid_valid <= 1'b0;
+      ready_q <= 1'b0;
+    end else begin
+      if (pop || !head_valid) begin
+        head_valid <= skid_valid || push;
+        head_slice <= skid_valid ? skid_beat[DATA_BITS + IN_CONN_LSB +: SLICE_BITS]
+                                 : in_desc[IN_CONN_LSB +: SLICE_BITS];
+      end
+      skid_valid <= skid_valid_next;
+      ready_q <= !skid_valid_next;
+    end
+  end
+
+  // gate the wide registers
+  logic head_clk;
+  logic skid_clk;
+
+  mpa_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      ((pop || !head_valid) && (skid_valid || push)),
+    .test_enable (test_mode),
+    .gated_clk   (head_clk)
+  );
+
+  mpa_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (push && head_valid && !pop),
+    .test_enable (test_mode),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_beat <= skid_valid ? skid_beat : {in_desc, in_data};
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= {in_desc, in_data};
+  end
+
+  assign in_ready = ready_q;
+
+  // per-slice credit counters
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_credit
+    logic taken;
+    logic [6:0] count_next;
+
+    assign taken = pop && head_target[slice];
+
+    always_comb begin
+      count_next = credit_count[slice];
+      if (credit_return[slice] && !taken) begin
+        count_next = credit_count[slice] + 1'b1;
+      end else if (taken && !credit_return[slice]) begin
+        count_next = credit_count[slice] - 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        credit_count[slice] <= '0;
+        credit_available[slice] <= 1'b0;
+        first_credit_seen[slice] <= 1'b0;
+      end else begin
+        credit_count[slice] <= count_next;
+        credit_available[slice] <= (count_next != '0);
+        if (credit_return[slice]) begin
+          first_credit_seen[slice] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // a slice returns credits only once its clear is done
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slices_ready <= 1'b0;
+    end else begin
+      slices_ready <= &first_credit_seen;
+    end
+  end
+
+  assign bus_valid = pop ? head_target : '0;
+  assign bus_beat = head_beat;
+
+endmodule
