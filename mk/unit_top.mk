@@ -7,6 +7,7 @@ TOP_RTL := \
   rtl/pkg/mpa_pkg.sv \
   rtl/common/mpa_sync_2ff.sv \
   rtl/common/mpa_reset_sync.sv \
+  rtl/common/mpa_reset_stage.sv \
   rtl/common/mpa_clock_gate.sv \
   $(sort $(wildcard rtl/top/*.sv))
 TOP_UNIT_SOURCES := \

@@ -17,6 +17,7 @@ module mpa_reset_gen (
   input  logic core_enable,
 
   // domain resets
+  output logic core_request_n,
   output logic core_reset_n,
   output logic fabric_reset_n,
   output logic ref_reset_n,
@@ -25,8 +26,6 @@ module mpa_reset_gen (
   output logic core_crossing_reset_n,
   output logic ref_crossing_reset_n
 );
-
-  logic core_request_n;
 
   // Hold the core in reset from the port, from the controller, and at once when
   // the raw lock falls, since the lock synchroniser may itself have lost its clock.

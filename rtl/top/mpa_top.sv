@@ -58,7 +58,9 @@ module mpa_top
   logic       core_enable;
   logic       lock_qualified;
   logic       pll_busy;
+  logic       core_request_n;
   logic       core_reset_n;
+  logic [COLUMNS-1:0] column_reset_n;
   logic       fabric_reset_n;
   logic       ref_reset_n;
   logic       core_crossing_reset_n;
@@ -144,6 +146,7 @@ module mpa_top
     .pll_lock              (pll_lock),
     .pll_bypass            (pll_bypass),
     .core_enable           (core_enable),
+    .core_request_n        (core_request_n),
     .core_reset_n          (core_reset_n),
     .fabric_reset_n        (fabric_reset_n),
     .ref_reset_n           (ref_reset_n),
@@ -152,9 +155,21 @@ module mpa_top
   );
 
   // ingress port at the west edge
+  // Release the core reset one edge later in each column, so that the long
+  // spine wires from the central synchroniser get a whole cycle.
+  for (genvar column = 0; column < COLUMNS; column++) begin : g_column_reset
+    mpa_reset_stage u_stage (
+      .clk       (core_clk),
+      .rst_in_n  (core_request_n),
+      .release_n (core_reset_n),
+      .test_mode (test_mode),
+      .rst_out_n (column_reset_n[column])
+    );
+  end
+
   mpa_ingress_port u_ingress_port (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (column_reset_n[0]),
     .test_mode     (test_mode),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
@@ -176,7 +191,7 @@ module mpa_top
       .COLUMN (column)
     ) u_ingress_station (
       .clk             (core_clk),
-      .rst_n           (core_reset_n),
+      .rst_n           (column_reset_n[column]),
       .test_mode       (test_mode),
       .west_valid      (ingress_valid[column]),
       .west_beat       (ingress_beat[column]),
@@ -196,7 +211,7 @@ module mpa_top
       .COLUMN (column)
     ) u_egress_station (
       .clk              (core_clk),
-      .rst_n            (core_reset_n),
+      .rst_n            (column_reset_n[column]),
       .test_mode        (test_mode),
       .west_valid       (egress_valid[column]),
       .west_beat        (egress_beat[column]),
@@ -218,7 +233,7 @@ module mpa_top
   // egress port at the east edge
   mpa_egress_port u_egress_port (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (column_reset_n[COLUMNS-1]),
     .test_mode   (test_mode),
     .west_valid  (egress_valid[COLUMNS]),
     .west_beat   (egress_beat[COLUMNS]),
@@ -284,7 +299,7 @@ module mpa_top
   // partitions, north row then south row
   mpa_slice u_slice0 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (column_reset_n[0]),
     .in_valid      (slice_in_valid[0]),
     .in_data       (column_in_data[0]),
     .in_desc       (column_in_desc[0]),
@@ -309,7 +324,7 @@ module mpa_top
 
   mpa_slice u_slice1 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (column_reset_n[1]),
     .in_valid      (slice_in_valid[1]),
     .in_data       (column_in_data[1]),
     .in_desc       (column_in_desc[1]),
@@ -334,7 +349,7 @@ module mpa_top
 
   mpa_slice u_slice2 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (column_reset_n[2]),
     .in_valid      (slice_in_valid[2]),
     .in_data       (column_in_data[2]),
     .in_desc       (column_in_desc[2]),
@@ -359,7 +374,7 @@ module mpa_top
 
   mpa_slice u_slice3 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (column_reset_n[3]),
     .in_valid      (slice_in_valid[3]),
     .in_data       (column_in_data[3]),
     .in_desc       (column_in_desc[3]),
@@ -384,7 +399,7 @@ module mpa_top
 
   mpa_slice u_slice4 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (column_reset_n[0]),
     .in_valid      (slice_in_valid[4]),
     .in_data       (column_in_data[0]),
     .in_desc       (column_in_desc[0]),
@@ -409,7 +424,7 @@ module mpa_top
 
   mpa_slice u_slice5 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (column_reset_n[1]),
     .in_valid      (slice_in_valid[5]),
     .in_data       (column_in_data[1]),
     .in_desc       (column_in_desc[1]),
@@ -434,7 +449,7 @@ module mpa_top
 
   mpa_slice u_slice6 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (column_reset_n[2]),
     .in_valid      (slice_in_valid[6]),
     .in_data       (column_in_data[2]),
     .in_desc       (column_in_desc[2]),
@@ -459,7 +474,7 @@ module mpa_top
 
   mpa_slice u_slice7 (
     .clk           (core_clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (column_reset_n[3]),
     .in_valid      (slice_in_valid[7]),
     .in_data       (column_in_data[3]),
     .in_desc       (column_in_desc[3]),

@@ -1,0 +1,25 @@
+// Reset release stage
+
+module mpa_reset_stage (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic release_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic stage;
+
+  // assert with the raw request, release one edge after the synchroniser
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage <= 1'b0;
+    end else begin
+      stage <= release_n;
+    end
+  end
+
+  // take the reset straight from its source in test mode
+  assign rst_out_n = test_mode ? rst_in_n : stage;
+
+endmodule
