@@ -1,0 +1,42 @@
+// 256x128 SRAM wrapper
+
+module mpa_sram_256x128 (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic read,
+  input  logic write,
+  input  logic [7:0] address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  logic [127:0] macro_data;
+  logic read_taken;
+
+  fakeram_256x128 u_macro (
+    .rd_out  (macro_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (read || write)
+  );
+
+  // mark the cycle after a read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_taken <= 1'b0;
+    end else begin
+      read_taken <= read && !write;
+    end
+  end
+
+  // Register read data next to the macro. It holds until the next read, since the
+  // macro's output is undefined after a cycle without one.
+  always_ff @(posedge clk) begin
+    if (read_taken) begin
+      read_data <= macro_data;
+    end
+  end
+
+endmodule
