@@ -100,8 +100,9 @@ module mpa_crc32c_fold
   start_while_busy : assert property (@(posedge clk) disable iff (!rst_n) !(start && busy))
     else $error("fold started while busy");
 
+  // A tail can run past 4,096 bytes by the markers inside a maximum FPDU.
   tail_length : assert property (@(posedge clk) disable iff (!rst_n)
-      !start || (tail_bytes[1:0] == 2'b00 && tail_bytes != '0 && tail_bytes <= 13'd4096))
-    else $error("fold tail length %0d is not 4 to 4096 in whole words", tail_bytes);
+      !start || (tail_bytes[1:0] == 2'b00 && tail_bytes != '0))
+    else $error("fold tail length %0d is not a whole number of words", tail_bytes);
 
 endmodule
