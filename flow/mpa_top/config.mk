@@ -1,0 +1,54 @@
+# mpa_top layout settings
+
+export PLATFORM = asap7
+export DESIGN_NAME = mpa_top
+export DESIGN_NICKNAME = mpa_top
+export DESIGN_DIR = $(PROJECT_DIR)/flow/mpa_top
+
+# netlist and constraints, named by the project's make include
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(DESIGN_DIR)/func.sdc
+export LEVEL_SDC = $(DESIGN_DIR)/func.sdc
+
+# libraries: three thresholds, the slice's abstract from the make include
+# and the PLL's views
+PLL_VIEWS ?= $(PROJECT_DIR)/views
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(SLICE_LEF) $(PLL_VIEWS)/core_pll.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB) $(PLL_VIEWS)/core_pll_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB) $(PLL_VIEWS)/core_pll_ff.lib
+
+# DFFHQx4 has no scan twin. The platform sets this list, so it is overridden.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# Outline from the slice's: the south row holds four 220.86 um slices, two
+# 10 um channels and the 46 um PLL gap, and two 123.66 um rows leave a 65 um spine.
+export DIE_AREA = 0 0 951.696 314.82
+export CORE_AREA = 1.08 1.08 950.616 313.74
+
+# pins, partitions and PLL, grid
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# signals on M2 to M7; M8 and M9 carry the supply mesh
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# hold margin for flat timing across the hierarchy
+export HOLD_SLACK_MARGIN = 6
+
+# clock tree: the constraints are read again once it is built, then repaired
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts_repair.tcl

@@ -1,0 +1,77 @@
+# mpa_top pin placement
+
+# die edges
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_left [expr {double([$die xMin]) / $microns}]
+set die_right [expr {double([$die xMax]) / $microns}]
+set die_bottom [expr {double([$die yMin]) / $microns}]
+set die_top [expr {double([$die yMax]) / $microns}]
+set centre [expr {($die_left + $die_right) / 2}]
+
+# Return a bus's pins in bit order, for each name pattern in turn.
+proc ports_in_order {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set found [lmap port [get_ports $pattern] {get_name $port}]
+    lappend names {*}[lsort -dictionary $found]
+  }
+  return $names
+}
+
+# Spread pins along one edge between two coordinates, on two layers in turn.
+proc spread_pins {names edge from to layers die} {
+  lassign $die die_left die_bottom die_right die_top
+  set count [llength $names]
+  set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
+  set index 0
+  foreach name $names {
+    set along [expr {$from + $index * $step}]
+    set layer [lindex $layers [expr {$index % 2}]]
+    switch $edge {
+      west { set location [list $die_left $along] }
+      east { set location [list $die_right $along] }
+      north { set location [list $along $die_top] }
+      south { set location [list $along $die_bottom] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+    incr index
+  }
+  puts [format "  %-5s %4d pins from %7.2f to %7.2f um, %.3f um apart" $edge $count $from $to $step]
+}
+
+# The spine lies between the two rows of slices, about the die's middle.
+set spine_bottom [expr {$die_bottom + ($die_top - $die_bottom) / 2 - 30.0}]
+set spine_top [expr {$die_bottom + ($die_top - $die_bottom) / 2 + 30.0}]
+
+# groups
+set ingress [ports_in_order {in_data[*] in_desc[*] in_valid in_ready}]
+set egress [ports_in_order {out_data[*] out_desc[*] out_valid out_ready}]
+set north [ports_in_order {scan_in[*] scan_en test_mode core_rst_n fabric_rst_n fabric_clk
+  ahb_hsel ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_haddr[*] ahb_hwdata[*]
+  ahb_hreadyout ahb_hresp ahb_hrdata[*] evt_ready evt_valid evt_data[*] scan_out[*]}]
+set south [ports_in_order {ref_clk ref_rst_n}]
+
+# check that the groups hold every port once
+set ordered [concat $ingress $egress $north $south]
+set all_ports [lsort [lmap port [get_ports *] {get_name $port}]]
+if {[lsort $ordered] ne $all_ports} {
+  utl::error FLW 921 "pin groups do not cover the ports of [$block getName] exactly once"
+}
+
+# Ingress enters the spine at the west edge and egress leaves it at the east
+# edge, on M4 and M6 in turn. AHB-Lite, events, the fabric clock, the core and
+# fabric resets and test come in from the north over the centre channel, on
+# M5 and M7 in turn.
+puts "Placing [llength $ordered] pins"
+set die_box [list $die_left $die_bottom $die_right $die_top]
+spread_pins $ingress west $spine_bottom $spine_top {M4 M6} $die_box
+spread_pins $egress east $spine_bottom $spine_top {M4 M6} $die_box
+spread_pins $north north [expr {$centre - 45.0}] [expr {$centre + 45.0}] {M5 M7} $die_box
+
+# The reference pins stand west of the PLL, which is centred on the south
+# edge, inside its halo.
+set pll_master [[lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {list [[$inst getMaster] getName] $inst}] {core_pll *}] 0 1] getMaster]
+set pll_left [expr {$centre - double([$pll_master getWidth]) / $microns / 2}]
+spread_pins $south south [expr {$pll_left - 6.0}] [expr {$pll_left - 4.0}] {M5 M7} $die_box

@@ -1,0 +1,405 @@
+# Floorplan and scan targets
+
+# level, placed layout, its LEFs and the level's flow settings
+set level $::env(CHECK_LEVEL)
+set failures 0
+set checks 0
+
+# Report one result and count it.
+proc verdict {passed text} {
+  global failures checks
+  incr checks
+  if {$passed} {
+    puts "  pass  $text"
+  } else {
+    puts "  FAIL  $text"
+    incr failures
+  }
+}
+
+# read the flow settings
+set settings [dict create]
+set config [open $::env(CHECK_CONFIG)]
+foreach line [split [read $config] "\n"] {
+  if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $config
+proc setting {name} {
+  global settings
+  if {![dict exists $settings $name]} {
+    error "the flow settings have no $name"
+  }
+  return [dict get $settings $name]
+}
+
+# read the layout
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+puts "Checking $level in [file tail $::env(CHECK_DEF)] against the floorplan and scan targets"
+
+# Return a box {xmin ymin xmax ymax} in um.
+proc box_um {box} {
+  global microns
+  list [expr {double([$box xMin]) / $microns}] [expr {double([$box yMin]) / $microns}] \
+    [expr {double([$box xMax]) / $microns}] [expr {double([$box yMax]) / $microns}]
+}
+set die [box_um [$block getDieArea]]
+set core [box_um [$block getCoreArea]]
+lassign $die die_left die_bottom die_right die_top
+lassign $core core_left core_bottom core_right core_top
+
+# sort the instances
+set macros {}
+set logic_cells {}
+set logic_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $microns / $microns}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+    lappend logic_cells $inst
+    set logic_area [expr {$logic_area + $area}]
+  }
+}
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+puts [format "  die %.2f x %.2f um, core %.2f x %.2f um, %d cells, %d macros" \
+  [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] \
+  [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] [llength $logic_cells] [llength $macros]]
+
+# Return the gap in um between two boxes along x, negative where they overlap.
+proc gap_x {a b} {
+  expr {max([lindex $b 0] - [lindex $a 2], [lindex $a 0] - [lindex $b 2])}
+}
+proc gap_y {a b} {
+  expr {max([lindex $b 1] - [lindex $a 3], [lindex $a 1] - [lindex $b 3])}
+}
+
+# Return the instances whose master has the given name, by instance name.
+proc instances_of {insts master_name} {
+  set found {}
+  foreach inst $insts {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Return the cells that lie within distance of a box.
+proc cells_near {box distance} {
+  global logic_cells
+  set near {}
+  foreach inst $logic_cells {
+    set cell [box_um [$inst getBBox]]
+    if {[gap_x $cell $box] < $distance - 1e-6 && [gap_y $cell $box] < $distance - 1e-6} {
+      lappend near [$inst getName]
+    }
+  }
+  return $near
+}
+
+# Return the layers that the supply nets use.
+proc supply_layers {} {
+  set layers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia]} continue
+        dict set layers [[$wire getTechLayer] getName] 1
+      }
+    }
+  }
+  return [lsort [dict keys $layers]]
+}
+
+# Return the routing level of a layer name such as M5.
+proc layer_level {name} {
+  [[[ord::get_db] getTech] findLayer $name] getRoutingLevel
+}
+
+# Return the highest signal routing layer in the layout, or none.
+proc highest_signal_layer {} {
+  set highest 0
+  set name none
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+      if {[$shape isVia]} continue
+      set level [[$shape getTechLayer] getRoutingLevel]
+      if {$level > $highest} {
+        set highest $level
+        set name [[$shape getTechLayer] getName]
+      }
+    }
+  }
+  return $name
+}
+
+# Return the pins of the block's ports: name, layer and box in um.
+proc port_pins {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach pin_box [$bpin getBoxes] {
+        lappend found [list [$bterm getName] [[$pin_box getTechLayer] getName] [box_um $pin_box]]
+      }
+    }
+  }
+  return $found
+}
+
+# Return the edge that a pin box touches.
+proc pin_edge {pin_box} {
+  global die_left die_bottom die_right die_top
+  lassign $pin_box left bottom right top
+  if {abs($bottom - $die_bottom) < 0.01} { return south }
+  if {abs($top - $die_top) < 0.01} { return north }
+  if {abs($left - $die_left) < 0.01} { return west }
+  if {abs($right - $die_right) < 0.01} { return east }
+  return inside
+}
+
+# Count scan cells and trace the chains from the scan_in ports.
+proc scan_chains {} {
+  set scan_cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr scan_cells
+    }
+  }
+  set chains 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        incr chains
+        break
+      }
+    }
+  }
+  return [list $scan_cells $chains]
+}
+
+# utilization, cells and SRAMs over the core
+set utilization [expr {($logic_area + $macro_area) / $core_area}]
+puts [format "  cells %.0f um2, SRAMs and blocks %.0f um2, core %.0f um2" $logic_area $macro_area $core_area]
+
+# routing layers of the flow
+set lowest_layer [setting MIN_ROUTING_LAYER]
+set highest_layer [setting MAX_ROUTING_LAYER]
+
+if {$level eq "mpa_slice"} {
+  puts "Partition targets"
+
+  # utilization: 56% at the floorplan, with room for the buffers of placement
+  verdict [expr {$utilization >= 0.53 && $utilization <= 0.66}] \
+    [format "utilization %.1f%% (56%% at the floorplan, at most 66%% once placed)" [expr {100 * $utilization}]]
+
+  # SRAMs and their orientation
+  set ingress [instances_of $macros fakeram7_64x256]
+  set context [instances_of $macros fakeram_256x64]
+  set tables [instances_of $macros fakeram_256x128]
+  verdict [expr {[llength $ingress] == 2 && [llength $context] == 1 && [llength $tables] == 2 && [llength $macros] == 5}] \
+    "SRAMs: [llength $ingress] ingress, [llength $context] context, [llength $tables] table, [llength $macros] in all (2, 1, 2, 5)"
+  foreach inst $macros {
+    verdict [expr {[$inst getOrient] in {R0 MY}}] "[$inst getName] in [$inst getOrient] (R0 or MY)"
+    verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "[$inst getName] fixed ([$inst getPlacementStatus])"
+    set box [box_um [$inst getBBox]]
+    verdict [expr {abs([lindex $box 3] - $core_top) < 0.3}] \
+      [format "%s against the far edge (top %.2f, core %.2f)" [$inst getName] [lindex $box 3] $core_top]
+  }
+
+  # ingress pair: MY to the west, R0 to the east, pins facing the 30 um channel
+  if {[llength $ingress] == 2} {
+    set pair [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $ingress]
+    lassign $pair west east
+    set channel [gap_x [box_um [$west getBBox]] [box_um [$east getBBox]]]
+    verdict [expr {[$west getOrient] eq "MY" && [$east getOrient] eq "R0"}] \
+      "ingress pair pins face each other ([$west getOrient] west, [$east getOrient] east)"
+    verdict [expr {$channel >= 28.0 && $channel <= 32.0}] [format "ingress channel %.2f um (about 30)" $channel]
+  }
+
+  # hole-list and pending SRAMs on the short edges, pins inward
+  set row_halo [setting MACRO_ROWS_HALO_X]
+  if {[llength $tables] == 2} {
+    set sides [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $tables]
+    lassign $sides west east
+    set west_box [box_um [$west getBBox]]
+    set east_box [box_um [$east getBBox]]
+    verdict [expr {abs([lindex $west_box 0] - $core_left) < 0.3 && [$west getOrient] eq "MY"}] \
+      "[$west getName] on the west edge, pins inward ([$west getOrient])"
+    verdict [expr {abs([lindex $east_box 2] - $core_right) < 0.3 && [$east getOrient] eq "R0"}] \
+      "[$east getName] on the east edge, pins inward ([$east getOrient])"
+
+    # control channels: rows in them need 14 um inside the halos for taps
+    foreach side [list $west $east] {
+      set side_box [box_um [$side getBBox]]
+      set nearest 1e9
+      foreach other $macros {
+        if {$other eq $side} continue
+        set gap [gap_x $side_box [box_um [$other getBBox]]]
+        if {$gap >= 0 && $gap < $nearest} {
+          set nearest $gap
+        }
+      }
+      verdict [expr {$nearest - 2 * $row_halo >= 14.0}] \
+        [format "channel at %s %.2f um, rows %.2f um wide (at least 14)" [$side getName] $nearest [expr {$nearest - 2 * $row_halo}]]
+    }
+  }
+
+  # keep-outs: no cell in an SRAM's halo
+  foreach inst $macros {
+    set near [cells_near [box_um [$inst getBBox]] $row_halo]
+    verdict [expr {[llength $near] == 0}] \
+      "no cell within $row_halo um of [$inst getName] ([llength $near] found[expr {[llength $near] ? ", such as [lindex $near 0]" : ""}])"
+  }
+
+  # pins: spine edge, M3 and M5, ingress west, egress east, the rest in the middle
+  set pins [port_pins]
+  set middle [expr {($die_left + $die_right) / 2}]
+  set width [expr {$die_right - $die_left}]
+  set off_edge {}
+  set off_layer {}
+  set misplaced {}
+  foreach pin $pins {
+    lassign $pin name layer pin_box
+    set x [expr {([lindex $pin_box 0] + [lindex $pin_box 2]) / 2}]
+    if {[pin_edge $pin_box] ne "south"} { lappend off_edge $name }
+    if {$layer ni {M3 M5}} { lappend off_layer $name }
+    if {[string match in_* $name] && $x > $middle} { lappend misplaced $name }
+    if {[string match out_* $name] && $x < $middle} { lappend misplaced $name }
+    if {[regexp {^(clk|rst_n|evt_|reg_|scan_)} $name] && abs($x - $middle) > $width / 6} { lappend misplaced $name }
+  }
+  set signal_ports [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]
+  verdict [expr {[llength $pins] > 0 && [llength $pins] == [llength $signal_ports]}] \
+    "[llength $pins] pins placed for [llength $signal_ports] signal ports"
+  verdict [expr {[llength $off_edge] == 0}] "pins on the spine edge ([llength $off_edge] elsewhere)"
+  verdict [expr {[llength $off_layer] == 0}] "pins on M3 and M5 ([llength $off_layer] on other layers)"
+  verdict [expr {[llength $misplaced] == 0}] \
+    "ingress west, egress east, control in the middle third ([llength $misplaced] misplaced[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}])"
+
+  # routing layers: signals M2 to M6, own grid up to M6
+  verdict [expr {$lowest_layer eq "M2" && $highest_layer eq "M6"}] "signal layers $lowest_layer to $highest_layer (M2 to M6)"
+  set grid [supply_layers]
+  verdict [expr {[llength $grid] > 0 && [lindex [lsort -command {apply {{a b} {expr {[layer_level $a] - [layer_level $b]}}}} $grid] end] eq "M6"}] \
+    "supply grid on [join $grid {, }] (up to M6)"
+  set top_wire [highest_signal_layer]
+  verdict [expr {$top_wire eq "none" || [layer_level $top_wire] <= [layer_level $highest_layer]}] \
+    "signal wires up to $top_wire (at most $highest_layer)"
+
+  # scan: eight chains once they are stitched
+  set scan_chain_target 8
+} else {
+  puts "Top targets"
+
+  # partitions: two rows of four, north R0 and south MX, about 3:1 die
+  set slices [instances_of $macros mpa_slice]
+  set plls [instances_of $macros core_pll]
+  verdict [expr {[llength $slices] == 8 && [llength $plls] == 1}] "[llength $slices] slices and [llength $plls] PLL (8 and 1)"
+  set aspect [expr {($die_right - $die_left) / ($die_top - $die_bottom)}]
+  verdict [expr {$aspect >= 2.6 && $aspect <= 3.4}] [format "die aspect %.2f (about 3)" $aspect]
+  set middle_y [expr {($die_bottom + $die_top) / 2}]
+  set rows [dict create north {} south {}]
+  foreach inst $slices {
+    set box [box_um [$inst getBBox]]
+    set row [expr {[lindex $box 1] > $middle_y ? "north" : "south"}]
+    dict lappend rows $row $inst
+    set wanted [expr {$row eq "north" ? "R0" : "MX"}]
+    verdict [expr {[$inst getOrient] eq $wanted}] "[$inst getName] in the $row row, [$inst getOrient] ($wanted)"
+  }
+
+  # channels between neighbours: at most 10 um, but for the PLL gap
+  set pll_box {}
+  if {[llength $plls] == 1} {
+    set pll [lindex $plls 0]
+    set pll_box [box_um [$pll getBBox]]
+    verdict [expr {[$pll getOrient] in {R0 MY}}] "[$pll getName] in [$pll getOrient] (R0 or MY)"
+  }
+  foreach row {north south} {
+    set members [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [dict get $rows $row]]
+    for {set i 1} {$i < [llength $members]} {incr i} {
+      set a [box_um [[lindex $members [expr {$i - 1}]] getBBox]]
+      set b [box_um [[lindex $members $i] getBBox]]
+      set gap [gap_x $a $b]
+      set pll_between [expr {[llength $pll_box] && [lindex $pll_box 0] >= [lindex $a 2] && [lindex $pll_box 2] <= [lindex $b 0]}]
+      if {$pll_between} {
+        verdict [expr {$gap >= [lindex $pll_box 2] - [lindex $pll_box 0] + 16.0}] [format "PLL gap in the %s row %.2f um (PLL and its 8 um halo)" $row $gap]
+      } else {
+        verdict [expr {$gap >= 0 && $gap <= 10.0 + 1e-6}] [format "channel in the %s row %.2f um (at most 10)" $row $gap]
+      }
+    }
+  }
+
+  # keep-outs: 8 um cell-free halo and no signal routing over the PLL
+  if {[llength $pll_box]} {
+    set near [cells_near $pll_box 8.0]
+    verdict [expr {[llength $near] == 0}] "no cell within 8 um of the PLL ([llength $near] found)"
+    set blocked {}
+    foreach obstruction [$block getObstructions] {
+      set obstruction_box [box_um [$obstruction getBBox]]
+      if {[gap_x $obstruction_box $pll_box] <= 0 && [gap_y $obstruction_box $pll_box] <= 0} {
+        lappend blocked [[[$obstruction getBBox] getTechLayer] getName]
+      }
+    }
+    set blocked [lsort -unique $blocked]
+    set missing {}
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+      if {$layer ni $blocked} { lappend missing $layer }
+    }
+    verdict [expr {[llength $missing] == 0}] "routing keep-out over the PLL on M1 to M7 ([llength $missing] layers open)"
+  }
+
+  # pins: ingress west, egress east, AHB-Lite and events north, ref_clk south centre
+  set misplaced {}
+  foreach pin [port_pins] {
+    lassign $pin name layer pin_box
+    set edge [pin_edge $pin_box]
+    set x [expr {([lindex $pin_box 0] + [lindex $pin_box 2]) / 2}]
+    if {[regexp {^in_} $name] && $edge ne "west"} { lappend misplaced $name }
+    if {[regexp {^out_} $name] && $edge ne "east"} { lappend misplaced $name }
+    if {[regexp {^(ahb_|evt_|fabric_|core_rst_n|test_mode|scan_)} $name] && $edge ne "north"} { lappend misplaced $name }
+    if {[regexp {^ref_} $name] && ($edge ne "south" || abs($x - ($die_left + $die_right) / 2) > 30.0)} { lappend misplaced $name }
+  }
+  verdict [expr {[llength $misplaced] == 0}] \
+    "pin sides ([llength $misplaced] misplaced[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}])"
+
+  # routing layers: signals to M7, supply mesh on M8 and M9
+  verdict [expr {$lowest_layer eq "M2" && $highest_layer eq "M7"}] "signal layers $lowest_layer to $highest_layer (M2 to M7)"
+  set grid [supply_layers]
+  verdict [expr {"M8" in $grid && "M9" in $grid}] "supply grid on [join $grid {, }] (mesh on M8 and M9)"
+  set top_wire [highest_signal_layer]
+  verdict [expr {$top_wire eq "none" || [layer_level $top_wire] <= [layer_level $highest_layer]}] \
+    "signal wires up to $top_wire (at most $highest_layer)"
+
+  set scan_chain_target 4
+}
+
+# scan chains, once scan cells are in the layout
+lassign [scan_chains] scan_cells chains
+if {$scan_cells == 0} {
+  puts "  open  scan: no scan cells in this layout yet, so its $scan_chain_target chains are not judged"
+} else {
+  verdict [expr {$chains == $scan_chain_target}] "$chains scan chains start at scan_in over $scan_cells scan cells ($scan_chain_target)"
+}
+
+# verdict
+puts "$checks checks, $failures failed"
+if {$failures > 0 || $checks == 0} {
+  exit 1
+}
+exit 0
