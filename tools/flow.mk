@@ -1,0 +1,179 @@
+# Synthesis and layout flow
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := $(CURDIR)/build/flow
+FLOW_CORES := 8
+LAYPNR := /usr/local/bin/laypnr
+
+# synthesis by gatesyn, at the package's width or at a trial width
+SLICE_SOURCES := $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)
+SLICE_SYNTH := $(FLOW_BUILD)/synth/mpa_slice
+SLICE_NETLIST := $(SLICE_SYNTH)/mpa_slice.v
+TRIAL_WIDTHS := 8 12 16
+
+$(SLICE_NETLIST): rtl/pkg/mpa_pkg.sv $(SLICE_SOURCES) flow/mpa_slice/func.sdc tools/synth_mpa_slice.tcl
+	mkdir -p $(SLICE_SYNTH)
+	gatesyn tools/synth_mpa_slice.tcl rtl/pkg/mpa_pkg.sv $(SLICE_SYNTH) > $(SLICE_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(SLICE_SYNTH)/synth.log; exit 1; }
+	tail -3 $(SLICE_SYNTH)/synth.log
+
+# Each trial width gets a copy of the package; the source stays as it is.
+$(FLOW_BUILD)/synth/width%/mpa_pkg.sv: rtl/pkg/mpa_pkg.sv
+	mkdir -p $(dir $@)
+	sed 's/\(DATAPATH_BYTES *= *\)[0-9]*/\1$*/' $< > $@
+	grep -q 'DATAPATH_BYTES = $*;' $@
+
+$(FLOW_BUILD)/synth/width%/mpa_slice.v: $(FLOW_BUILD)/synth/width%/mpa_pkg.sv $(SLICE_SOURCES) flow/mpa_slice/func.sdc tools/synth_mpa_slice.tcl
+	gatesyn tools/synth_mpa_slice.tcl $< $(dir $@) > $(dir $@)synth.log 2>&1 \
+	  || { tail -20 $(dir $@)synth.log; exit 1; }
+
+.PHONY: synth-slice synth-widths
+synth-slice: $(SLICE_NETLIST)
+
+.SECONDARY: $(foreach width,$(TRIAL_WIDTHS),$(FLOW_BUILD)/synth/width$(width)/mpa_pkg.sv)
+
+synth-widths: $(foreach width,$(TRIAL_WIDTHS),$(FLOW_BUILD)/synth/width$(width)/mpa_slice.v)
+	@for width in $(TRIAL_WIDTHS); do \
+	  printf 'DATAPATH_BYTES %-3s %s\n' $$width "$$(grep -o 'FLOW-040.*registers, area [0-9.]*' $(FLOW_BUILD)/synth/width$$width/synth.log)"; \
+	done
+
+# layout by the OpenROAD flow scripts, run on laypnr
+SLICE_WORK := $(FLOW_BUILD)/mpa_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/mpa_slice/base
+SLICE_FLOW = $(MAKE) --no-print-directory -C $(SLICE_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/mpa_slice/config.mk WORK_HOME=$(SLICE_WORK) \
+  PROJECT_DIR=$(CURDIR) SLICE_NETLIST=$(SLICE_NETLIST) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_CORES)
+SLICE_SYNTH_DONE := -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan-slice place-slice
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST)
+	mkdir -p $(SLICE_WORK)
+	$(SLICE_FLOW) synth
+
+floorplan-slice: $(SLICE_RESULTS)/1_synth.odb
+	$(SLICE_FLOW) $(SLICE_SYNTH_DONE) floorplan
+
+place-slice: $(SLICE_RESULTS)/1_synth.odb
+	$(SLICE_FLOW) $(SLICE_SYNTH_DONE) place
+
+# placed layout as DEF, its picture and the floorplan check
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+SLICE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach sram,fakeram7_64x256 fakeram_256x64 fakeram_256x128,$(PLATFORM_LEF)/$(sram).lef)
+
+$(SLICE_WORK)/mpa_slice_placed.def: $(SLICE_RESULTS)/3_place.odb
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit tools/export_def.tcl > $(SLICE_WORK)/export_def.log 2>&1
+
+.PHONY: check-slice image-slice
+check-slice: $(SLICE_WORK)/mpa_slice_placed.def
+	CHECK_LEVEL=mpa_slice CHECK_DEF=$< CHECK_LEFS="$(SLICE_LEFS)" CHECK_CONFIG=flow/mpa_slice/config.mk \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+image-slice: $(SLICE_WORK)/mpa_slice_placed.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_LEFS="$(SLICE_LEFS)" LAYOUT_IMAGE=$(SLICE_WORK)/mpa_slice_placed.png \
+	  openroad -no_splash -exit scripts/layout_image.tcl
+
+# placed timing at both corners and congestion, from the flow's own settings
+SLICE_SETTING = $(shell $(SLICE_FLOW) print-$(1) 2>/dev/null | sed 's/^[A-Z_]*: //')
+
+.PHONY: report-slice
+report-slice: $(SLICE_RESULTS)/3_place.odb
+	LAYOUT_ODB=$< LAYOUT_SDC=$(SLICE_RESULTS)/3_place.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  SLOW_LIBS="$(call SLICE_SETTING,SLOW_LIB_FILES)" FAST_LIBS="$(call SLICE_SETTING,FAST_LIB_FILES)" \
+	  $(LAYPNR) -threads $(FLOW_CORES) -exit tools/placed_timing.tcl > $(SLICE_WORK)/placed_timing.log 2>&1
+	LAYOUT_ODB=$< ROUTING_LAYERS=M2-M6 CONGESTION_REPORT=$(SLICE_WORK)/congestion_place.rpt \
+	  $(LAYPNR) -threads $(FLOW_CORES) -exit tools/congestion.tcl > $(SLICE_WORK)/congestion_place.log 2>&1
+	grep -E "^(worst slack|tns)" $(SLICE_WORK)/placed_timing.log
+	grep -E "GRT-9041|routable" $(SLICE_WORK)/congestion_place.log
+
+# Slice abstract for the top, one corner to a session. The views come from a
+# copy of the layout whose SDC has no driving cell: the timing model would add
+# the driver's delay to every arc, and the slow driver is missing at the fast corner.
+SLICE_ABSTRACT_STAGE ?= 3_place
+SLICE_LEF := $(SLICE_RESULTS)/mpa_slice.lef
+SLICE_SLOW_LIB := $(SLICE_RESULTS)/mpa_slice_slow.lib
+SLICE_FAST_LIB := $(SLICE_RESULTS)/mpa_slice_fast.lib
+SLICE_TYPICAL_LIB := $(SLICE_RESULTS)/mpa_slice_typical.lib
+
+$(SLICE_RESULTS)/3_views.odb: $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).odb
+	cp $< $@
+	grep -v '^set_driving_cell' $(SLICE_RESULTS)/$(SLICE_ABSTRACT_STAGE).sdc > $(SLICE_RESULTS)/3_views.sdc
+
+$(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) $(SLICE_TYPICAL_LIB) $(SLICE_LEF): $(SLICE_RESULTS)/3_views.odb
+	$(SLICE_FLOW) ABSTRACT_SOURCE=3_views CORNERS=slow do-generate_abstract > $(SLICE_WORK)/abstract_slow.log 2>&1
+	$(SLICE_FLOW) ABSTRACT_SOURCE=3_views CORNERS=fast do-generate_abstract > $(SLICE_WORK)/abstract_fast.log 2>&1
+	$(SLICE_FLOW) ABSTRACT_SOURCE=3_views CORNERS=typical do-generate_abstract > $(SLICE_WORK)/abstract_typical.log 2>&1
+
+.PHONY: abstract-slice
+abstract-slice: $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) $(SLICE_TYPICAL_LIB) $(SLICE_LEF)
+
+# top synthesis on the slice's and the PLL's slow views
+TOP_SOURCES := $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
+TOP_SYNTH := $(FLOW_BUILD)/synth/mpa_top
+TOP_NETLIST := $(TOP_SYNTH)/mpa_top.v
+
+$(TOP_NETLIST): rtl/pkg/mpa_pkg.sv $(TOP_SOURCES) flow/mpa_top/func.sdc tools/synth_mpa_top.tcl $(SLICE_SLOW_LIB) views/core_pll_ss.lib
+	mkdir -p $(TOP_SYNTH)
+	gatesyn tools/synth_mpa_top.tcl rtl/pkg/mpa_pkg.sv $(TOP_SYNTH) $(SLICE_SLOW_LIB) views/core_pll_ss.lib > $(TOP_SYNTH)/synth.log 2>&1 \
+	  || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
+	grep FLOW-040 $(TOP_SYNTH)/synth.log
+
+# top layout
+TOP_WORK := $(FLOW_BUILD)/mpa_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/mpa_top/base
+TOP_FLOW = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/mpa_top/config.mk WORK_HOME=$(TOP_WORK) \
+  PROJECT_DIR=$(CURDIR) TOP_NETLIST=$(TOP_NETLIST) \
+  SLICE_LEF=$(SLICE_LEF) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_CORES)
+TOP_SYNTH_DONE := -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth-top floorplan-top place-top
+synth-top: $(TOP_NETLIST)
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST)
+	mkdir -p $(TOP_WORK)
+	$(TOP_FLOW) synth
+
+floorplan-top: $(TOP_RESULTS)/1_synth.odb
+	$(TOP_FLOW) $(TOP_SYNTH_DONE) floorplan
+
+place-top: $(TOP_RESULTS)/1_synth.odb
+	$(TOP_FLOW) $(TOP_SYNTH_DONE) place
+
+# top layout as DEF, its picture and the floorplan check
+TOP_STAGE ?= 3_place
+TOP_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(SLICE_LEF) views/core_pll.lef
+
+$(TOP_WORK)/mpa_top_$(TOP_STAGE).def: $(TOP_RESULTS)/$(TOP_STAGE).odb
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit tools/export_def.tcl > $(TOP_WORK)/export_def.log 2>&1
+
+.PHONY: check-top image-top
+check-top: $(TOP_WORK)/mpa_top_$(TOP_STAGE).def
+	CHECK_LEVEL=mpa_top CHECK_DEF=$< CHECK_LEFS="$(TOP_LEFS)" CHECK_CONFIG=flow/mpa_top/config.mk \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+image-top: $(TOP_WORK)/mpa_top_$(TOP_STAGE).def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_IMAGE=$(TOP_WORK)/mpa_top_$(TOP_STAGE).png \
+	  openroad -no_splash -exit scripts/layout_image.tcl
+
+# top placed timing at both corners and congestion
+TOP_SETTING = $(shell $(TOP_FLOW) print-$(1) 2>/dev/null | sed 's/^[A-Z_]*: //')
+
+.PHONY: report-top
+report-top: $(TOP_RESULTS)/3_place.odb
+	LAYOUT_ODB=$< LAYOUT_SDC=$(TOP_RESULTS)/3_place.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  SLOW_LIBS="$(call TOP_SETTING,SLOW_LIB_FILES)" FAST_LIBS="$(call TOP_SETTING,FAST_LIB_FILES)" \
+	  $(LAYPNR) -threads $(FLOW_CORES) -exit tools/placed_timing.tcl > $(TOP_WORK)/placed_timing.log 2>&1
+	LAYOUT_ODB=$< ROUTING_LAYERS=M2-M7 CONGESTION_REPORT=$(TOP_WORK)/congestion_place.rpt \
+	  $(LAYPNR) -threads $(FLOW_CORES) -exit tools/congestion.tcl > $(TOP_WORK)/congestion_place.log 2>&1
+	grep -E "^(worst slack|tns)" $(TOP_WORK)/placed_timing.log
+	grep -E "GRT-9041|routable" $(TOP_WORK)/congestion_place.log
+
+.PHONY: cts-slice
+cts-slice: $(SLICE_RESULTS)/1_synth.odb
+	$(SLICE_FLOW) $(SLICE_SYNTH_DONE) cts
