@@ -69,7 +69,9 @@ module mpa_ingress_port
                                  : in_desc[IN_CONN_LSB +: SLICE_BITS];
       end
       skid_valid <= skid_valid_next;
-      ready_q <= !skid_valid_next;
+
+      // accept nothing until every slice has finished its clear
+      ready_q <= !skid_valid_next && (&first_credit_seen);
     end
   end
 
