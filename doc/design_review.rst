@@ -1,0 +1,225 @@
+=============
+Design review
+=============
+
+The first table comes from a review of the architecture plan by reviewers who
+had no part in it and were given only the requirements and the plan. Each
+finding is a case that fails under the plan as it was, and each fix is now part
+of the specification. The second table comes from a second reading of the plan
+and the requirements.
+
+Severity is blocking when the design cannot meet a requirement at all, serious
+when it fails in a case that traffic or software will produce, and minor when it
+costs margin or clarity only.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 23-beat in-order segment into an idle slice keeps both single-port
+       ingress SRAMs writing for 23 cycles, so its first beat leaves after about
+       41 cycles and a busy connection loses some 19 cycles per segment.
+     - blocking
+     - A head of six rows in flops serves the serialiser during write bursts,
+       and the first beat of an idle slice bypasses the SRAMs.
+     - +test=latency (1, 5, 23 and 64 beats), +test=single, +test=workload
+   * - R2
+     - With every slice busy, a station that grants a whole segment at a time
+       passes one slice's rate, 16 to 22 bytes per cycle against 63 needed.
+     - blocking
+     - Round robin per beat, with a complete descriptor on every output beat.
+       The interface specification defines the interleaving.
+     - +test=workload with all slices loaded, +test=backpressure, and the
+       scoreboard on interleaved beats
+   * - R3
+     - A segment that follows another of its connection reads the context and
+       pending CRC before the first has written them back, is taken as out of
+       order and fails its CRCs. Waiting for the write-back gives 7.1 bytes per
+       cycle at 64-byte segments.
+     - serious
+     - Context, hole list and pending row are forwarded from segments of the
+       same connection still in the pipeline.
+     - pipeline model, +test=single (back-to-back segments of 64 and 1,460
+       bytes), +test=ooo and +test=markers (back-to-back out-of-order
+       segments of one connection)
+   * - R4
+     - With every FPDU's CRC started from zero, each FPDU needs a fold. 52-byte
+       FPDUs arrive every 3.25 cycles against a fold of 3 to 4 cycles.
+     - serious
+     - In-order data keeps a running CRC from the standard start. Only
+       out-of-order tails are folded, at most once per segment, and the stream
+       waits while a fold runs.
+     - +test=small, +test=ooo with folds back to back
+   * - R5
+     - The state SRAMs have no reset. After a core reset, or a set-up that left
+       old rows, the marker check reads unknown or stale holes and a good FPDU
+       folded onto an old partial CRC is reported bad.
+     - serious
+     - All rows are cleared after a core reset with credits withheld. The
+       context has a valid bit, set-up clears the hole-list and pending rows,
+       and segments of connections not set up are dropped and reported.
+     - four-state reset simulation, +test=resets and +test=pll (connections
+       set up again after each core reset), +test=regs, +test=markers
+       (connection reuse)
+   * - R6
+     - Two holes can leave three partial FPDUs, 192 bits against a 128-bit
+       pending row. A segment with no marker, whose header lies in a hole,
+       would be recorded as received.
+     - serious
+     - Each segment is taken or dropped from its first descriptor and the
+       tables. A third hole, an undelineable start or a full pending row drops
+       it with an event. The first descriptor carries the segment length.
+     - message model, +test=ooo from its counterexamples
+   * - R7
+     - A divider change powers the PLL down, which resets the core, so later
+       writes through the core crossing end with ERROR and the core clock never
+       returns.
+     - serious
+     - The PLL registers have their own crossing into the reference domain and
+       answer during a core reset. The PLL controller carries out the divider
+       change itself.
+     - +test=pll (PLL registers answer while a PLL change holds the core in
+       reset, core registers end with ERROR)
+   * - R8
+     - If ``ref_clk`` stops, the PLL free-runs while an unclocked lock
+       synchroniser keeps showing lock. In scan shift the divider and
+       power-down flops take shifted bits.
+     - serious
+     - Raw lock falling asserts the core reset at once, and release waits for
+       16 reference cycles of stable lock. The PLL pins hold while
+       ``test_mode`` is 1.
+     - +test=pll (loss of lock through power-down, relock), scan shift
+       simulation checking the PLL pins. A stopped ``ref_clk`` is beyond the
+       PLL's model, which keeps lock.
+   * - R9
+     - A core reset between request and acknowledge keeps ``ahb_hreadyout`` low
+       through the reset and performs the stale write later. A fabric reset
+       during a read leaves an acknowledge that ends the next access with old
+       data.
+     - serious
+     - Either domain's reset resets both sides of its crossings, an access
+       waiting at a core reset ends with ERROR, and each reset has a minimum
+       length.
+     - +test=resets (core and fabric resets in each cycle of a register
+       transfer, and an access in the first cycle after each reset)
+   * - R10
+     - The 64x256 SRAM has all 522 signal pins on M4 along one vertical edge.
+       Turned a quarter, they face a horizontal edge that M4 cannot leave.
+     - serious
+     - R0 and MY only. The pair faces a channel of about 30 um at the
+       partition's far edge.
+     - floorplan check in CI, global route of the partition without overflow
+       at the SRAM pins
+   * - R11
+     - At 8 bytes the slices together match 64 bytes per cycle exactly, and
+       with connections spread at random the sustained rate falls several
+       percent short.
+     - serious
+     - The width is the one nearest 25,000 cells among those that meet the
+       rate and the latency. 12 or more is expected.
+     - cell counts at each width from the first synthesis, +test=workload at
+       the chosen width
+   * - R12
+     - Counting the required two cycles from the registered read data puts
+       the marker decision at edge ``k + 3``, one cycle late.
+     - serious
+     - The decision is registered at edge ``k + 2`` after the hole-list
+       address at edge ``k``.
+     - assertion in the marker locator, +test=markers with back-to-back
+       out-of-order segments of one connection
+   * - R13
+     - A 32-bit slice event plus a 3-bit slice number needs 35 bits on a
+       32-bit port.
+     - minor
+     - The slice puts the global connection number from the descriptor into
+       the event, and the top passes it unchanged.
+     - scoreboard check of the event's connection in every run, notably
+       +test=ooo and +test=errors
+   * - R14
+     - The top's registers and station FIFOs come to about 12,000 flops and
+       16,700 cells before the register block, and every slice's 878 SRAM
+       inputs need hold delay because the SRAM Liberty is typical only.
+     - minor
+     - FIFO depths are given in the specification, and cell counts as placed
+       are reported against the estimates.
+     - cell counts after the first synthesis and after placement
+
+Second reading
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two out-of-order blocks that each end inside an FPDU fill both pending
+       entries. The missing in-order segment also ends inside an FPDU, so it is
+       dropped as a third partial every time it is resent, and the connection
+       hangs.
+     - serious
+     - Entry 0 is reserved for the in-order edge. Out-of-order data uses entry
+       1 only, and an in-order segment is never dropped for lack of an entry.
+     - message model, +test=ooo
+   * - 2
+     - An out-of-order segment starts with the end of one FPDU and a whole
+       second one, and its first marker names a later header. It was taken
+       because it holds a marker, so a length and a CRC field would go out as
+       payload.
+     - serious
+     - An out-of-order range is taken only when its start is located: at the
+       end of a block, in or just after the FPDU in progress, or at the header
+       that its first marker names. Otherwise it is dropped as
+       DROP_NOT_DELINEABLE.
+     - message model, +test=ooo, +test=markers
+   * - 3
+     - A retransmission with new boundaries overlaps an out-of-order fragment.
+       Taken in order, the fragment's bytes enter the CRC twice. Taken as a
+       duplicate, the gap never closes.
+     - serious
+     - Each segment is trimmed to the bytes still missing before any CRC or
+       table update, and only a segment with none missing is a duplicate.
+       TRIMMED reports missing bytes that were not taken.
+     - message model, +test=ooo with overlapping retransmissions
+   * - 4
+     - A set-up issued during the SRAM clear is zeroed when the clear reaches
+       its row. A segment that read the old context writes it back over a
+       newer set-up.
+     - serious
+     - Register operations wait for the clear and enter the control pipeline
+       between segments, and the AHB write ends only when all three rows are
+       written. Core registers answer ERROR until the clear is done.
+     - pipeline model, +test=regs (set-up while the connection's segments
+       stream), +test=resets (set-up during the SRAM clear, set-ups after it)
+   * - 5
+     - A bad back-pointer late in a long in-order segment is found after the
+       segment's first beats have left, so the rule to take or drop a segment
+       whole cannot hold within 22 cycles.
+     - serious
+     - A segment is taken from its first descriptor and the tables. A later
+       marker or length failure is a connection error. Output stops before
+       it, the context becomes not valid and an event is raised.
+     - +test=markers, +test=errors
+   * - 6
+     - Software sets bypass and the core clock switches to the reference while
+       the core runs, so a runt pulse can corrupt credits and pointers. Leaving
+       test mode does the same with scanned values in the PLL controller.
+     - serious
+     - The PLL controller holds the core in reset around every change of
+       bypass, power-down or divider until the new clock is stable. All three
+       resets must be held low across every change of ``test_mode``.
+     - +test=pll (divider, power-down and bypass changes in mid-traffic,
+       resets held across both changes of ``test_mode``)

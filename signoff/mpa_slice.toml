@@ -1,0 +1,66 @@
+# mpa_slice sign-off configuration
+
+include = "signoff/mpa_slice.limits.toml"
+design = "designs/mpa_slice.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/mpa_slice/mpa_slice.v"
+def = "build/mpa_slice/final/mpa_slice.def"
+gds = "build/mpa_slice/final/mpa_slice.gds"
+
+# port budgets of the partition: 0.60 ns outside and 0.40 ns inside the 1.0 ns period
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["in_*", "out_*", "evt_*", "reg_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[mode]]
+name = "func"
+sdc = ["flow/mpa_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/mpa_slice/shift.sdc"]
+
+# ingress-buffer SRAM: the kit ships only a stub
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# PLL, simulated by its model in the top's bench
+[[macro]]
+name = "core_pll"
+lef = "views/core_pll.lef"
+lib = { slow = "views/core_pll_ss.lib", typical = "views/core_pll_tt.lib", fast = "views/core_pll_ff.lib" }
+model = ["rtl/models/core_pll_model.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
