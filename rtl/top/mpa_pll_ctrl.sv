@@ -130,14 +130,16 @@ module mpa_pll_ctrl (
         end
         STATE_DOWN: begin
           settle_count <= settle_count + 1'b1;
+
+          // load the divider and bypass one cycle before power-up
           if (settle_count == SETTLE_CYCLES) begin
             state <= STATE_LOAD;
+            applied_div <= staged_div;
+            applied_bypass <= staged_bypass;
           end
         end
         STATE_LOAD: begin
           state <= STATE_UP;
-          applied_div <= staged_div;
-          applied_bypass <= staged_bypass;
           applied_pwrdn <= staged_pwrdn;
         end
         STATE_UP: begin
