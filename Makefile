@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include $(sort $(wildcard mk/*.mk))
-include tools/flow.mk
+include $(sort $(wildcard tools/*.mk))
 
 .PHONY: help units ci
 
