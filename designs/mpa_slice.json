@@ -70,17 +70,17 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload",
-      "+test=single",
-      "+test=latency",
-      "+test=ooo",
-      "+test=markers",
-      "+test=small",
-      "+test=errors",
-      "+test=backpressure",
-      "+test=regs",
-      "+test=resets",
-      "+test=pll"
+      "+test=workload +ref_period_ns=10",
+      "+test=single +ref_period_ns=10",
+      "+test=latency +ref_period_ns=10",
+      "+test=ooo +ref_period_ns=10",
+      "+test=markers +ref_period_ns=10",
+      "+test=small +ref_period_ns=10",
+      "+test=errors +ref_period_ns=10",
+      "+test=backpressure +ref_period_ns=10",
+      "+test=regs +ref_period_ns=10",
+      "+test=resets +ref_period_ns=10",
+      "+test=pll +ref_period_ns=10"
     ]
   },
   "spec": "doc/plan.rst",
