@@ -17,3 +17,11 @@ help:
 
 # run every unit bench
 units: unit-crc unit-slice unit-top ref-test
+
+# Run the checks of every landing, up to three steps at a time: the two
+# sign-off runs side by side, and the layout steps beside them.
+ci:
+	rm -rf build/ci
+	@status=0; $(MAKE) --no-print-directory -k -j 3 ci-all || status=$$?; \
+	echo "ci: seconds by step"; cat build/ci/times.txt; \
+	if [ $$status -ne 0 ]; then echo "ci: FAILED"; else echo "ci: passed"; fi; exit $$status
