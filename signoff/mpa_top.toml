@@ -4,6 +4,10 @@ include = "signoff/mpa_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# where the slice's views come from; CI points this at its placed slice
+[vars]
+slice_views = "build/flow/mpa_slice/results/asap7/mpa_slice/base"
+
 [files]
 synth = "build/flow/synth/mpa_top/mpa_top.v"
 def = "build/mpa_top/final/mpa_top.def"
@@ -35,9 +39,9 @@ model = ["rtl/models/core_pll_model.sv"]
 
 [[macro]]
 name = "mpa_slice"
-lef = "build/mpa_slice/views/mpa_slice.lef"
-gds = "build/mpa_slice/final/mpa_slice.gds"
-lib = { slow = "build/mpa_slice/views/mpa_slice_ss.lib", typical = "build/mpa_slice/views/mpa_slice_tt.lib", fast = "build/mpa_slice/views/mpa_slice_ff.lib" }
+lef = "$slice_views/mpa_slice.lef"
+gds = "$slice_views/6_final.gds"
+lib = { slow = "$slice_views/mpa_slice_slow.lib", typical = "$slice_views/mpa_slice_typical.lib", fast = "$slice_views/mpa_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
