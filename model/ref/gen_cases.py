@@ -1,5 +1,6 @@
 # Testbench case generator
 
+import copy
 import os
 import random
 import sys
@@ -48,6 +49,7 @@ STEP_PLL_BYPASS = 12
 STEP_TEST_MODE = 13
 STEP_BACKPRESSURE = 14
 STEP_REGISTERS = 15
+STEP_REF_STOP = 17
 
 # figures measured over a window
 FIGURE_INGRESS = 1
@@ -350,6 +352,58 @@ def build_latency():
     return program
 
 
+def directed_unfinished_tail(program, conn):
+    """Three FPDUs with one marker each: an unfinished tail of the FPDU at N is extended to its
+    end, which joins the block after it, and the in-order fill folds it."""
+    rng = program.rng
+    start = 4 * rng.randrange(1 << 28)
+    # the first marker 100 bytes after the first header, then every 512 bytes
+    phase = (start + 100) % 512
+    stream = MpaStream(conn, start, phase, seed=rng.randrange(1 << 30))
+    headers = [stream.add_fpdu(length) for length in (400, 420, 380)]
+    first_marker = start + 100
+    crc0 = headers[1] - 4
+    program.setup(conn, start, phase)
+    steps = ((start, first_marker),                  # in order, N inside the first FPDU
+             (headers[1], headers[2]),               # the header after it, whole FPDU
+             (first_marker + 4, crc0),               # tail fragment that ends before the CRC
+             (first_marker + 4, headers[1]),         # resent: extends the tail up to the block
+             (first_marker, first_marker + 4))       # in order: merge, fold, verdict
+    for first, last in steps:
+        seq, data = stream.segment(first, last)
+        probe = copy.deepcopy(program.model)
+        beats, events = probe.segment(conn, seq, data)
+        assert not any(e.code in range(ref.DROP_DUPLICATE, ref.DROP_MISALIGNED + 1) for e in events), events
+        assert program.send(stream, first, last)
+    assert [(e.code, e.info) for e in events] == [(ref.FPDU_GOOD, headers[0] & 0x1FFFF)], events
+    assert program.send(stream, headers[2], stream.end)
+    program.sync()
+    program.read(conn)
+
+
+def directed_projection(program, slice_index):
+    """Connection A in order, B on the same slice, A in order again, with A's FPDUs running
+    across the boundary of its two segments; the gaps between them swept from 0 to 12 cycles."""
+    rng = program.rng
+    a = new_stream(program, 8 * 240 + slice_index)
+    b = new_stream(program, 8 * 241 + slice_index)
+    a.fill(40 * 200, (14, 150))
+    b.fill(40 * 70, (14, 150))
+    set_up_streams(program, [a, b])
+    for first_gap, second_gap in [(gap, gap) for gap in range(13)] + [(gap, 12 - gap) for gap in range(13)]:
+        n = next_seq(program, a)
+        assert program.send(a, n, n + 128)
+        program.add(IDLE, arg=first_gap)
+        m = next_seq(program, b)
+        assert program.send(b, m, m + 64)
+        program.add(IDLE, arg=second_gap)
+        assert program.send(a, n + 128, n + 192)
+    finish_streams(program, [a, b])
+    program.sync()
+    program.read(a.conn)
+    program.read(b.conn)
+
+
 # out of order, holes, drops
 def build_ooo():
     program = Program("ooo", 104, 600)
@@ -368,6 +422,10 @@ def build_ooo():
     directed_join(program, 8 * 202 + 7)
     directed_entry1(program)
     directed_review_cases(program)
+    for slice_index in range(8):
+        directed_unfinished_tail(program, 8 * 230 + slice_index)
+    for slice_index in (0, 5):
+        directed_projection(program, slice_index)
     # one connection near the top of the sequence space, across the wrap
     wrap = new_stream(program, 8 * 150 + 6, start=(1 << 32) - 3000)
     wrap.fill(9000, (14, 900))
@@ -760,6 +818,20 @@ def build_errors():
     mixed_traffic(program, streams, 200, out_of_order=0.4)
     finish_streams(program, streams)
     program.sync()
+
+    # in-order segments that end just before an FPDU's CRC field, at every word of a 16-byte
+    # group, with the CRC field alone in the next segment: status 3, then the verdict
+    for slice_index in (0, 3):
+        stream = new_stream(program, 8 * 236 + slice_index)
+        for index in range(24):
+            stream.add_fpdu(rng.randint(14, 240), corrupt="crc" if index % 3 == 2 else None)
+        program.setup(stream.conn, stream.start, stream.phase)
+        for header, _, end in stream.fpdus:
+            position = next_seq(program, stream)
+            assert program.send(stream, position, end - 4)
+            assert program.send(stream, end - 4, end)
+        program.sync()
+        program.read(stream.conn)
     return program
 
 
@@ -839,6 +911,31 @@ def build_regs():
     program.sync()
     for stream in background:
         program.read(stream.conn)
+
+    # A set-up that reaches a slice behind queued segments of its connection waits for them:
+    # with the egress stopped, twelve segments are still queued when the request arrives.
+    for round_index, slice_index in enumerate((0, 6)):
+        conn = 8 * (40 + round_index) + slice_index
+        old = new_stream(program, conn)
+        old.fill(12 * 256 + 2000, (14, 400))
+        program.setup(conn, old.start, old.phase)
+        program.step(STEP_BACKPRESSURE, 1 | 0 << 8)
+        for index in range(12):
+            assert program.send(old, old.start + 256 * index, old.start + 256 * (index + 1))
+        program.add(IDLE, arg=40)
+        fresh = MpaStream(conn, old.end + 8192, old.phase, seed=rng.randrange(99))
+        fresh.fill(2000)
+        program.setup(conn, fresh.start, fresh.phase, wait=False)
+        program.add(IDLE, arg=300)
+        program.step(STEP_BACKPRESSURE, 0 | 100 << 8)
+        program.add(AHB_WAIT)
+        position = fresh.start
+        while position < fresh.end:
+            last = min(fresh.end, position + 4 * rng.randint(1, 300))
+            program.send(fresh, position, last)
+            position = last
+        program.sync()
+        program.read(conn)
     return program
 
 
@@ -951,16 +1048,23 @@ def build_pll():
     set_up_streams(program, streams)
     mixed_traffic(program, streams, 15, out_of_order=0.3)
     for step, word, first in ((STEP_PLL_DIVIDER, 8, 40), (STEP_PLL_DIVIDER, 20, 50), (STEP_PLL_DIVIDER, 10, 70),
-                              (STEP_PLL_POWER_DOWN, 0, 100), (STEP_PLL_BYPASS, 1, 130),
+                              (STEP_PLL_POWER_DOWN, 0, 100), (STEP_REF_STOP, 0, 115), (STEP_PLL_BYPASS, 1, 130),
                               (STEP_PLL_BYPASS, 0, 160), (STEP_TEST_MODE, 1, 190),
                               (STEP_TEST_MODE, 0, 220)):
-        program.step(step, word)
+        if step == STEP_REF_STOP:
+            # stop the reference in the middle of a segment
+            reset_traffic(program, streams, 6, STEP_REF_STOP, 0)
+        else:
+            program.step(step, word)
         program.add(FLUSH)
         program.model.reset()
         program.step(STEP_WAIT_READY)
+        if step == STEP_TEST_MODE and word == 1:
+            # the clock gates are enabled in test mode, which is not functional operation: no traffic
+            continue
         streams = fresh_streams(program, 8, first, conns=[s.conn for s in streams])
         set_up_streams(program, streams)
-        slow = step in (STEP_PLL_BYPASS, STEP_TEST_MODE) and word == 1
+        slow = step == STEP_PLL_BYPASS and word == 1
         mixed_traffic(program, streams, 4 if slow else 12, out_of_order=0.3, longest=600)
         if not slow:
             finish_streams(program, streams)

@@ -39,8 +39,8 @@ STATUS_BAD = 2
 STATUS_EVENT = 3
 
 
-# Raised, with no state changed, where the specification leaves a segment's outcome open, so
-# that the case generator can leave that segment out.
+# Raised, with no state changed, for a table state that the specification's rules cannot reach,
+# so that the case generator can leave that segment out.
 class Ambiguous(Exception):
     pass
 
@@ -300,9 +300,10 @@ class Walk:
     def last_byte(self, fpdu, position):
         crc_at = fpdu.crc_position(self.c.phase)
         if crc_at + 4 <= self.end and not self.tail:
-            # a connection error before the CRC field would cut a beat whose status is known
+            # a connection error before the CRC field: status 3, and no verdict follows
             if self.error_before(fpdu, position, crc_at):
-                raise Ambiguous("connection error between the last ULPDU byte and the CRC")
+                self.flush(True, STATUS_EVENT)
+                return
             status = STATUS_GOOD if self.verdict(fpdu) else STATUS_BAD
             self.flush(True, status)
         else:
@@ -399,8 +400,6 @@ class SliceModel:
                 break
             x = inside[0].end
         if q - n > WINDOW_BYTES:
-            if trimmed:
-                raise Ambiguous("trimmed and dropped")
             return drop(DROP_WINDOW)
 
         # the bytes of the range, kept for CRC verdicts
@@ -415,11 +414,10 @@ class SliceModel:
             beats, events, outcome = self._in_order(c, conn_id, p, q, store)
         else:
             beats, events, outcome = self._out_of_order(c, conn_id, seq, p, q, chunk, store)
-        if trimmed:
-            if outcome != "accepted":
-                raise Ambiguous("trimmed segment that is dropped or ends in a connection error")
-            folded = outcome == "accepted" and self._folded
-            events.append(Event(conn_id, TRIMMED, q, swap=folded))
+        # TRIMMED only for a range that was taken and streamed without a connection error,
+        # after the fold's verdict
+        if trimmed and outcome == "accepted":
+            events.append(Event(conn_id, TRIMMED, q))
         self._prune(c)
         return beats, events
 
@@ -472,7 +470,11 @@ class SliceModel:
                     c.state = block.end_state
             else:
                 if c.state is not None:
-                    raise Ambiguous("in-order range reaches a block inside an FPDU")
+                    # the FPDU at q runs past the block's start
+                    c.blocks.insert(0, block)
+                    events.append(Event(conn_id, CONN_ERROR_LENGTH, c.state[0].header))
+                    c.valid = False
+                    return beats, events, "error"
                 c.state = block.end_state
             c.next_seq = block.end
         return beats, events, "accepted"
@@ -496,9 +498,10 @@ class SliceModel:
                 kind = "extend"
                 extended = index
                 if block.end_state is not None:
-                    if block.tail and in_progress is not None and block.end_state[0] is in_progress[0]:
-                        raise Ambiguous("extension of a tail fragment that ends inside its FPDU")
                     start_state = [block.end_state[0], block.end_state[1]]
+                    # an unfinished tail continues from its zero-start CRC
+                    if block.tail and in_progress is not None and block.end_state[0] is in_progress[0]:
+                        tail = True
                 break
         if kind is None and in_progress is not None and p < in_progress_end:
             kind = "tail"
@@ -533,8 +536,7 @@ class SliceModel:
             end_inside = False
         else:
             end_inside = trial_walk.state is not None
-        if touches_end and end_inside and not trial_walk.error:
-            raise Ambiguous("range ends inside an FPDU at the start of a block")
+        join_error = touches_end and end_inside and not trial_walk.error
 
         # pending entry 1: what this range needs, exactly and as known from its descriptor
         holder = None
@@ -559,11 +561,12 @@ class SliceModel:
                 return True
             return False
 
+        # the need is judged from the descriptor and the tables; the exact need is never more
         exact = pending_full(needs_exact)
         early = pending_full(needs_early)
-        if exact != early:
-            raise Ambiguous("pending entry need known only at the end of the range")
-        if exact:
+        if exact and not early:
+            raise Ambiguous("range needs more of the pending row than its descriptor shows")
+        if early:
             return drop(DROP_PENDING_FULL)
 
         # accepted: stream it for real
@@ -574,6 +577,10 @@ class SliceModel:
             c.valid = False
             return walk.beats, walk.events, "error"
         end_state = walk.state
+        if join_error:
+            # the range reaches the next block inside an FPDU
+            c.valid = False
+            return walk.beats, walk.events + [Event(conn_id, CONN_ERROR_LENGTH, end_state[0].header)], "error"
         if tail and end_state is not None and end_state[0] is not in_progress[0]:
             raise Ambiguous("tail range ends inside another FPDU")
         if kind == "extend":

@@ -12,6 +12,7 @@ module core_pll (
   localparam int LOCK_CYCLES = 20;
 
   realtime    last_rise;
+  realtime    last_edge;
   realtime    ref_period;
   realtime    half_period;
   int         locking_cycles;
@@ -21,6 +22,7 @@ module core_pll (
 
   initial begin
     last_rise = 0.0;
+    last_edge = 0.0;
     ref_period = 0.0;
     half_period = 0.0;
     locking_cycles = 0;
@@ -52,6 +54,27 @@ module core_pll (
 
     // the oscillator runs from the second cycle after power-up
     oscillating = !pwrdn && (locking_cycles >= 2) && (ref_period > 0.0);
+  end
+
+  // lose lock when the reference has not toggled for more than two of its periods
+  always @(posedge ref_in or negedge ref_in) begin
+    last_edge = $realtime;
+  end
+
+  always begin
+    if (ref_period > 0.0) begin
+      #(ref_period / 2.0);
+      if ($realtime - last_edge > 2.0 * ref_period && (lock || locking_cycles != 0)) begin
+        lock = 1'b0;
+        locking_cycles = 0;
+        oscillating = 1'b0;
+
+        // the next rise after the gap gives no period
+        last_rise = 0.0;
+      end
+    end else begin
+      @(posedge ref_in);
+    end
   end
 
   // free-running output

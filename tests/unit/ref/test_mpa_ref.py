@@ -250,7 +250,7 @@ def test_case_overlapping_retransmission_is_trimmed():
     assert codes(events) == [(ref.DROP_PENDING_FULL, 2200)]
     beats, events = model.segment(13, *stream.segment(1000, 2500))
     assert codes(events) == [(ref.FPDU_GOOD, 800), (ref.TRIMMED, 2000)]
-    assert events[1].swap
+    # the fold's verdict comes before TRIMMED
     assert all(b.fpdu_seq == 800 for b in beats)
     assert sum(len(b.data) for b in beats) == 1000 - 4 * ref.markers_in(1000, 2000, phase)
     assert model.read(13)[0] == 2200
@@ -353,6 +353,44 @@ def test_random_streams_round_trip():
                 assert got[(header & ref.MASK32, offset)] == ref.payload_byte(20 + seed, header, offset)
             key = header & ref.MASK32
             assert verdicts.get(key, verdicts.get(key & 0x1FFFF)) == 1, (seed, header)
+
+
+def test_unfinished_tail_extended_and_folded():
+    # markers 100 bytes after the first header and every 512 bytes, one inside each FPDU
+    start = 4000
+    phase = (start + 100) % 512
+    stream = MpaStream(31, start, phase)
+    headers = [stream.add_fpdu(length) for length in (400, 420, 380)]
+    marker = start + 100
+    model = SliceModel()
+    model.setup(31, start, phase)
+    beats, events = model.segment(31, *stream.segment(start, marker))
+    assert events == [] and not beats[-1].last
+    beats, events = model.segment(31, *stream.segment(headers[1], headers[2]))
+    assert events == [] and beats[-1].last and beats[-1].status == ref.STATUS_GOOD
+    # a tail fragment that ends before the CRC field, then resent up to the block after it
+    beats, events = model.segment(31, *stream.segment(marker + 4, headers[1] - 4))
+    assert events == [] and beats[-1].last and beats[-1].status == ref.STATUS_EVENT
+    beats, events = model.segment(31, *stream.segment(marker + 4, headers[1]))
+    assert beats == [] and events == []
+    beats, events = model.segment(31, *stream.segment(marker, marker + 4))
+    assert beats == [] and codes(events) == [(ref.FPDU_GOOD, headers[0])]
+    assert model.read(31)[0] == headers[2]
+
+
+def test_trimmed_segment_that_is_dropped_has_no_trimmed_event():
+    stream = MpaStream(32, 8000, 0)
+    stream.fill(20000, (1000, 2000))
+    model = SliceModel()
+    model.setup(32, 8000, 0)
+    fpdus = [f for f in stream.fpdus if f[0] > 9000]
+    header, _, end = fpdus[0]
+    # the block: an FPDU located by its own marker
+    beats, events = model.segment(32, *stream.segment(header, end))
+    assert events == [] and beats
+    # from inside the FPDU before it, across the block and past its end: not delineable
+    beats, events = model.segment(32, *stream.segment(header - 400, fpdus[1][2]))
+    assert beats == [] and codes(events) == [(ref.DROP_NOT_DELINEABLE, header - 400)]
 
 
 def main():
