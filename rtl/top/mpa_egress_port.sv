@@ -7,7 +7,7 @@ module mpa_egress_port
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           test_mode,
+  input  logic                           scan_en,
 
   // last station
   input  logic                           west_valid,
@@ -46,7 +46,7 @@ module mpa_egress_port
   ) u_skid (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .push      (skid_push),
     .push_data (west_beat),
     .pop       (skid_pop),
@@ -71,7 +71,7 @@ module mpa_egress_port
   mpa_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (load && (skid_not_empty || west_valid)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
 

@@ -9,7 +9,7 @@ module mpa_egress_station
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           test_mode,
+  input  logic                           scan_en,
 
   // station to the west
   input  logic                           west_valid,
@@ -58,7 +58,7 @@ module mpa_egress_station
     ) u_west_fifo (
       .clk       (clk),
       .rst_n     (rst_n),
-      .test_mode (test_mode),
+      .scan_en (scan_en),
       .push      (west_valid),
       .push_data (west_beat),
       .pop       (send && grant[WEST]),
@@ -74,7 +74,7 @@ module mpa_egress_station
   ) u_north_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .push      (north_out_valid),
     .push_data ({north_out_desc, north_out_data}),
     .pop       (send && grant[NORTH]),
@@ -88,7 +88,7 @@ module mpa_egress_station
   ) u_south_fifo (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .scan_en (scan_en),
     .push      (south_out_valid),
     .push_data ({south_out_desc, south_out_data}),
     .pop       (send && grant[SOUTH]),

@@ -5,7 +5,7 @@ module mpa_event_merge
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  test_mode,
+  input  logic                  scan_en,
 
   // slices
   input  logic [SLICES-1:0]     slice_evt_valid,
@@ -33,7 +33,7 @@ module mpa_event_merge
     ) u_fifo (
       .clk       (clk),
       .rst_n     (rst_n),
-      .test_mode (test_mode),
+      .scan_en (scan_en),
       .push      (slice_evt_valid[slice]),
       .push_data (slice_evt_data[slice]),
       .pop       (take && grant[slice]),

@@ -6,7 +6,7 @@ module mpa_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -31,7 +31,7 @@ module mpa_fifo #(
     mpa_clock_gate u_gate (
       .clk         (clk),
       .enable      (push && (write_pointer == POINTER_BITS'(entry))),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 

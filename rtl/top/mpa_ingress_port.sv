@@ -5,7 +5,7 @@ module mpa_ingress_port
 (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           test_mode,
+  input  logic                           scan_en,
 
   input  logic                           in_valid,
   output logic                           in_ready,
@@ -82,14 +82,14 @@ module mpa_ingress_port
   mpa_clock_gate u_head_gate (
     .clk         (clk),
     .enable      ((pop || !head_valid) && (skid_valid || push)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   mpa_clock_gate u_skid_gate (
     .clk         (clk),
     .enable      (push && head_valid && !pop),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
 

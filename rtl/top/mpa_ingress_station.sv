@@ -7,7 +7,7 @@ module mpa_ingress_station
 ) (
   input  logic                           clk,
   input  logic                           rst_n,
-  input  logic                           test_mode,
+  input  logic                           scan_en,
 
   // bus from the west
   input  logic [SLICES-1:0]              west_valid,
@@ -57,7 +57,7 @@ module mpa_ingress_station
   mpa_clock_gate u_beat_gate (
     .clk         (clk),
     .enable      ((west_valid & REACH) != '0),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
 

@@ -170,7 +170,7 @@ module mpa_top
   mpa_ingress_port u_ingress_port (
     .clk           (core_clk),
     .rst_n         (column_reset_n[0]),
-    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
     .in_data       (in_data),
@@ -192,7 +192,7 @@ module mpa_top
     ) u_ingress_station (
       .clk             (core_clk),
       .rst_n           (column_reset_n[column]),
-      .test_mode       (test_mode),
+      .scan_en         (scan_en),
       .west_valid      (ingress_valid[column]),
       .west_beat       (ingress_beat[column]),
       .east_valid      (ingress_valid[column+1]),
@@ -212,7 +212,7 @@ module mpa_top
     ) u_egress_station (
       .clk              (core_clk),
       .rst_n            (column_reset_n[column]),
-      .test_mode        (test_mode),
+      .scan_en          (scan_en),
       .west_valid       (egress_valid[column]),
       .west_beat        (egress_beat[column]),
       .west_credit      (egress_credit[column]),
@@ -234,7 +234,7 @@ module mpa_top
   mpa_egress_port u_egress_port (
     .clk         (core_clk),
     .rst_n       (column_reset_n[COLUMNS-1]),
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .west_valid  (egress_valid[COLUMNS]),
     .west_beat   (egress_beat[COLUMNS]),
     .west_credit (egress_credit[COLUMNS]),
@@ -247,7 +247,7 @@ module mpa_top
   mpa_event_merge u_event_merge (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .slice_evt_valid  (slice_evt_valid),
     .slice_evt_data   (slice_evt_data),
     .slice_evt_credit (slice_evt_credit),
