@@ -78,8 +78,8 @@ Test mode
 ---------
 
 ``test_mode`` at 1 bypasses the PLL and powers it down, so ``ref_clk`` clocks
-the core at 100 MHz for scan shift. It also enables the clock gates and takes
-each domain's reset straight from its port. Hold all three resets low across
+the core at 100 MHz for scan shift. It also takes each domain's reset straight
+from its port, and ``scan_en`` opens the clock gates while the chains shift. Hold all three resets low across
 every change of ``test_mode``, into and out of test mode, so that no scanned
 value reaches the running PLL or the core. Keep ``test_mode`` and ``scan_en`` at
 0 in functional operation.

@@ -738,8 +738,8 @@ Test and scan
 
 ``test_mode`` and ``scan_en`` are 0 in functional operation. With ``test_mode``
 at 1 the PLL is bypassed and powered down with its divider pins at 10, so
-``ref_clk`` clocks the core domain. The clock gates are enabled and each
-domain's reset comes straight from its port. Hold all three resets low across
+``ref_clk`` clocks the core domain. Each domain's reset comes straight from
+its port, and ``scan_en`` at 1 opens every clock gate for shifting. Hold all three resets low across
 every change of ``test_mode``.
 
 Scan chains 0 to 3 are the top's own. Chain ``4 + 8s + c`` is chain ``c`` of

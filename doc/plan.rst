@@ -969,8 +969,10 @@ modes. The slice's clock port is ``clk`` and its constraints call the clock
 
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and
 ``scan_en`` are 1, the PLL is bypassed so that ``ref_clk`` clocks the core
-domain, the clock gates are enabled through their test pin and each domain's
-reset comes straight from its port. No chain mixes clocks without a lockup
+domain, ``scan_en`` opens every clock gate through its test pin and each
+domain's reset comes straight from its port. With ``test_mode`` at 1 and
+``scan_en`` at 0 the gates work as in functional operation, so a capture
+cycle loads only the registers that the function would load. No chain mixes clocks without a lockup
 latch.
 
 Resets
@@ -1401,14 +1403,19 @@ connection. Each run is selected with ``+test=NAME``.
        each cycle of a register transfer, random start states, and an access
        in the first cycle after each reset.
    * - pll
-     - Divider changes, power-down and relock, bypass on and off, and
-       ``test_mode`` on and off with all resets held low across each change,
-       all during traffic.
+     - Divider changes, power-down and relock and bypass on and off during
+       traffic, ``ref_clk`` stopped in mid-segment (the core is held in reset
+       at once, ``in_ready`` stays low until the reference returns and lock
+       qualifies again), and ``test_mode`` on and off with all resets held low
+       across each change.
 
 The testbench cannot see the marker decision's cycle, which an assertion in the
-marker locator checks, or the length of a fold's stall. It does not stop
-``ref_clk``, because the PLL's model keeps lock without it, and it does not
-drive scan.
+marker locator checks, or the length of a fold's stall. It does not drive
+scan. The PLL's model drops lock when its reference has not toggled for two
+reference periods. The ooo run also carries the message model's
+tail-extension sequence and the pipeline model's two-connection sequences
+with gaps of 0 to 12 cycles, and the regs run a set-up queued behind twelve
+segments of its connection.
 
 Outside the testbench, the message model and the pipeline model check the
 protocol, a four-state simulation of the top from reset checks that no control
