@@ -7,8 +7,8 @@ export DESIGN_DIR = $(PROJECT_DIR)/flow/mpa_slice
 
 # netlist and constraints, named by the project's make include
 export SYNTH_NETLIST_FILES = $(SLICE_NETLIST)
-export SDC_FILE = $(DESIGN_DIR)/func.sdc
-export LEVEL_SDC = $(DESIGN_DIR)/func.sdc
+export SDC_FILE = $(DESIGN_DIR)/layout.sdc
+export LEVEL_SDC = $(DESIGN_DIR)/layout.sdc
 
 # libraries: three thresholds, SRAM views in both corners
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -24,7 +24,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # DFFHQx4 has no scan twin. The platform sets this list, so it is overridden.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# Scan flops are free here, so that repair can size them once swapped in, and
+# so are the delay cells HB*xp67, which the platform's *xp* would bar, for
+# hold repair at the SRAM inputs and along the scan chains.
+SMALL_CELLS = A2O AOI O2A OAI INV HA MAJI NAND NOR XNOR XOR
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach cell,$(SMALL_CELLS),$(cell)*xp*_ASAP7*) ICG* DFFHQx4_ASAP7*
 
 # Outline from the first synthesis: 8,265 um2 of cells and 6,623 um2 of SRAMs
 # fill 56% of a 218.7 x 121.5 um core (4,050 sites by 450 rows, 1.8:1).
@@ -44,6 +48,24 @@ export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
 
+# Scan: flops are swapped for scan flops after the floorplan and stitched
+# into eight chains by their places after the first global placement.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/hooks/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/scan_stitch.tcl
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+export SCAN_CHAINS = 8
+export SCAN_BAND_UM = 1.5
+export SCAN_MUX_CELL = AO22x1_ASAP7_75t_R
+export SCAN_INVERTER_CELL = INVx2_ASAP7_75t_R
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_R
+export SCAN_CHAIN_LIST = $(RESULTS_DIR)/scan_chains.txt
+
+# Once the clock tree stands, the chains are reordered so that neighbours
+# share a clock leaf where they can.
+export SCAN_REORDER_TCL = $(PROJECT_DIR)/flow/hooks/scan_reorder.tcl
+
 # placement
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
@@ -52,8 +74,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Repair leaves 6 ps of hold for flat timing across the hierarchy; the
 # clock-tree hook adds 15 ps more at the SRAMs.
 export HOLD_SLACK_MARGIN = 6
-export SETUP_SLACK_MARGIN = 0
+# Setup repair aims 20 ps past the period, a reserve for flat timing across
+# the hierarchy; at global route it also came out with fewer cells than at 0.
+export SETUP_SLACK_MARGIN = 20
 
-# clock tree: the constraints are read again once it is built, then repaired
+# Clock tree: wires estimated on M5, SRAM clock pins held off the tree and
+# hung on the register tree after it; the constraints are then read again
+# and timing repaired.
+export CLOCK_WIRE_LAYER = M5
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts_repair.tcl
