@@ -51,11 +51,9 @@ $(SLICE_RESULTS)/1_synth.odb: $(SLICE_NETLIST)
 	mkdir -p $(SLICE_WORK)
 	$(SLICE_FLOW) synth
 
-floorplan-slice: $(SLICE_RESULTS)/1_synth.odb
-	$(SLICE_FLOW) $(SLICE_SYNTH_DONE) floorplan
+floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 
-place-slice: $(SLICE_RESULTS)/1_synth.odb
-	$(SLICE_FLOW) $(SLICE_SYNTH_DONE) place
+place-slice: $(SLICE_RESULTS)/3_place.odb
 
 # placed layout as DEF, its picture and the floorplan check
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -174,6 +172,70 @@ report-top: $(TOP_RESULTS)/3_place.odb
 	grep -E "^(worst slack|tns)" $(TOP_WORK)/placed_timing.log
 	grep -E "GRT-9041|routable" $(TOP_WORK)/congestion_place.log
 
-.PHONY: cts-slice
-cts-slice: $(SLICE_RESULTS)/1_synth.odb
-	$(SLICE_FLOW) $(SLICE_SYNTH_DONE) cts
+# Slice from placement to GDS. The flow's own make follows only its
+# databases, so each stage also has a list of its scripts' checksums and its
+# settings, which changes only when their content does; a stage starts again
+# when its input database or that list is newer than its result.
+SLICE_CTS_ARGS := -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 40 -max_slew 50
+SLICE_STAGE_FLOW = $(SLICE_FLOW) CTS_ARGS='$(SLICE_CTS_ARGS)' $(SLICE_SYNTH_DONE)
+SLICE_STAMPS := $(SLICE_WORK)/stamps
+
+SLICE_INPUTS_floorplan := flow/mpa_slice/config.mk flow/mpa_slice/layout.sdc flow/mpa_slice/func.sdc \
+  flow/mpa_slice/pins.tcl flow/mpa_slice/macros.tcl flow/mpa_slice/pdn.tcl flow/hooks/scan_swap.tcl
+SLICE_INPUTS_place := flow/hooks/scan_stitch.tcl
+SLICE_INPUTS_cts := flow/hooks/cts_prepare.tcl flow/hooks/cts_repair.tcl flow/hooks/scan_reorder.tcl
+SLICE_SETTINGS_cts := $(SLICE_CTS_ARGS)
+SLICE_INPUTS_route :=
+
+$(SLICE_STAMPS)/%.sum: FORCE
+	@mkdir -p $(dir $@)
+	@{ md5sum $(SLICE_INPUTS_$*) /dev/null; echo '$(SLICE_SETTINGS_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_STAMPS)/floorplan.sum
+	$(SLICE_STAGE_FLOW) do-floorplan
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_STAMPS)/place.sum
+	$(SLICE_STAGE_FLOW) do-place
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/cts.sum
+	$(SLICE_STAGE_FLOW) do-cts
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route.sum
+	$(SLICE_STAGE_FLOW) do-route
+
+# final database, its DEF for sign-off and the GDS
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_STAGE_FLOW) do-finish do-gds
+
+.PHONY: cts-slice route-slice gds-slice
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+route-slice: $(SLICE_RESULTS)/5_route.odb
+gds-slice: $(SLICE_RESULTS)/6_final.gds
+
+# Hand-off views of the routed slice: its LEF, and Liberty at the slow,
+# typical and fast corners, each in a session of its own from the final
+# layout and an SDC without the driving cells, with the budgets as SDC.
+SLICE_VIEWS := $(SLICE_WORK)/views
+SLICE_VIEW_CORNERS := slow typical fast
+
+$(SLICE_VIEWS)/mpa_slice.lef: $(SLICE_RESULTS)/6_final.gds
+	mkdir -p $(SLICE_VIEWS)
+	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_views.odb
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_views.spef
+	grep -v '^set_driving_cell' $(SLICE_RESULTS)/6_final.sdc > $(SLICE_RESULTS)/6_views.sdc
+	for corner in $(SLICE_VIEW_CORNERS); do \
+	  $(SLICE_FLOW) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract > $(SLICE_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+	  cp $(SLICE_RESULTS)/mpa_slice_$$corner.lib $(SLICE_VIEWS)/; \
+	done
+	cp $(SLICE_RESULTS)/6_views.sdc $(SLICE_VIEWS)/mpa_slice_budgets.sdc
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/scan_chains.txt $(SLICE_VIEWS)/
+	cp $(SLICE_RESULTS)/mpa_slice.lef $@
+
+.PHONY: views-slice
+views-slice: $(SLICE_VIEWS)/mpa_slice.lef
