@@ -1,0 +1,578 @@
+====
+Runs
+====
+
+The runs below took ``mpa_slice`` from its first synthesis to a routed layout
+that passes the sign-off command's slack, electrical and clock checks, and
+``mpa_top`` from its first floorplan to a placement that meets timing on the
+slice's placed abstract. They also include the runs of the protocol models, the
+testbench and the mutant checks. Every run was made on 2026-12-25, and the
+times are UTC. The record named in the last table gives the cause, fix and
+figures of each run that decided something.
+
+Reading the table
+=================
+
+Setup figures are taken at the slow corner (SS, 0.63 V, 100 C) with the
+constraints' 5% derates and 30 ps of setup uncertainty. Hold figures are taken
+at the fast corner. Up to detailed placement the clocks are ideal and hold has
+not been repaired yet, so hold figures of placement runs are those before
+repair.
+
+WNS is the worst setup slack with its sign, so a positive value is the margin of
+the worst path. TNS sums the negative slacks. Overflow is the final overflow of
+global placement for placement runs and the number of gcell edges over their
+adjusted capacity after global route for routed runs. The cells column counts
+standard cells, logic first and then the tap and end cells where they were
+counted. Area
+is the total in um², SRAMs included, and at the top the slices and the PLL too.
+
+A blank cell is a figure that was not measured in that run. No blank stands for
+zero. Figures marked (est.) come from a worst path that starts or ends at an
+SRAM. The SRAMs have a single typical Liberty view, which the constraints derate
+by 10% instead of 5%, so timing through them is an estimate.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 8 20 7 7 8 6 5 14 8
+
+   * - Run
+     - Time
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um²)
+   * - S0-8
+     - 00:29
+     - slice
+     - synthesis, 8 bytes
+     -
+     -
+     -
+     -
+     -
+     - 65,043
+     - 16,129
+   * - S0-12
+     - 00:29
+     - slice
+     - synthesis, 12 bytes
+     -
+     -
+     -
+     -
+     -
+     - 69,396
+     - 16,485
+   * - S0-16
+     - 00:29
+     - slice
+     - synthesis, 16 bytes
+     -
+     -
+     -
+     -
+     -
+     - 69,569
+     - 16,667
+   * - P1
+     - 00:31
+     - slice
+     - detailed placement
+     - +41.9
+     - 0
+     - -6.75 (est.)
+     - 0.0994
+     -
+     - 77,747 + 3,173
+     - 17,433
+   * - S1
+     - 00:35
+     - slice
+     - synthesis with clock gates
+     - 0 (synthesis estimate)
+     -
+     -
+     -
+     -
+     - 45,247
+     - 14,740
+   * - P3
+     - 00:36
+     - slice
+     - detailed placement
+     - +41.8
+     - 0
+     - -20.3 (est.)
+     - 0.0992
+     -
+     - 49,643 + 2,916
+     - 15,297
+   * - T1a
+     - 00:40 to 00:46
+     - top
+     - detailed placement
+     - -141.4
+     - -312
+     - -5.5
+     -
+     -
+     -
+     -
+   * - T1b
+     - 00:40 to 00:46
+     - top
+     - detailed placement
+     - -32.6
+     - -82.7
+     - -5.6
+     -
+     -
+     - 62,634
+     - 230,859
+   * - C1
+     - 00:47
+     - slice
+     - clock tree and repair, trial
+     - +13.2
+     - 0
+     - +8.5
+     -
+     -
+     -
+     -
+   * - P4
+     - 00:48 to 00:51
+     - slice
+     - detailed placement
+     - +43.8
+     - 0
+     - -5.1
+     - 0.0995
+     -
+     - 47,115 + 2,916
+     - 14,764
+   * - T2
+     - 00:51 to 00:53
+     - top
+     - detailed placement
+     - -16.9
+     - -18.3
+     - -5.6
+     -
+     -
+     - 65,202 + 12,125
+     - 231,081
+   * - P5
+     - 00:53 to 00:56
+     - slice
+     - detailed placement
+     - +63.5
+     - 0
+     - -20.2
+     -
+     -
+     -
+     -
+   * - T3
+     - 00:53 to 00:56
+     - top
+     - detailed placement
+     - -51.0
+     - -55.1
+     - -5.5
+     -
+     -
+     -
+     -
+   * - E1a
+     - 00:56 to 00:58
+     - slice
+     - early sign-off, failed in sdc
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - P6
+     - 00:57 to 01:01
+     - slice
+     - detailed placement
+     - +59.1
+     - 0
+     - -20.7
+     -
+     -
+     - 48,785
+     - 15,064
+   * - T4
+     - 00:57 to 01:01
+     - top
+     - detailed placement
+     - +12.9
+     - 0
+     - -5.8
+     -
+     -
+     - 62,081
+     -
+   * - E1b
+     - 00:58 to 01:00
+     - slice
+     - early sign-off with port budgets, passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - S2-8
+     - 00:59
+     - slice
+     - synthesis with clock gates, 8 bytes
+     -
+     -
+     -
+     -
+     -
+     - 41,344
+     - 13,940
+   * - S2-12
+     - 00:59
+     - slice
+     - synthesis with clock gates, 12 bytes
+     -
+     -
+     -
+     -
+     -
+     - 42,736
+     - 14,195
+   * - S2-16
+     - 00:59
+     - slice
+     - synthesis with clock gates, 16 bytes
+     -
+     -
+     -
+     -
+     -
+     - 44,212
+     - 14,484
+   * - BN1
+     - 01:00
+     - top
+     - testbench and coverage, passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - E1c
+     - 01:06 to 01:11
+     - top
+     - early sign-off, passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - P7
+     - 01:12 to 01:16
+     - slice
+     - detailed placement
+     - +67.4
+     - 0
+     - -18.5
+     -
+     -
+     -
+     -
+   * - T5
+     - 01:12 to 01:16
+     - top
+     - detailed placement
+     - +7.9
+     - 0
+     - -5.5
+     -
+     -
+     -
+     -
+   * - MC1
+     - before 01:19
+     - models
+     - message and pipeline models, no error
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - MU1
+     - 01:20 to 01:25
+     - slice
+     - mutants, passed, 26 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R1
+     - 01:21 to 01:40
+     - top
+     - clock tree trials on the slice's placed abstract
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - B1
+     - 01:23
+     - slice
+     - detailed placement with scan
+     - -58.3
+     - -58.3
+     - -1.6 (est.)
+     -
+     -
+     -
+     -
+   * - B2
+     - 01:26
+     - slice
+     - clock tree and repair
+     - +19.9
+     -
+     -
+     -
+     -
+     - 65,174
+     -
+   * - B3
+     - 01:28
+     - slice
+     - clock tree and repair
+     - +21.2
+     -
+     -
+     -
+     -
+     - 59,463
+     -
+   * - B4
+     - 01:32
+     - slice
+     - clock tree and repair
+     -
+     -
+     -
+     -
+     -
+     - 56,816
+     -
+   * - B5
+     - 01:34 to 01:37
+     - slice
+     - routed, extracted
+     - +40.7
+     - 0
+     - +6.6
+     - 16
+     - 0
+     - 55,724 + 2,916
+     - 16,902
+   * - SO1
+     - 01:36 to 01:54
+     - slice
+     - sign-off slack, electrical, clocks on B5, passed
+     - +43.4
+     - 0
+     - +6.5
+     -
+     -
+     -
+     -
+   * - MU2
+     - 01:42 to 01:50
+     - top
+     - mutants, failed, 25 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - B6
+     - 01:56
+     - slice
+     - routed, extracted
+     - +32.3
+     - 0
+     - +5.0
+     -
+     - 0
+     - 55,268 + 2,916
+     - 16,873
+   * - B7
+     - 01:59
+     - slice
+     - routed, extracted
+     - +11.5
+     - 0
+     - +4.0
+     - 17
+     - 0
+     - 54,944 + 2,916
+     - 16,850
+   * - SO2
+     - 02:01 to 02:20
+     - slice
+     - sign-off slack, electrical, clocks on B7, passed
+     - +23.6
+     - 0
+     - +5.6
+     -
+     -
+     -
+     -
+   * - MU3
+     - 02:13 to 02:22
+     - top
+     - mutants, passed, 26 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - B8
+     - 02:26
+     - slice
+     - routed, extracted
+     - +47.8
+     - 0
+     - +7.0
+     - 27
+     - 0
+     - 54,963 + 2,916
+     - 16,871
+   * - SO3
+     - 02:27 to 02:46
+     - slice
+     - sign-off slack, electrical, clocks on B8, passed
+     - +55.8
+     - 0
+     - +6.8
+     -
+     -
+     -
+     -
+   * - MU4
+     - 02:27 to 02:32
+     - slice
+     - mutants, passed, 27 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - MU5
+     - 02:36 to 02:46
+     - top
+     - mutants, passed, 26 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
+area from the SRAMs' Liberty. The routed rows take their figures from the final
+timing report of the flow, which is computed on extracted parasitics, and the
+SO rows from the sign-off command, whose hold figure is the worst of the three
+corners. The hold figures of B5 to B8 and SO1 to SO3 include the SRAM inputs,
+whose margin is an estimate, although none of the worst paths named in the
+records ends at an SRAM.
+
+Records
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Record
+     - Runs
+     - What it decided
+   * - `S0-width-and-clock-gating.rst <S0-width-and-clock-gating.rst>`_
+     - S0, S1, S2
+     - Inferred clock gates in the slice's synthesis, which took the slice
+       from 69,569 to 45,247 cells.
+   * - `P1-slice-outline.rst <P1-slice-outline.rst>`_
+     - P1, P3 to P7
+     - The slice's outline, derived again from the gated netlist.
+   * - `T1-top-reset-release.rst <T1-top-reset-release.rst>`_
+     - T1 to T5
+     - The top's floorplan, and a register stage per column on the core
+       reset release.
+   * - `E1-early-signoff.rst <E1-early-signoff.rst>`_
+     - E1a, E1b, E1c
+     - The SRAMs' early check derate and an input delay on the PLL's lock
+       taken out of the constraints, and the slice's port budgets.
+   * - `MC1-protocol-models.rst <MC1-protocol-models.rst>`_
+     - MC1
+     - The rules of segment processing and of the control pipeline that the
+       counterexamples gave.
+   * - `BN1-bench-faults.rst <BN1-bench-faults.rst>`_
+     - BN1 and the testbench runs before it
+     - Three RTL faults found and fixed.
+   * - `MU1-mutants.rst <MU1-mutants.rst>`_
+     - MU1 to MU5
+     - A register wait-state check in the testbench, which brought the top
+       over the mutant bar.
+   * - `B1-slice-scan-and-clock-tree.rst <B1-slice-scan-and-clock-tree.rst>`_
+     - C1, B1 to B4
+     - Scan insertion, the slice's clock tree settings, the SRAM clock buffers
+       and the chain order by clock leaf.
+   * - `B5-slice-first-route.rst <B5-slice-first-route.rst>`_
+     - B5, SO1
+     - The slice routes with no DRC violation and passes sign-off timing.
+   * - `B6-slice-hold-and-sram-clocks.rst <B6-slice-hold-and-sram-clocks.rst>`_
+     - B6, B7, SO2
+     - Hold repaired once at global route, and each SRAM clock fed from the
+       tree level that matches its registers.
+   * - `B8-slice-setup-margin.rst <B8-slice-setup-margin.rst>`_
+     - B8, SO3
+     - Setup repair aims 20 ps past the period. This is the slice's final
+       layout.
+   * - `R1-top-clock-tree.rst <R1-top-clock-tree.rst>`_
+     - R1
+     - The top's clock tree waits for the routed slice view, and a PLL arc
+       exception that zeroed every delay was taken out of the constraints.
