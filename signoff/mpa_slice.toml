@@ -6,8 +6,8 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/mpa_slice/mpa_slice.v"
-def = "build/mpa_slice/final/mpa_slice.def"
-gds = "build/mpa_slice/final/mpa_slice.gds"
+def = "build/flow/mpa_slice/results/asap7/mpa_slice/base/6_final.def"
+gds = "build/flow/mpa_slice/results/asap7/mpa_slice/base/6_final.gds"
 
 # port budgets of the partition: 0.60 ns outside and 0.40 ns inside the 1.0 ns period
 [[timing.port]]
@@ -58,6 +58,12 @@ name = "core_pll"
 lef = "views/core_pll.lef"
 lib = { slow = "views/core_pll_ss.lib", typical = "views/core_pll_tt.lib", fast = "views/core_pll_ff.lib" }
 model = ["rtl/models/core_pll_model.sv"]
+
+# per-beat fields that the slice has no use for
+[[allow]]
+what = "unread_input"
+names = ["in_desc[43]", "in_desc[44]", "in_desc[45]", "in_desc[46]", "in_desc[47]", "in_desc[48]", "in_desc[50]"]
+reason = "the slice counts each segment's bytes from the length on its first beat, so the per-beat byte count and last flag are not needed"
 
 [[inserted]]
 hold = { scan_en = 0 }
