@@ -19,9 +19,16 @@ help:
 units: unit-crc unit-slice unit-top ref-test
 
 # Run the checks of every landing, up to three steps at a time: the two
-# sign-off runs side by side, and the layout steps beside them.
+# sign-off runs side by side, and the layout steps beside them. The last
+# line counts the steps; a step that never ran counts as failed.
 ci:
 	rm -rf build/ci
 	@status=0; $(MAKE) --no-print-directory -k -j 3 ci-all || status=$$?; \
-	echo "ci: seconds by step"; cat build/ci/times.txt; \
-	if [ $$status -ne 0 ]; then echo "ci: FAILED"; else echo "ci: passed"; fi; exit $$status
+	echo "ci: seconds by step"; touch build/ci/times.txt; cat build/ci/times.txt; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if grep -qx "$$step [0-9]*" build/ci/times.txt; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); grep -q "^$$step " build/ci/times.txt || echo "ci: $$step did not run"; fi; \
+	done; \
+	if [ $$failed -eq 0 ] && [ $$status -ne 0 ]; then failed=1; echo "ci: make failed outside the steps"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]

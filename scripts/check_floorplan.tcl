@@ -172,27 +172,139 @@ proc pin_edge {pin_box} {
   return inside
 }
 
-# Count scan cells and trace the chains from the scan_in ports.
-proc scan_chains {} {
-  set scan_cells 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-      incr scan_cells
+# Return the driving pin of a net, or NULL.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
-  set chains 0
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {![string match scan_in* [$bterm getName]]} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
+  return NULL
+}
+
+# Return the output pin of an instance, or NULL.
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Find the scan cells: each scan flop takes its chain on SI, each flop with
+# an asynchronous reset on B1 of the multiplexer in front of its D. Fill
+# chain_cell (the pin that takes the chain, to its flop) and return the
+# scan cells and the flops that are none.
+proc find_scan_cells {} {
+  global chain_cell
+  array unset chain_cell
+
+  # the scan enable's nets, through buffers and inverters
+  set enable_nets [dict create]
+  set port [[ord::get_db_block] findBTerm scan_en]
+  set nets [expr {$port eq "NULL" || [$port getNet] eq "NULL" ? {} : [list [$port getNet]]}]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    dict set enable_nets $net 1
     foreach iterm [$net getITerms] {
-      if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-        incr chains
-        break
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        set output [output_pin $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL" && ![dict exists $enable_nets [$output getNet]]} {
+          lappend nets [$output getNet]
+        }
       }
     }
   }
-  return [list $scan_cells $chains]
+
+  set scan_cells {}
+  set plain_flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      set chain_cell([$inst findITerm SI]) $inst
+      lappend scan_cells $inst
+    } elseif {[string match DFF* $master]} {
+      set data [[$inst findITerm D] getNet]
+      set mux [expr {$data eq "NULL" ? "NULL" : [net_driver $data]}]
+      if {$mux ne "NULL" && [string match AO22* [[[$mux getInst] getMaster] getName]]
+          && [dict exists $enable_nets [[[$mux getInst] findITerm B2] getNet]]} {
+        set chain_cell([[$mux getInst] findITerm B1]) $inst
+        lappend scan_cells $inst
+      } else {
+        lappend plain_flops $inst
+      }
+    }
+  }
+  return [list $scan_cells $plain_flops]
+}
+
+# Return what a net reaches through buffers and inverters: the scan cells
+# whose chain pins it drives and the scan outputs.
+proc chain_loads {net} {
+  global chain_cell
+  set found {}
+  set nets [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    set net [lindex $nets $index]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[info exists chain_cell($iterm)]} {
+        lappend found [list cell $chain_cell($iterm) [$chain_cell($iterm) getName]]
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        set output [output_pin $inst]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out\[*} [$bterm getName]]} {
+        lappend found [list port [$bterm getName] [$bterm getName]]
+      }
+    }
+  }
+  return $found
+}
+
+# Trace chain i from scan_in[i], link by link, to scan_out[i]. Return the
+# names of its cells and the fault that ended it, or none.
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    return [list {} "no net on scan_in\[$chain\]"]
+  }
+  set names {}
+  set seen [dict create]
+  set net [$port getNet]
+  while 1 {
+    set loads [chain_loads $net]
+    if {[llength $loads] != 1} {
+      return [list $names "[llength $loads] chain loads on [$net getName]: [lmap load [lrange $loads 0 3] {lindex $load 2}]"]
+    }
+    lassign [lindex $loads 0] kind load
+    if {$kind eq "port"} {
+      if {$load ne "scan_out\[$chain\]"} {
+        return [list $names "ends at $load"]
+      }
+      return [list $names none]
+    }
+    if {[dict exists $seen $load]} {
+      return [list $names "loops back to [$load getName]"]
+    }
+    dict set seen $load 1
+    lappend names [$load getName]
+    set output [output_pin $load]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      return [list $names "[$load getName] drives nothing"]
+    }
+    set net [$output getNet]
+  }
 }
 
 # utilization, cells and SRAMs over the core
@@ -262,7 +374,9 @@ if {$level eq "mpa_slice"} {
     }
   }
 
-  # keep-outs: no cell in an SRAM's halo
+  # Keep-outs: no cell in an SRAM's halo. Global placement still leaves
+  # cells there, which detailed placement clears, so this check wants the
+  # detailed placement or a later stage.
   foreach inst $macros {
     set near [cells_near [box_um [$inst getBBox]] $row_halo]
     verdict [expr {[llength $near] == 0}] \
@@ -389,12 +503,55 @@ if {$level eq "mpa_slice"} {
   set scan_chain_target 4
 }
 
-# scan chains, once scan cells are in the layout
-lassign [scan_chains] scan_cells chains
-if {$scan_cells == 0} {
+# Scan: every flop a scan cell, each chain from scan_in[i] to scan_out[i]
+# through buffers and inverters, the chains balanced within one cell, and
+# the chain list that the stitch wrote equal to the netlist, where given.
+lassign [find_scan_cells] scan_cells plain_flops
+if {[llength $scan_cells] == 0} {
   puts "  open  scan: no scan cells in this layout yet, so its $scan_chain_target chains are not judged"
 } else {
-  verdict [expr {$chains == $scan_chain_target}] "$chains scan chains start at scan_in over $scan_cells scan cells ($scan_chain_target)"
+  verdict [expr {[llength $plain_flops] == 0}] \
+    "[llength $scan_cells] scan cells, [llength $plain_flops] flops without scan[expr {[llength $plain_flops] ? ", such as [[lindex $plain_flops 0] getName]" : ""}]"
+  set traced [dict create]
+  set lengths {}
+  set on_chains 0
+  for {set chain 0} {$chain < $scan_chain_target} {incr chain} {
+    lassign [trace_chain $chain] names fault
+    dict set traced $chain $names
+    lappend lengths [llength $names]
+    incr on_chains [llength $names]
+    verdict [expr {$fault eq "none" && [llength $names] > 0}] \
+      "chain $chain from scan_in\[$chain\] to scan_out\[$chain\], [llength $names] cells[expr {$fault eq "none" ? "" : ", broken: $fault"}]"
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  verdict [expr {$longest - $shortest <= 1}] "$scan_chain_target chains balanced, $shortest to $longest cells (within one)"
+  verdict [expr {$on_chains == [llength $scan_cells]}] "$on_chains of [llength $scan_cells] scan cells on the chains"
+
+  # the chain list, one line a cell: chain number and cell name
+  if {[info exists ::env(CHECK_SCAN_CHAINS)]} {
+    set listed [dict create]
+    set list_file [open $::env(CHECK_SCAN_CHAINS)]
+    set unparsed 0
+    while {[gets $list_file line] >= 0} {
+      if {[regexp {^(\d+) (\S+)$} $line -> chain name]} {
+        dict lappend listed $chain $name
+      } else {
+        incr unparsed
+      }
+    }
+    close $list_file
+    set differences {}
+    foreach chain [lsort -unique -integer [concat [dict keys $listed] [dict keys $traced]]] {
+      set in_list [expr {[dict exists $listed $chain] ? [dict get $listed $chain] : {}}]
+      set in_netlist [expr {[dict exists $traced $chain] ? [dict get $traced $chain] : {}}]
+      if {$in_list ne $in_netlist} {
+        lappend differences "chain $chain ([llength $in_list] listed, [llength $in_netlist] in the netlist)"
+      }
+    }
+    verdict [expr {$unparsed == 0 && [llength $differences] == 0}] \
+      "chain list [file tail $::env(CHECK_SCAN_CHAINS)] as in the netlist ($unparsed lines not understood, [llength $differences] chains differ[expr {[llength $differences] ? ", such as [lindex $differences 0]" : ""}])"
+  }
 }
 
 # verdict

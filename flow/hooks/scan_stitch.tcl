@@ -218,3 +218,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts [format "  chain %d: %d cells, %.0f um between cells" $chain [llength $order] [expr {double($wire) / $microns}]]
 }
 close $chain_list
+
+# Put the added port buffers on the supplies. Insertion leaves their VDD and
+# VSS pins open; the grid's global connections are kept in the database.
+global_connect
