@@ -9,6 +9,8 @@ CI_SIGNOFF_CHECKS := lock,design,bench,mutants
 CI_SLICE_STAGE := 3_3_place_gp
 CI_SLICE_ODB = $(SLICE_RESULTS)/$(CI_SLICE_STAGE).odb
 CI_SLICE_DEF := $(CI_OUT)/layout/mpa_slice_$(CI_SLICE_STAGE).def
+CI_SLICE_DETAIL_STAGE := 3_5_place_dp
+CI_SLICE_DETAIL_DEF := $(CI_OUT)/layout/mpa_slice_$(CI_SLICE_DETAIL_STAGE).def
 CI_SLICE_VERILOG := $(CI_OUT)/layout/mpa_slice_$(CI_SLICE_STAGE).v
 CI_SLICE_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/mpa_slice.json'))['files']))")
 CI_TOP_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -32,7 +34,12 @@ fi
 endef
 
 .PHONY: ci-all ci-signoff-slice ci-signoff-top ci-synth-slice ci-floorplan-slice ci-place ci-export ci-constraints-func ci-constraints-shift \
-  ci-layout ci-eqcheck ci-eqcheck-top ci-early-slice ci-abstract-slice ci-synth-top ci-early-top ci-floorplan
+  ci-layout ci-eqcheck ci-eqcheck-top ci-early-slice ci-abstract-slice ci-synth-top ci-early-top ci-detail-place ci-floorplan
+
+# every step of ci-all, for the count at the end
+CI_STEPS := signoff-slice signoff-top synth-slice floorplan-slice global-place-slice export-slice \
+  constraints-func constraints-shift layout eqcheck-slice early-slice abstract-slice synth-top eqcheck-top \
+  early-top detail-place-slice floorplan
 
 ci-all: ci-signoff-slice ci-signoff-top ci-constraints-func ci-constraints-shift ci-layout ci-eqcheck \
   ci-floorplan ci-early-slice ci-eqcheck-top ci-early-top
@@ -62,20 +69,29 @@ ci-export: ci-place
 
 # constraints of each mode, macros and supplies on the placed slice
 ci-constraints-func: ci-export
-	$(call ci_step,constraints-func,CHECK_LEVEL=mpa_slice CHECK_DEF=$(CI_SLICE_DEF) CHECK_SDC=flow/mpa_slice/func.sdc \
+	$(call ci_step,constraints-func,CHECK_LEVEL=mpa_slice CHECK_MODE=func CHECK_DEF=$(CI_SLICE_DEF) CHECK_SDC=flow/mpa_slice/func.sdc \
 	  CHECK_LEFS="$(SLICE_LEFS)" CHECK_LIBS="$(CI_SLOW_LIBS)" openroad -no_splash -exit scripts/check_constraints.tcl)
 
 ci-constraints-shift: ci-export
-	$(call ci_step,constraints-shift,CHECK_LEVEL=mpa_slice CHECK_DEF=$(CI_SLICE_DEF) CHECK_SDC=flow/mpa_slice/shift.sdc \
+	$(call ci_step,constraints-shift,CHECK_LEVEL=mpa_slice CHECK_MODE=shift CHECK_DEF=$(CI_SLICE_DEF) CHECK_SDC=flow/mpa_slice/shift.sdc \
 	  CHECK_LEFS="$(SLICE_LEFS)" CHECK_LIBS="$(CI_SLOW_LIBS)" openroad -no_splash -exit scripts/check_constraints.tcl)
 
 ci-layout: ci-export
 	$(call ci_step,layout,CHECK_LEVEL=mpa_slice CHECK_DEF=$(CI_SLICE_DEF) CHECK_LEFS="$(SLICE_LEFS)" \
 	  openroad -no_splash -exit scripts/check_placed_layout.tcl)
 
-ci-floorplan: ci-export
-	$(call ci_step,floorplan,CHECK_LEVEL=mpa_slice CHECK_DEF=$(CI_SLICE_DEF) CHECK_LEFS="$(SLICE_LEFS)" \
-	  CHECK_CONFIG=flow/mpa_slice/config.mk openroad -no_splash -exit scripts/check_floorplan.tcl)
+# Detailed placement, after the views are taken from global placement. The
+# floorplan check reads it, because global placement still leaves cells in
+# the SRAM halos. The stitch's chain list holds until the clock tree.
+ci-detail-place: ci-abstract-slice
+	$(call ci_step,detail-place-slice,$(SLICE_STAGE_FLOW) do-3_4_place_resized do-$(CI_SLICE_DETAIL_STAGE) && \
+	  mkdir -p $(CI_OUT)/layout && \
+	  LAYOUT_ODB=$(SLICE_RESULTS)/$(CI_SLICE_DETAIL_STAGE).odb LAYOUT_DEF=$(CI_SLICE_DETAIL_DEF) $(LAYPNR) -exit tools/export_def.tcl)
+
+ci-floorplan: ci-detail-place
+	$(call ci_step,floorplan,CHECK_LEVEL=mpa_slice CHECK_DEF=$(CI_SLICE_DETAIL_DEF) CHECK_LEFS="$(SLICE_LEFS)" \
+	  CHECK_CONFIG=flow/mpa_slice/config.mk CHECK_SCAN_CHAINS=$(SLICE_RESULTS)/scan_chains.txt \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl)
 
 # Equivalence of the placed slice with its RTL. The scan outputs, which the
 # stitched chains drive and the RTL ties low, come off both designs. The top's
