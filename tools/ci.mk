@@ -1,10 +1,10 @@
 # Continuous integration steps
 
-# The sign-off runs take four cores each and go side by side with the layout
-# steps, which take the flow's eight.
+# The sign-off runs take three cores each and go side by side with the layout
+# steps, which take the flow's eight, so the three fit on 15 cores.
 CI_OUT := build/ci
-CI_SIGNOFF_CORES := 4
-CI_EARLY_CORES := 4
+CI_SIGNOFF_CORES := 3
+CI_EARLY_CORES := 3
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants
 CI_SLICE_STAGE := 3_3_place_gp
 CI_SLICE_ODB = $(SLICE_RESULTS)/$(CI_SLICE_STAGE).odb
