@@ -96,12 +96,22 @@ module mpa_crc32c_fold
 
   assign result_state = accumulator;
 
+  // Check only once a reset has been seen. A simulation that starts the flops at
+  // random may clock them once before the reset reaches them.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the slice's use. A start while busy is ignored, so its fold would be lost.
-  start_while_busy : assert property (@(posedge clk) disable iff (!rst_n) !(start && busy))
+  start_while_busy : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(start && busy))
     else $error("fold started while busy");
 
   // A tail can run past 4,096 bytes by the markers inside a maximum FPDU.
-  tail_length : assert property (@(posedge clk) disable iff (!rst_n)
+  tail_length : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !start || (tail_bytes[1:0] == 2'b00 && tail_bytes != '0))
     else $error("fold tail length %0d is not a whole number of words", tail_bytes);
 

@@ -121,10 +121,20 @@ module mpa_marker_locator
     end
   end
 
+  // Check only once a reset has been seen. A simulation that starts the flops at
+  // random may clock them once before the reset reaches them.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The hole list's address is taken at edge k (read granted in the cycle before it),
   // its row is registered at edge k + 1 and the verdict at edge k + 2. Sampled at the
   // edges, the grant and the verdict stand three edges apart.
-  hole_list_two_edges : assert property (@(posedge clk) disable iff (!rst_n)
+  hole_list_two_edges : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       verdict_valid == $past(hole_read && hole_grant, 3))
     else $error("marker verdict not at edge k + 2 after the hole-list read at edge k");
 
