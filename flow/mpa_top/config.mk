@@ -49,6 +49,33 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # hold margin for flat timing across the hierarchy
 export HOLD_SLACK_MARGIN = 6
 
-# clock tree: the constraints are read again once it is built, then repaired
+# Clock tree: the trunk from the PLL to the four column taps is placed by
+# hand, the tree builder builds the stations' trees below the taps, and each
+# column's stations are then delayed to the slices' insertion. Wires are
+# estimated on M5. The constraints are read again once the tree is built,
+# then timing is repaired.
+export PLL_HALO_UM = 8.0
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_SLICE_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_SLICE_INSERTION_PS = 230
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts_repair.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/cts_repair.tcl
+
+# Routing: signals on M2 to M7, clock nets from M4, the mesh on M8 and M9.
+# The kit has no density rules, so filler cells are the only fill.
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# GDS: the slices' own GDS is merged in. The PLL is a black box with no GDS:
+# it stays an empty cell of its own name at its place, and so do the SRAMs
+# inside the slices, whose kit views have no layout.
+SLICE_GDS ?=
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = $(if $(SLICE_GDS),core_pll|fakeram.*,core_pll|fakeram.*|mpa_slice)
+
+# final report: resistance of the mesh layers
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_report.tcl

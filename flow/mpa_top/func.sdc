@@ -4,9 +4,9 @@
 create_clock -name core_clk -period 1000 [get_pins u_pll/clk_out]
 
 # The PLL's view carries an arc from ref_in to clk_out for the bypass of test
-# mode. Here the PLL's own oscillator drives clk_out, so the arc is cut, lest
-# ref_clk be taken to clock the core's registers too.
-set_disable_timing -from ref_in -to clk_out [get_cells u_pll]
+# mode. The clock created on clk_out stops ref_clk there, so ref_clk clocks
+# no core register through the arc and the arc needs no exception. Disabling
+# it instead left every delay of the design at zero in the timer.
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 

@@ -1,0 +1,160 @@
+# mpa_top station delays and timing repair after the clock tree
+
+# Read the constraints again: port delays count from the mean clock arrival
+# at the registers, which the tree has just set.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# Return the slice's clock insertion from its slow timing view, in ps. A
+# view written before the slice has its tree gives none.
+proc slice_insertion {liberty} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
+  if {![regexp {pin\("?clk"?\).*?max_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([0-9.]+)} $text -> insertion]} {
+    utl::error FLW 960 "no clock insertion for pin clk in $liberty"
+  }
+  return $insertion
+}
+
+# Return the register and gate clock pins under a clock net, through the
+# tree's buffers, inverters and gates.
+proc clock_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Return the mean latest arrival over some pins, in ps.
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+
+# Add a delay buffer in front of an input pin, beside its cell. The net
+# that feeds it belongs to the trunk, which is freed for the edit.
+proc add_delay_buffer {input cell name} {
+  set block [ord::get_db_block]
+  set feed [$input getNet]
+  set owner [$input getInst]
+  set kept [$owner isDoNotTouch]
+  unset_dont_touch [get_nets [$feed getName]]
+  $owner setDoNotTouch 0
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set delayed [odb::dbNet_create $block ${name}_clock]
+  $delayed setSigType CLOCK
+  $input disconnect
+  [$delay findITerm A] connect $feed
+  [$delay findITerm Y] connect $delayed
+  $input connect $delayed
+  $delay setLocation {*}[[$input getInst] getLocation]
+  $delay setPlacementStatus PLACED
+  set_dont_touch [get_nets [$feed getName]]
+  $owner setDoNotTouch $kept
+  estimate_parasitics -placement
+}
+
+# Remove the delay buffer in front of an input pin.
+proc remove_delay_buffer {input} {
+  set delayed [$input getNet]
+  set delay [[lindex [lmap iterm [$delayed getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  set feed [[$delay findITerm A] getNet]
+  set owner [$input getInst]
+  set kept [$owner isDoNotTouch]
+  unset_dont_touch [get_nets [$feed getName]]
+  $owner setDoNotTouch 0
+  $input disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $delayed
+  $input connect $feed
+  set_dont_touch [get_nets [$feed getName]]
+  $owner setDoNotTouch $kept
+  estimate_parasitics -placement
+}
+
+# The slices' registers are clocked the slice's insertion after their clock
+# pin. Until the slice's views carry a tree, the 230 ps of the architecture's
+# clock tree budget stands in, counted from the input of each slice's clock
+# buffer, since the unbuffered clock net of such a view loads that buffer far
+# beyond a real tree's pin.
+set insertion [slice_insertion $::env(SLICE_SLOW_LIB)]
+if {$insertion == 0} {
+  set insertion $::env(CLOCK_SLICE_INSERTION_PS)
+  set slice_reference A
+  puts "Clock tree: the slice's view has no clock insertion; the architecture's $insertion ps stands in"
+} else {
+  set slice_reference clk
+  puts "Clock tree: the slice's clock insertion is $insertion ps"
+}
+
+# Column delays
+# In each column the side whose registers are clocked earlier, stations or
+# slices, gets delay buffers in front of its branch from the tap while that
+# brings the mean arrivals of the two sides closer.
+for {set column 0} {$column < 4} {incr column} {
+  set registers [clock_sinks [$block findNet clock_stations$column]]
+  set station_inputs [list [[$block findInst clock_stations${column}_root] findITerm A]]
+  set slice_inputs {}
+  set slice_pins {}
+  foreach slice [list $column [expr {$column + 4}]] {
+    lappend slice_inputs [[$block findInst clock_slice$slice] findITerm A]
+    lappend slice_pins [expr {$slice_reference eq "A" ? "clock_slice$slice/A" : "u_slice$slice/clk"}]
+  }
+  set gap [expr {[mean_arrival $slice_pins] + $insertion - [mean_arrival $registers]}]
+  set side [expr {$gap > 0 ? "stations'" : "slices'"}]
+  set inputs [expr {$gap > 0 ? $station_inputs : $slice_inputs}]
+  set added 0
+  while {$added < 40} {
+    foreach input $inputs {
+      add_delay_buffer $input $::env(CLOCK_DELAY_CELL) [[$input getInst] getName]_delay$added
+    }
+    set next [expr {[mean_arrival $slice_pins] + $insertion - [mean_arrival $registers]}]
+    if {abs($next) >= abs($gap)} {
+      # undo the last buffer, which made it worse
+      foreach input $inputs {
+        remove_delay_buffer $input
+      }
+      break
+    }
+    incr added
+    set gap $next
+  }
+  puts [format "Clock tree: column %d, %d delay buffers on the %s branch, slices' registers %.1f ps after the %d of the stations" \
+    $column $added $side $gap [llength $registers]]
+}
+
+# legalise the delay buffers, then repair and legalise
+detailed_placement
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+
+# clock arrival and threshold share
+report_clock_latency -clock core_clk
+set slvt_cells [llength [get_cells -filter "ref_name =~ *_ASAP7_75t_SL"]]
+set all_cells [llength [get_cells -filter "ref_name =~ *_ASAP7_75t_*"]]
+puts [format "SLVT cells %d of %d (%.1f%%, at most 35%%)" $slvt_cells $all_cells [expr {100.0 * $slvt_cells / max(1, $all_cells)}]]
