@@ -107,14 +107,18 @@ $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) $(SLICE_TYPICAL_LIB) $(SLICE_LEF): $(SLICE_R
 .PHONY: abstract-slice
 abstract-slice: $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) $(SLICE_TYPICAL_LIB) $(SLICE_LEF)
 
+# The top takes the slice's routed views, made by views-slice.
+TOP_SLICE_VIEWS := $(SLICE_WORK)/views
+TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/mpa_slice.lef
+
 # top synthesis on the slice's and the PLL's slow views
 TOP_SOURCES := $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
 TOP_SYNTH := $(FLOW_BUILD)/synth/mpa_top
 TOP_NETLIST := $(TOP_SYNTH)/mpa_top.v
 
-$(TOP_NETLIST): rtl/pkg/mpa_pkg.sv $(TOP_SOURCES) flow/mpa_top/func.sdc tools/synth_mpa_top.tcl $(SLICE_SLOW_LIB) views/core_pll_ss.lib
+$(TOP_NETLIST): rtl/pkg/mpa_pkg.sv $(TOP_SOURCES) flow/mpa_top/func.sdc tools/synth_mpa_top.tcl $(TOP_SLICE_LEF) views/core_pll_ss.lib
 	mkdir -p $(TOP_SYNTH)
-	gatesyn tools/synth_mpa_top.tcl rtl/pkg/mpa_pkg.sv $(TOP_SYNTH) $(SLICE_SLOW_LIB) views/core_pll_ss.lib > $(TOP_SYNTH)/synth.log 2>&1 \
+	gatesyn tools/synth_mpa_top.tcl rtl/pkg/mpa_pkg.sv $(TOP_SYNTH) $(TOP_SLICE_VIEWS)/mpa_slice_slow.lib views/core_pll_ss.lib > $(TOP_SYNTH)/synth.log 2>&1 \
 	  || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
 	grep FLOW-040 $(TOP_SYNTH)/synth.log
 
@@ -124,7 +128,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/mpa_top/base
 TOP_FLOW = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/mpa_top/config.mk WORK_HOME=$(TOP_WORK) \
   PROJECT_DIR=$(CURDIR) TOP_NETLIST=$(TOP_NETLIST) \
-  SLICE_LEF=$(SLICE_LEF) SLICE_SLOW_LIB=$(SLICE_SLOW_LIB) SLICE_FAST_LIB=$(SLICE_FAST_LIB) \
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_SLOW_LIB=$(TOP_SLICE_VIEWS)/mpa_slice_slow.lib SLICE_FAST_LIB=$(TOP_SLICE_VIEWS)/mpa_slice_fast.lib \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_CORES)
 TOP_SYNTH_DONE := -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -145,7 +149,7 @@ place-top: $(TOP_RESULTS)/1_synth.odb
 TOP_STAGE ?= 3_place
 TOP_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(SLICE_LEF) views/core_pll.lef
+  $(TOP_SLICE_LEF) views/core_pll.lef
 
 $(TOP_WORK)/mpa_top_$(TOP_STAGE).def: $(TOP_RESULTS)/$(TOP_STAGE).odb
 	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit tools/export_def.tcl > $(TOP_WORK)/export_def.log 2>&1
