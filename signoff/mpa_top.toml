@@ -6,7 +6,7 @@ patience = 4
 
 # where the slice's views come from; CI points this at its placed slice
 [vars]
-slice_views = "build/flow/mpa_slice/results/asap7/mpa_slice/base"
+slice_views = "build/flow/mpa_slice/views"
 
 [files]
 synth = "build/flow/synth/mpa_top/mpa_top.v"
