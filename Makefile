@@ -14,6 +14,8 @@ help:
 	@echo "make sim       top-level testbench, every run, in Verilator"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make ci        the checks that run on every landing"
+	@echo "make handoff   both levels to GDS with their views"
+	@echo "make signoff   every level rebuilt, signed off and checked"
 
 # run every unit bench
 units: unit-crc unit-slice unit-top ref-test
@@ -32,3 +34,30 @@ ci:
 	done; \
 	if [ $$failed -eq 0 ] && [ $$status -ne 0 ]; then failed=1; echo "ci: make failed outside the steps"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+.PHONY: handoff signoff signoff-slice signoff-top signoff-checks
+
+# build both levels' hand-off views: GDS, LEF, Liberty, netlist, parasitics, constraints
+handoff: views-slice gds-slice views-top
+
+# Rebuild every level from its sources to GDS, then run the sign-off command on
+# each level, one whole run at a time, and the project's own checks.
+signoff: signoff-slice signoff-top signoff-checks
+
+signoff-slice: views-slice gds-slice
+	signoff run signoff/mpa_slice.toml -j 8 --out build/signoff/mpa_slice
+
+signoff-top: signoff-slice views-top
+	signoff run signoff/mpa_top.toml -j 8 --out build/signoff/mpa_top
+
+# checks that the sign-off command does not make; every one runs, and any
+# failure fails the target
+SIGNOFF_CHECKS := fourstate scan-shift check-slice flat-timing-top clock-insertion-top \
+  pll-checks-top slvt-share-top
+
+signoff-checks: views-top
+	@failed=0; for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff-checks: $$check"; \
+	  $(MAKE) --no-print-directory $$check LEVEL=mpa_slice || { echo "signoff-checks: $$check FAILED"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "signoff-checks: $$failed of $(words $(SIGNOFF_CHECKS)) failed"; test $$failed -eq 0
