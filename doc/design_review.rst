@@ -124,10 +124,15 @@ First review
        with connections spread at random the sustained rate falls several
        percent short.
      - serious
-     - The width is the one nearest 25,000 cells among those that meet the
-       rate and the latency. 12 or more is expected.
-     - cell counts at each width from the first synthesis, +test=workload at
-       the chosen width
+     - The width is chosen from the trial synthesis. With clock gating the
+       slice came to 41,344 cells at 8 bytes, 42,736 at 12 and 44,212 at 16.
+       8 bytes misses the latency (25 cycles), and 12 meets it with no cycle
+       to spare. No width comes near 25,000, because the slice is bound by
+       its queues and flop head, not by its datapath. 16 bytes is kept: it
+       costs 3.5% more cells than 12, keeps a cycle of latency margin and
+       gives a connection 16 bytes per cycle instead of 12.
+     - run S0 (cell counts at 8, 12 and 16 bytes), +test=workload and
+       +test=latency at 16 bytes
    * - R12
      - Counting the required two cycles from the registered read data puts
        the marker decision at edge ``k + 3``, one cycle late.
@@ -150,8 +155,12 @@ First review
        inputs need hold delay because the SRAM Liberty is typical only.
      - minor
      - FIFO depths are given in the specification, and cell counts as placed
-       are reported against the estimates.
-     - cell counts after the first synthesis and after placement
+       are reported against the estimates. The slice synthesizes to 45,441
+       cells and places to 54,963, against 25,000. The top's own logic
+       synthesizes to about 44,000 cells against 16,000, mostly the
+       576-bit entries of the station and egress FIFOs, which three egress
+       credits a slice keep as small as the credit loop allows.
+     - runs S0, P1 and B8, the slice's whole sign-off (cell counts), T1
 
 Second reading
 ==============

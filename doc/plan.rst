@@ -1426,9 +1426,10 @@ chain. The design review lists which of these covers each finding.
 Sizes
 =====
 
-These figures come from the architecture plan and the sizes of the macros. The
-first synthesis and placement replace them. Figures that rest on the SRAMs'
-typical-only Liberty are marked as estimates.
+The first rows come from the architecture plan and the sizes of the macros.
+The rows after them give the outlines and counts that the first synthesis and
+placement set, with the run that gave each (see the run records). Figures that
+rest on the SRAMs' typical-only Liberty are marked as estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1495,6 +1496,34 @@ typical-only Liberty are marked as estimates.
      - 786 um plus 7 um at each end, 2 x 100 + 65 = 265 um plus 5 um at north
        and south, about 2.9:1
      - derived
+   * - Cells per slice, synthesized
+     - 45,441
+     - 16 bytes with clock gating, 16,319 registers (8 bytes: 41,344; 12:
+       42,736)
+     - run S0, the slice's sign-off
+   * - Cells per slice, placed
+     - 54,963
+     - synthesized cells plus scan muxes, the clock tree, the scan-enable
+       tree, port and hold buffers, without taps
+     - the slice's sign-off
+   * - Partition outline, as built
+     - 220.86 x 123.66 um
+     - core 218.7 x 121.5 um, sized for 8,265 um\ :sup:`2` of cells and
+       6,623 um\ :sup:`2` of SRAM at 56%, 1.8:1
+     - run P3
+   * - Partition utilisation, routed
+     - 63.5%
+     - cells, taps and SRAMs over the core
+     - the slice's sign-off
+   * - Die, as built
+     - 951.7 x 314.8 um
+     - four partitions of 220.86 um and channels of 9.9 um in the north row,
+       the PLL gap of 46.26 um in the south row, a 65.34 um spine, 3.0:1
+     - run T1
+   * - Cells of the top's own, synthesized
+     - about 44,000
+     - mostly the 576-bit FIFO entries of the spine
+     - run T1
    * - Slice signal pins
      - 1,304
      - 578 ingress (``in_valid``, ``in_data``, ``in_desc``, ``in_credit``), 578
