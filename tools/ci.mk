@@ -5,7 +5,7 @@
 CI_OUT := build/ci
 CI_SIGNOFF_CORES := 3
 CI_EARLY_CORES := 3
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+CI_SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 CI_SLICE_STAGE := 3_3_place_gp
 CI_SLICE_ODB = $(SLICE_RESULTS)/$(CI_SLICE_STAGE).odb
 CI_SLICE_DEF := $(CI_OUT)/layout/mpa_slice_$(CI_SLICE_STAGE).def
