@@ -1423,6 +1423,17 @@ output is unknown, and a scan shift simulation passes a pattern through every
 chain. The design review lists which of these covers each finding.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``8402037``. Its last changes before the freeze
+were the spine's clock-gate test enables on ``scan_en``, the PLL's divider
+loaded a cycle before power-up, the in-order ``in_ready`` held through the
+SRAM clear, the per-column release of the core reset and the assertions'
+wait for a reset, each with its reason in the commit. A later change of
+function is made as an ECO on the frozen design, with its own sign-off
+configuration.
+
 Sizes
 =====
 
