@@ -490,6 +490,17 @@ Runs
      -
      -
      -
+   * - SO4
+     - 04:07 to 04:30
+     - slice
+     - whole sign-off of the routed slice, SIGNOFF PASS
+     - +55.8
+     - 0
+     - +6.8
+     -
+     - 0
+     - 54,963
+     - 16,786
    * - MU4
      - 02:27 to 02:32
      - slice
@@ -572,6 +583,9 @@ Records
      - B8, SO3
      - Setup repair aims 20 ps past the period. This is the slice's final
        layout.
+   * - `SO4-slice-signoff.rst <SO4-slice-signoff.rst>`_
+     - SO4 and the two whole runs before it
+     - The slice passes its whole sign-off.
    * - `R1-top-clock-tree.rst <R1-top-clock-tree.rst>`_
      - R1
      - The top's clock tree waits for the routed slice view, and a PLL arc
