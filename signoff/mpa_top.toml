@@ -1,6 +1,6 @@
 # mpa_top sign-off configuration
 
-include = "signoff/mpa_top.limits.toml"
+include = ["signoff/mpa_top.limits.toml", "signoff/mpa_top_bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -48,3 +48,67 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
+
+# structure
+[[allow]]
+what = "constant_output"
+names = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+reason = "the top's own four scan chains are not inserted yet, so their outputs are tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
+reason = "the top's own four scan chains are not inserted yet, so their inputs are not read"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the register window is 4 KiB and the fabric's decoder selects it with HSEL, so the upper address bits carry nothing for the slave"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS bit 1 alone tells a transfer (NONSEQ or SEQ) from IDLE or BUSY, and the slave treats NONSEQ and SEQ alike"
+
+# crossings in shift mode
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "fabric_rst_n", "ref_rst_n"]
+reason = "In shift mode every reset comes straight from its port to the registers' clears and is held high while the chains only shift, so no reset is released during a shift. The reset ports are changed only with the scan clocks stopped."
+
+# crossings in every mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_port.slices_ready", "u_pll_ctrl.busy", "u_pll_ctrl.lock_qualified", "u_reg_block.u_core_dest.acknowledge", "u_reg_block.u_core_dest.armed", "u_reg_block.u_core_source.request", "u_reg_block.u_ref_dest.acknowledge", "u_reg_block.u_ref_dest.armed", "u_reg_block.u_ref_source.request"]
+reason = "status bits and the handshake levels each enter a two-flop synchroniser of the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["ref_rst_n"]
+to = ["u_reg_block.u_status_sync.sync_stage1"]
+reason = "the reference reset port is read as a status bit through the fabric domain's status synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.u_core_source.request_payload", "u_reg_block.u_ref_source.request_payload", "u_reg_block.u_core_dest.acknowledge_payload", "u_reg_block.u_ref_dest.acknowledge_payload"]
+reason = "handshake payloads are held while their request or acknowledge is up, and the receiving side loads them only on the synchronised request or acknowledge"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "u_pll.lock", "u_pll_ctrl.applied_bypass", "u_pll_ctrl.core_enable"]
+to = ["g_column*", "u_ingress_port.*", "u_egress_port.*", "u_event_merge.*", "u_slice*"]
+reason = "The per-column reset stage asserts with the raw core reset request and is released one edge after the core reset synchroniser. Its clear is released while its D input, the synchroniser's output, is still low, so the release cannot be caught mid-edge. The column's registers and slices see only the stage's output."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n", "ref_rst_n", "u_pll.lock", "u_pll_ctrl.applied_bypass", "u_pll_ctrl.core_enable"]
+to = ["u_reset_gen.*"]
+reason = "the raw resets and the core reset request enter the reset synchronisers, which assert at once and release on the second edge"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "fabric_rst_n", "ref_rst_n", "u_pll.lock", "u_pll_ctrl.applied_bypass", "u_pll_ctrl.core_enable"]
+reason = "Outside test mode each domain's reset is the second stage of its reset synchroniser alone. Synthesis folded each synchroniser's test-mode multiplexer into one OA222 gate, where the raw reset request still enters a term that the second stage already decides (s and (r or s) is s), so the registers' clears assert with the raw reset and are released only by the synchroniser."

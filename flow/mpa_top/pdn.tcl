@@ -9,15 +9,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power {AVDD AVSS}
 
 # The bumps feed a mesh on M8 and M9, and the top's own cells hang from it
-# through M5 straps in the spine and channels. The PLL's AVDD and AVSS are
-# its own straps on M8 and M9, fed by their two bump pairs; the macro
-# placement keeps the mesh off the PLL.
+# through M5 straps in the spine and channels. The mesh carries VDD and VSS
+# only, and the macro placement keeps it off the PLL.
 define_pdn_grid -name top -voltage_domains CORE
-add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 5.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 5.0 -nets {VDD VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8}
@@ -25,6 +24,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # slices: M7 straps over their M6 supply pins, up to the mesh
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells mpa_slice -grid_over_boundary
-add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.272 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 0.272 -pitch 10.8 -offset 2.7 -nets {VDD VSS}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid slices -layers {M7 M8}
+
+# PLL: its AVDD and AVSS pins are two M8 and two M9 straps each, which the
+# macro does not join. Join them where they cross, so that each supply is one
+# piece under its two bump pairs.
+define_pdn_grid -name pll -voltage_domains CORE -macro -cells core_pll
+add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch {0.114 0.114}
