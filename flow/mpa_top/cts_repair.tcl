@@ -8,6 +8,17 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
+# Nets that case analysis holds constant get no slew repair, but sign-off
+# holds them to the slew limit too: the inverted test_mode crosses the die
+# to every column's reset multiplexer from one small inverter. Repair the
+# design's slew and load with the test and scan inputs free, then read the
+# constraints again.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Return the slice's clock insertion from its slow timing view, in ps. A
 # view written before the slice has its tree gives none.
 proc slice_insertion {liberty} {
@@ -147,7 +158,62 @@ for {set column 0} {$column < 4} {incr column} {
     $column $added $side $gap [llength $registers]]
 }
 
-# legalise the delay buffers, then repair and legalise
+# Port buffers under the north pins
+# The north group's pins stand over the centre channel and the slices beside
+# it. Placement left some of their port buffers far down the channel, and
+# those port nets missed the slew limit at the final report. Move each port
+# buffer of a pin on the north edge of the channel's reach to the top of the
+# channel, as near its pin as the channel allows; the legaliser below finds
+# their sites.
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set north_slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mpa_slice" && [[$inst getBBox] yMax] >= [$core yMax] - $dbu} {
+    lappend north_slices [$inst getBBox]
+  }
+}
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set channel_left [$core xMin]
+set channel_right [$core xMax]
+foreach box $north_slices {
+  if {[$box xMax] <= $centre_x} {
+    set channel_left [expr {max($channel_left, [$box xMax])}]
+  }
+  if {[$box xMin] >= $centre_x} {
+    set channel_right [expr {min($channel_right, [$box xMin])}]
+  }
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+  set pin_box [$bterm getBBox]
+  if {[$pin_box yMax] < [$die yMax] || abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $centre_x) > 60 * $dbu} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(input|output)[0-9]+$} [$inst getName]] || [$inst isFixed]} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set x [expr {min(max($pin_x - $width / 2, $channel_left + $dbu / 2), $channel_right - $dbu / 2 - $width)}]
+    set y [expr {[$core yMax] - 2 * $height}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+}
+puts [format "Port buffers: %d moved to the top of the centre channel (%.2f to %.2f um)" $moved \
+  [expr {double($channel_left) / $dbu}] [expr {double($channel_right) / $dbu}]]
+
+# legalise the delay and port buffers, then repair and legalise
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper

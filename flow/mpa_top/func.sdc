@@ -97,18 +97,17 @@ set_max_delay -ignore_clock_latency -from [get_ports {fabric_rst_n ref_rst_n}] 2
 # no hold check on an asynchronous assertion
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n ref_rst_n}]
 
-# lock: it asserts the core reset at once and is synchronised in the
-# reference domain, so one core period bounds it
-set_max_delay -ignore_clock_latency -from [get_pins u_pll/lock] 1000
-
-# no hold check on the asynchronous lock
-set_false_path -hold -from [get_pins u_pll/lock]
+# lock: it changes asynchronously (the PLL's view launches it from ref_in
+# only to give it a start), asserts the core reset at once and is
+# synchronised in the reference domain, so one core period bounds it. Its
+# hold into the synchroniser is timed as a reference path from that arc, and
+# its paths into the core reset have no hold check, as below.
+set_max_delay -ignore_clock_latency -through [get_pins u_pll/lock] 1000
 
 # The divider, bypass and power-down are static while the PLL runs: the
 # controller changes them only while it holds the PLL powered down and the
-# core in reset. One reference period bounds them. The PLL's view has no
-# check on these pins, so there is no hold check to remove.
-set_max_delay -ignore_clock_latency -to [get_pins {u_pll/div[*] u_pll/bypass u_pll/pwrdn}] 10000
+# core in reset. The PLL's view checks their setup to ref_in, so one
+# reference period bounds them without an exception; it has no hold check.
 
 # The register crossings are four-phase handshakes behind two-flop
 # synchronisers, whose fields are steady two edges before they are read. Each

@@ -49,21 +49,20 @@ set spine_top [expr {$die_bottom + ($die_top - $die_bottom) / 2 + 30.0}]
 set ingress [ports_in_order {in_data[*] in_desc[*] in_valid in_ready}]
 set egress [ports_in_order {out_data[*] out_desc[*] out_valid out_ready}]
 set north [ports_in_order {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_en test_mode core_rst_n
-  fabric_rst_n fabric_clk ahb_hsel ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_haddr[*]
-  ahb_hwdata[*] ahb_hreadyout ahb_hresp ahb_hrdata[*] evt_ready evt_valid evt_data[*]
-  scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+  fabric_rst_n ahb_haddr[*] ahb_hsel ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hready ahb_hreadyout
+  ahb_hresp scan_out[0] scan_out[1] scan_out[2] scan_out[3] fabric_clk evt_ready evt_valid evt_data[*]
+  ahb_hrdata[*] ahb_hwdata[*]}]
 set south [ports_in_order {ref_clk ref_rst_n}]
 
 # The slices' chains, 4 + 8s + c for chain c of slice s, come in over the
-# column of their slice, slices c and c + 4 in column c.
+# column of their slice, slices c and c + 4 in column c: the north row's
+# from the north edge and the south row's from the south edge.
 set columns {}
-for {set column 0} {$column < 4} {incr column} {
+for {set slice 0} {$slice < 8} {incr slice} {
   set chains {}
-  foreach slice [list $column [expr {$column + 4}]] {
-    for {set chain 0} {$chain < 8} {incr chain} {
-      set bit [expr {4 + 8 * $slice + $chain}]
-      lappend chains "scan_in\[$bit\]" "scan_out\[$bit\]"
-    }
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set bit [expr {4 + 8 * $slice + $chain}]
+    lappend chains "scan_in\[$bit\]" "scan_out\[$bit\]"
   }
   lappend columns $chains
 }
@@ -78,22 +77,27 @@ if {[lsort $ordered] ne $all_ports} {
 # Ingress enters the spine at the west edge and egress leaves it at the east
 # edge, on M4 and M6 in turn. AHB-Lite, events, the fabric clock, the core and
 # fabric resets and test come in from the north over the centre channel, on
-# M5 and M7 in turn.
+# M5 and M7 in turn. The event port, whose budget is the tightest of the
+# group, stands over the channel itself, so that its buffers there sit under
+# their pins; AHB-Lite, test and scan take the ends over the slices.
 puts "Placing [llength $ordered] pins"
 set die_box [list $die_left $die_bottom $die_right $die_top]
 spread_pins $ingress west $spine_bottom $spine_top {M4 M6} $die_box
 spread_pins $egress east $spine_bottom $spine_top {M4 M6} $die_box
 spread_pins $north north [expr {$centre - 45.0}] [expr {$centre + 45.0}] {M5 M7} $die_box
 
-# Each column's scan pins stand over the middle of its north slice, where
-# the slices' pins face the spine, so that the chains' wires cross one slice
-# on M7 instead of running along the die. The slices and their 9.9 um
-# channels are centred on the die, as the partition placement puts them.
+# Each slice's scan pins stand over the middle of its column on the edge
+# beside it, and the slices' own pins face the spine, so that each chain's
+# wires cross one slice on M7 instead of running along the die or across
+# the spine as well. The slices and their 9.9 um channels are centred on the
+# die, as the partition placement puts them.
 set slice_master [[ord::get_db] findMaster mpa_slice]
 set slice_width [expr {double([$slice_master getWidth]) / $microns}]
-foreach chains $columns column {0 1 2 3} {
+foreach chains $columns slice {0 1 2 3 4 5 6 7} {
+  set column [expr {$slice % 4}]
+  set edge [expr {$slice < 4 ? "north" : "south"}]
   set middle [expr {$centre + ($column - 1.5) * ($slice_width + 9.9)}]
-  spread_pins $chains north [expr {$middle - 8.0}] [expr {$middle + 8.0}] {M5 M7} $die_box
+  spread_pins $chains $edge [expr {$middle - 4.0}] [expr {$middle + 4.0}] {M5 M7} $die_box
 }
 
 # The reference pins stand west of the PLL, which is centred on the south
