@@ -90,3 +90,22 @@ pll-checks-top:
 	    openroad -threads $(FLOW_CORES) -no_splash -exit scripts/pll_checks.tcl > $$log 2>&1 || status=1; \
 	  grep -E "^  (pass|FAIL)|^PLL checks: [0-9]|^FAIL" $$log; \
 	done; exit $$status
+
+# Test mode takes every domain's reset straight from its port. Shift mode's
+# constraints rest on that, so it is proved on the synthesized and on the
+# final netlist: with test_mode at 1, no register output reaches an
+# asynchronous pin (Yosys, two copies of the netlist in a miter).
+TOP_PROOF_CELL_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,\
+  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+TOP_PROOF_MACRO_LIBS = $(TOP_SLICE_VIEWS)/mpa_slice_slow.lib $(CURDIR)/views/core_pll_ss.lib
+
+.PHONY: test-mode-resets-top
+test-mode-resets-top:
+	@status=0; for stage in synth final; do \
+	  work=$(TOP_CHECKS)/test_mode_resets_$$stage; mkdir -p $$work; \
+	  if [ $$stage = synth ]; then netlist=$(TOP_NETLIST); else netlist=$(TOP_RESULTS)/6_final.v; fi; \
+	  echo "test_mode_resets: $$stage netlist, log $$work/proof.log"; \
+	  PROOF_WORK=$$work PROOF_NETLIST=$$netlist PROOF_CELL_LIBS="$(TOP_PROOF_CELL_LIBS)" PROOF_MACRO_LIBS="$(TOP_PROOF_MACRO_LIBS)" \
+	    yosys -q -c scripts/test_mode_resets.tcl > $$work/proof.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL)" $$work/proof.log || { echo "FAIL no result in $$work/proof.log"; status=1; }; \
+	done; exit $$status
