@@ -501,6 +501,50 @@ Runs
      - 0
      - 54,963
      - 16,786
+   * - R2
+     - 01:46 to 01:57
+     - top
+     - routed on the slice's first routed views
+     - -246.2
+     - -10,151
+     - +14.3
+     - 1 edge
+     - 0
+     - 100,140
+     - 233,446
+   * - R3
+     - 02:42 to 02:54
+     - top
+     - routed, scan pins over the columns
+     - -34.3
+     - -124.6
+     - +6.3
+     - 1 edge
+     - 0
+     - 89,134
+     - 232,427
+   * - R6
+     - 04:15 to 04:19
+     - top
+     - routed, event pins over the centre channel
+     - +12.9
+     - 0
+     - +13.8
+     -
+     -
+     -
+     - 232,703
+   * - R7
+     - 04:30 to 04:38
+     - top
+     - routed, south chains from the south edge
+     - +5.3
+     - 0
+     - +0.2
+     -
+     - 0
+     -
+     - 233,357
    * - MU4
      - 02:27 to 02:32
      - slice
@@ -583,6 +627,10 @@ Records
      - B8, SO3
      - Setup repair aims 20 ps past the period. This is the slice's final
        layout.
+   * - `R2-top-route-and-closure.rst <R2-top-route-and-closure.rst>`_
+     - R2 to R11
+     - The slices' scan pins over their columns, the event pins over the
+       centre channel, the shift-mode reset proof and the PLL's arcs.
    * - `SO4-slice-signoff.rst <SO4-slice-signoff.rst>`_
      - SO4 and the two whole runs before it
      - The slice passes its whole sign-off.
