@@ -115,8 +115,10 @@ ci-abstract-slice: ci-place
 	$(call ci_step,abstract-slice,cp $(SLICE_RESULTS)/2_floorplan.sdc $(SLICE_RESULTS)/$(CI_SLICE_STAGE).sdc && \
 	  $(MAKE) --no-print-directory SLICE_ABSTRACT_STAGE=$(CI_SLICE_STAGE) abstract-slice)
 
+# The top is synthesized against the slice's placed abstract, which CI makes,
+# not against its routed views, which only the full flow makes.
 ci-synth-top: ci-abstract-slice
-	$(call ci_step,synth-top,$(MAKE) --no-print-directory synth-top)
+	$(call ci_step,synth-top,$(MAKE) --no-print-directory synth-top TOP_SLICE_VIEWS=$(SLICE_RESULTS))
 
 ci-early-top: ci-synth-top
-	$(call ci_step,early-top,signoff run signoff/mpa_top.toml --early $(TOP_NETLIST) -j $(CI_EARLY_CORES) --out $(CI_OUT)/early-top)
+	$(call ci_step,early-top,signoff run signoff/mpa_top.toml --early $(TOP_NETLIST) -D slice_views=$(SLICE_RESULTS) -j $(CI_EARLY_CORES) --out $(CI_OUT)/early-top)
