@@ -631,6 +631,9 @@ Records
      - R2 to R11
      - The slices' scan pins over their columns, the event pins over the
        centre channel, the shift-mode reset proof and the PLL's arcs.
+   * - `TS1-top-trial-signoff.rst <TS1-top-trial-signoff.rst>`_
+     - TS1
+     - The top's whole sign-off on a snapshot of R5, and the fixes it led to.
    * - `SO4-slice-signoff.rst <SO4-slice-signoff.rst>`_
      - SO4 and the two whole runs before it
      - The slice passes its whole sign-off.
