@@ -1,6 +1,6 @@
-=============================================
+===============================================
 TS1: whole sign-off of the top on R5, 04:35 UTC
-=============================================
+===============================================
 
 The sign-off command ran whole on ``mpa_top`` with a copy of its configuration
 that pointed at a snapshot of R5's routed layout and the slice's final views,
