@@ -7,8 +7,9 @@ import sys
 # Core bump array. VDD and VSS alternate on a 40 by 20 um grid of 14 um
 # pads, so each rail has a bump every 40 um in a column and every 45 um on
 # the diagonal. About 290 mW (eight slices at 31 mW and up to 40 mW of the
-# top's own) then gives under 3 mA a bump at 0.7 V, and M9, thin at 1.6 um,
-# carries each bump's current no further than 20 um to an M8 crossing.
+# top's own) then gives under 3 mA a bump at 0.7 V. Each bump covers two M9
+# straps of its net, which carry its current no further than 5 um to an M8
+# crossing.
 BUMP_PITCH_X = 40.0
 BUMP_PITCH_Y = 20.0
 PAD = 14.0
@@ -18,7 +19,8 @@ ARRAY_Y0 = 12.0
 KEEP_OUT = 5.0
 
 # The PLL's two bump pairs sit over its AVDD and AVSS straps, which the grid
-# joins with one M8 to M9 via at each crossing. Each via is a feed point.
+# covers with M9 wire and joins with one M8 to M9 via at each crossing. Each
+# via is a feed point.
 PLL_NETS = ("AVDD", "AVSS")
 
 

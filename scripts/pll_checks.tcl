@@ -163,7 +163,8 @@ verdict [expr {[llength $crossing] == 0}] \
   "no signal wire over the PLL beyond its pins ([llength $crossing] nets[expr {[llength $crossing] ? ", such as [lrange $crossing 0 4]" : ""}], $pin_wires pin shapes in the strip)"
 
 # supply wires
-# Over the PLL only its own AVDD and AVSS may run, and only on M8 and M9.
+# Over the PLL only its own AVDD and AVSS may run, and only on M8 and M9, or
+# in vias between those two layers, which join its straps.
 set foreign {}
 set own 0
 foreach net [$block getNets] {
@@ -172,8 +173,13 @@ foreach net [$block getNets] {
       if {![overlaps $pll_box [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]]} {
         continue
       }
-      set layer [expr {[$wire isVia] ? "via" : [[$wire getTechLayer] getName]}]
-      if {[$net getName] in {AVDD AVSS} && $layer in {M8 M9}} {
+      if {[$wire isVia]} {
+        set via [expr {[$wire getTechVia] ne "NULL" ? [$wire getTechVia] : [$wire getBlockVia]}]
+        set layer "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]"
+      } else {
+        set layer [[$wire getTechLayer] getName]
+      }
+      if {[$net getName] in {AVDD AVSS} && $layer in {M8 M9 M8-M9}} {
         incr own
       } else {
         lappend foreign "[$net getName] on $layer"

@@ -32,6 +32,7 @@ export CORE_AREA = 1.08 1.08 950.616 313.74
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/pll_straps.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -67,8 +68,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_repair.tcl
 
 # Routing: signals on M2 to M7, clock nets from M4, the mesh on M8 and M9.
-# The kit has no density rules, so filler cells are the only fill.
+# The kit has no density rules, so filler cells are the only fill. Ports
+# whose buffers the repair removed get them back before detailed routing.
 export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/port_buffers.tcl
 
 # GDS: the slices' own GDS is merged in. The PLL is a black box with no GDS:
 # it stays an empty cell of its own name at its place, and so do the SRAMs

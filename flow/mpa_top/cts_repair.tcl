@@ -160,41 +160,61 @@ for {set column 0} {$column < 4} {incr column} {
 
 # Port buffers under the north pins
 # The north group's pins stand over the centre channel and the slices beside
-# it. Placement left some of their port buffers far down the channel, and
-# those port nets missed the slew limit at the final report. Move each port
-# buffer of a pin on the north edge of the channel's reach to the top of the
-# channel, as near its pin as the channel allows; the legaliser below finds
-# their sites.
+# it, and the north slices' scan pins over the channels and margins beside
+# those slices. Placement left some of their port buffers far down a
+# channel, and those port nets missed the slew limit at the final report.
+# Move each port buffer of a pin over a channel or margin, or within 20 um
+# of one, to the top of that gap, as near its pin as the gap allows. Farther
+# out over a slice, only the narrow strip above the slice takes wires along
+# the edge, which the group's nets overfill, so the buffer goes to the top
+# of the spine straight below the pin, and its wire crosses the slice on M7.
+# The event port's buffers stay at the channel's top, where its outputs met
+# timing. The legaliser below finds their sites.
+set strip_reach 20.0
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set north_slices {}
+set north_bottom [$core yMax]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "mpa_slice" && [[$inst getBBox] yMax] >= [$core yMax] - $dbu} {
-    lappend north_slices [$inst getBBox]
+    lappend north_slices [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    set north_bottom [expr {min($north_bottom, [[$inst getBBox] yMin])}]
   }
 }
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set channel_left [$core xMin]
-set channel_right [$core xMax]
-foreach box $north_slices {
-  if {[$box xMax] <= $centre_x} {
-    set channel_left [expr {max($channel_left, [$box xMax])}]
+set north_slices [lsort -integer -index 0 $north_slices]
+set gaps {}
+set left [$core xMin]
+foreach slice $north_slices {
+  lassign $slice slice_left slice_right
+  if {$slice_left > $left} {
+    lappend gaps [list $left $slice_left]
   }
-  if {[$box xMin] >= $centre_x} {
-    set channel_right [expr {min($channel_right, [$box xMin])}]
-  }
+  set left [expr {max($left, $slice_right)}]
+}
+if {[$core xMax] > $left} {
+  lappend gaps [list $left [$core xMax]]
 }
 set moved 0
+set to_spine 0
 foreach bterm [$block getBTerms] {
   set pin_box [$bterm getBBox]
-  if {[$pin_box yMax] < [$die yMax] || abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $centre_x) > 60 * $dbu} {
-    continue
-  }
   set net [$bterm getNet]
-  if {$net eq "NULL"} {
+  if {[$pin_box yMax] < [$die yMax] || $net eq "NULL"} {
     continue
   }
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set nearest {}
+  set distance {}
+  foreach gap $gaps {
+    lassign $gap gap_left gap_right
+    set away [expr {$pin_x < $gap_left ? $gap_left - $pin_x : ($pin_x > $gap_right ? $pin_x - $gap_right : 0)}]
+    if {$distance eq "" || $away < $distance} {
+      set nearest $gap
+      set distance $away
+    }
+  }
+  lassign $nearest gap_left gap_right
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![regexp {^(input|output)[0-9]+$} [$inst getName]] || [$inst isFixed]} {
@@ -202,16 +222,20 @@ foreach bterm [$block getBTerms] {
     }
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set x [expr {min(max($pin_x - $width / 2, $channel_left + $dbu / 2), $channel_right - $dbu / 2 - $width)}]
-    set y [expr {[$core yMax] - 2 * $height}]
+    if {$distance <= $strip_reach * $dbu} {
+      set x [expr {min(max($pin_x - $width / 2, $gap_left + $dbu / 2), $gap_right - $dbu / 2 - $width)}]
+      set y [expr {[$core yMax] - 2 * $height}]
+    } else {
+      set x [expr {$pin_x - $width / 2}]
+      set y [expr {$north_bottom - $dbu - 2 * $height}]
+      incr to_spine
+    }
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
     incr moved
   }
 }
-puts [format "Port buffers: %d moved to the top of the centre channel (%.2f to %.2f um)" $moved \
-  [expr {double($channel_left) / $dbu}] [expr {double($channel_right) / $dbu}]]
+puts [format "Port buffers: %d moved under their north pins, %d of them to the spine" $moved $to_spine]
 
 # legalise the delay and port buffers, then repair and legalise
 detailed_placement

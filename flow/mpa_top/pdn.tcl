@@ -15,8 +15,13 @@ define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 5.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 5.0 -nets {VDD VSS}
+
+# Mesh straps at the widest that M8 allows: at 1.6 um every 20 um the drop
+# from the bumps into the slices was over the specification's 2%. Each net
+# has an M8 strap every 10 um, and an M9 strap every 7 um, so that every
+# 14 um bump covers two straps of its net.
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.5 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.5 -pitch 7.0 -offset 1.5 -nets {VDD VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8}
@@ -30,6 +35,7 @@ add_pdn_connect -grid slices -layers {M7 M8}
 
 # PLL: its AVDD and AVSS pins are two M8 and two M9 straps each, which the
 # macro does not join. Join them where they cross, so that each supply is one
-# piece under its two bump pairs.
+# piece under its two bump pairs. The M9 wire that the bumps land on is laid
+# over the pin straps after the grid (pll_straps.tcl).
 define_pdn_grid -name pll -voltage_domains CORE -macro -cells core_pll
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -86,18 +86,34 @@ spread_pins $ingress west $spine_bottom $spine_top {M4 M6} $die_box
 spread_pins $egress east $spine_bottom $spine_top {M4 M6} $die_box
 spread_pins $north north [expr {$centre - 45.0}] [expr {$centre + 45.0}] {M5 M7} $die_box
 
-# Each slice's scan pins stand over the middle of its column on the edge
-# beside it, and the slices' own pins face the spine, so that each chain's
+# Each south slice's scan pins stand over the middle of its column on the
+# south edge, and the slices' own pins face the spine, so that each chain's
 # wires cross one slice on M7 instead of running along the die or across
 # the spine as well. The slices and their 9.9 um channels are centred on the
 # die, as the partition placement puts them.
+# A north slice's pins stand over the channel or margin on its outer side
+# instead: over the slice, a port had no site for its buffer nearer than
+# the centre channel, and repair drove up to 60 fF of wire along the edge
+# from the port. Over a channel the buffers sit under their pins, and the
+# chain runs down the channel to the spine.
 set slice_master [[ord::get_db] findMaster mpa_slice]
 set slice_width [expr {double([$slice_master getWidth]) / $microns}]
+set column_pitch [expr {$slice_width + 9.9}]
+set core_margin 1.08
 foreach chains $columns slice {0 1 2 3 4 5 6 7} {
   set column [expr {$slice % 4}]
-  set edge [expr {$slice < 4 ? "north" : "south"}]
-  set middle [expr {$centre + ($column - 1.5) * ($slice_width + 9.9)}]
-  spread_pins $chains $edge [expr {$middle - 4.0}] [expr {$middle + 4.0}] {M5 M7} $die_box
+  set middle [expr {$centre + ($column - 1.5) * $column_pitch}]
+  if {$slice >= 4} {
+    spread_pins $chains south [expr {$middle - 4.0}] [expr {$middle + 4.0}] {M5 M7} $die_box
+    continue
+  }
+  switch $column {
+    0 { set gap [expr {($die_left + $core_margin + $middle - $slice_width / 2) / 2}] }
+    1 { set gap [expr {$middle - $column_pitch / 2}] }
+    2 { set gap [expr {$middle + $column_pitch / 2}] }
+    3 { set gap [expr {($die_right - $core_margin + $middle + $slice_width / 2) / 2}] }
+  }
+  spread_pins $chains north [expr {$gap - 4.0}] [expr {$gap + 4.0}] {M5 M7} $die_box
 }
 
 # The reference pins stand west of the PLL, which is centred on the south
