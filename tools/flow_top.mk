@@ -14,7 +14,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 
 # global and detailed routing with filler cells, then the final database,
 # its DEF and the GDS merged with the slices'
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb tools/top_route_parts.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb tools/top_route_parts.tcl flow/mpa_top/port_buffers.tcl
 	$(TOP_FLOW) $(TOP_SYNTH_DONE) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/top_route_parts.tcl do-route
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
