@@ -545,6 +545,28 @@ Runs
      - 0
      -
      - 233,357
+   * - R14
+     - 05:48 to 05:53
+     - top
+     - routed, handed off; partial sign-off
+     - +10.0
+     - 0
+     - +3.9
+     -
+     -
+     -
+     - 233,262
+   * - TS1
+     - 04:35 to 06:09
+     - top
+     - whole sign-off on R5, failed
+     - -12.5
+     - -43.4
+     - +6.1
+     -
+     - 115,976
+     - 407,827 (both levels)
+     -
    * - MU4
      - 02:27 to 02:32
      - slice
@@ -631,6 +653,10 @@ Records
      - R2 to R11
      - The slices' scan pins over their columns, the event pins over the
        centre channel, the shift-mode reset proof and the PLL's arcs.
+   * - `R12-top-grid-and-hand-off.rst <R12-top-grid-and-hand-off.rst>`_
+     - R12 to R15
+     - The widened mesh and the PLL's supply wire, restored port buffers and
+       the top's hand-off layout R14.
    * - `TS1-top-trial-signoff.rst <TS1-top-trial-signoff.rst>`_
      - TS1
      - The top's whole sign-off on a snapshot of R5, and the fixes it led to.
