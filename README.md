@@ -68,7 +68,7 @@ Closed:
   slice, floorplan and scan targets, flat timing in both modes, clock
   insertion and skew, PLL checks, SLVT share and the test-mode reset proof.
 
-Open (each stands in `signoff/pending`):
+Open (every miss stands in `signoff/pending` with its figure):
 - `mpa_top` is not signed off. On R14, 10 port nets of the north pin group
   exceed the 320 ps slew limit (worst 542 ps). A trial that spreads the group
   (R15) removes them but has not been signed off.
