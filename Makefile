@@ -42,18 +42,24 @@ handoff: views-slice gds-slice views-top
 
 # Rebuild every level from its sources to GDS, then run the sign-off command on
 # each level, one whole run at a time, and the project's own checks.
+# RELEASE=1 applies the release bars, under which nothing may stay open, and
+# RECORD=1 writes the figures of a whole run into runs/signoff.csv.
 signoff: signoff-slice signoff-top signoff-checks
 
+RELEASE ?= 0
+RECORD ?= 0
+SIGNOFF_OPTIONS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
+
 signoff-slice: views-slice gds-slice
-	signoff run signoff/mpa_slice.toml -j 8 --out build/signoff/mpa_slice
+	signoff run signoff/mpa_slice.toml -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/mpa_slice
 
 signoff-top: signoff-slice views-top
-	signoff run signoff/mpa_top.toml -j 8 --out build/signoff/mpa_top
+	signoff run signoff/mpa_top.toml -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/mpa_top
 
 # checks that the sign-off command does not make; every one runs, and any
 # failure fails the target
 SIGNOFF_CHECKS := fourstate scan-shift scan-shift-top check-slice flat-timing-top clock-insertion-top \
-  pll-checks-top slvt-share-top
+  pll-checks-top slvt-share-top test-mode-resets-top
 
 # the top's 68 chains: its own four and the slices' through their ports
 .PHONY: scan-shift-top
