@@ -71,9 +71,10 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Repair leaves 6 ps of hold for flat timing across the hierarchy; the
-# clock-tree hook adds 15 ps more at the SRAMs.
-export HOLD_SLACK_MARGIN = 6
+# Repair leaves 10 ps of hold. At 6 ps the sign-off command read 2.4 ps less
+# than the flow at FF, and the hand-off asks for 5 ps. The clock-tree hook
+# adds 15 ps more at the SRAMs.
+export HOLD_SLACK_MARGIN = 10
 # Setup repair aims 20 ps past the period, a reserve for flat timing across
 # the hierarchy; at global route it also came out with fewer cells than at 0.
 export SETUP_SLACK_MARGIN = 20
