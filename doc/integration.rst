@@ -2,205 +2,659 @@
 Koherun-MPA integration
 =======================
 
-Koherun-MPA sits between the TCP receive engine, which feeds its west edge, and
-the DDP placement engine, which takes its east edge. Its events go north to the
-receive queue manager, and software reaches its registers over AHB-Lite from the
-north. It makes its own core clock with the analog team's PLL at the middle of
-its south edge. These notes list what you provide to the block and what the
-engines around it must do. The ports, formats and registers are specified in the
-interface specification.
+You receive ``mpa_top`` as one hardened block. It contains the eight
+``mpa_slice`` partitions (``u_slice0`` to ``u_slice7``), the analog team's core
+PLL ``core_pll`` (``u_pll``) as a black box and, inside the slices, 40 SRAM
+macros. The block makes its 1.0 GHz core clock from your 100 MHz reference,
+takes TCP payload at its west edge, hands the checked payload to the DDP
+placement engine at its east edge, and is reached over AHB-Lite and the event
+port at its north edge. The ports, formats and registers are specified in the
+interface specification, and the function, clocking and budgets behind them in
+the Koherun-MPA specification. Neither is repeated here.
+
+Every figure in this guide stands in a table that names the run which gave it.
+The runs and their records are listed in the project's run table. The current
+figures come from the signed-off layouts, SO5 for the slice and R22 for the top,
+which its whole sign-off TS3 judged, and from the project's own flat checks on
+R22.
+
+Outline and pins
+================
+
+The block is a rectangle with the eight slices in two rows along a horizontal
+spine. The south row is mirrored about the x axis, so that every slice faces the
+spine, and the PLL sits at the middle of the south edge between ``u_slice5`` and
+``u_slice6``. Coordinates below are in um from the block's lower left corner.
+
+.. list-table:: Outline and placement, from R22's final DEF
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Item
+     - Place (um)
+     - Orientation
+   * - Outline
+     - 0, 0 to 951.696, 314.820 (core area 1.08 inside each edge)
+     -
+   * - ``u_slice0`` to ``u_slice3``, 220.86 x 123.66 each
+     - lower edge at y 190.08, west edges at x 19.44, 250.128, 480.96 and
+       711.792
+     - R0
+   * - ``u_slice4`` to ``u_slice7``
+     - lower edge at y 1.08, west edges at x 1.152, 231.84, 498.96 and 729.792
+     - MX
+   * - Spine
+     - y 124.74 to 190.08, the whole width
+     -
+   * - ``u_pll``, 30.024 x 40.500
+     - 460.86, 1.08 to 490.884, 41.58
+     - R0
+   * - PLL keep-out (the PLL and its 8 um halo)
+     - 452.86, 1.08 to 498.884, 49.58, and 6.92 um beyond the south edge
+     -
+
+All 1,439 pins stand on the block's edges. Each group alternates between two
+layers from pin to pin, so that neighbouring pins sit on different tracks.
+
+.. list-table:: Pins, from R22's final DEF
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - Group
+     - Edge
+     - Span along the edge (um)
+     - Layers
+   * - Ingress, ``in_valid``, ``in_ready``, ``in_data``, ``in_desc`` (578)
+     - west
+     - y 127.40 to 187.41
+     - M4, M6
+   * - Egress, ``out_valid``, ``out_ready``, ``out_data``, ``out_desc`` (578)
+     - east
+     - y 127.40 to 187.41
+     - M4, M6
+   * - AHB-Lite, events, ``fabric_clk``, ``fabric_rst_n``, ``core_rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]`` (153)
+     - north
+     - x 455.87 to 495.85, over the centre channel
+     - M5, M7
+   * - Chains of ``u_slice0`` to ``u_slice3`` (16 pins each)
+     - north
+     - x 6.16 to 14.16, 241.07 to 249.10, 702.59 to 710.61 and 937.50 to
+       945.49, over the channel or margin beside each slice
+     - M5, M7
+   * - Chains of ``u_slice4`` to ``u_slice7`` (16 pins each)
+     - south
+     - x 125.72 to 133.71, 356.46 to 364.50, 587.24 to 595.22 and 817.98 to
+       826.00, over the middle of each column
+     - M5, M7
+   * - ``ref_clk``, ``ref_rst_n``
+     - south
+     - x 454.86 and 456.85, just west of the PLL
+     - M5, M7
+
+Note that the scan pins are not all on the north edge. Chain ``4 + 8s + c``
+enters over the column of slice ``s``, so the 32 chains of the south slices
+(``scan_in[36]`` to ``scan_in[67]`` and the matching ``scan_out``) are at the
+south edge. The pin script (``flow/mpa_top/pins.tcl``) places every group by
+query and stops if a port is left out or placed twice.
+
+The block uses every metal layer over its whole outline, so route no chip
+signal over it.
+
+.. list-table:: Layers
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Layer
+     - Use inside the block
+   * - M1, M2
+     - Cell rails of both levels
+   * - M1 to M6
+     - Slice signals, and the slice's own supply grid up to its M6 pins
+   * - M2 to M7
+     - Top signals, clock nets from M4 up. Scan wires of the top cross the
+       slices on M7
+   * - M5
+     - Top supply straps in the spine and channels, 0.12 um every 5.4 um
+   * - M7
+     - Top supply straps over the slices, 0.544 um every 10.8 um, joining the
+       slices' M6 supply pins to the mesh
+   * - M8
+     - VDD and VSS mesh, horizontal, 2.0 um straps, one of each net every 10 um
+   * - M9
+     - VDD and VSS mesh, vertical, 2.0 um straps, one of each net every 7 um,
+       where the bumps land. AVDD and AVSS straps over the PLL
+
+PLL and its halo
+================
+
+The PLL stands on the south edge, over its own bumps, with its 13 signal pins on
+M5 along its north edge, facing the gap between ``u_slice5`` and ``u_slice6``.
+Inside the block the layout keeps its rules as follows.
+
+* No cell stands within 8 um of the PLL. A placement blockage covers the halo
+  and the rows under it are cut, so that no tap or filler cell lands there
+  either.
+* Every layer from M1 to M9 is obstructed over the PLL. The only wires over it
+  are its own AVDD and AVSS straps on M8 and M9, and an M9 strap of each supply
+  that the grid lays over the PLL's M9 pin straps for the bumps to land on.
+* ``clk_out`` drives a single root buffer at the edge of the halo, and the
+  trunk runs north through the gap to the spine.
+
+The PLL stands a core margin away from the block's south edge, so part of its
+8 um halo lies outside the block (the keep-out row of the placement table).
+Keep chip cells out of that part, and keep every chip wire, fill shape and bump
+off the PLL itself, but for its AVDD and AVSS bumps. Bring ``ref_clk`` and
+``ref_rst_n`` to their pins from the south.
+
+Supply and bumps
+================
+
+The block expects a flip-chip bump array directly over it. Its M9 straps carry
+the current from each bump to the M8 mesh below, which feeds the top's cells
+through the M5 straps in the spine and channels and each slice through the M7
+straps over its M6 supply pins (see the layer table). The core bumps stand on a
+checkerboard, VDD and VSS alternating, so that every 14 um pad covers two M9
+straps of its own net. The PLL's AVDD and AVSS come from their own two bump
+pairs over the PLL (Koherun-MPA specification, section Floorplan). Bring them to
+the package separately from the core supply.
+
+The IR analysis of the sign-off command feeds the mesh at the points listed in
+``signoff/mpa_top_bumps.toml``, which ``scripts/bump_plan.py`` writes from the
+top's final DEF. Your bump map must place a bump of the right net over each
+group of those points. If it cannot, run the analysis again with your bump
+positions.
+
+.. list-table:: Bump plan, from ``scripts/bump_plan.py`` on R22's final DEF
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - Core pads
+     - 14 um, on a grid of 40 um (x) by 20 um (y), first pad centre at 27.38,
+       12.0 um, none within 5 um of the PLL
+   * - Core bumps
+     - 172 VDD and 170 VSS, with up to 10 feed points each on two M9 straps
+   * - AVDD feed points (M8 to M9 joins over the PLL)
+     - 466.86, 9.08; 466.86, 25.08; 478.86, 9.08; 478.86, 25.08
+   * - AVSS feed points
+     - 472.86, 17.08; 472.86, 33.08; 484.86, 17.08; 484.86, 33.08
+   * - Current per core bump, derived
+     - about 2.3 mA (270.9 mW of TS3 at 0.7 V over 172 VDD bumps), an
+       estimate
+
+The specification shares the static drop out between the levels, because their
+drops add (Koherun-MPA specification, section Budgets). The figures below are
+taken from the bump feed points inward. Any drop in the package, the bumps and
+the redistribution layer comes on top, so allow for it in the chip's own
+budget.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 36 16 28 20
+
+   * - Rail and span
+     - Limit
+     - Measured
+     - Run
+   * - VDD inside a slice
+     - 0.5%
+     - 0.26%
+     - SO5
+   * - VSS inside a slice
+     - 0.5%
+     - 0.22%
+     - SO5
+   * - VDD, bumps to the slices' pins
+     - 2.0%
+     - 0.83% (5.81 mV)
+     - TS3
+   * - VSS, bumps to the slices' pins
+     - 2.0%
+     - 1.17% (8.16 mV)
+     - TS3
+   * - Both levels, worst figures added
+     - 2.5%
+     - VDD 1.09%, VSS 1.39%
+     - SO5 and TS3
+   * - AVDD, bumps to the PLL's pins
+     - 2%
+     - 0.03% (0.22 mV)
+     - TS3
+   * - AVSS
+     - 2%
+     - 0.05% (0.33 mV)
+     - TS3
+   * - Power on the sustained workload at TT
+     -
+     - 270.9 mW, an estimate
+     - TS3
 
 Clocks
 ======
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 18 64
+You supply two clocks. The core clock is made inside by the PLL and is not a
+port. The periods, sources and the relation between the clocks are the
+specification's (Koherun-MPA specification, section Clocks, resets and modes).
 
-   * - Clock
-     - Frequency
-     - Notes
+.. list-table:: Clocks that you supply
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Pin
+     - Edge
+     - Functional mode (``func``)
+     - Scan shift mode (``shift``)
    * - ``ref_clk``
-     - 100 MHz
-     - PLL reference, south edge centre. Clocks the PLL controller and, with
-       ``test_mode`` at 1, the whole core for scan shift.
+     - south
+     - 100 MHz reference of the PLL and clock of the PLL controller
+     - 100 MHz shift clock, which also clocks the core through the PLL bypass
    * - ``fabric_clk``
-     - 500 MHz
-     - AHB-Lite clock, north edge. Asynchronous to the others.
-   * - ``core_clk``
-     - 1.0 GHz
-     - Made inside from ``ref_clk`` with the reset divider of 10. Not a port.
+     - north
+     - 500 MHz AHB-Lite clock, asynchronous to the others
+     - 100 MHz shift clock, the same clock as ``ref_clk`` and in phase with it
 
-The block's core clock reaches every flop and SRAM at most 595 ps after the
-PLL's output pin, with at most 100 ps of skew, to match the neighbouring
-engines. The port delays of ``in_*`` (400 ps), ``out_*`` (500 ps) and ``evt_*``
-(450 ps) assume that the TCP receive engine, the placement engine and the
-receive queue manager run on a core clock of the same frequency and phase at
-their flops. Deliver ``ref_clk`` so that this holds, for example from the same
-reference and with the same insertion as the neighbours' PLLs. The AHB-Lite port
-delays are 900 ps against ``fabric_clk``.
+Matching the neighbouring engines
+---------------------------------
 
-Resets
-======
+The neighbouring engines cannot share the block's core clock tree, so the block
+is balanced to them instead. The specification limits the insertion from the
+PLL's ``clk_out`` to every flop and SRAM to 595 ps, with at most 100 ps of skew,
+which matches the neighbours' own insertion. Drive ``ref_clk`` from the same
+reference as the neighbours' PLLs, so that the core clocks run at the same
+frequency and phase.
 
-.. list-table::
+The input and output delays of ``in_*``, ``out_*`` and ``evt_*`` are counted
+from the mean arrival of the core clock at the block's registers. They assume
+that the registers of the TCP receive engine, the placement engine and the
+receive queue manager see their clock at that same time. Any difference between
+their arrival and the block's mean, at either corner, comes out of the port
+budgets below.
+
+.. list-table:: Core clock figures
    :header-rows: 1
-   :widths: 18 16 66
+   :widths: 36 12 20 16 16
 
-   * - Reset
-     - Minimum low
-     - Resets
-   * - ``ref_rst_n``
-     - 40 ns
-     - PLL controller. Powers the PLL down, so the core is reset as well.
-   * - ``fabric_rst_n``
-     - 40 ns
-     - AHB-Lite slave and both register crossings. Traffic goes on.
-   * - ``core_rst_n``
-     - 8 ns
-     - Slices, spine and register ring. Every connection ends.
+   * - Figure
+     - Limit
+     - SS
+     - FF
+     - Run
+   * - Insertion from ``u_pll/clk_out`` to every flop and SRAM, both levels
+     - 595 ps
+     - 504.8 to 560.2 ps
+     - at most 364.5 ps
+     - R22, flat
+   * - Skew over both levels
+     - 100 ps
+     - 55.5 ps
+     - 39.5 ps
+     - R22, flat
+   * - Mean arrival at the core clock registers of both levels, midway
+       between early and late, the reference of the port delays
+     -
+     - 495.2 ps
+     - 319.8 ps
+     - R22, flat
+   * - Port skew of the core clock, sign-off
+     - 50 ps
+     - 22.0 ps
+     -
+     - TS3
+   * - Load and transition at ``u_pll/clk_out``
+     - 10 fF, 20 ps
+     - 2.91 fF, 10.9 ps
+     -
+     - R22, PLL checks
+   * - Worst clock-tree pin of both levels, at TT
+     - 60 ps
+     - 54.7 ps
+     -
+     - R22, flat
 
-Each reset is active low, may be asserted at any time and is released through a
-synchroniser inside the block, so you need not release it in step with any
-clock. The resets may come and go in any order. Release ``fabric_rst_n``
-together with the AHB-Lite master's reset. The slave holds ``ahb_hreadyout`` low
-while it is in reset, unlike the high level that AHB-Lite recommends, so that no
-transfer completes then, and it takes transfers from the third ``fabric_clk``
-cycle after the release.
+Shift mode
+----------
 
-After the core leaves reset the block clears its SRAMs for 256 cycles, with
-``in_ready`` low, and then returns its ingress credits. STATUS bit 0 tells
-software when the core is ready. The block also resets its own core when the PLL
-loses lock, and around every PLL_CTRL change. Every core reset, whatever its
-cause, ends every connection, so software must set the connections up again.
+With ``test_mode`` at 1 the PLL is bypassed and ``ref_clk`` clocks the core.
+The top's scan chain 3 runs from core clock registers through the fabric and
+reference clock registers and back, with a lockup latch at each change of
+clock, and the interface specification (section Test and scan) asks you to drive
+``fabric_clk`` and ``ref_clk`` from one shift clock, in phase, while you shift.
+The block's shift-mode constraints therefore time ``core_clk``, ``fabric_clk``
+and ``ref_clk`` as one synchronous group at the 10 ns shift period, so the
+setup and hold of every lockup latch are checked. The constraints take the two
+pins' edges as simultaneous, so any skew that the chip adds between the
+``fabric_clk`` and ``ref_clk`` pins must stay within the margin that flat timing
+in shift mode reports for those latches.
 
-Test mode
----------
+PLL lock and divider
+--------------------
 
-``test_mode`` at 1 bypasses the PLL and powers it down, so ``ref_clk`` clocks
-the core at 100 MHz for scan shift. It also takes each domain's reset straight
-from its port, and ``scan_en`` opens the clock gates while the chains shift. Hold all three resets low across
-every change of ``test_mode``, into and out of test mode, so that no scanned
-value reaches the running PLL or the core. Keep ``test_mode`` and ``scan_en`` at
-0 in functional operation.
+The PLL controller powers the PLL up with the divider of 10 after every
+reference reset, which gives 1.0 GHz from the 100 MHz reference. That is the
+only setting that the block is timed for. Another divider or reference changes
+the core period, which neither the block's constraints nor the neighbours' port
+timing cover. Leave PLL_CTRL at its reset value unless the chip is timed again
+for the new clock. Bypass in functional mode runs the core from ``ref_clk``
+through the PLL. Use it for bring-up only, since no functional timing run covers
+it.
 
-The block has 68 scan chains. Chains 0 to 3 belong to the top level and chain
-``4 + 8s + c`` is chain ``c`` of slice ``s``.
+A loss of lock resets the core at once (Koherun-MPA specification, section
+PLL controller), so a disturbance on AVDD or on ``ref_clk`` that drops lock
+costs the chip every connection. Keep both clean. How software changes the PLL
+setting is given in the interface specification, section Changing the core
+clock.
 
-PLL supplies and bumps
-======================
-
-The PLL sits at the middle of the south edge, directly over its bumps, with an
-8 um cell-free halo. It is powered from its own AVDD and AVSS at 0.7 V and 2 mA,
-through two dedicated bump pairs over the PLL. Their straps on M8 and M9 are the
-only wires over it. Keep the chip's own routing and fill off the PLL as well.
-
-The AVDD static drop from the bumps to the PLL's pins must stay within 2%
-(14 mV), which at 2 mA allows about 7 ohm. Bring AVDD and AVSS to those bumps
-separately from the core supply.
-
-The core supply comes from a bump array onto the block's M8 and M9 mesh. The
-block's static drop budget is 2.5% of the core supply, 2.0% at the top level and
-0.5% inside each slice. Any drop in the package or the bumps comes on top, so
-allow for it in the chip's own budget. The IR analysis uses 1.5 mW for each of
-the 40 SRAMs.
-
-TCP receive engine
-==================
-
-The TCP receive engine sends segments on ``in_*`` as the interface specification
-describes. Beyond the bus rules, it has these duties.
-
-* Set a connection up before sending its segments, and send none until the
-  CONN_CMD write has ended.
-* Send segments aligned to the connection's marker phase, with start and
-  length multiples of 4 bytes from the phase. A misaligned segment is dropped
-  as DROP_MISALIGNED.
-* Keep segments within 4,096 bytes and within the 65,536-byte receive window
-  beyond the in-order point.
-* Treat a segment that the block dropped (DROP_WINDOW to DROP_MISALIGNED) as
-  never received. Do not acknowledge it, so that the peer retransmits it. A
-  DROP_DUPLICATE needs no action.
-* After a TRIMMED event with position ``q``, treat the bytes from ``q`` to the
-  end of that segment as not received, and do not acknowledge beyond ``q`` until
-  they have been received again.
-* After a connection error, treat the connection as failed. Its later segments
-  are dropped until software sets it up again.
-
-The block raises no event for a segment that it takes, so the TCP engine learns
-of a drop only from its event. Events carry 17 bits of sequence number, which
-you extend from the connection's window. The events go to the receive queue
-manager on ``evt_*``, so the drop and TRIMMED events must also reach the TCP
-engine, by a copy of the port or through the queue manager.
-
-An in-order segment of a connection that is set up, aligned to the marker phase
-and within the rules above is never dropped. You can therefore acknowledge
-in-order data as you send it, up to any TRIMMED position. A segment's drop
-event leaves ``evt_*`` before any event of a later segment of the same
-connection, but the block gives no sign that it has taken an out-of-order
-segment. Before you acknowledge bytes that an out-of-order segment brought, make
-sure that no drop event for that segment can still come.
-
-DDP placement engine
+Resets and test mode
 ====================
 
-The placement engine takes one beat per cycle on ``out_*``. It may hold
-``out_ready`` low at any time, at the cost of throughput.
+The three resets, their minimum lengths and what each resets are specified in
+the interface specification (section Resets). Each is asserted asynchronously
+and released through a synchroniser inside the block, so you need no timing
+relation between a reset pin and any clock. The minimum lengths count edges of
+the synchronisers' clocks, so keep ``ref_clk`` and ``fabric_clk`` running at
+their frequencies while the resets are low.
 
-* Every beat carries a complete descriptor. Place its bytes at ``offset``
-  within the ULPDU of the FPDU at ``fpdu_seq`` on connection ``conn``. Beats of
-  different connections interleave in any order, and a connection's beats come
-  in stream order.
-* Status 1 and 2 on an FPDU's last beat are its CRC verdict.
-* Status 3 means that the verdict comes later as an FPDU_GOOD or FPDU_BAD event
-  with the same connection and the low 17 bits of ``fpdu_seq``. Hold the FPDU's
-  completion until that event arrives. The event can arrive before the beat,
-  because the two ports are not ordered with each other.
-* A status-3 FPDU gets no verdict if its connection is torn down, set up again,
-  reset or ended by a connection error first. Discard it then.
-* After a core reset, or a connection error, an FPDU whose last beat has not
-  come will not be completed. Discard it.
+The block's constraints bound the assertion of each reset from its pin to every
+register that it reaches (4 ns for ``core_rst_n``, 20 ns for ``fabric_rst_n``
+and ``ref_rst_n``, half of each minimum length). The chip's reset tree up to
+the pins is yours to time.
 
-The verdict events go to the receive queue manager with the others. Route them
-to the placement engine as well, or let the queue manager pass them on.
+Power-up
+--------
 
-Receive queue manager
-=====================
+1. Hold all three resets low, and ``test_mode`` and ``scan_en`` at 0, while
+   VDD and AVDD come up. Start ``ref_clk`` and ``fabric_clk``.
+2. Keep each reset low for at least its minimum length with the clocks running.
+3. Release the resets in any order. Release ``fabric_rst_n`` together with the
+   AHB-Lite master's reset.
+4. The PLL powers up and locks, and the core leaves reset and clears its SRAMs
+   on its own. Wait for STATUS bit 0 before you set up a connection (interface
+   specification, section Setting up a connection).
 
-The receive queue manager takes events on ``evt_*``, one per cycle at most, and
-may hold ``evt_ready`` low. While it does, the slices' event buffers fill and
-the slices stop, so the ingress will soon stop too. Take events promptly.
+Into and out of shift mode
+--------------------------
 
-Hand-off views
-==============
+All three resets must be low across every change of ``test_mode``, so that no
+scanned value reaches the running PLL or the core.
 
-The repository's Makefile builds the views below from its own checkout.
+1. Assert ``ref_rst_n``, ``fabric_rst_n`` and ``core_rst_n``.
+2. Set ``test_mode`` to 1. The PLL is held bypassed and powered down at the
+   divider of 10, and ``ref_clk`` clocks the core.
+3. Switch ``ref_clk`` and ``fabric_clk`` to one 100 MHz shift clock, in phase.
+4. Release the resets. In test mode each comes straight from its pin, without a
+   synchroniser, so hold them high while you shift and capture.
+5. Shift with ``scan_en`` at 1 and capture with ``scan_en`` at 0. The clock
+   gates then work as in functional operation.
 
-.. list-table::
+To leave shift mode, assert the three resets, set ``scan_en`` and ``test_mode``
+to 0, return ``ref_clk`` to the reference and ``fabric_clk`` to 500 MHz, and
+continue from step 2 of the power-up. The PLL controller starts again from its
+reset.
+
+Port budgets
+============
+
+The specification gives the functional port delays (Koherun-MPA specification,
+section Budgets). The block's constraints (``flow/mpa_top/func.sdc`` and
+``shift.sdc``) apply them as maximum input and output delays from the mean
+clock arrival at the block's registers of the port's clock, as above, with a
+minimum of 0 ps. Your side may therefore use at most the listed delay, and its
+shortest path, counted from the same reference, must take at least 0 ps. In the
+constraints every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output
+drives 10 fF.
+
+.. list-table:: Port budgets and slack at the ports, func mode
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 12 14 16 16 12
 
-   * - View
-     - Contents
-   * - GDS
-     - ``mpa_top`` with the eight slices, and ``mpa_slice`` alone
-   * - LEF
-     - Abstract of ``mpa_top`` and of ``mpa_slice``, and of ``core_pll`` (about
-       30 x 40 um, pins as the analog team gives them, obstruction over M1 to
-       M7)
-   * - Liberty
-     - ``mpa_slice`` and ``core_pll`` at SS, TT and FF
-   * - Netlist
-     - Verilog netlist of each level, scan inserted
-   * - SPEF
-     - Extracted parasitics of each level, for flat timing across both
-   * - SDC
-     - Constraints of each level in the ``func`` and ``shift`` modes
-   * - Partition budgets
-     - The slice's port budgets, 0.60 ns outside and 0.40 ns inside, as a
-       document and as SDC
+   * - Ports
+     - Clock
+     - Outside, max
+     - Setup slack, SS
+     - Hold slack, FF
+     - Run
+   * - ``in_valid``, ``in_data``, ``in_desc``
+     - core
+     - 400 ps
+     - +38.8 ps
+     - +20.7 ps
+     - R22, flat
+   * - ``in_ready``
+     - core
+     - 400 ps
+     - +240.8 ps
+     - +143.9 ps
+     - R22, flat
+   * - ``out_valid``, ``out_data``, ``out_desc``
+     - core
+     - 500 ps
+     - +167.1 ps
+     - +67.5 ps
+     - R22, flat
+   * - ``out_ready``
+     - core
+     - 500 ps
+     - +30.2 ps
+     - +31.5 ps
+     - R22, flat
+   * - ``evt_valid``, ``evt_data``
+     - core
+     - 450 ps
+     - +171.2 ps
+     - +107.0 ps
+     - R22, flat
+   * - ``evt_ready``
+     - core
+     - 450 ps
+     - +81.4 ps
+     - +23.4 ps
+     - R22, flat
+   * - AHB-Lite inputs
+     - fabric
+     - 900 ps
+     - +596.7 ps
+     - +20.2 ps
+     - R22, flat
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - fabric
+     - 900 ps
+     - +643.2 ps
+     - +101.2 ps
+     - R22, flat
 
-Flat timing across both levels uses the top's netlist and SPEF with the slice's
-netlist and SPEF read for each of the eight instances. The SRAMs' Liberty is a
-typical view only, so every timing figure through an SRAM is an estimate until
-the kit gives corner views.
+The scan ports take 400 ps outside in func mode, and in shift mode every port
+takes 4,000 ps, 40% of the shift period. The partitions' budgets inside the
+block (0.60 ns outside and 0.40 ns inside a slice) are the specification's and
+are given with their reasons in the document Slice port budgets, next to the
+slice's flow settings. You need them only to time the slice alone.
+
+The constraints in ``flow/`` find the mean clock arrival with a helper of the
+sign-off command, which is not part of the hand-off. Use the stand-alone SDC of
+each mode from the hand-off folder instead (see Rebuilding the views).
+
+.. list-table:: Timing of both levels flat
+   :header-rows: 1
+   :widths: 44 20 16 20
+
+   * - Figure
+     - Mode
+     - Value
+     - Run
+   * - Worst setup slack, SS
+     - func
+     - +30.2 ps
+     - R22, flat
+   * - Worst hold slack, FF
+     - func
+     - +6.9 ps
+     - R22, flat
+   * - Worst hold slack, FF, with ``fabric_clk`` still asynchronous in the
+       shift constraints
+     - shift
+     - +12.4 ps
+     - R22, flat
+   * - Worst setup and hold slack of the top alone, sign-off
+     - both
+     - +26.6 ps (SS), +10.2 ps (FF)
+     - TS3
+   * - Worst setup and hold slack of the slice alone, sign-off
+     - both
+     - +53.5 ps (SS), +3.6 ps (FF)
+     - SO5
+
+Connecting the neighbouring engines
+===================================
+
+The event port has one consumer, the receive queue manager, but two other
+engines act on its events. Route them as follows, by a copy of ``evt_*`` or
+through the queue manager.
+
+* The drop events and TRIMMED must reach the TCP receive engine, which must not
+  acknowledge bytes that the block did not take. The block raises no event for
+  a segment that it takes.
+* FPDU_GOOD and FPDU_BAD must reach the placement engine, which holds the
+  completion of a status-3 FPDU until its verdict arrives.
+* While ``evt_ready`` is low the slices' event buffers fill and the slices stop,
+  so the ingress soon stops too. Take events promptly.
+
+Estimates, weaknesses and open items
+====================================
+
+Estimates
+---------
+
+* The SRAMs' Liberty is a single typical view. The constraints derate their
+  arcs by 10% instead of 5%, and every timing figure through an SRAM is an
+  estimate. The kit's SRAM views have no layout, so each SRAM is an empty cell
+  of its own name in the block's GDS, to be filled at the chip's merge.
+* The PLL's views (``views/core_pll.lef`` and its Liberty at SS, TT and FF) are
+  written by ``views/gen_core_pll_views.py`` from the requirements' figures,
+  not from the analog team's characterisation. The TT and FF arcs are the SS
+  estimate scaled, and the constraints derate the PLL's arcs by 10%. The PLL is
+  an empty cell in the GDS. When the analog team's views arrive, put them in
+  ``views/``, rebuild the top and run the PLL checks and flat timing again.
+* The power figure of TS3 comes from the sustained workload's activity at TT
+  and is an estimate.
+
+Known weaknesses
+----------------
+
+* Margins are thin in places. Hold at FF, in the slice alone and in flat
+  timing, and the worst clock-tree pin against its 60 ps limit leave a few
+  picoseconds (timing tables above).
+* ``scan_en`` is held constant in both timing modes and its own paths are false
+  in the layout's constraints, so its arrival at the scan multiplexers, the
+  clock gates' test enables and the lockup latches is not timed. Change
+  ``scan_en`` at least one shift period ahead of the next clock edge.
+* The scan shift simulation of all 68 chains runs on the routed netlists
+  without cell delays.
+* The DRC check of TS3 judged 615 of the block's 3,072 windows, and did not
+  judge the 395,274 markers of rule classes that stock blocks also break. Run
+  the chip's full DRC over the block's GDS once the SRAM and PLL layouts are
+  merged.
+
+Open items
+----------
+
+The open items are those of the README, section What is closed and what is
+open.
+
+* 20-byte FPDUs run at about 10 bytes per cycle per connection, against 16,
+  because a streaming cycle takes the words of one FPDU. It stands in
+  ``signoff/pending``.
+* Both levels exceed the planned cell counts (Design review, R14). TS3 places
+  511,507 cells over both levels against about 216,000.
+
+Rebuilding the views
+====================
+
+Every view is built from a clean checkout with the installed tools, listed with
+their versions in the Tools document in ``tools/``. Results go to ``build/``,
+which is not part of the repository. The slice is built first, because the top
+is synthesized and placed on the slice's routed views.
+
+.. list-table:: Make targets
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - Builds
+     - Folder
+   * - ``make views-slice``
+     - The slice from synthesis to GDS, with its LEF, Liberty at SS, TT and
+       FF, netlist, SPEF, the SDC with its port budgets and the scan chain list
+     - ``build/flow/mpa_slice/views``
+   * - ``make views-top``
+     - The top from synthesis on the slice's views to its final DEF, netlist,
+       SPEF, GDS merged with the slices', and its constraints
+     - ``build/mpa_top/final``
+   * - ``make handoff``
+     - Both levels, and one folder for each level with a MANIFEST, the top's
+       LEF abstract, Liberty at SS, TT and FF for each mode, netlists, SPEF at
+       each corner and a stand-alone SDC for each mode
+     - ``build/handoff/mpa_slice``, ``build/handoff/mpa_top``
+   * - ``make handoff-check``
+     - Reads each stand-alone SDC back and checks it against the project's
+       constraints, and compares the Liberty views with the layout's timing
+     - ``build/handoff``
+   * - ``make signoff``
+     - Every level rebuilt, the sign-off command on each, and the project's own
+       checks (flat timing, clock insertion, SLVT share and clock-tree slew,
+       PLL checks, scan shift, four-state reset simulation)
+     - ``build/signoff``, ``build/flow/mpa_top/checks``
+
+Two inputs are written by hand and committed. Run
+``python3 scripts/bump_plan.py build/mpa_top/final/mpa_top.def
+signoff/mpa_top_bumps.toml`` after any change of the top's outline or grid, and
+``python3 views/gen_core_pll_views.py`` after any change of the PLL's figures.
+No make target runs either.
+
+The times below were taken from the run records and the flow's logs. The
+layout steps ran with eight threads, the flat checks with four, and several
+runs shared the machine.
+
+.. list-table:: Build times
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Step
+     - Time
+     - Run
+   * - Slice floorplan and placement
+     - about 30 s
+     - SO5's layout
+   * - Slice clock tree, routing, GDS and views
+     - about 1.5 min
+     - SO5's layout, rebuilt at commit ``91b99be``
+   * - Top floorplan and placement
+     - about 50 s
+     - R20
+   * - Top clock tree, routing, setup ECO and final files
+     - about 2.5 min
+     - R22
+   * - Whole top flow, from synthesis or from the clock tree
+     - 2 to 4 min on five cores
+     - R16 to R19
+   * - Synthesis of either level
+     - not recorded
+     -
+   * - Sign-off command, slice, whole
+     - 34 min (``-j 5``)
+     - SO5
+   * - Sign-off command, top, whole
+     - 79 min (``-j 8``)
+     - TS3
+   * - Flat timing, clock insertion, SLVT share and clock-tree slew
+     - 5 to 9 min for each mode and corner, eight sessions
+     - R22, flat
+   * - PLL checks
+     - about 2 min a corner
+     - R22
+   * - Scan shift of all 68 chains
+     - 39 min
+     - R22
+   * - ``make handoff`` and ``make handoff-check``
+     - not yet run
+     -
