@@ -50,7 +50,8 @@ spine, and the PLL sits at the middle of the south edge between ``u_slice5`` and
      - 460.86, 1.08 to 490.884, 41.58
      - R0
    * - PLL keep-out (the PLL and its 8 um halo)
-     - 452.86, 1.08 to 498.884, 49.58, and 6.92 um beyond the south edge
+     - 452.86, -6.92 to 498.884, 49.58, of which the strip below y 0 lies
+       outside the block
      -
 
 All 1,439 pins stand on the block's edges. Each group alternates between two
@@ -547,7 +548,8 @@ Known weaknesses
 * ``scan_en`` is held constant in both timing modes and its own paths are false
   in the layout's constraints, so its arrival at the scan multiplexers, the
   clock gates' test enables and the lockup latches is not timed. Change
-  ``scan_en`` at least one shift period ahead of the next clock edge.
+  ``scan_en`` midway between shift clock edges, or with the shift clock
+  stopped, so that its tree has half a period on either side.
 * The scan shift simulation of all 68 chains runs on the routed netlists
   without cell delays.
 * The DRC check of TS3 judged 615 of the block's 3,072 windows, and did not
