@@ -592,30 +592,33 @@ is synthesized and placed on the slice's routed views.
      - The top from synthesis on the slice's views to its final DEF, netlist,
        SPEF, GDS merged with the slices', and its constraints
      - ``build/mpa_top/final``
-   * - ``make handoff``
-     - Both levels, and one folder for each level with a MANIFEST, the top's
-       LEF abstract, Liberty at SS, TT and FF for each mode, netlists, SPEF at
-       each corner and a stand-alone SDC for each mode
-     - ``build/handoff/mpa_slice``, ``build/handoff/mpa_top``
-   * - ``make handoff-check``
-     - Reads each stand-alone SDC back and checks it against the project's
-       constraints, and compares the Liberty views with the layout's timing
-     - ``build/handoff``
    * - ``make signoff``
      - Every level rebuilt, the sign-off command on each, and the project's own
        checks (flat timing, clock insertion, SLVT share and clock-tree slew,
        PLL checks, scan shift, four-state reset simulation)
      - ``build/signoff``, ``build/flow/mpa_top/checks``
+   * - ``make handoff``
+     - The hand-off of every level in a folder of its own with a MANIFEST:
+       layout, the top's LEF abstract, Liberty at SS, TT and FF for each mode,
+       netlists, SPEF at each corner, a stand-alone SDC for each mode and the
+       PLL's views. It ends with ``make handoff-check``
+     - ``build/handoff/mpa_slice``, ``build/handoff/mpa_top``,
+       ``build/handoff/core_pll``
+   * - ``make handoff-check``
+     - Reads each stand-alone SDC back against the sign-off figures, and
+       compares each Liberty model with its level's timing
+     - ``build/handoff``
 
-Two inputs are written by hand and committed. Run
-``python3 scripts/bump_plan.py build/mpa_top/final/mpa_top.def
+The hand-off takes its parasitics from the sign-off runs' own extraction, so
+run ``make signoff`` before ``make handoff``. Two inputs are generated and
+committed. Run ``python3 scripts/bump_plan.py build/mpa_top/final/mpa_top.def
 signoff/mpa_top_bumps.toml`` after any change of the top's outline or grid, and
-``python3 views/gen_core_pll_views.py`` after any change of the PLL's figures.
-No make target runs either.
+``python3 views/gen_core_pll_views.py`` after any change of the PLL's figures,
+and commit what they write.
 
 The times below were taken from the run records and the flow's logs. The
-layout steps ran with eight threads, the flat checks with four, and several
-runs shared the machine.
+layout steps ran with up to eight threads, the flat checks with four, and
+several runs shared the machine.
 
 .. list-table:: Build times
    :header-rows: 1
