@@ -12,8 +12,9 @@ port at its north edge. The ports, formats and registers are specified in the
 interface specification, and the function, clocking and budgets behind them in
 the Koherun-MPA specification. Neither is repeated here.
 
-Every figure in this guide stands in a table that names the run which gave it.
-The runs and their records are listed in the project's run table. The current
+Every figure from a run names that run, and nearly all of them stand in the
+tables below, so that a later release replaces them in one place. The runs and
+their records are listed in the project's run table. The current
 figures come from the signed-off layouts, SO5 for the slice and R22 for the top,
 which its whole sign-off TS3 judged, and from the project's own flat checks on
 R22.
