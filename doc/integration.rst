@@ -472,7 +472,7 @@ block (0.60 ns outside and 0.40 ns inside a slice) are the specification's and
 are given with their reasons in the document Slice port budgets, next to the
 slice's flow settings. You need them only to time the slice alone.
 
-The constraints in ``flow/`` find the mean clock arrival with a helper of the
+The constraints in ``flow/`` find the mean clock arrival with a procedure of the
 sign-off command, which is not part of the hand-off. Use the stand-alone SDC of
 each mode from the hand-off folder instead (see Rebuilding the views).
 
