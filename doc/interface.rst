@@ -195,14 +195,14 @@ Ports
      - in
      - 68
      -
-     - north
-     - Scan chain inputs
+     - north, south
+     - Scan chain inputs: bits 0 to 35 on the north edge, bits 36 to 67 on the south edge
    * - ``scan_out``
      - out
      - 68
      -
-     - north
-     - Scan chain outputs
+     - north, south
+     - Scan chain outputs: bits 0 to 35 on the north edge, bits 36 to 67 on the south edge
 
 ``core_clk`` is not a port. It comes from the PLL, 1.0 GHz from the 100 MHz
 reference with the reset divider of 10. Every ``in_*``, ``out_*`` and ``evt_*``

@@ -1105,11 +1105,12 @@ PLL_STATUS show it as busy from the start of the sequence to its end.
      - Request the core reset, with the old clock still running
      - 5 reference cycles
    * - Down
-     - Set ``pwrdn``
+     - Set ``pwrdn``, and at its end drive the requested divider and bypass
+       onto the pins
      - 5 reference cycles
    * - Load
-     - Drive the requested divider, bypass and power-down onto the pins
-       together
+     - Drive the requested power-down onto its pin, one cycle after the
+       divider and bypass
      - 1 reference cycle
    * - Up
      - Wait until the clock is qualified by 16 reference cycles in a row of
@@ -1126,8 +1127,8 @@ power-down requested. The PLL powers up to 1 GHz from the 100 MHz reference,
 and the core leaves reset about 47 reference cycles (470 ns) after ``ref_rst_n``
 rises. Every later write that changes PLL_CTRL starts the sequence at the Hold
 step, whichever field it changes, so a change of bypass alone also power-cycles
-the PLL. The pins change only in the Load step, while the core is held in reset
-and the PLL is powered down, so the divider and power-down pins are static
+the PLL. The pins change only at the end of the Down step and in the Load step, while
+the core is held in reset and the PLL is powered down, so the divider and power-down pins are static
 while the PLL is locked. If power-down is requested without bypass, the
 sequence ends after the Load step with the core held in reset, because there is
 no clock to qualify.
@@ -1238,7 +1239,9 @@ Pins
      - Egress (``out_*``), to the DDP placement engine
    * - North
      - AHB-Lite (``ahb_*``), events (``evt_*``), ``fabric_clk``,
-       ``fabric_rst_n``, ``core_rst_n``, test and scan
+       ``fabric_rst_n``, ``core_rst_n``, test, and scan chains 0 to 35
+   * - South
+     - Scan chains 36 to 67, the south slices' chains, over their columns
    * - South, centre
      - ``ref_clk``, ``ref_rst_n``, beside the PLL
 

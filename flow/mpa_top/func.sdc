@@ -24,7 +24,8 @@ set_clock_uncertainty -hold 10 [get_clocks ref_clk]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The PLL's views are typical only, so its arcs carry 10% instead of 5%.
+# The PLL's views are estimates, not characterised, so its arcs carry 10%
+# instead of 5%.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/core_pll}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/core_pll}]
 
