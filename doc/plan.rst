@@ -142,9 +142,11 @@ number of 4-byte stream words that the slice handles per cycle.
    * - Marker strip
      - Marker positions, back-pointers and header candidates in each word
    * - FPDU delineator
-     - Delineation state, FPDU boundaries, marker and length checks
+     - Delineation state, the FPDU boundary in each group, marker and length
+       checks
    * - CRC32c engine
-     - Running CRC of each FPDU, CRC field check, marker removal
+     - Running CRC of the FPDU that a group ends or continues and of the one
+       that it begins, CRC field check, marker removal
    * - Packer
      - 64-byte beats with their output descriptor and status, ``out_*`` and
        its credits, end of each range
@@ -518,8 +520,23 @@ Stream
 ------
 
 The decided segment, its token, passes through the stream stages one group of
-at most ``W`` words per cycle. A group carries the words of one FPDU of one
-range. A marker between FPDUs travels with the FPDU before it.
+at most ``W`` words per cycle. A group carries words of one range. It can end
+one FPDU and begin the next, but it never holds two FPDU boundaries, because the
+smallest FPDU (20 bytes, five words) is longer than a group. A marker between
+FPDUs travels with the FPDU before it.
+
+The delineator cuts a group at its boundary into two parts. The first part ends
+the FPDU in progress and is handled as a group of its own. The second part
+begins with the next header and holds at most ``W - 1`` words. Both parts leave
+the delineator in the same cycle, and the second one starts a new CRC in the
+CRC engine and a new beat in the packer. The second part waits for the next
+cycle, while S1 and S2 hold, in two cases only:
+
+* The range ends inside the group. The new FPDU's bytes then need a partial
+  beat of their own, in the same cycle as the last beat of the FPDU before.
+* The new header's length is illegal, or a marker after the new header has the
+  wrong back-pointer. The connection error is then raised from a group that
+  starts at the header, as for any other group.
 
 .. list-table::
    :header-rows: 1
@@ -537,14 +554,16 @@ range. A marker between FPDUs travels with the FPDU before it.
      - Marker flags, FPDUPTR, header candidates, the range's start state
    * - S3 delineator
      - push + 3
-     - FPDU boundaries, marker and length checks. The rest of a group cut at
-       a boundary is sent in the next cycle while S1 and S2 wait.
+     - FPDU boundary and cut, marker and length checks. A second part that
+       waits is sent in the next cycle while S1 and S2 hold.
    * - S4 CRC
      - push + 4
-     - Running CRC, CRC field, marker removal, ULPDU bytes
+     - Running CRC of both parts, CRC field, marker removal, ULPDU bytes of
+       both parts
    * - S5 packer
      - push + 5
-     - Beats into the slice's ``out_*`` register, status, events, end of range
+     - Beats into the slice's ``out_*`` register, status, events, end of
+       range. The second part's bytes begin the next beat.
    * - Write-back
      - push + 6
      - Rows registered, written at push + 7, fold, token freed
@@ -581,6 +600,13 @@ FPDU that lies inside one range, or arrives in order across segments, therefore
 needs no fold. Markers inside an FPDU are in its CRC, and markers between FPDUs
 are in none.
 
+The engine has two word steps side by side. The first continues the running
+value over the words of the FPDU that the group ends or continues, up to its CRC
+field. The second starts from the initial value at a header that follows a
+boundary inside the group and takes the rest of the group. The running value
+after the group is the second step's when a header followed a boundary, and the
+first step's otherwise.
+
 Only a tail fragment, the out-of-order tail of the FPDU in progress at ``N``, is
 computed from a zero start. When an in-order range reaches ``a1`` and entry 1 is
 a tail, the write-back multiplies the running CRC at ``a1`` by x\ :sup:`8n` mod
@@ -599,7 +625,8 @@ The fold rate is not tied to the FPDU rate. The smallest FPDU is 20 bytes, so at
 16 bytes per cycle an FPDU can end every 1.25 cycles. Had every FPDU needed a
 fold, a 12-cycle fold unit would fall behind almost tenfold. Because the
 smallest FPDU is longer than a 16-byte group, at most one CRC field is checked
-per cycle.
+and at most one CRC is started per cycle. This holds for any
+``DATAPATH_BYTES`` up to 20.
 
 
 Protocol models
@@ -660,6 +687,8 @@ checks it against what the segment sees at its decision and at the serialiser.
 It also checks that no work is held for more than ``FOLD_CYCLES`` + 2 cycles
 while nothing moves.
 
+The model follows the stream per segment, not per group, so the cut of a group
+at an FPDU boundary and the hold of S1 and S2 for a second part lie outside it.
 The table rows carry one-bit versions instead of data. Sizes are cut to a fold
 of 3 cycles, a token queue of 2, segments of 1 or 2 beats and one descriptor
 ahead of the lookup, and case d has its re-read but not its row fetch. The
@@ -740,10 +769,13 @@ bytes per cycle, twice the input rate, which gives room for uneven spread and
 for the stalls of small FPDUs and segments. At 8 bytes they would match the
 input exactly and have none.
 
-A group carries the words of one FPDU of one range, so every FPDU or range that
-ends inside a group leaves the rest of that group's cycle unused. A 20-byte FPDU
-is five words, which take two groups at 16 bytes, so a stream of the smallest
-FPDUs runs at about 10 bytes per cycle. A connection's in-order decisions take 4
+A group can end one FPDU and begin the next, so a stream of FPDUs of any length
+down to the smallest of 20 bytes runs at ``DATAPATH_BYTES`` per cycle. A range
+ends with its group, which leaves the rest of that group's cycle unused, as
+before. A range whose last group also begins an FPDU takes one more cycle, for
+the partial beat of the new FPDU. A connection of 20-byte FPDUs in 1,416-byte
+segments therefore loses at most one cycle per segment against one-FPDU
+segments of the same length. A connection's in-order decisions take 4
 cycles each, so segments shorter than ``4 x DATAPATH_BYTES`` (64 bytes at 16)
 are limited by the decision rather than by the stream.
 
@@ -1385,7 +1417,9 @@ connection. Each run is selected with ``+test=NAME``.
    * - small
      - 20-byte FPDUs at full rate on 16 connections, tails on eight
        connections of one slice followed by their fills back to back (eight
-       folds), small FPDUs out of order on every slice.
+       folds), small FPDUs out of order on every slice, and last one
+       connection with 1,416-byte segments of 20-byte FPDUs back to back.
+       Prints the per-connection rate as single does.
    * - errors
      - Corrupted CRC fields, pads, payloads and marker reserved bytes, in order
        (status 2), split over segments (FPDU_BAD event) and out of order

@@ -792,6 +792,20 @@ def build_small():
     mixed_traffic(program, streams, 120, out_of_order=0.5, longest=300)
     finish_streams(program, streams, longest=300)
     program.sync()
+    # one connection of 20-byte FPDUs in 1,416-byte segments back to back, measured as in single
+    used = {stream.conn for stream in streams} | {8 * (100 + row) + 6 for row in range(8)}
+    conn = next(8 * row + 2 for row in range(254, 0, -1) if 8 * row + 2 not in used)
+    stream = new_stream(program, conn)
+    stream.fill(48 * 1416 + 64, (14, 14))
+    set_up_streams(program, [stream])
+    position = stream.start
+    for index in range(48):
+        if index == 8:
+            program.add(WINDOW_START, arg=FIGURE_CONNECTION)
+        assert program.send(stream, position, position + 1416)
+        position += 1416
+    program.add(WINDOW_END, arg=FIGURE_CONNECTION)
+    program.sync()
     return program
 
 

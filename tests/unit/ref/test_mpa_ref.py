@@ -57,6 +57,36 @@ def test_smallest_fpdu():
     assert model.read(9) == (20, 100, True)
 
 
+def test_smallest_fpdus_cut_at_every_word():
+    # every word boundary of a stream of 20-byte FPDUs, with a marker between
+    # FPDUs and markers inside them
+    for phase in (0, 8, 100):
+        stream = MpaStream(9, 0, phase)
+        for _ in range(30):
+            stream.add_fpdu(14)
+        for cut in range(4, stream.end, 4):
+            model = SliceModel()
+            model.setup(9, 0, phase)
+            beats = []
+            events = []
+            for first, end in ((0, cut), (cut, stream.end)):
+                more_beats, more_events = model.segment(9, *stream.segment(first, end))
+                beats += more_beats
+                events += more_events
+            verdicts = {event.info for event in events if event.code == ref.FPDU_GOOD}
+            assert len(verdicts) == len(events)
+            for header in stream.headers():
+                own = [beat for beat in beats if beat.fpdu_seq == header]
+                assert b"".join(beat.data for beat in own) == bytes(
+                    ref.payload_byte(9, header, i) for i in range(14))
+                assert [beat.last for beat in own][-1] and sum(beat.last for beat in own) == 1
+                if own[-1].status == ref.STATUS_EVENT:
+                    assert header & 0x1FFFF in verdicts
+                else:
+                    assert own[-1].status == ref.STATUS_GOOD
+            assert model.read(9) == (stream.end, phase, True)
+
+
 def test_marker_is_stripped():
     # marker at 8 inside the FPDU at 0 points back 8 bytes
     model = SliceModel()
