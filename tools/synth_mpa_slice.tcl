@@ -6,7 +6,12 @@ set level mpa_slice
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library_dir $platform/lib/NLDM
 file mkdir $out_dir
-set_thread_count 8
+# threads from SYNTH_THREADS where a shared machine limits them
+set threads 8
+if {[info exists ::env(SYNTH_THREADS)]} {
+  set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 
 # slow-corner cells of the three thresholds, SRAM views last
 set libraries {}
