@@ -51,11 +51,27 @@ module mpa_crc_engine
     .state_out (state_out)
   );
 
+  // start the CRC of an FPDU whose header follows a boundary in the group
+  logic [31:0] second_state;
+
+  mpa_crc32c_step #(
+    .WORDS (WORDS)
+  ) u_second_step (
+    .state_in  (CRC_START),
+    .data      (in.second_words),
+    .words     (in.second_count),
+    .state_out (second_state)
+  );
+
+  logic [31:0] next_running;
+
+  assign next_running = in.second ? second_state : state_out;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= '0;
     end else if (enable && in_valid && !in.drop) begin
-      running <= state_out;
+      running <= next_running;
     end
   end
 
@@ -121,6 +137,46 @@ module mpa_crc_engine
     end
   end
 
+  // Strip the second part's marker and take its bytes after the length field. The
+  // part is shorter than the smallest FPDU, so it never reaches the ULPDU's end.
+  logic [WORDS-1:0][31:0]    second_stripped;
+  logic                      second_has_marker;
+  logic [1:0]                second_marker_position;
+  logic [COUNT_BITS-1:0]     second_plain;
+  logic [4:0]                second_run_count;
+  logic [RUN_BYTES-1:0][7:0] second_bytes;
+  logic [RUN_BYTES-1:0][7:0] second_run;
+
+  always_comb begin
+    second_has_marker = 1'b0;
+    second_marker_position = '0;
+    for (int i = WORDS - 1; i >= 0; i--) begin
+      if (in.second_marker[i]) begin
+        second_has_marker = 1'b1;
+        second_marker_position = 2'(i);
+      end
+    end
+    for (int i = 0; i < WORDS; i++) begin
+      if (second_has_marker && 2'(i) >= second_marker_position) begin
+        second_stripped[i] = (i < WORDS - 1) ? in.second_words[(i + 1) % WORDS] : 32'd0;
+      end else begin
+        second_stripped[i] = in.second_words[i];
+      end
+    end
+    second_plain = in.second_count - COUNT_BITS'(second_has_marker);
+  end
+
+  assign second_run_count = in.second ? 5'({second_plain, 2'b00}) - 5'd2 : 5'd0;
+  assign second_bytes = second_stripped;
+
+  always_comb begin
+    for (int b = 0; b < RUN_BYTES; b++) begin
+      logic [7:0] value;
+      value = (b + 2 < RUN_BYTES) ? second_bytes[(b + 2) % RUN_BYTES] : 8'd0;
+      second_run[b] = (5'(b) < second_run_count) ? value : 8'd0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -151,8 +207,11 @@ module mpa_crc_engine
       out.error_marker <= in.error_marker && !in.drop;
       out.error_length <= in.error_length && !in.drop;
       out.error_seq <= in.error_seq;
+      out.second <= in.second;
+      out.second_run <= second_run;
+      out.second_run_count <= second_run_count;
       out.state <= in.state;
-      out.state.crc <= state_out;
+      out.state.crc <= next_running;
     end
   end
 

@@ -141,14 +141,29 @@ module mpa_fpdu_delineator
 
   assign count = error ? COUNT_BITS'(error_position) : prefix;
 
+  // The header after a boundary goes on in the same cycle unless the range ends in
+  // this group or its own checks fail. Those cases wait for the next cycle, which
+  // gives the partial beat and the connection error from a group at a header.
+  logic          cut_length_bad;
+  logic          cut_marker_bad;
+  logic          second;
+
+  assign cut_length_bad = !source.legal[cut];
+  assign cut_marker_bad = marker_found && (marker > cut) && (source.pointer != -16'({cut, 2'b00}));
+  assign second = cut_found && !source.group.last && !cut_length_bad && !cut_marker_bad;
+
   // words of a new FPDU in this group, and those left after it
   logic [11:0]           group_length;
   logic [COUNT_BITS-1:0] header_words;
   logic [10:0]           header_remaining;
+  logic [COUNT_BITS-1:0] cut_words;
+  logic [10:0]           cut_remaining;
 
   assign group_length = at_header ? source.length[header] : start.length;
   assign header_words = source.plain - COUNT_BITS'(source.preceding[header]);
   assign header_remaining = source.total[header] - 11'(header_words);
+  assign cut_words = source.plain - COUNT_BITS'(source.preceding[cut]);
+  assign cut_remaining = source.total[cut] - 11'(cut_words);
 
   // The FPDU's last ULPDU word is the one before its CRC, where two words remain.
   logic last_here;
@@ -172,6 +187,13 @@ module mpa_fpdu_delineator
         next_state.tail = 1'b0;
         next_stripped = 11'(source.plain - COUNT_BITS'(source.preceding[header]));
       end
+    end else if (second) begin
+      next_state.remaining = cut_remaining;
+      next_state.distance = 13'({source.group.count - COUNT_BITS'(cut), 2'b00});
+      next_state.length = source.length[cut];
+      next_state.header_seq = source.group.seq + 32'({cut, 2'b00});
+      next_state.tail = 1'b0;
+      next_stripped = 11'(cut_words);
     end else if (cut_found) begin
       next_state.remaining = 11'd0;
       next_stripped = 11'd0;
@@ -204,10 +226,12 @@ module mpa_fpdu_delineator
 
   // pass a group, a drop or nothing
   logic take;
+  logic plain_group;
   logic split;
 
   assign take = source_valid && enable;
-  assign split = take && !range_drop && !convert && !discarding && cut_found && !error;
+  assign plain_group = !range_drop && !convert && !discarding && !error;
+  assign split = take && plain_group && cut_found && !second;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -231,7 +255,7 @@ module mpa_fpdu_delineator
         end else begin
           state <= next_state;
           stripped <= next_stripped;
-          last_seen <= (start_seen && !at_header) || last_here;
+          last_seen <= ((start_seen && !at_header) || last_here) && !second;
           if (error) begin
             errored <= 1'b1;
             discarding <= !source.group.last;
@@ -280,6 +304,10 @@ module mpa_fpdu_delineator
       out.error_length <= error && !((error_position == marker) && marker_bad);
       out.error_seq <= 17'(source.group.seq) + 17'({error_position, 2'b00});
       out.crc_seq <= source.group.seq + 32'({crc_position, 2'b00});
+      out.second <= plain_group && second;
+      out.second_words <= rest.group.words;
+      out.second_count <= rest.group.count;
+      out.second_marker <= rest.marker;
       out.state <= next_state;
     end
   end

@@ -229,10 +229,28 @@ module mpa_packer
     end
   end
 
-  // packer state
+  // next FPDU's first bytes, at the start of a beat
+  logic [BEAT_BYTES-1:0][7:0] second_assembly;
+
+  always_comb begin
+    second_assembly = '0;
+    for (int b = 0; b < RUN_BYTES; b++) begin
+      second_assembly[b] = in.second_run[b];
+    end
+  end
+
+  // packer state, restarted by the start of the next FPDU
   logic [6:0] fill_next;
 
-  assign fill_next = ((first_is_final && flush) || second_beat) ? 7'd0 : rest;
+  always_comb begin
+    if (in.second) begin
+      fill_next = 7'(in.second_run_count);
+    end else if ((first_is_final && flush) || second_beat) begin
+      fill_next = 7'd0;
+    end else begin
+      fill_next = rest;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -251,7 +269,13 @@ module mpa_packer
         for (int b = 0; b < BEAT_BYTES; b++) begin
           fill_above[b] <= (7'(b) >= fill_next);
         end
-        beat_offset <= full ? offset + 12'd64 : offset;
+        if (in.second) begin
+          beat_offset <= '0;
+        end else if (full) begin
+          beat_offset <= offset + 12'd64;
+        end else begin
+          beat_offset <= offset;
+        end
       end
       if (release_held) begin
         held_valid <= 1'b0;
@@ -278,7 +302,9 @@ module mpa_packer
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (flush) begin
+      if (in.second) begin
+        assembly <= second_assembly;
+      end else if (flush) begin
         assembly <= '0;
       end else if (full) begin
         assembly <= wrapped;

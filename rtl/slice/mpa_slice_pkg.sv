@@ -151,7 +151,7 @@ package mpa_slice_pkg;
     logic [COUNT_BITS-1:0]       plain;
   } marked_t;
 
-  // one FPDU's words, delineated
+  // words of the FPDU that a group ends or continues, and the start of the next
   typedef struct packed {
     logic [WORDS-1:0][31:0]      words;
     logic [COUNT_BITS-1:0]       count;
@@ -177,10 +177,14 @@ package mpa_slice_pkg;
     logic                        error_length;
     logic [16:0]                 error_seq;
     logic [31:0]                 crc_seq;
+    logic                        second;
+    logic [WORDS-1:0][31:0]      second_words;
+    logic [COUNT_BITS-1:0]       second_count;
+    logic [WORDS-1:0]            second_marker;
     stream_state_t               state;
   } delineated_t;
 
-  // ULPDU bytes and CRC results of one group
+  // ULPDU bytes and CRC results of one group, in up to two runs
   typedef struct packed {
     logic [RUN_BYTES-1:0][7:0]   run;
     logic [4:0]                  run_count;
@@ -202,6 +206,9 @@ package mpa_slice_pkg;
     logic                        error_marker;
     logic                        error_length;
     logic [16:0]                 error_seq;
+    logic                        second;
+    logic [RUN_BYTES-1:0][7:0]   second_run;
+    logic [4:0]                  second_run_count;
     stream_state_t               state;
   } packed_input_t;
 
