@@ -21,7 +21,6 @@ module mpa_packer
 
   // stall sources, all registered
   output logic                     held_ready,
-  output logic                     credit_empty,
   output logic                     commit_hold,
 
   // events of the group, in order
@@ -43,6 +42,11 @@ module mpa_packer
 
   token_t token;
   logic   advance;
+
+  // egress credits
+  logic [3:0] credits;
+  logic [3:0] credits_next;
+  logic       credit_empty;
 
   assign token = tokens[in.tag];
   assign advance = enable && in_valid;
@@ -173,8 +177,7 @@ module mpa_packer
   logic                       release_held;
   logic [1:0]                 release_status;
 
-  assign release_held = held_valid && ((!held_wait && !credit_empty)
-                        || (held_wait && advance));
+  assign release_held = held_valid && !credit_empty && (!held_wait || advance);
   assign release_status = !held_wait ? held_desc[OUT_STATUS_LSB +: 2]
                           : (in.crc_present ? (crc_good ? STATUS_GOOD : STATUS_BAD) : STATUS_EVENT);
 
@@ -212,13 +215,20 @@ module mpa_packer
     if (release_held) begin
       send = 1'b1;
       send_desc[OUT_STATUS_LSB +: 2] = release_status;
-    end else if (advance && first_beat) begin
+    end
+    if (advance && first_beat) begin
       if (first_wait) begin
         keep = 1'b1;
         keep_data = first_data;
         keep_desc = descriptor(token.conn, in.header_seq, first_offset, first_count,
                                first_last, first_status);
         keep_wait = 1'b1;
+      end else if (release_held || credit_empty) begin
+        keep = 1'b1;
+        keep_data = first_data;
+        keep_desc = descriptor(token.conn, in.header_seq, first_offset, first_count,
+                               first_last, first_status);
+        keep_wait = 1'b0;
       end else begin
         send = 1'b1;
         send_data = first_data;
@@ -288,9 +298,20 @@ module mpa_packer
     end
   end
 
-  // Stall the stream while a held beat waits for the port. Registered, since the
-  // stall reaches every stage.
-  assign held_ready_next = keep ? !keep_wait : (held_valid && !held_wait && !release_held);
+  // Stall the stream when the next group could find no place for its beats. A
+  // group has the port, given a credit, and the held register once it is free,
+  // and only a group from a fill above 48 bytes gives two beats. Registered, since
+  // the stall reaches every stage.
+  logic       held_next;
+  logic       empty_next;
+  logic [6:0] fill_after;
+  logic       crowded_next;
+
+  assign held_next = keep || (held_valid && !release_held);
+  assign empty_next = (credits_next == 4'd0);
+  assign fill_after = advance ? fill_next : fill;
+  assign crowded_next = (fill_after > 7'(BEAT_BYTES - RUN_BYTES));
+  assign held_ready_next = (held_next && empty_next) || (crowded_next && (held_next || empty_next));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -319,9 +340,6 @@ module mpa_packer
   end
 
   // egress register and credits
-  logic [3:0] credits;
-  logic [3:0] credits_next;
-
   assign credits_next = credits + {3'd0, out_credit} - {3'd0, send};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -332,7 +350,7 @@ module mpa_packer
     end else begin
       out_valid <= send;
       credits <= credits_next;
-      credit_empty <= (credits_next == 4'd0);
+      credit_empty <= empty_next;
     end
   end
 

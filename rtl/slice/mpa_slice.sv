@@ -40,13 +40,12 @@ module mpa_slice
   logic enable;
   logic serial_enable;
   logic held_ready;
-  logic credit_empty;
   logic event_room;
   logic commit_busy;
   logic commit_hold;
   logic hold;
 
-  assign enable = !held_ready && !credit_empty && event_room && !commit_busy && !commit_hold;
+  assign enable = !held_ready && event_room && !commit_busy && !commit_hold;
   assign serial_enable = enable && !hold;
 
   // ingress buffer
@@ -273,7 +272,6 @@ module mpa_slice
     .out_desc            (out_desc),
     .out_credit          (out_credit),
     .held_ready          (held_ready),
-    .credit_empty        (credit_empty),
     .commit_hold         (commit_hold),
     .event0_valid        (packer_event0_valid),
     .event0_data         (packer_event0_data),
