@@ -569,8 +569,13 @@ cycle, while S1 and S2 hold, in two cases only:
      - Rows registered, written at push + 7, fold, token freed
 
 The whole stream advances on one enable made of registered flags only. It
-stops while a beat waits for an egress credit, while the event queue has fewer
-than 6 of its 8 places free, and while the write-back is busy with a fold.
+stops when the next group could find no place for its beats, while the event
+queue has fewer than 6 of its 8 places free, and while the write-back is busy
+with a fold. A group's beats go to the slice's output register, given an egress
+credit, and to one held register in the packer. The stream therefore goes on
+while one beat waits for a credit, and stops while a held beat has none. A group
+gives two beats only when the beat being assembled already holds more than 48
+bytes, and the stream then also stops while either place is taken.
 
 Forwarding and hazards
 ----------------------
@@ -769,15 +774,20 @@ bytes per cycle, twice the input rate, which gives room for uneven spread and
 for the stalls of small FPDUs and segments. At 8 bytes they would match the
 input exactly and have none.
 
-A group can end one FPDU and begin the next, so a stream of FPDUs of any length
-down to the smallest of 20 bytes runs at ``DATAPATH_BYTES`` per cycle. A range
-ends with its group, which leaves the rest of that group's cycle unused, as
-before. A range whose last group also begins an FPDU takes one more cycle, for
-the partial beat of the new FPDU. A connection of 20-byte FPDUs in 1,416-byte
-segments therefore loses at most one cycle per segment against one-FPDU
-segments of the same length. A connection's in-order decisions take 4
-cycles each, so segments shorter than ``4 x DATAPATH_BYTES`` (64 bytes at 16)
-are limited by the decision rather than by the stream.
+A group can end one FPDU and begin the next, so FPDUs of any length down to the
+smallest of 20 bytes pass the stream stages at ``DATAPATH_BYTES`` per cycle. A
+range ends with its group, which leaves the rest of that group's cycle unused,
+and a range whose last group also begins an FPDU takes one more cycle, for the
+partial beat of the new FPDU. A connection's in-order decisions take 4 cycles
+each, so segments shorter than ``4 x DATAPATH_BYTES`` (64 bytes at 16) are
+limited by the decision rather than by the stream.
+
+Every FPDU gives at least one beat, and a slice sends at most three beats in
+four cycles against its egress credits (see `Buffers and credits`_). At 16 bytes
+per cycle this holds back no FPDU of 24 bytes or more, but a connection of
+20-byte FPDUs needs 0.8 beats per cycle and is held to about 15 bytes per cycle.
+The per-connection rate of 16 bytes per cycle therefore applies to FPDUs of 24
+bytes and longer, and 20-byte FPDUs get the credit loop's 15.
 
 The egress port sends one beat per cycle, and every FPDU portion in a segment
 ends with a beat of its own. The input rate of a beat per cycle therefore holds
@@ -927,10 +937,11 @@ the link runs at one beat per cycle when the receiver keeps up.
        loaded at edge ``t``, the FIFO is written at ``t + 1`` and popped at
        ``t + 2`` at the earliest, with the credit register, and the slice's
        input register takes the credit at ``t + 3``. The slice can send again
-       at ``t + 4`` or ``t + 5``, so 3 credits let it send three beats in
-       four or five cycles. A full beat of 64 ULPDU bytes takes a slice four
-       cycles to fill at 16 bytes, so only runs of short beats from small
-       FPDUs are held back. The depth is kept this small because every entry
+       at ``t + 4``, so 3 credits let it send three beats in four cycles. A
+       full beat of 64 ULPDU bytes takes a slice four cycles to fill at 16
+       bytes, so only runs of short beats from small FPDUs are held back.
+       FPDUs of 20 bytes at 16 bytes per cycle need 0.8 beats per cycle. The
+       depth is kept this small because every entry
        is 576 flops in each of 8 places.
    * - Egress station FIFO, from the west
      - 2 beats
