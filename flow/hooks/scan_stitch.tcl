@@ -30,13 +30,14 @@ proc net_driver {net} {
   return NULL
 }
 
-# Return BUF for a buffer, INV for an inverter, or nothing.
+# Return BUF for a buffer, INV for an inverter (the clock inverters that
+# placement's repair may choose included), or nothing.
 proc buffer_kind {inst} {
   set master [[$inst getMaster] getName]
   if {[regexp {^(BUF|HB)} $master]} {
     return BUF
   }
-  if {[regexp {^INV} $master]} {
+  if {[regexp {^(CK)?INV} $master]} {
     return INV
   }
   return ""
@@ -137,10 +138,15 @@ foreach inst [$block getInsts] {
   if {[string match SDFH* $master]} {
     set scan_pin [$inst findITerm SI]
   } elseif {[string match DFFASRHQN* $master]} {
-    # the multiplexer that the swap put in front of D
+    # the multiplexer that the swap put in front of D, behind any buffer that
+    # placement's repair put between them
     set mux_driver [net_driver [[$inst findITerm D] getNet]]
+    while {$mux_driver ne "NULL" && [buffer_kind [$mux_driver getInst]] eq "BUF"} {
+      set mux_driver [net_driver [[[$mux_driver getInst] findITerm A] getNet]]
+    }
     set mux [expr {$mux_driver eq "NULL" ? "NULL" : [$mux_driver getInst]}]
-    if {$mux eq "NULL" || [[$mux findITerm B2] getNet] ni $enable_nets} {
+    set select [expr {$mux eq "NULL" ? "NULL" : [$mux findITerm B2]}]
+    if {$select eq "NULL" || [$select getNet] ni $enable_nets} {
       set found [expr {$mux eq "NULL" ? "nothing" : "[$mux getName] ([[$mux getMaster] getName])"}]
       utl::error FLW 932 "[$inst getName] has no scan multiplexer: D is driven by $found"
     }
