@@ -575,7 +575,8 @@ with a fold. A group's beats go to the slice's output register, given an egress
 credit, and to one held register in the packer. The stream therefore goes on
 while one beat waits for a credit, and stops while a held beat has none. A group
 gives two beats only when the beat being assembled already holds more than 48
-bytes, and the stream then also stops while either place is taken.
+bytes, and the stream then also stops while either place is taken. A credit is
+spent in the cycle that it reaches the slice.
 
 Forwarding and hazards
 ----------------------
@@ -782,12 +783,10 @@ partial beat of the new FPDU. A connection's in-order decisions take 4 cycles
 each, so segments shorter than ``4 x DATAPATH_BYTES`` (64 bytes at 16) are
 limited by the decision rather than by the stream.
 
-Every FPDU gives at least one beat, and a slice sends at most three beats in
-four cycles against its egress credits (see `Buffers and credits`_). At 16 bytes
-per cycle this holds back no FPDU of 24 bytes or more, but a connection of
-20-byte FPDUs needs 0.8 beats per cycle and is held to about 15 bytes per cycle.
-The per-connection rate of 16 bytes per cycle therefore applies to FPDUs of 24
-bytes and longer, and 20-byte FPDUs get the credit loop's 15.
+Every FPDU gives at least one beat, so a connection of 20-byte FPDUs at 16
+bytes per cycle needs 0.8 beats per cycle. The egress credits let a slice send
+a beat in every cycle (see `Buffers and credits`_), and the packer holds one
+beat while the stream goes on, so such a connection runs at the full rate.
 
 The egress port sends one beat per cycle, and every FPDU portion in a segment
 ends with a beat of its own. The input rate of a beat per cycle therefore holds
@@ -935,14 +934,12 @@ the link runs at one beat per cycle when the receiver keeps up.
      - 3 beats
      - Egress credits (``EGRESS_CREDITS``). The slice's output register is
        loaded at edge ``t``, the FIFO is written at ``t + 1`` and popped at
-       ``t + 2`` at the earliest, with the credit register, and the slice's
-       input register takes the credit at ``t + 3``. The slice can send again
-       at ``t + 4``, so 3 credits let it send three beats in four cycles. A
-       full beat of 64 ULPDU bytes takes a slice four cycles to fill at 16
-       bytes, so only runs of short beats from small FPDUs are held back.
-       FPDUs of 20 bytes at 16 bytes per cycle need 0.8 beats per cycle. The
-       depth is kept this small because every entry
-       is 576 flops in each of 8 places.
+       ``t + 2`` at the earliest, with the credit register, and the slice
+       spends the credit in the cycle that it arrives, to send again at
+       ``t + 3``. 3 credits therefore let a slice send a beat in every cycle,
+       as a stream of 20-byte FPDUs at 16 bytes per cycle needs 0.8 beats per
+       cycle. The depth is kept this small because every entry is 576 flops
+       in each of 8 places.
    * - Egress station FIFO, from the west
      - 2 beats
      - 2 credits between neighbouring stations. A beat is sent from the west
@@ -1377,8 +1374,10 @@ the 30 ps uncertainty.
 Every slice port is registered on both sides, so a crossing path is flop, wire,
 flop. The spine keeps 0.60 ns of the period for its own register, wire and
 repeaters, and the slice keeps 0.40 ns from its pin to its first register, or
-from its last register to its pin. The same slice netlist serves all eight
-places, so each budget is the worst over them.
+from its last register to its pin. The egress credit passes a few gates in the
+slice before its registers, because the slice spends it in the cycle that it
+arrives. The same slice netlist serves all eight places, so each budget is the
+worst over them.
 
 The static drop of the core rails is shared between the levels because their
 drops add. The top may drop 2.0% of the 0.7 V supply (14 mV) from the bumps to a

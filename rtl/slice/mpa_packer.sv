@@ -196,7 +196,7 @@ module mpa_packer
     return value;
   endfunction
 
-  logic                       send;
+  logic                       send_early;
   logic [BEAT_BYTES-1:0][7:0] send_data;
   logic [DESC_BITS-1:0]       send_desc;
   logic                       keep;
@@ -204,18 +204,28 @@ module mpa_packer
   logic [DESC_BITS-1:0]       keep_desc;
   logic                       keep_wait;
 
+  // Spend a credit in the cycle that it arrives. A beat that waits for one is sent
+  // when it comes, and the data goes to the port either way.
+  logic late_ready;
+
+  assign late_ready = credit_empty && ((held_valid && !held_wait)
+                      || (advance && first_beat && !first_wait && !held_valid));
+
   always_comb begin
-    send = 1'b0;
-    send_data = held_data;
-    send_desc = held_desc;
+    send_early = release_held;
+    if (held_valid) begin
+      send_data = held_data;
+      send_desc = held_desc;
+      send_desc[OUT_STATUS_LSB +: 2] = release_status;
+    end else begin
+      send_data = first_data;
+      send_desc = descriptor(token.conn, in.header_seq, first_offset, first_count,
+                             first_last, first_status);
+    end
     keep = 1'b0;
     keep_data = wrapped;
     keep_desc = descriptor(token.conn, in.header_seq, offset + 12'd64, rest, in.run_last, final_status);
     keep_wait = final_wait;
-    if (release_held) begin
-      send = 1'b1;
-      send_desc[OUT_STATUS_LSB +: 2] = release_status;
-    end
     if (advance && first_beat) begin
       if (first_wait) begin
         keep = 1'b1;
@@ -223,17 +233,14 @@ module mpa_packer
         keep_desc = descriptor(token.conn, in.header_seq, first_offset, first_count,
                                first_last, first_status);
         keep_wait = 1'b1;
-      end else if (release_held || credit_empty) begin
+      end else if (held_valid || credit_empty) begin
         keep = 1'b1;
         keep_data = first_data;
         keep_desc = descriptor(token.conn, in.header_seq, first_offset, first_count,
                                first_last, first_status);
         keep_wait = 1'b0;
       end else begin
-        send = 1'b1;
-        send_data = first_data;
-        send_desc = descriptor(token.conn, in.header_seq, first_offset, first_count,
-                               first_last, first_status);
+        send_early = 1'b1;
         keep = second_beat;
       end
     end
@@ -295,6 +302,9 @@ module mpa_packer
         held_valid <= 1'b1;
         held_wait <= keep_wait;
       end
+      if (late_ready && out_credit) begin
+        held_valid <= 1'b0;
+      end
     end
   end
 
@@ -306,12 +316,18 @@ module mpa_packer
   logic       empty_next;
   logic [6:0] fill_after;
   logic       crowded_next;
+  logic       ready_without_credit;
+  logic       ready_with_credit;
 
   assign held_next = keep || (held_valid && !release_held);
   assign empty_next = (credits_next == 4'd0);
   assign fill_after = advance ? fill_next : fill;
   assign crowded_next = (fill_after > 7'(BEAT_BYTES - RUN_BYTES));
-  assign held_ready_next = (held_next && empty_next) || (crowded_next && (held_next || empty_next));
+  assign ready_without_credit = (held_next && empty_next) || (crowded_next && (held_next || empty_next));
+  assign ready_with_credit = late_ready ? crowded_next : (crowded_next && held_next);
+
+  // The credit input arrives late, so it only selects between results made without it.
+  assign held_ready_next = out_credit ? ready_with_credit : ready_without_credit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -339,8 +355,11 @@ module mpa_packer
     end
   end
 
-  // egress register and credits
-  assign credits_next = credits + {3'd0, out_credit} - {3'd0, send};
+  // egress register and credits, each without a credit this cycle and with one
+  logic [3:0] credits_with_credit;
+
+  assign credits_next = credits - {3'd0, send_early};
+  assign credits_with_credit = late_ready ? credits : credits + 4'd1 - {3'd0, send_early};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -348,9 +367,9 @@ module mpa_packer
       credits <= 4'(EGRESS_CREDITS);
       credit_empty <= 1'b0;
     end else begin
-      out_valid <= send;
-      credits <= credits_next;
-      credit_empty <= empty_next;
+      out_valid <= out_credit ? (send_early || late_ready) : send_early;
+      credits <= out_credit ? credits_with_credit : credits_next;
+      credit_empty <= out_credit ? late_ready : empty_next;
     end
   end
 
