@@ -6,7 +6,8 @@ The first table comes from a review of the architecture plan by reviewers who
 had no part in it and were given only the requirements and the plan. Each
 finding is a case that fails under the plan as it was, and each fix is now part
 of the specification. The second table comes from a second reading of the plan
-and the requirements.
+and the requirements, and the third from a measurement of the testbench after
+the RTL freeze, whose fix is a change of function on the frozen RTL.
 
 Severity is blocking when the design cannot meet a requirement at all, serious
 when it fails in a case that traffic or software will produce, and minor when it
@@ -234,3 +235,35 @@ Second reading
        resets must be held low across every change of ``test_mode``.
      - +test=pll (divider, power-down and bypass changes in mid-traffic,
        resets held across both changes of ``test_mode``)
+
+After the RTL freeze
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 30 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 7
+     - A connection of 20-byte FPDUs runs at 9.99 bytes per cycle against 16.
+       A streaming group carried the words of one FPDU, so every group that
+       held the end of one FPDU and the start of the next took two cycles.
+       With that fixed, the egress credits still held a slice to three beats
+       in four cycles, 0.75 per cycle, while one beat per 20-byte FPDU at 16
+       bytes per cycle needs 0.8 (14.98 bytes per cycle).
+     - serious
+     - A group can end one FPDU and begin the next. The delineator passes
+       both parts in one cycle, the CRC engine starts the new FPDU's CRC in a
+       second word step, and the packer starts its beat. The packer holds one
+       beat for a credit while the stream goes on, and spends a credit in the
+       cycle that it reaches the slice, so three credits give a beat in every
+       cycle.
+     - +test=small (15.89 bytes per cycle against 15.92 for +test=single, run
+       F3), the reference model's unit test of 20-byte FPDUs cut at every
+       word, +test=ooo and +test=markers (they fail without the stop for a
+       group that gives two beats, run F2), +test=small (it fails when a beat
+       sent with a late credit stays held, run F3)

@@ -699,6 +699,50 @@ Runs
      -
      -
      -
+   * - F0
+     - 12:11
+     - slice
+     - detailed placement, frozen RTL at 4 threads
+     - -44.6
+     - -95.6
+     - +0.4
+     - 0.0985
+     -
+     - 53,319
+     - 16,404
+   * - F1
+     - 12:16
+     - slice
+     - detailed placement, group across an FPDU boundary
+     - -108.1
+     - -349.1
+     - -5.0
+     -
+     -
+     - 55,288
+     - 16,758
+   * - F2
+     - 12:25
+     - slice
+     - detailed placement, beat held for a credit
+     - -48.7
+     - -179.1
+     - -4.6
+     -
+     -
+     - 56,004
+     - 16,821
+   * - F3
+     - 12:40
+     - slice
+     - detailed placement, credit spent on arrival
+     - -59.0
+     - -311.7
+     - -4.7
+     - 0.0985
+     -
+     - 55,410
+     - 16,765
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -792,3 +836,15 @@ Records
      - R1
      - The top's clock tree waits for the routed slice view, and a PLL arc
        exception that zeroed every delay was taken out of the constraints.
+   * - `F1-group-across-fpdu-boundary.rst <F1-group-across-fpdu-boundary.rst>`_
+     - F0, F1
+     - A streaming group ends one FPDU and begins the next, which took 20-byte
+       FPDUs from 9.99 to 13.16 bytes per cycle.
+   * - `F2-beat-held-for-credit.rst <F2-beat-held-for-credit.rst>`_
+     - F2
+     - The packer holds a beat for an egress credit while the stream goes on
+       (14.98), and the scan stitch takes placement's clock inverters.
+   * - `F3-credit-spent-on-arrival.rst <F3-credit-spent-on-arrival.rst>`_
+     - F3
+     - The slice spends an egress credit in the cycle that it arrives, so 20-byte
+       FPDUs run at 15.89 bytes per cycle against 15.92 for one-FPDU segments.

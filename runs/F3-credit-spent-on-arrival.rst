@@ -1,0 +1,94 @@
+=====================================================
+F3: an egress credit spent on arrival, 12:40 UTC
+=====================================================
+
+After F2 the slice sent three beats in four cycles, 0.75 per cycle, and a
+connection of 20-byte FPDUs needs 0.8. Four credits would cover the loop, but
+each one is another 576-bit entry in each of the eight egress station FIFOs,
+which the top's cell count has no room for.
+
+Cause
+=====
+
+The station's credit register is loaded at edge ``t + 2`` for a beat sent at
+``t``. The slice counted the credit at ``t + 3`` and could load its output
+register again only at ``t + 4``, one edge later than the credit allows.
+
+Fix
+===
+
+The packer spends a credit in the cycle that it reaches the slice. When the
+counter is empty, a beat that waits for a credit, in the held register or
+coming from the group, is sent as soon as the credit input rises. The output
+data is loaded either way, so the credit input reaches only the output valid,
+the credit counter, its empty flag, the held beat's valid and the stall flag.
+Each of them is computed both with and without a credit, and the credit input
+selects between the two. The loop is then three cycles, and three credits let
+the slice send a beat in every cycle. The plan states that the egress credit
+passes a few gates in the slice before its registers.
+
+Result
+======
+
+::
+
+  FIGURE connection_bytes_per_cycle 15.89
+  [tb 9753250] window: 920 beats, 56640 bytes in 3564 cycles
+  Note: [FLOW-040] 46931 cells, 16589 of them registers, area 14911.8
+
+Every testbench run and unit bench passed. With the held beat's valid left
+set after a late credit, the small run failed at once (``beat mismatch``, the
+beat of the FPDU before sent twice), so the testbench covers the late path.
+The window is 0.79 output beats per cycle. What remains against the single
+run's 15.92 is the one cycle that a range takes when its last group also
+begins an FPDU.
+
+A first version fed the credit input through the whole send decision. It
+placed with the worst path from ``out_credit`` to the packer's stall flag at
+-21.3 ps, and the version above was written to shorten it.
+
+.. list-table:: Frozen RTL (``2902b65``) against F3 (``ec60b0f``), synthesis and placement at 4 threads
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - F3
+   * - small, 20-byte FPDUs (bytes per cycle)
+     - 9.99
+     - 15.89
+   * - single (bytes per cycle)
+     - 15.92
+     - 15.92
+   * - workload (bytes per cycle)
+     - 64.00
+     - 64.00
+   * - First-beat latency (cycles)
+     - 21
+     - 21
+   * - Synthesized cells, registers
+     - 45,446, 16,319
+     - 46,931, 16,589
+   * - Synthesized area (um², SRAMs included)
+     - 14,571.8
+     - 14,911.8
+   * - Placed standard cells, area (um²)
+     - 53,319, 16,403.5
+     - 55,410, 16,764.7
+   * - Placed WNS, TNS (ps)
+     - -44.64, -95.56
+     - -59.04, -311.72
+   * - Worst placed slack at the delineator, CRC engine, packer (ps)
+     - +28.3, +44.7, +6.9
+     - +61.8, +13.8, -16.3
+
+The worst placed path of both layouts ends at the marker locator's
+``verdict_accept``, which the change does not touch. The packer's worst path
+runs from ``out_credit`` through seven gates to ``credits[3]``, 351 ps of the
+slice's 400 ps budget at placement, before repair.
+
+Not run
+=======
+
+No sign-off check, no protocol model and no four-state simulation (no reset
+changed). The cell counts of the top are unchanged, since no top RTL changed.
