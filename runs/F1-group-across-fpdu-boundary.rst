@@ -33,7 +33,8 @@ header as before.
 
 The reference model's unit test now cuts a stream of 30 FPDUs of 20 bytes, at
 three marker phases, into two segments at every word and checks every FPDU's
-bytes, last flag, status and verdict.
+bytes, last flag, status and verdict. With one byte of each segment flipped on
+its way to the model, the test fails.
 
 Result
 ======
