@@ -87,8 +87,49 @@ The worst placed path of both layouts ends at the marker locator's
 runs from ``out_credit`` through seven gates to ``credits[3]``, 351 ps of the
 slice's 400 ps budget at placement, before repair.
 
+Routed
+======
+
+Both netlists were then taken through the clock tree, routing and the final
+stage with the same scripts and 4 threads (runs F0-R and F3-R). Both route
+with no DRC violation. The figures come from the flow's final report, on
+extracted parasitics::
+
+  F0-R  worst slack max 45.97   tns max 0.00   hold +6.63
+  F3-R  worst slack max 39.89   tns max 0.00   hold +4.13
+
+.. list-table:: Routed, frozen RTL against F3
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - F0-R
+     - F3-R
+   * - Setup WNS, TNS (ps)
+     - +45.97, 0
+     - +39.89, 0
+   * - Hold WNS (ps)
+     - +6.63
+     - +4.13
+   * - Worst path
+     - fold accumulator
+     - marker locator ``verdict_accept``
+   * - Worst slack at the delineator, CRC engine, packer (ps)
+     - +59.1, +103.5, +48.5
+     - +93.7, +58.2, +41.5
+   * - Standard cells (fill excluded), area (um²)
+     - 58,026, 16,849.5
+     - 60,093, 17,214.9
+
+The slice closes at 1.0 GHz with 6 ps less margin than the frozen RTL. The CRC
+engine's running register lost 45 ps, to the second multiplexer in front of it
+and the fanout of the group's word count, and keeps 58 ps.
+
 Not run
 =======
 
-No sign-off check, no protocol model and no four-state simulation (no reset
-changed). The cell counts of the top are unchanged, since no top RTL changed.
+No sign-off check of timing, layout or equivalence, no protocol model and no
+four-state simulation (no reset changed). SO5's sign-off figures (+53.5 ps)
+come from the sign-off command on a layout with later fixes, so the routed
+comparison above is between two runs of this session. The cell counts of the
+top are unchanged, since no top RTL changed.

@@ -743,6 +743,28 @@ Runs
      -
      - 55,410
      - 16,765
+   * - F0-R
+     - 12:44 to 12:46
+     - slice
+     - routed, extracted, frozen RTL at 4 threads
+     - +46.0
+     - 0
+     - +6.6
+     -
+     - 0
+     - 58,026
+     - 16,850
+   * - F3-R
+     - 12:42 to 12:45
+     - slice
+     - routed, extracted, credit spent on arrival
+     - +39.9
+     - 0
+     - +4.1
+     -
+     - 0
+     - 60,093
+     - 17,215
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -845,6 +867,6 @@ Records
      - The packer holds a beat for an egress credit while the stream goes on
        (14.98), and the scan stitch takes placement's clock inverters.
    * - `F3-credit-spent-on-arrival.rst <F3-credit-spent-on-arrival.rst>`_
-     - F3
+     - F3, F0-R, F3-R
      - The slice spends an egress credit in the cycle that it arrives, so 20-byte
        FPDUs run at 15.89 bytes per cycle against 15.92 for one-FPDU segments.
