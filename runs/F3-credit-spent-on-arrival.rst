@@ -125,6 +125,20 @@ The slice closes at 1.0 GHz with 6 ps less margin than the frozen RTL. The CRC
 engine's running register lost 45 ps, to the second multiplexer in front of it
 and the fanout of the group's word count, and keeps 58 ps.
 
+Coverage and mutants
+====================
+
+The sign-off command's coverage and mutant checks passed on the RTL of commit
+``ec60b0f`` (run MU6)::
+
+  PASS  coverage     3 of 3 items passed, 178 s
+  PASS  mutants      2 of 2 items passed, 494 s
+
+Lines are covered to 99.4% and branches to 98.9%, and no point of the new
+logic is left uncovered. 27 of 30 mutants of all modules and 17 of 20 of the
+control logic were killed. The survivors are those that MU4 left (12, 16 and
+20 of all modules, 99, 103 and 104 of the control logic), which stay open.
+
 Not run
 =======
 

@@ -765,6 +765,17 @@ Runs
      - 0
      - 60,093
      - 17,215
+   * - MU6
+     - 12:48 to 12:56
+     - slice
+     - coverage and mutants on F3, passed, 27 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -867,6 +878,6 @@ Records
      - The packer holds a beat for an egress credit while the stream goes on
        (14.98), and the scan stitch takes placement's clock inverters.
    * - `F3-credit-spent-on-arrival.rst <F3-credit-spent-on-arrival.rst>`_
-     - F3, F0-R, F3-R
+     - F3, F0-R, F3-R, MU6
      - The slice spends an egress credit in the cycle that it arrives, so 20-byte
        FPDUs run at 15.89 bytes per cycle against 15.92 for one-FPDU segments.
