@@ -142,8 +142,10 @@ control logic were killed. The survivors are those that MU4 left (12, 16 and
 Not run
 =======
 
-No sign-off check of timing, layout or equivalence, no protocol model and no
-four-state simulation (no reset changed). SO5's sign-off figures (+53.5 ps)
+No sign-off check of timing, layout or equivalence and no protocol model. No
+reset changed, but the group's second part is a flag without reset, so the
+four-state simulation of the top was run on F3's RTL and passed (``FOURSTATE
+PASS``, 8,929 samples, no unknown control output). SO5's sign-off figures (+53.5 ps)
 come from the sign-off command on a layout with later fixes, so the routed
 comparison above is between two runs of this session. The cell counts of the
 top are unchanged, since no top RTL changed.
