@@ -41,7 +41,9 @@ set after a late credit, the small run failed at once (``beat mismatch``, the
 beat of the FPDU before sent twice), so the testbench covers the late path.
 The window is 0.79 output beats per cycle. What remains against the single
 run's 15.92 is the one cycle that a range takes when its last group also
-begins an FPDU.
+begins an FPDU. Counted from the stream that the generator builds, 7 of the
+window's 40 segments end that way, and 40 x 89 groups + 7 = 3,567 cycles
+against the 3,564 measured from the window's first to its last input beat.
 
 A first version fed the credit input through the whole send decision. It
 placed with the worst path from ``out_credit`` to the packer's stall flag at
