@@ -191,7 +191,7 @@ SLICE_INPUTS_floorplan := flow/mpa_slice/config.mk flow/mpa_slice/layout.sdc flo
 SLICE_INPUTS_place := flow/hooks/scan_stitch.tcl
 SLICE_INPUTS_cts := flow/hooks/cts_prepare.tcl flow/hooks/cts_repair.tcl flow/hooks/scan_reorder.tcl
 SLICE_SETTINGS_cts := $(SLICE_CTS_ARGS)
-SLICE_INPUTS_route :=
+SLICE_INPUTS_route := flow/hooks/route_slew_repair.tcl
 
 $(SLICE_STAMPS)/%.sum: FORCE
 	@mkdir -p $(dir $@)
