@@ -86,6 +86,7 @@ export CLOCK_WIRE_LAYER = M5
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/route_slew_repair.tcl
 
 # Clock pins whose transition the placement's wires put over 50 ps at the
 # slow corner get a repeater; the routed tree then stays under the

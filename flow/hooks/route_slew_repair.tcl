@@ -1,0 +1,12 @@
+# Slew repair after the route stage's hold repair
+
+# The global-route stage repairs hold after its last slew repair, and weak
+# hold buffers on the long wires to the SRAMs' edge pins then left slews of
+# up to 0.46 ns against 0.32. Repair slew and load once more, with the hold
+# buffers in place.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -verbose
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
