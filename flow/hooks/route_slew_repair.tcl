@@ -2,10 +2,13 @@
 
 # The global-route stage repairs hold after its last slew repair, and weak
 # hold buffers on the long wires to the SRAMs' edge pins then left slews of
-# up to 0.46 ns against 0.32. Repair slew and load once more, with the hold
-# buffers in place.
+# up to 0.46 ns against 0.32. Repair slew and load once more with the hold
+# buffers in place. That resizes some hold buffers up, so repair hold again,
+# and then the slews of any buffer that this adds.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_design -verbose
 detailed_placement
 global_route -end_incremental
