@@ -80,6 +80,33 @@ def points_under(pad_box, straps, step):
     return points
 
 
+def core_pads(straps, pll):
+    # Lay the core array, VDD and VSS alternating like a checkerboard, and
+    # keep each pad that has feed points and stays clear of the PLL.
+    pll_x, pll_y, _ = pll
+    pll_box = (pll_x, pll_y, pll_x + 30.024, pll_y + 40.5)
+    pads = []
+    die_x = max(box[2] for box in straps["VDD"] + straps["VSS"])
+    die_y = max(box[3] for box in straps["VDD"] + straps["VSS"])
+    row = 0
+    y = ARRAY_Y0
+    while y + PAD / 2 <= die_y:
+        column = 0
+        x = ARRAY_X0
+        while x + PAD / 2 <= die_x:
+            net = "VDD" if (row + column) % 2 == 0 else "VSS"
+            pad_box = (x - PAD / 2, y - PAD / 2, x + PAD / 2, y + PAD / 2)
+            near_pll = (pad_box[2] > pll_box[0] - KEEP_OUT and pad_box[0] < pll_box[2] + KEEP_OUT
+                        and pad_box[3] > pll_box[1] - KEEP_OUT and pad_box[1] < pll_box[3] + KEEP_OUT)
+            if not near_pll and points_under(pad_box, straps[net], POINT_STEP):
+                pads.append((net, pad_box))
+            x += BUMP_PITCH_X
+            column += 1
+        y += BUMP_PITCH_Y
+        row += 1
+    return pads, pll_box
+
+
 def main():
     parser = argparse.ArgumentParser(description="bump plan of the top as power sources")
     parser.add_argument("def_file")
@@ -94,32 +121,12 @@ def main():
         print(f"  {net}: {len(straps[net])} M9 straps")
         if not straps[net]:
             sys.exit(f"bump_plan: no M9 strap of {net}")
-    pll_x, pll_y, _ = pll
-    pll_box = (pll_x, pll_y, pll_x + 30.024, pll_y + 40.5)
-
-    # core array, VDD and VSS alternating like a checkerboard
+    pads, pll_box = core_pads(straps, pll)
     sources = {"VDD": [], "VSS": [], "AVDD": [], "AVSS": []}
     bumps = {"VDD": 0, "VSS": 0}
-    die_x = max(box[2] for box in straps["VDD"] + straps["VSS"])
-    die_y = max(box[3] for box in straps["VDD"] + straps["VSS"])
-    row = 0
-    y = ARRAY_Y0
-    while y + PAD / 2 <= die_y:
-        column = 0
-        x = ARRAY_X0
-        while x + PAD / 2 <= die_x:
-            net = "VDD" if (row + column) % 2 == 0 else "VSS"
-            pad_box = (x - PAD / 2, y - PAD / 2, x + PAD / 2, y + PAD / 2)
-            near_pll = (pad_box[2] > pll_box[0] - KEEP_OUT and pad_box[0] < pll_box[2] + KEEP_OUT
-                        and pad_box[3] > pll_box[1] - KEEP_OUT and pad_box[1] < pll_box[3] + KEEP_OUT)
-            points = [] if near_pll else points_under(pad_box, straps[net], POINT_STEP)
-            if points:
-                bumps[net] += 1
-                sources[net] += points
-            x += BUMP_PITCH_X
-            column += 1
-        y += BUMP_PITCH_Y
-        row += 1
+    for net, pad_box in pads:
+        bumps[net] += 1
+        sources[net] += points_under(pad_box, straps[net], POINT_STEP)
 
     # PLL pairs on the joins of the macro's own straps
     for net in PLL_NETS:
