@@ -14,7 +14,7 @@ help:
 	@echo "make sim       top-level testbench, every run, in Verilator"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make ci        the checks that run on every landing"
-	@echo "make handoff   both levels to GDS with their views"
+	@echo "make handoff   every level's hand-off views in build/handoff, read back and compared (after make signoff)"
 	@echo "make signoff   every level rebuilt, signed off and checked"
 
 # run every unit bench
@@ -37,17 +37,21 @@ ci:
 
 .PHONY: handoff signoff signoff-slice signoff-top signoff-checks
 
-# build both levels' hand-off views: GDS, LEF, Liberty, netlist, parasitics, constraints
-handoff: views-slice gds-slice views-top
+# Build every level's hand-off views (GDS, LEF, Liberty, netlists, parasitics,
+# constraints) into build/handoff, read the constraints back against the
+# sign-off figures and compare the timing models with each level's timing.
+# The parasitics come from the sign-off runs, so this follows make signoff.
+handoff: views-slice gds-slice views-top handoff-check
 
 # Rebuild every level from its sources to GDS, then run the sign-off command on
 # each level, one whole run at a time, and the project's own checks.
 signoff: signoff-slice signoff-top signoff-checks
+	$(MAKE) --no-print-directory handoff
 
 signoff-slice: views-slice gds-slice
 	signoff run signoff/mpa_slice.toml -j 8 --out build/signoff/mpa_slice
 
-signoff-top: signoff-slice views-top
+signoff-top: signoff-slice views-top pll-views
 	signoff run signoff/mpa_top.toml -j 8 --out build/signoff/mpa_top
 
 # checks that the sign-off command does not make; every one runs, and any

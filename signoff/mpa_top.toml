@@ -43,6 +43,15 @@ lef = "$slice_views/mpa_slice.lef"
 gds = "$slice_views/6_final.gds"
 lib = { slow = "$slice_views/mpa_slice_slow.lib", typical = "$slice_views/mpa_slice_typical.lib", fast = "$slice_views/mpa_slice_fast.lib" }
 
+# The PLL's committed views against a fresh run of their generator (make pll-views)
+[[rebuilt]]
+committed = "views/core_pll.lef"
+built = "build/pll_views/core_pll.lef"
+
+[[rebuilt]]
+committed = "views/core_pll_*.lib"
+built = "build/pll_views/core_pll_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
