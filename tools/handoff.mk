@@ -1,0 +1,241 @@
+# Hand-off views of both levels and the PLL, and their checks
+
+# Every level's folder holds its layout, abstract, netlists, parasitics,
+# constraints and timing models, with a MANIFEST. The parasitics are the
+# sign-off run's own extraction, so the hand-off comes after make signoff,
+# and each copy is checked against the layout that the run read.
+HANDOFF := $(CURDIR)/build/handoff
+HANDOFF_SLICE := $(HANDOFF)/mpa_slice
+HANDOFF_TOP := $(HANDOFF)/mpa_top
+HANDOFF_PLL := $(HANDOFF)/core_pll
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_STEMS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_THREADS ?= 3
+
+# the clock gate that synthesis uses, and its test enable
+HANDOFF_GATE_TEST_PINS := ICGx*_ASAP7_75t_*/SE
+SIGNOFF_RUNS := $(CURDIR)/build/signoff
+PLL_VIEWS_BUILT := $(CURDIR)/build/pll_views
+
+handoff_mode = $(word 1,$(subst _, ,$1))
+handoff_corner = $(word 2,$(subst _, ,$1))
+handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$1)))
+handoff_relative = $(patsubst $(CURDIR)/%,%,$1)
+
+# standard cells of each corner as the flow lists them, asked once a run
+handoff_setting = $(or $(HANDOFF_SETTING_$1),$(eval HANDOFF_SETTING_$1 := $(call SLICE_SETTING,$1))$(HANDOFF_SETTING_$1))
+HANDOFF_CELLS_ss = $(call handoff_setting,WC_NLDM_LIB_FILES)
+HANDOFF_CELLS_tt = $(call handoff_setting,TC_NLDM_LIB_FILES)
+HANDOFF_CELLS_ff = $(call handoff_setting,BC_NLDM_LIB_FILES)
+
+# The slice reads the SRAMs' views; the top reads the slices' and the PLL's
+# hand-off views of the same mode and corner.
+handoff_libs = $(HANDOFF_CELLS_$(call handoff_corner,$2)) \
+  $(if $(filter mpa_top,$1),$(HANDOFF_SLICE)/mpa_slice_$2.lib $(HANDOFF_PLL)/core_pll_$(call handoff_corner,$2).lib,$(TOP_SRAM_LIBS))
+
+# The constraints are resolved on the final layout in OpenROAD, read back
+# and the models compared in OpenSTA; the models are written by laypnr,
+# whose write_timing_model keeps each register's own clock latency in the
+# arcs.
+HANDOFF_STA := sta -threads 1 -no_splash -exit
+HANDOFF_OPENROAD := openroad -threads 1 -no_splash -exit
+HANDOFF_WRITER := $(LAYPNR) -threads 1 -exit
+
+# Run a timer script on a level's hand-off netlist and parasitics in one
+# mode at one corner, in a session of its own, with a log in the work
+# folder. Arguments: level, mode and corner, tool and script, constraints,
+# output, log name, extra settings.
+define handoff_session
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: $(notdir $(lastword $3)) on $1, $2, log $(HANDOFF_WORK)/$6.log"
+	@HANDOFF_LEVEL=$1 HANDOFF_MODE=$(call handoff_mode,$2) HANDOFF_CORNER=$(call handoff_corner,$2) \
+	  HANDOFF_LIBS="$(call handoff_libs,$1,$2)" HANDOFF_NETLIST=$(HANDOFF)/$1/$1.v \
+	  HANDOFF_SPEF=$(HANDOFF)/$1/$1_$(call handoff_corner,$2).spef HANDOFF_SDC=$4 HANDOFF_OUT=$5 \
+	  HANDOFF_WORK=$(HANDOFF_WORK) $7 \
+	  $3 > $(HANDOFF_WORK)/$6.log 2>&1 \
+	  || { grep -E "^(Error|FAIL|\[ERROR)" $(HANDOFF_WORK)/$6.log | head -5; echo "handoff: $6 FAILED"; exit 1; }
+	@grep -E "^(Hand-off SDC|Hand-off Liberty: wrote|Read-back|Liberty comparison: [0-9]|PASS|FAIL)" $(HANDOFF_WORK)/$6.log || true
+endef
+
+# A missing sign-off report stops the hand-off; make signoff writes it.
+$(SIGNOFF_RUNS)/%/report.json:
+	@echo "handoff: no sign-off run in $(dir $@): run make signoff first"
+	@exit 1
+
+.SECONDEXPANSION:
+
+# slice: layout, abstract and netlist as the flow wrote them
+HANDOFF_SLICE_DEF := $(SLICE_RESULTS)/6_final.def
+HANDOFF_SLICE_COPIES := $(HANDOFF_SLICE)/mpa_slice.gds $(HANDOFF_SLICE)/mpa_slice.lef $(HANDOFF_SLICE)/mpa_slice.def \
+  $(HANDOFF_SLICE)/mpa_slice.odb $(HANDOFF_SLICE)/mpa_slice.v $(HANDOFF_SLICE)/budgets.rst
+
+$(HANDOFF_SLICE_COPIES) &: $(SLICE_VIEWS)/mpa_slice.lef flow/mpa_slice/budgets.rst
+	mkdir -p $(HANDOFF_SLICE)
+	cp $(SLICE_VIEWS)/6_final.gds $(HANDOFF_SLICE)/mpa_slice.gds
+	cp $(SLICE_VIEWS)/mpa_slice.lef $(HANDOFF_SLICE)/mpa_slice.lef
+	cp $(HANDOFF_SLICE_DEF) $(HANDOFF_SLICE)/mpa_slice.def
+	cp $(SLICE_RESULTS)/6_final.odb $(HANDOFF_SLICE)/mpa_slice.odb
+	cp $(SLICE_VIEWS)/6_final.v $(HANDOFF_SLICE)/mpa_slice.v
+	cp flow/mpa_slice/budgets.rst $(HANDOFF_SLICE)/budgets.rst
+
+# slice: netlist with every cell, from the final DEF
+$(HANDOFF_SLICE)/mpa_slice_physical.v: $(HANDOFF_SLICE)/mpa_slice.def
+	@mkdir -p $(HANDOFF_WORK)
+	LAYOUT_LEFS="$(SLICE_LEFS)" LAYOUT_DEF=$< PHYSICAL_NETLIST=$@ \
+	  openroad -threads 1 -no_splash -exit scripts/handoff_layout.tcl > $(HANDOFF_WORK)/layout_mpa_slice.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/layout_mpa_slice.log; exit 1; }
+
+# slice: the sign-off run's parasitics, once its DEF is shown to be this one
+$(HANDOFF_SLICE)/mpa_slice_%.spef: $(SIGNOFF_RUNS)/mpa_slice/report.json $(HANDOFF_SLICE_DEF)
+	mkdir -p $(HANDOFF_SLICE)
+	python3 scripts/handoff_manifest.py check-inputs $< $(call handoff_relative,$(HANDOFF_SLICE_DEF))
+	cp $(SIGNOFF_RUNS)/mpa_slice/parasitics/$(call handoff_upper,$*).spef $@
+
+# slice: stand-alone constraints and timing model of each mode and corner
+$(HANDOFF_SLICE)/mpa_slice_%.sdc: flow/mpa_slice/$$(call handoff_mode,$$*).sdc $(HANDOFF_SLICE)/mpa_slice.def \
+    $(HANDOFF_SLICE)/mpa_slice_$$(call handoff_corner,$$*).spef scripts/handoff_sdc.tcl
+	$(call handoff_session,mpa_slice,$*,$(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl,$<,$@,sdc_mpa_slice_$*,\
+	  HANDOFF_LEFS="$(SLICE_LEFS)" HANDOFF_DEF=$(HANDOFF_SLICE)/mpa_slice.def HANDOFF_GATE_TEST_PINS="$(HANDOFF_GATE_TEST_PINS)")
+
+$(HANDOFF_SLICE)/mpa_slice_%.lib: $(HANDOFF_SLICE)/mpa_slice_%.sdc scripts/handoff_liberty.tcl
+	$(call handoff_session,mpa_slice,$*,$(HANDOFF_WRITER) scripts/handoff_liberty.tcl,$<,$@,liberty_mpa_slice_$*)
+
+# slice: budgets as SDC, the clock and port lines of the functional mode at the slow corner
+$(HANDOFF_SLICE)/mpa_slice_budgets.sdc: $(HANDOFF_SLICE)/mpa_slice_func_ss.sdc
+	grep -E "^(current_design|create_clock|set_clock_uncertainty|set_propagated_clock|set_input_delay|set_output_delay|set_load|set_driving_cell)" $< > $@
+
+HANDOFF_SLICE_FILES := $(HANDOFF_SLICE_COPIES) $(HANDOFF_SLICE)/mpa_slice_physical.v $(HANDOFF_SLICE)/mpa_slice_budgets.sdc \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/mpa_slice_$(corner).spef) \
+  $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_SLICE)/mpa_slice_$(stem).sdc $(HANDOFF_SLICE)/mpa_slice_$(stem).lib)
+
+$(HANDOFF_SLICE)/MANIFEST: $(HANDOFF_SLICE_FILES) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py manifest mpa_slice $(HANDOFF_SLICE)
+
+# PLL: the generator run into build/, for the sign-off run to compare with
+# the committed views, and the committed views handed off as they are
+.PHONY: pll-views
+pll-views: $(PLL_VIEWS_BUILT)/core_pll.lef
+
+$(PLL_VIEWS_BUILT)/core_pll.lef: views/gen_core_pll_views.py
+	python3 views/gen_core_pll_views.py --out $(PLL_VIEWS_BUILT)
+
+HANDOFF_PLL_FILES := $(HANDOFF_PLL)/core_pll.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PLL)/core_pll_$(corner).lib)
+
+$(HANDOFF_PLL)/%: views/%
+	mkdir -p $(HANDOFF_PLL)
+	cp $< $@
+
+$(HANDOFF_PLL)/MANIFEST: $(HANDOFF_PLL_FILES) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py manifest core_pll $(HANDOFF_PLL)
+
+# top: layout and netlist as the flow wrote them
+HANDOFF_TOP_DEF := $(TOP_FINAL)/mpa_top.def
+HANDOFF_TOP_COPIES := $(HANDOFF_TOP)/mpa_top.gds $(HANDOFF_TOP)/mpa_top.def $(HANDOFF_TOP)/mpa_top.odb $(HANDOFF_TOP)/mpa_top.v
+
+$(HANDOFF_TOP_COPIES) &: $(TOP_FINAL)/mpa_top.gds
+	mkdir -p $(HANDOFF_TOP)
+	cp $(TOP_FINAL)/mpa_top.gds $(TOP_FINAL)/mpa_top.def $(TOP_FINAL)/mpa_top.v $(HANDOFF_TOP)/
+	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF_TOP)/mpa_top.odb
+
+# top: netlist with every cell and the abstract, its supply pins at the bumps
+$(HANDOFF_TOP)/mpa_top.lef $(HANDOFF_TOP)/mpa_top_physical.v &: $(HANDOFF_TOP)/mpa_top.def scripts/handoff_layout.tcl \
+    scripts/block_lef.py scripts/bump_plan.py views/core_pll.lef
+	@mkdir -p $(HANDOFF_WORK)
+	LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_DEF=$< PHYSICAL_NETLIST=$(HANDOFF_TOP)/mpa_top_physical.v \
+	  ABSTRACT_LEF=$(HANDOFF_WORK)/mpa_top_abstract.lef \
+	  openroad -threads 1 -no_splash -exit scripts/handoff_layout.tcl > $(HANDOFF_WORK)/layout_mpa_top.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/layout_mpa_top.log; exit 1; }
+	python3 scripts/block_lef.py $(HANDOFF_WORK)/mpa_top_abstract.lef $< views/core_pll.lef $(HANDOFF_TOP)/mpa_top.lef
+
+# top: the sign-off run's parasitics, once its DEF is shown to be this one
+$(HANDOFF_TOP)/mpa_top_%.spef: $(SIGNOFF_RUNS)/mpa_top/report.json $(HANDOFF_TOP_DEF)
+	mkdir -p $(HANDOFF_TOP)
+	python3 scripts/handoff_manifest.py check-inputs $< $(call handoff_relative,$(HANDOFF_TOP_DEF))
+	cp $(SIGNOFF_RUNS)/mpa_top/parasitics/$(call handoff_upper,$*).spef $@
+
+# top: stand-alone constraints and timing model of each mode and corner
+HANDOFF_TOP_LEFS = $(filter-out $(TOP_SLICE_LEF) views/core_pll.lef,$(TOP_LEFS)) $(HANDOFF_SLICE)/mpa_slice.lef $(HANDOFF_PLL)/core_pll.lef
+
+$(HANDOFF_TOP)/mpa_top_%.sdc: flow/mpa_top/$$(call handoff_mode,$$*).sdc $(HANDOFF_TOP)/mpa_top.def \
+    $(HANDOFF_TOP)/mpa_top_$$(call handoff_corner,$$*).spef $(HANDOFF_SLICE)/mpa_slice_%.lib $(HANDOFF_SLICE)/mpa_slice.lef \
+    $(HANDOFF_PLL)/core_pll_$$(call handoff_corner,$$*).lib $(HANDOFF_PLL)/core_pll.lef scripts/handoff_sdc.tcl
+	$(call handoff_session,mpa_top,$*,$(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl,$<,$@,sdc_mpa_top_$*,\
+	  HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" HANDOFF_DEF=$(HANDOFF_TOP)/mpa_top.def HANDOFF_GATE_TEST_PINS="$(HANDOFF_GATE_TEST_PINS)")
+
+$(HANDOFF_TOP)/mpa_top_%.lib: $(HANDOFF_TOP)/mpa_top_%.sdc scripts/handoff_liberty.tcl
+	$(call handoff_session,mpa_top,$*,$(HANDOFF_WRITER) scripts/handoff_liberty.tcl,$<,$@,liberty_mpa_top_$*)
+
+# Flat timing of both levels in both modes at the slow and fast corners,
+# rerun when a netlist or parasitics file is newer than its reports, and
+# copied with the list of what it read.
+HANDOFF_FLAT := $(HANDOFF_TOP)/flat_timing
+HANDOFF_FLAT_INPUTS := $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(TOP_SLICE_VIEWS)/6_final.v $(TOP_SLICE_VIEWS)/6_final.spef
+HANDOFF_FLAT_LOGS := $(foreach mode,func shift,$(foreach corner,slow fast,flat_timing_$(mode)_$(corner).log))
+
+$(HANDOFF_FLAT)/inputs.txt: $(HANDOFF_FLAT_INPUTS)
+	@stale=0; for log in $(HANDOFF_FLAT_LOGS); do \
+	  grep -q "^PASS" $(TOP_CHECKS)/$$log 2>/dev/null || stale=1; \
+	  for input in $^; do [ $(TOP_CHECKS)/$$log -nt $$input ] || stale=1; done; \
+	done; \
+	if [ $$stale -eq 1 ]; then $(MAKE) --no-print-directory flat-timing-top FLOW_CORES=$(HANDOFF_THREADS); \
+	else echo "handoff: flat timing reports are newer than their inputs"; fi
+	mkdir -p $(HANDOFF_FLAT)
+	cp $(addprefix $(TOP_CHECKS)/,$(HANDOFF_FLAT_LOGS)) $(HANDOFF_FLAT)/
+	@for log in $(HANDOFF_FLAT_LOGS); do grep -h "^PASS" $(HANDOFF_FLAT)/$$log || { echo "handoff: no PASS in $$log"; exit 1; }; done
+	{ echo "Flat timing read these netlists and parasitics (the slice's for each of its eight copies):"; \
+	  for input in $^; do echo "$$(sha256sum $$input | cut -c1-16)  $(call handoff_relative,$$input)"; done; } > $@
+
+HANDOFF_TOP_FILES := $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP)/mpa_top.lef $(HANDOFF_TOP)/mpa_top_physical.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mpa_top_$(corner).spef) \
+  $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_TOP)/mpa_top_$(stem).sdc $(HANDOFF_TOP)/mpa_top_$(stem).lib) \
+  $(HANDOFF_FLAT)/inputs.txt
+
+$(HANDOFF_TOP)/MANIFEST: $(HANDOFF_TOP_FILES) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py manifest mpa_top $(HANDOFF_TOP)
+
+.PHONY: handoff-views handoff-check handoff-readback handoff-liberty
+
+handoff-views: $(HANDOFF_SLICE)/MANIFEST $(HANDOFF_PLL)/MANIFEST $(HANDOFF_TOP)/MANIFEST
+
+# Read each hand-off SDC back in a fresh session on the hand-off netlist and
+# parasitics: the worst setup and hold slack must equal the sign-off run's
+# within 1 ps. Every mode and corner runs; any failure fails the target.
+HANDOFF_READBACK_PS ?= 1.0
+
+handoff-readback: handoff-views
+	@failed=0; for level in mpa_slice mpa_top; do for stem in $(HANDOFF_STEMS); do \
+	  $(MAKE) --no-print-directory handoff-readback-one LEVEL=$$level STEM=$$stem || failed=$$((failed + 1)); \
+	done; done; \
+	echo "handoff-readback: $$failed of $$((2 * $(words $(HANDOFF_STEMS)))) failed"; [ $$failed -eq 0 ]
+
+# one read-back; READBACK_SDC takes another constraint file for a failing-input run
+READBACK_SDC ?= $(HANDOFF)/$(LEVEL)/$(LEVEL)_$(STEM).sdc
+.PHONY: handoff-readback-one
+handoff-readback-one:
+	$(call handoff_session,$(LEVEL),$(STEM),$(HANDOFF_STA) scripts/handoff_readback.tcl,$(READBACK_SDC),none,readback_$(LEVEL)_$(STEM),\
+	  HANDOFF_REPORT=$(SIGNOFF_RUNS)/$(LEVEL)/report.json HANDOFF_TOLERANCE_PS=$(HANDOFF_READBACK_PS))
+
+# Compare each level's slow-corner models with its own timing, in both
+# modes; LIBERTY_MODEL takes another model for a failing-input run.
+handoff-liberty: handoff-views
+	@failed=0; for level in mpa_slice mpa_top; do for mode in $(HANDOFF_MODES); do \
+	  $(MAKE) --no-print-directory handoff-liberty-one LEVEL=$$level STEM=$${mode}_ss || failed=$$((failed + 1)); \
+	done; done; \
+	echo "handoff-liberty: $$failed of 4 failed"; [ $$failed -eq 0 ]
+
+LIBERTY_MODEL ?= $(HANDOFF)/$(LEVEL)/$(LEVEL)_$(STEM).lib
+.PHONY: handoff-liberty-one
+handoff-liberty-one:
+	$(call handoff_session,$(LEVEL),$(STEM),$(HANDOFF_STA) scripts/liberty_compare.tcl,$(HANDOFF)/$(LEVEL)/$(LEVEL)_$(STEM).sdc,none,compare_timer_$(LEVEL)_$(STEM),\
+	  COMPARE_STEP=timer COMPARE_TABLE=$(HANDOFF_WORK)/compare_$(LEVEL)_$(STEM).txt HANDOFF_MODEL=$(LIBERTY_MODEL))
+	$(call handoff_session,$(LEVEL),$(STEM),$(HANDOFF_STA) scripts/liberty_compare.tcl,$(HANDOFF)/$(LEVEL)/$(LEVEL)_$(STEM).sdc,none,compare_model_$(LEVEL)_$(STEM),\
+	  COMPARE_STEP=model COMPARE_TABLE=$(HANDOFF_WORK)/compare_$(LEVEL)_$(STEM).txt HANDOFF_MODEL=$(LIBERTY_MODEL))
+
+# The layouts handed off must be the ones signed off, GDS included.
+handoff-check: handoff-readback handoff-liberty
+	python3 scripts/handoff_manifest.py check-inputs $(SIGNOFF_RUNS)/mpa_slice/report.json \
+	  $(call handoff_relative,$(HANDOFF_SLICE_DEF) $(SLICE_RESULTS)/6_final.gds)
+	python3 scripts/handoff_manifest.py check-inputs $(SIGNOFF_RUNS)/mpa_top/report.json \
+	  $(call handoff_relative,$(HANDOFF_TOP_DEF) $(TOP_FINAL)/mpa_top.gds $(TOP_SLICE_VIEWS)/6_final.gds)
