@@ -16,6 +16,7 @@ HANDOFF_THREADS ?= 3
 
 # the clock gate that synthesis uses, and its test enable
 HANDOFF_GATE_TEST_PINS := ICGx*_ASAP7_75t_*/SE
+
 SIGNOFF_RUNS := $(CURDIR)/build/signoff
 PLL_VIEWS_BUILT := $(CURDIR)/build/pll_views
 
@@ -55,7 +56,7 @@ define handoff_session
 	  HANDOFF_SPEF=$(HANDOFF)/$1/$1_$(call handoff_corner,$2).spef HANDOFF_SDC=$4 HANDOFF_OUT=$5 \
 	  HANDOFF_WORK=$(HANDOFF_WORK) $7 \
 	  $3 > $(HANDOFF_WORK)/$6.log 2>&1 \
-	  || { grep -E "^(Error|FAIL|\[ERROR)" $(HANDOFF_WORK)/$6.log | head -5; echo "handoff: $6 FAILED"; exit 1; }
+	  || { grep -E "^(Error|FAIL|\[ERROR|Read-back)|FAIL$$" $(HANDOFF_WORK)/$6.log | head -20; echo "handoff: $6 FAILED"; exit 1; }
 	@grep -E "^(Hand-off SDC|Hand-off Liberty: wrote|Read-back|Liberty comparison: [0-9]|PASS|FAIL)" $(HANDOFF_WORK)/$6.log || true
 endef
 
@@ -182,10 +183,10 @@ $(HANDOFF_FLAT)/inputs.txt: $(HANDOFF_FLAT_INPUTS)
 	if [ $$stale -eq 1 ]; then $(MAKE) --no-print-directory flat-timing-top FLOW_CORES=$(HANDOFF_THREADS); \
 	else echo "handoff: flat timing reports are newer than their inputs"; fi
 	mkdir -p $(HANDOFF_FLAT)
-	cp $(addprefix $(TOP_CHECKS)/,$(HANDOFF_FLAT_LOGS)) $(HANDOFF_FLAT)/
+	cp -p $(addprefix $(TOP_CHECKS)/,$(HANDOFF_FLAT_LOGS)) $(HANDOFF_FLAT)/
 	@for log in $(HANDOFF_FLAT_LOGS); do grep -h "^PASS" $(HANDOFF_FLAT)/$$log || { echo "handoff: no PASS in $$log"; exit 1; }; done
 	{ echo "Flat timing read these netlists and parasitics (the slice's for each of its eight copies):"; \
-	  for input in $^; do echo "$$(sha256sum $$input | cut -c1-16)  $(call handoff_relative,$$input)"; done; } > $@
+	  for input in $^; do echo "$$(sha256sum $$input | cut -c1-16)  $${input#$(CURDIR)/}"; done; } > $@
 
 HANDOFF_TOP_FILES := $(HANDOFF_TOP_COPIES) $(HANDOFF_TOP)/mpa_top.lef $(HANDOFF_TOP)/mpa_top_physical.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/mpa_top_$(corner).spef) \
@@ -201,14 +202,16 @@ handoff-views: $(HANDOFF_SLICE)/MANIFEST $(HANDOFF_PLL)/MANIFEST $(HANDOFF_TOP)/
 
 # Read each hand-off SDC back in a fresh session on the hand-off netlist and
 # parasitics: the worst setup and hold slack must equal the sign-off run's
-# within 1 ps. Every mode and corner runs; any failure fails the target.
+# within 1 ps. Every level, mode and corner is a target of its own, so make
+# -k runs them all and -j runs them side by side; any failure fails the target.
 HANDOFF_READBACK_PS ?= 1.0
+HANDOFF_READBACKS := $(foreach level,mpa_slice mpa_top,$(foreach stem,$(HANDOFF_STEMS),readback-$(level)-$(stem)))
 
-handoff-readback: handoff-views
-	@failed=0; for level in mpa_slice mpa_top; do for stem in $(HANDOFF_STEMS); do \
-	  $(MAKE) --no-print-directory handoff-readback-one LEVEL=$$level STEM=$$stem || failed=$$((failed + 1)); \
-	done; done; \
-	echo "handoff-readback: $$failed of $$((2 * $(words $(HANDOFF_STEMS)))) failed"; [ $$failed -eq 0 ]
+.PHONY: $(HANDOFF_READBACKS)
+$(HANDOFF_READBACKS): readback-%: handoff-views
+	@$(MAKE) --no-print-directory handoff-readback-one LEVEL=$(word 1,$(subst -, ,$*)) STEM=$(word 2,$(subst -, ,$*))
+
+handoff-readback: $(HANDOFF_READBACKS)
 
 # one read-back; READBACK_SDC takes another constraint file for a failing-input run
 READBACK_SDC ?= $(HANDOFF)/$(LEVEL)/$(LEVEL)_$(STEM).sdc
@@ -219,11 +222,13 @@ handoff-readback-one:
 
 # Compare each level's slow-corner models with its own timing, in both
 # modes; LIBERTY_MODEL takes another model for a failing-input run.
-handoff-liberty: handoff-views
-	@failed=0; for level in mpa_slice mpa_top; do for mode in $(HANDOFF_MODES); do \
-	  $(MAKE) --no-print-directory handoff-liberty-one LEVEL=$$level STEM=$${mode}_ss || failed=$$((failed + 1)); \
-	done; done; \
-	echo "handoff-liberty: $$failed of 4 failed"; [ $$failed -eq 0 ]
+HANDOFF_COMPARISONS := $(foreach level,mpa_slice mpa_top,$(foreach mode,$(HANDOFF_MODES),compare-$(level)-$(mode)_ss))
+
+.PHONY: $(HANDOFF_COMPARISONS)
+$(HANDOFF_COMPARISONS): compare-%: handoff-views
+	@$(MAKE) --no-print-directory handoff-liberty-one LEVEL=$(word 1,$(subst -, ,$*)) STEM=$(word 2,$(subst -, ,$*))
+
+handoff-liberty: $(HANDOFF_COMPARISONS)
 
 LIBERTY_MODEL ?= $(HANDOFF)/$(LEVEL)/$(LEVEL)_$(STEM).lib
 .PHONY: handoff-liberty-one
@@ -234,8 +239,13 @@ handoff-liberty-one:
 	  COMPARE_STEP=model COMPARE_TABLE=$(HANDOFF_WORK)/compare_$(LEVEL)_$(STEM).txt HANDOFF_MODEL=$(LIBERTY_MODEL))
 
 # The layouts handed off must be the ones signed off, GDS included.
-handoff-check: handoff-readback handoff-liberty
+.PHONY: handoff-signed-layouts
+handoff-check: handoff-readback handoff-liberty handoff-signed-layouts
+
+handoff-signed-layouts:
+	@status=0; \
 	python3 scripts/handoff_manifest.py check-inputs $(SIGNOFF_RUNS)/mpa_slice/report.json \
-	  $(call handoff_relative,$(HANDOFF_SLICE_DEF) $(SLICE_RESULTS)/6_final.gds)
+	  $(call handoff_relative,$(HANDOFF_SLICE_DEF) $(SLICE_RESULTS)/6_final.gds) || status=1; \
 	python3 scripts/handoff_manifest.py check-inputs $(SIGNOFF_RUNS)/mpa_top/report.json \
-	  $(call handoff_relative,$(HANDOFF_TOP_DEF) $(TOP_FINAL)/mpa_top.gds $(TOP_SLICE_VIEWS)/6_final.gds)
+	  $(call handoff_relative,$(HANDOFF_TOP_DEF) $(TOP_FINAL)/mpa_top.gds $(TOP_SLICE_VIEWS)/6_final.gds) || status=1; \
+	exit $$status
