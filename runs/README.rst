@@ -792,3 +792,8 @@ Records
      - R1
      - The top's clock tree waits for the routed slice view, and a PLL arc
        exception that zeroed every delay was taken out of the constraints.
+   * - `HO1-handoff-views.rst <HO1-handoff-views.rst>`_
+     - HO1
+     - The hand-off views of every level, their constraints read back to the
+       sign-off figures and the slice's models within 2%; the top's models
+       and the slice's GDS still fail.
