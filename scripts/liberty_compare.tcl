@@ -98,6 +98,10 @@ proc measure {name port_clock clock_period} {
   set port [get_ports $name]
   set pin [sta::get_port_pin $port]
   if {[get_property $port direction] eq "input"} {
+    # A port that reaches no check reads a slack of zero, not an open one.
+    if {![llength [find_timing_paths -from $port -path_delay min_max]]} {
+      return {}
+    }
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
     if {$setup eq "" || $hold eq "" || abs($setup) > 1e20 || abs($hold) > 1e20} {
