@@ -15,12 +15,12 @@ What a level's folder holds
 =========================  =====================================================
 File                       Content
 =========================  =====================================================
-``<level>.gds``            the final GDS; the top's has the eight slices merged
-                           in and the PLL as its abstract only
+``<level>.gds``            the final GDS (the top's has the eight slices merged
+                           in and the PLL as its abstract only)
 ``<level>.lef``            the abstract (see below for the top's)
 ``<level>.def``, ``.odb``  the final database, as DEF and as the router wrote it
-``<level>.v``              the final netlist without fill, tap and decap cells;
-                           tie cells stay, since they drive nets
+``<level>.v``              the final netlist without fill, tap and decap cells
+                           (tie cells stay, since they drive nets)
 ``<level>_physical.v``     the final netlist with every cell of the layout
 ``<level>_<c>.spef``       the sign-off run's extraction, at SS, TT and FF
 ``<level>_<m>_<c>.sdc``    stand-alone constraints of each mode and corner
@@ -31,7 +31,7 @@ The slice's folder adds ``budgets.rst`` and ``mpa_slice_budgets.sdc`` (the
 clock, port delays, drivers and loads of the functional mode at SS). The top's
 folder adds ``flat_timing/``, the flat timing reports of both modes at SS and FF
 with the list of netlists and parasitics that they read. The PLL's folder holds
-its committed LEF and Liberty; the top's sign-off configuration now compares
+its committed LEF and Liberty, and the top's sign-off configuration now compares
 them (``[[rebuilt]]``) with a fresh run of their generator, which ``make
 signoff`` makes before the top's run.
 
@@ -39,7 +39,9 @@ The parasitics are the sign-off run's own extraction, so the hand-off follows
 ``make signoff``. Each copy is made only after the DEF that the run read is
 shown to be the one handed off, by its checksum in the run's ``report.json``.
 The flow's own extraction put the slice's setup slack 7 ps from the sign-off
-figure (46.4 against 53.5 ps at SS), too far for a 1 ps read-back.
+figure (46.4 against 53.5 ps at SS), too far for a 1 ps read-back. The sign-off
+run writes one extraction under each corner's name, so the three SPEF files of
+a level are the same file, and the corner comes from the libraries.
 
 The top's abstract is written by OpenROAD from the final DEF with every used
 layer obstructed, and ``scripts/block_lef.py`` then replaces its supply pins:
@@ -63,11 +65,11 @@ first attempts off the sign-off figures:
   Reading the DEF fixed it.
 * In shift mode OpenSTA passes no clock edge through a clock gate whose test
   enable is held at 1, so the registers behind the slice's 262 and the top's 70
-  gates went untimed, the mean moved and their hold paths were lost (slice
-  shift SS: setup 5663.2 against 5653.1 ps, hold 28.4 against 26.2 ps). The
-  hand-off constraints hold each gate's test enable at 0, which leaves the gate
-  to its functional enable, so the clock passes and the enable is checked. In
-  functional mode that is the value ``scan_en`` gives anyway.
+  gates had no clock arrival, the mean moved and their hold paths were lost
+  (slice shift SS: setup 5663.2 against 5653.1 ps, hold 28.4 against 26.2 ps).
+  The hand-off constraints hold each gate's test enable at 0, which leaves the
+  gate to its functional enable, so the clock passes and the enable is
+  checked. In functional mode that is the value ``scan_en`` gives anyway.
 
 Read-back
 =========
@@ -176,25 +178,27 @@ below 50 ps.
    * - top
      - func
      - 26
-     - 5, and 2 ports timed in the netlist only
+     - 5
      - 13.3 ps (``ahb_hwdata[0]`` hold)
-     - ``scan_en``, ``test_mode`` (held); 21 core-clock ports
+     - ``scan_en``, ``test_mode`` (held); 21 core-clock ports; no path in
+       either for ``ahb_haddr[31]``, ``ahb_htrans[0]`` (unread) and the
+       fabric and reference resets
    * - top
      - shift
      - 16
-     - 4, and 2 ports timed in the netlist only
+     - 4
      - 505 ps (``fabric_rst_n`` hold)
-     - as in func; no path in either for 7 AHB inputs
+     - as in func; no path in either for 9 ports
 
 The slice's models pass. The top's fail: the hold constraints of
 ``ahb_hready``, ``ahb_hsel`` and ``ahb_htrans[1]`` are 6.1 ps above the
 netlist's, ``ahb_hwdata[0]`` is 10.3 ps off in setup and 13.3 ps in hold,
-``fabric_rst_n`` in shift mode is 157 ps off in setup and 505 ps in hold, and
-``ahb_haddr[31]`` and ``ahb_htrans[0]`` have paths in the netlist but no arc in
-the model. ``ahb_hwdata[0]`` and ``fabric_rst_n`` are under the constraints'
-crossing and reset exceptions (``set_max_delay -ignore_clock_latency``,
-``set_false_path -hold``), which a model's arcs can't carry; the other gaps were
-not traced to a cause.
+and ``fabric_rst_n`` in shift mode is 157 ps off in setup and 505 ps in hold.
+``fabric_rst_n`` is under the constraints' reset exceptions (``set_max_delay
+-ignore_clock_latency`` and ``set_false_path -hold``), which a model's arcs
+can't carry. The other gaps were not traced to a cause. The worst hold path
+from ``ahb_hready`` ends at a register with an asynchronous set and reset
+behind a scan multiplexer (``u_reg_block.u_ahb.address_word[1]``).
 
 Failing inputs
 ==============
@@ -242,8 +246,8 @@ Flat timing, 4 sessions of one thread                 one at a time     about 43
 A constraint session took about a minute on the slice and two and a half on the
 top, a laypnr model about 15 s on the slice, and the netlist with every cell
 and the top's abstract under half a minute each. The flat timing ran with one
-thread because the session had three; ``flat-timing-top`` takes
-``HANDOFF_THREADS`` (3 by default).
+thread because the session had three. ``flat-timing-top`` takes
+``HANDOFF_THREADS`` (3 by default) from ``make handoff``.
 
 Failed or unchecked
 ===================
