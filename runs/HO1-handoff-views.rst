@@ -54,7 +54,7 @@ Stand-alone constraints
 =======================
 
 The project's constraints count port delays from the mean clock arrival at the
-registers, through a helper of the sign-off installation. The hand-off SDC of
+registers, through a procedure of the sign-off installation. The hand-off SDC of
 each mode and corner is the project's SDC read on the final DEF and the
 sign-off parasitics in OpenROAD and written back with ``write_sdc``, so each
 delay names its reference register and nothing is sourced. Two causes kept the
@@ -79,7 +79,7 @@ with the hand-off netlist and parasitics (at the top, with the slices' and the
 PLL's hand-off Liberty of the same mode and corner), and compares the worst
 setup and hold slack with the figures in ``build/signoff/<level>/report.json``.
 It fails where the report is missing, did not pass, lacks a figure, or where the
-SDC sources a file or calls the sign-off helper.
+SDC sources a file or calls that procedure.
 
 Every read-back equalled the sign-off figure to the printed 0.001 ps, in both
 modes at all three corners (slack in ps, read back and in ``report.json``
