@@ -881,3 +881,8 @@ Records
      - F3, F0-R, F3-R, MU6
      - The slice spends an egress credit in the cycle that it arrives, so 20-byte
        FPDUs run at 15.89 bytes per cycle against 15.92 for one-FPDU segments.
+   * - `HO1-handoff-views.rst <HO1-handoff-views.rst>`_
+     - HO1
+     - The hand-off views of every level, their constraints read back to the
+       sign-off figures and the slice's models within 2%; the top's models
+       and the slice's GDS still fail.
