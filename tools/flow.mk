@@ -118,7 +118,7 @@ TOP_NETLIST := $(TOP_SYNTH)/mpa_top.v
 
 $(TOP_NETLIST): rtl/pkg/mpa_pkg.sv $(TOP_SOURCES) flow/mpa_top/func.sdc tools/synth_mpa_top.tcl $(TOP_SLICE_LEF) views/core_pll_ss.lib
 	mkdir -p $(TOP_SYNTH)
-	gatesyn tools/synth_mpa_top.tcl rtl/pkg/mpa_pkg.sv $(TOP_SYNTH) $(TOP_SLICE_VIEWS)/mpa_slice_slow.lib views/core_pll_ss.lib > $(TOP_SYNTH)/synth.log 2>&1 \
+	FLOW_CORES=$(FLOW_CORES) gatesyn tools/synth_mpa_top.tcl rtl/pkg/mpa_pkg.sv $(TOP_SYNTH) $(TOP_SLICE_VIEWS)/mpa_slice_slow.lib views/core_pll_ss.lib > $(TOP_SYNTH)/synth.log 2>&1 \
 	  || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
 	grep FLOW-040 $(TOP_SYNTH)/synth.log
 

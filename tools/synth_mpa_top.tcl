@@ -7,7 +7,7 @@ set level mpa_top
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library_dir $platform/lib/NLDM
 file mkdir $out_dir
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_CORES)] ? $::env(FLOW_CORES) : 8}]
 
 # slow-corner cells of the three thresholds, block views last
 set libraries {}
@@ -57,6 +57,22 @@ lappend sources {*}[lsearch -all -inline -glob $units *_pkg.sv]
 lappend sources {*}[lsearch -all -inline -not -glob $units *_pkg.sv]
 read_rtl -top $level -ignore_assertions {*}$boxes {*}$sources
 link_design $level
+
+# Keep the reset and lock gates that the RTL instantiates, cell for cell, so
+# that no step folds them into other logic or resizes them.
+set kept_cells {}
+foreach pattern {*select.u_cell *u_lock_gate.u_cell *_and.u_cell} {
+  foreach cell [get_cells -hierarchical -quiet $pattern] {
+    if {[regexp {^(OA21x2|AND2x2)_ASAP7_75t_R$} [get_property $cell ref_name]]} {
+      lappend kept_cells $cell
+    }
+  }
+}
+puts "kept reset and lock gates: [llength $kept_cells]"
+if {[llength $kept_cells] == 0} {
+  error "no reset or lock gate found to keep"
+}
+set_dont_touch $kept_cells
 
 # constraints, when the PLL has its view
 if {!$boxed} {
