@@ -22,8 +22,9 @@ SIM_BENCH_FILES ?= tb/mpa_top_tb.sv
 SIM_KIT_MACROS := fakeram_256x64 fakeram_256x128
 SIM_MACRO_MODELS := $(addprefix $(SIM_DIR)/models/,$(addsuffix .v,$(SIM_KIT_MACROS)))
 
-# kit cells that the RTL instantiates (the clock gate)
-SIM_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# kit cells that the RTL instantiates (the clock gate, the reset and lock gates)
+SIM_CELL_MODELS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,\
+  asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 
 $(SIM_DIR)/models/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
 	@mkdir -p $(dir $@)

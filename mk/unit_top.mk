@@ -2,12 +2,16 @@
 
 TOP_UNIT_BUILD := build/top
 TOP_UNIT_DIR := tests/unit/top
-TOP_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TOP_CELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,\
+  asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 TOP_RTL := \
   rtl/pkg/mpa_pkg.sv \
   rtl/common/mpa_sync_2ff.sv \
   rtl/common/mpa_reset_sync.sv \
   rtl/common/mpa_reset_stage.sv \
+  rtl/common/mpa_reset_select.sv \
+  rtl/common/mpa_reset_and.sv \
+  rtl/common/mpa_lock_gate.sv \
   rtl/common/mpa_clock_gate.sv \
   $(sort $(wildcard rtl/top/*.sv))
 TOP_UNIT_SOURCES := \

@@ -33,6 +33,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach cell,$(SMALL_CELLS),$(ce
 export DIE_AREA = 0 0 951.696 314.82
 export CORE_AREA = 1.08 1.08 950.616 313.74
 
+# The reset and lock gates that the RTL instantiates are kept from the start:
+# five synchronisers, four column stages, the core request and the two
+# crossing resets.
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/kept_cells.tcl
+export KEPT_RESET_CELLS = 13
+
 # pins, partitions and PLL, grid
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl

@@ -20,6 +20,11 @@ module mpa_reset_stage (
   end
 
   // take the reset straight from its source in test mode
-  assign rst_out_n = test_mode ? rst_in_n : stage;
+  mpa_reset_select u_select (
+    .rst_in_n  (rst_in_n),
+    .release_n (stage),
+    .test_mode (test_mode),
+    .rst_out_n (rst_out_n)
+  );
 
 endmodule

@@ -22,6 +22,11 @@ module mpa_reset_sync (
   end
 
   // take the reset straight from its source in test mode
-  assign rst_out_n = test_mode ? rst_in_n : release_stage2;
+  mpa_reset_select u_select (
+    .rst_in_n  (rst_in_n),
+    .release_n (release_stage2),
+    .test_mode (test_mode),
+    .rst_out_n (rst_out_n)
+  );
 
 endmodule

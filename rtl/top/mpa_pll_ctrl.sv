@@ -23,7 +23,8 @@ module mpa_pll_ctrl (
   // status and core reset control
   output logic        lock_qualified,
   output logic        busy,
-  output logic        core_enable
+  output logic        core_enable,
+  output logic        applied_bypass
 );
 
   localparam logic [7:0] RESET_DIVIDER = 8'd10;
@@ -46,7 +47,6 @@ module mpa_pll_ctrl (
   logic       staged_bypass;
   logic       staged_pwrdn;
   logic [7:0] applied_div;
-  logic       applied_bypass;
   logic       applied_pwrdn;
   logic       change_pending;
   logic       clock_good;

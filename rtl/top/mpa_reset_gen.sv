@@ -13,7 +13,7 @@ module mpa_reset_gen (
 
   // clock state
   input  logic pll_lock,
-  input  logic pll_bypass,
+  input  logic applied_bypass,
   input  logic core_enable,
 
   // domain resets
@@ -27,10 +27,28 @@ module mpa_reset_gen (
   output logic ref_crossing_reset_n
 );
 
+  logic clock_ready;
+  logic core_crossing_request_n;
+  logic ref_crossing_request_n;
+
   // Hold the core in reset from the port, from the controller, and at once when
   // the raw lock falls, since the lock synchroniser may itself have lost its clock.
-  assign core_request_n = test_mode ? core_rst_n
-                                    : core_rst_n && core_enable && (pll_lock || pll_bypass);
+  // The bypass is read from the controller's register, so no gate of synthesis
+  // lies between a register and the request.
+  mpa_lock_gate u_lock_gate (
+    .lock   (pll_lock),
+    .bypass (applied_bypass),
+    .enable (core_enable),
+    .ready  (clock_ready)
+  );
+
+  // take the core reset straight from its port in test mode
+  mpa_reset_select u_request_select (
+    .rst_in_n  (core_rst_n),
+    .release_n (clock_ready),
+    .test_mode (test_mode),
+    .rst_out_n (core_request_n)
+  );
 
   mpa_reset_sync u_core_sync (
     .clk       (core_clk),
@@ -54,16 +72,28 @@ module mpa_reset_gen (
   );
 
   // a crossing resets when either of its domains does
+  mpa_reset_and u_core_crossing_and (
+    .first_rst_n  (core_request_n),
+    .second_rst_n (fabric_rst_n),
+    .rst_out_n    (core_crossing_request_n)
+  );
+
+  mpa_reset_and u_ref_crossing_and (
+    .first_rst_n  (ref_rst_n),
+    .second_rst_n (fabric_rst_n),
+    .rst_out_n    (ref_crossing_request_n)
+  );
+
   mpa_reset_sync u_core_crossing_sync (
     .clk       (core_clk),
-    .rst_in_n  (core_request_n && fabric_rst_n),
+    .rst_in_n  (core_crossing_request_n),
     .test_mode (test_mode),
     .rst_out_n (core_crossing_reset_n)
   );
 
   mpa_reset_sync u_ref_crossing_sync (
     .clk       (ref_clk),
-    .rst_in_n  (ref_rst_n && fabric_rst_n),
+    .rst_in_n  (ref_crossing_request_n),
     .test_mode (test_mode),
     .rst_out_n (ref_crossing_reset_n)
   );

@@ -56,6 +56,7 @@ module mpa_top
   logic       pll_bypass;
   logic       pll_pwrdn;
   logic       core_enable;
+  logic       applied_bypass;
   logic       lock_qualified;
   logic       pll_busy;
   logic       core_request_n;
@@ -132,7 +133,8 @@ module mpa_top
     .pll_pwrdn      (pll_pwrdn),
     .lock_qualified (lock_qualified),
     .busy           (pll_busy),
-    .core_enable    (core_enable)
+    .core_enable    (core_enable),
+    .applied_bypass (applied_bypass)
   );
 
   mpa_reset_gen u_reset_gen (
@@ -144,7 +146,7 @@ module mpa_top
     .fabric_rst_n          (fabric_rst_n),
     .ref_rst_n             (ref_rst_n),
     .pll_lock              (pll_lock),
-    .pll_bypass            (pll_bypass),
+    .applied_bypass        (applied_bypass),
     .core_enable           (core_enable),
     .core_request_n        (core_request_n),
     .core_reset_n          (core_reset_n),
