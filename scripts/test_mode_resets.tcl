@@ -18,6 +18,51 @@ blackbox DFF* SDF* DHL* DLL*
 read_verilog $netlist
 hierarchy -top mpa_top
 
+# The reset and lock gates that the RTL instantiates must be in the netlist
+# under their names and as their cells, because the reset crossings' reasons
+# rest on their function.
+set kept_gates {
+  u_reset_gen.u_lock_gate.u_cell                    OA21x2_ASAP7_75t_R
+  u_reset_gen.u_request_select.u_cell               OA21x2_ASAP7_75t_R
+  u_reset_gen.u_core_sync.u_select.u_cell           OA21x2_ASAP7_75t_R
+  u_reset_gen.u_fabric_sync.u_select.u_cell         OA21x2_ASAP7_75t_R
+  u_reset_gen.u_ref_sync.u_select.u_cell            OA21x2_ASAP7_75t_R
+  u_reset_gen.u_core_crossing_sync.u_select.u_cell  OA21x2_ASAP7_75t_R
+  u_reset_gen.u_ref_crossing_sync.u_select.u_cell   OA21x2_ASAP7_75t_R
+  g_column_reset[0].u_stage.u_select.u_cell         OA21x2_ASAP7_75t_R
+  g_column_reset[1].u_stage.u_select.u_cell         OA21x2_ASAP7_75t_R
+  g_column_reset[2].u_stage.u_select.u_cell         OA21x2_ASAP7_75t_R
+  g_column_reset[3].u_stage.u_select.u_cell         OA21x2_ASAP7_75t_R
+  u_reset_gen.u_core_crossing_and.u_cell            AND2x2_ASAP7_75t_R
+  u_reset_gen.u_ref_crossing_and.u_cell             AND2x2_ASAP7_75t_R
+}
+
+# list each cell type's instances once
+set instances_of [dict create]
+foreach type [lsort -unique [dict values $kept_gates]] {
+  set type_file [file join $::env(PROOF_WORK) cells_$type.txt]
+  tee -q -o $type_file select -list mpa_top/t:$type
+  set type_channel [open $type_file]
+  dict set instances_of $type [split [string trim [read $type_channel]] "\n"]
+  close $type_channel
+}
+
+# report each kept gate, and fail on any that is missing or of another cell
+set missing 0
+foreach {name type} $kept_gates {
+  if {[lsearch -exact [dict get $instances_of $type] mpa_top/$name] >= 0} {
+    puts "Test-mode resets: kept $name $type"
+  } else {
+    puts "Test-mode resets: missing $name $type"
+    incr missing
+  }
+}
+if {$missing > 0} {
+  puts "FAIL $missing of [dict size $kept_gates] kept reset and lock gates missing or of another cell"
+  exit 1
+}
+puts "Test-mode resets: all [dict size $kept_gates] kept reset and lock gates present"
+
 # asynchronous pins of registers and the slices' resets
 select -set registers mpa_top/t:DFF* mpa_top/t:SDF* mpa_top/t:DHL* mpa_top/t:DLL* %u %u %u
 select -set async_cells @registers {%ci1:+[RESETN,SETN]} mpa_top/w:* %i
@@ -63,4 +108,4 @@ if {![string match "*no model found: SUCCESS*" $sat_text]} {
   puts "FAIL the proof did not finish (see $sat_log)"
   exit 1
 }
-puts "PASS every asynchronous pin is a function of the input ports in test mode ($count nets)"
+puts "PASS every asynchronous pin is a function of the input ports in test mode ($count nets), with the [dict size $kept_gates] kept reset and lock gates"
