@@ -70,7 +70,7 @@ reason = "HTRANS bit 1 alone tells a transfer (NONSEQ or SEQ) from IDLE or BUSY,
 scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "fabric_rst_n", "ref_rst_n"]
-reason = "In shift mode every reset comes straight from its port to the registers' clears and is held high while the chains only shift, so no reset is released during a shift. The reset ports are changed only with the scan clocks stopped."
+reason = "In shift mode every reset passes from its port to the registers' clears through the kept OA21x2 reset selections (and the crossing resets through kept AND2x2 gates), where test_mode holds the term of the synchroniser high, so the clears follow the ports alone. The ports are held high while the chains only shift, so no reset is released during a shift, and they are changed only with the scan clocks stopped."
 
 # crossings in every mode
 [[crossing]]
@@ -94,7 +94,7 @@ scheme = "other"
 modes = ["func"]
 from = ["core_rst_n", "u_pll.lock", "u_pll_ctrl.applied_bypass", "u_pll_ctrl.core_enable"]
 to = ["g_column*", "u_ingress_port.*", "u_egress_port.*", "u_event_merge.*", "u_slice*"]
-reason = "The per-column reset stage asserts with the raw core reset request and is released one edge after the core reset synchroniser. Its clear is released while its D input, the synchroniser's output, is still low, so the release cannot be caught mid-edge. The column's registers and slices see only the stage's output."
+reason = "Each column's reset is the kept OA21x2 of its reset stage, the raw core reset request AND (the stage register OR test_mode). Outside test mode the request asserts it at once, and only the stage register releases it, one edge after the core reset synchroniser, when the request has been high for three edges. Each edge of the gate thus follows one input and cannot glitch. The stage register's clear is released while its D input, the synchroniser's output, is still low, so the release cannot be caught mid-edge. The column's registers and slices see only the gate's output."
 
 [[crossing]]
 scheme = "reset"
@@ -106,4 +106,4 @@ reason = "the raw resets and the core reset request enter the reset synchroniser
 scheme = "other"
 modes = ["func"]
 from = ["core_rst_n", "fabric_rst_n", "ref_rst_n", "u_pll.lock", "u_pll_ctrl.applied_bypass", "u_pll_ctrl.core_enable"]
-reason = "Outside test mode each domain's reset is the second stage of its reset synchroniser alone. Synthesis folded each synchroniser's test-mode multiplexer into one OA222 gate, where the raw reset request still enters a term that the second stage already decides (s and (r or s) is s), so the registers' clears assert with the raw reset and are released only by the synchroniser."
+reason = "Each domain's reset is the kept OA21x2 of its reset synchroniser, the raw reset request AND (the second stage OR test_mode). Outside test mode the raw request asserts it at once, and only the second stage releases it, two edges after the request rose, so each edge of the gate follows one input and cannot glitch. The core request is a kept OA21x2, core_rst_n AND (the lock gate OR test_mode), behind the kept OA21x2 lock gate, (raw lock OR applied bypass) AND core enable, whose inputs come from the PLL and straight from the controller's registers. The controller changes the bypass only while the core enable is low, so the request falls with the port, the enable or the raw lock and never pulses high. The crossing requests are kept AND2x2 gates of two raw reset levels."

@@ -12,10 +12,9 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # Nets that case analysis holds constant get no slew repair, but sign-off
-# holds them to the slew limit too: the inverted test_mode crosses the die
-# to every column's reset multiplexer from one small inverter. Repair the
-# design's slew and load with the test and scan inputs free, then read the
-# constraints again.
+# holds them to the slew limit too: test_mode crosses the die to every
+# column's reset selection gate. Repair the design's slew and load with the
+# test and scan inputs free, then read the constraints again.
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
 read_sdc $::env(LEVEL_SDC)

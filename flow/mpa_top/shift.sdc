@@ -64,13 +64,10 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 set_input_delay {*}$ref_outside -max $shift_budget [get_ports ref_rst_n]
 set_input_delay {*}$ref_outside -min 0 [get_ports ref_rst_n]
 
-# Test mode takes the core's reset straight from core_rst_n. Synthesis folds
-# the test-mode multiplexer into the reset request's gates as r and (r or x),
-# where the timer still traces the controller's core enable to the core's
-# asynchronous resets. No register reaches an asynchronous pin in test mode:
-# the project's test-mode reset proof shows it on the synthesized and the
-# final netlist, so these paths are false in this mode.
-set_false_path -from [get_pins {u_pll_ctrl.core_enable*/CLK}] -to [all_registers -clock core_clk -async_pins]
+# Test mode takes the core's reset straight from core_rst_n through the kept
+# reset selection gates, whose test_mode input blocks the arc from the core
+# enable and the lock, so no register reaches an asynchronous pin here and no
+# exception is needed.
 
 # lock: bounded by one shift period; its hold into the synchroniser is timed
 # as a reference path from the PLL's arc
