@@ -25,6 +25,7 @@ TOP_UNIT_SOURCES := \
 # build and run the smoke test on the loopback partition
 unit-top: $(TOP_UNIT_SOURCES)
 	@echo "unit-top: building the testbench"
+	@mkdir -p $(TOP_UNIT_BUILD)
 	verilator --binary --timing --assert --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
 	  --timescale 1ns/1ps --top-module mpa_top_unit_tb --Mdir $(TOP_UNIT_BUILD)/obj \
 	  $(TOP_UNIT_SOURCES) $(TOP_CELL_MODELS)
