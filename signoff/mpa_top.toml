@@ -107,4 +107,4 @@ scheme = "other"
 modes = ["func"]
 from = ["core_rst_n", "fabric_rst_n", "ref_rst_n", "u_pll.lock", "u_pll_ctrl.applied_bypass", "u_pll_ctrl.core_enable"]
 to = ["u_reg_block.*", "u_pll_ctrl.*"]
-reason = "Each domain's reset is the kept OA21x2 of its reset synchroniser, the raw reset request AND (the second stage OR test_mode). Outside test mode the raw request asserts it at once, and only the second stage releases it, two edges after the request rose, so each edge of the gate follows one input and cannot glitch. The core request is a kept OA21x2, core_rst_n AND (the lock gate OR test_mode), behind the kept OA21x2 lock gate, (raw lock OR applied bypass) AND core enable, whose inputs come from the PLL and straight from the controller's registers. The controller changes the bypass only while the core enable is low, so the request falls with the port, the enable or the raw lock and never pulses high. The crossing requests are kept AND2x2 gates of two raw reset levels."
+reason = "Each domain's reset is the kept OA21x2 of its reset synchroniser, the raw reset request AND (the second stage OR test_mode). Outside test mode the raw request asserts it at once, and only the second stage releases it, two edges after the request rose, so each edge of the gate follows one input and cannot glitch. The core request is a kept OA21x2, core_rst_n AND (the lock gate OR test_mode), behind the kept OA21x2 lock gate, (raw lock OR applied bypass) AND core enable, whose inputs come from the PLL and straight from the controller's registers. The controller changes the bypass only while the core enable is low, so no change of the bypass can pulse the request low while the core runs. A short high pulse while the core is held in reset (the raw lock falling as the enable rises, or at a crossing's kept AND2x2 of two raw resets, one rising as the other falls) reaches only the clears of synchronisers and stages whose last register is low, and their gates hold the resets low."
