@@ -6,7 +6,7 @@ The first table comes from a review of the architecture plan by reviewers who
 had no part in it and were given only the requirements and the plan. Each
 finding is a case that fails under the plan as it was, and each fix is now part
 of the specification. The second table comes from a second reading of the plan
-and the requirements.
+and the requirements, and the third from a reading of the implementation.
 
 Severity is blocking when the design cannot meet a requirement at all, serious
 when it fails in a case that traffic or software will produce, and minor when it
@@ -234,3 +234,34 @@ Second reading
        resets must be held low across every change of ``test_mode``.
      - +test=pll (divider, power-down and bypass changes in mid-traffic,
        resets held across both changes of ``test_mode``)
+
+Implementation
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The test-mode reset selection of each synchroniser and column stage, the
+       core reset request and the crossing-reset ANDs were left to synthesis,
+       which folded them into OA222 gates. The reset crossings and the shift
+       constraints were reasoned on that form. A later synthesis or repair can
+       build the same function in a form where a raw reset or lock edge
+       reaches the clears as a glitch, and the written reasons no longer hold.
+     - serious
+     - Each of these gates is a kit cell behind a wrapper (OA21x2 for the
+       selections and the lock gate, AND2x2 for the crossing resets), kept
+       from synthesis through the router's repair. Each reads every input
+       once and test_mode is static, so an edge at a selection gate follows
+       one input. A pulse at a crossing's AND gate reaches only a
+       synchroniser's clear. The request gate reads the controller's bypass
+       register directly.
+     - test-mode reset proof with its check of the 13 kept cells by name and
+       type on the synthesized and final netlists, the crossings check,
+       +test=resets, +test=pll and the four-state reset run (run RK1)

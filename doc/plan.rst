@@ -1027,6 +1027,18 @@ port takes the release of column 0 and the egress port that of column 3. The
 assertion stays asynchronous all the way. In test mode only ``core_rst_n``
 resets the core.
 
+Every gate on a raw reset or lock path is a kit cell behind a wrapper, kept
+through synthesis and the router's repair: an OR-AND gate for the test-mode
+selection of each synchroniser and column register, for the core reset request
+and for the lock term, and an AND gate for each crossing reset. Each gate reads
+every input once and ``test_mode`` is static, so an edge at a selection gate's
+output follows a single input. A reset therefore asserts through one gate with
+its raw request and is released only by its synchroniser or column register.
+The two raw resets at a crossing's AND gate are independent, and if one rises
+as the other falls the gate can pass a short high pulse. That pulse reaches
+only the synchroniser's clear, and its selection gate holds the output low
+while the second stage is low.
+
 Register crossings
 ~~~~~~~~~~~~~~~~~~
 

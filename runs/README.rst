@@ -677,6 +677,17 @@ Runs
      - 0
      - 511,507 (both levels)
      -
+   * - RK1
+     - 12:08 to 12:45
+     - top
+     - routed, kept reset and lock gates; crossings, equiv and rtl passed
+     - +5.4
+     - 0
+     - +11.1
+     -
+     -
+     - 86,137
+     - 233,887
    * - MU4
      - 02:27 to 02:32
      - slice
@@ -788,6 +799,11 @@ Records
    * - `TS3-top-signoff.rst <TS3-top-signoff.rst>`_
      - TS3
      - The top passes its whole sign-off; R22 is its final layout.
+   * - `RK1-kept-reset-structure.rst <RK1-kept-reset-structure.rst>`_
+     - RK1
+     - Every gate on a raw reset or lock path is a kept kit cell behind a
+       wrapper, the reset crossings are restated on them and the shift-mode
+       false path from the core enable is removed.
    * - `R1-top-clock-tree.rst <R1-top-clock-tree.rst>`_
      - R1
      - The top's clock tree waits for the routed slice view, and a PLL arc
