@@ -51,7 +51,10 @@ Results
 
 Synthesis kept all 13 cells (``kept reset and lock gates: 13``), and the
 floorplan stage set dont_touch on 13 (``Kept cells: 13 reset and lock
-gates``). The proof, run with ``make test-mode-resets-top``::
+gates``). In the final database all 13 still have their names, their cells and
+dont_touch set. Sourced on R22's floorplan database, the flow's script stopped
+with ``expected 13 kept reset and lock gates, found 0``. The proof, run with
+``make test-mode-resets-top``::
 
   PASS every asynchronous pin is a function of the input ports in test mode (13 nets), with the 13 kept reset and lock gates
   PASS every asynchronous pin is a function of the input ports in test mode (214 nets), with the 13 kept reset and lock gates
