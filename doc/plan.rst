@@ -142,9 +142,11 @@ number of 4-byte stream words that the slice handles per cycle.
    * - Marker strip
      - Marker positions, back-pointers and header candidates in each word
    * - FPDU delineator
-     - Delineation state, FPDU boundaries, marker and length checks
+     - Delineation state, the FPDU boundary in each group, marker and length
+       checks
    * - CRC32c engine
-     - Running CRC of each FPDU, CRC field check, marker removal
+     - Running CRC of the FPDU that a group ends or continues and of the one
+       that it begins, CRC field check, marker removal
    * - Packer
      - 64-byte beats with their output descriptor and status, ``out_*`` and
        its credits, end of each range
@@ -518,8 +520,23 @@ Stream
 ------
 
 The decided segment, its token, passes through the stream stages one group of
-at most ``W`` words per cycle. A group carries the words of one FPDU of one
-range. A marker between FPDUs travels with the FPDU before it.
+at most ``W`` words per cycle. A group carries words of one range. It can end
+one FPDU and begin the next, but it never holds two FPDU boundaries, because the
+smallest FPDU (20 bytes, five words) is longer than a group. A marker between
+FPDUs travels with the FPDU before it.
+
+The delineator cuts a group at its boundary into two parts. The first part ends
+the FPDU in progress and is handled as a group of its own. The second part
+begins with the next header and holds at most ``W - 1`` words. Both parts leave
+the delineator in the same cycle, and the second one starts a new CRC in the
+CRC engine and a new beat in the packer. The second part waits for the next
+cycle, while S1 and S2 hold, in two cases only:
+
+* The range ends inside the group. The new FPDU's bytes then need a partial
+  beat of their own, in the same cycle as the last beat of the FPDU before.
+* The new header's length is illegal, or a marker after the new header has the
+  wrong back-pointer. The connection error is then raised from a group that
+  starts at the header, as for any other group.
 
 .. list-table::
    :header-rows: 1
@@ -537,21 +554,29 @@ range. A marker between FPDUs travels with the FPDU before it.
      - Marker flags, FPDUPTR, header candidates, the range's start state
    * - S3 delineator
      - push + 3
-     - FPDU boundaries, marker and length checks. The rest of a group cut at
-       a boundary is sent in the next cycle while S1 and S2 wait.
+     - FPDU boundary and cut, marker and length checks. A second part that
+       waits is sent in the next cycle while S1 and S2 hold.
    * - S4 CRC
      - push + 4
-     - Running CRC, CRC field, marker removal, ULPDU bytes
+     - Running CRC of both parts, CRC field, marker removal, ULPDU bytes of
+       both parts
    * - S5 packer
      - push + 5
-     - Beats into the slice's ``out_*`` register, status, events, end of range
+     - Beats into the slice's ``out_*`` register, status, events, end of
+       range. The second part's bytes begin the next beat.
    * - Write-back
      - push + 6
      - Rows registered, written at push + 7, fold, token freed
 
 The whole stream advances on one enable made of registered flags only. It
-stops while a beat waits for an egress credit, while the event queue has fewer
-than 6 of its 8 places free, and while the write-back is busy with a fold.
+stops when the next group could find no place for its beats, while the event
+queue has fewer than 6 of its 8 places free, and while the write-back is busy
+with a fold. A group's beats go to the slice's output register, given an egress
+credit, and to one held register in the packer. The stream therefore goes on
+while one beat waits for a credit, and stops while a held beat has none. A group
+gives two beats only when the beat being assembled already holds more than 48
+bytes, and the stream then also stops while either place is taken. A credit is
+spent in the cycle that it reaches the slice.
 
 Forwarding and hazards
 ----------------------
@@ -581,6 +606,13 @@ FPDU that lies inside one range, or arrives in order across segments, therefore
 needs no fold. Markers inside an FPDU are in its CRC, and markers between FPDUs
 are in none.
 
+The engine has two word steps side by side. The first continues the running
+value over the words of the FPDU that the group ends or continues, up to its CRC
+field. The second starts from the initial value at a header that follows a
+boundary inside the group and takes the rest of the group. The running value
+after the group is the second step's when a header followed a boundary, and the
+first step's otherwise.
+
 Only a tail fragment, the out-of-order tail of the FPDU in progress at ``N``, is
 computed from a zero start. When an in-order range reaches ``a1`` and entry 1 is
 a tail, the write-back multiplies the running CRC at ``a1`` by x\ :sup:`8n` mod
@@ -599,7 +631,8 @@ The fold rate is not tied to the FPDU rate. The smallest FPDU is 20 bytes, so at
 16 bytes per cycle an FPDU can end every 1.25 cycles. Had every FPDU needed a
 fold, a 12-cycle fold unit would fall behind almost tenfold. Because the
 smallest FPDU is longer than a 16-byte group, at most one CRC field is checked
-per cycle.
+and at most one CRC is started per cycle. This holds for any
+``DATAPATH_BYTES`` up to 20.
 
 
 Protocol models
@@ -660,6 +693,8 @@ checks it against what the segment sees at its decision and at the serialiser.
 It also checks that no work is held for more than ``FOLD_CYCLES`` + 2 cycles
 while nothing moves.
 
+The model follows the stream per segment, not per group, so the cut of a group
+at an FPDU boundary and the hold of S1 and S2 for a second part lie outside it.
 The table rows carry one-bit versions instead of data. Sizes are cut to a fold
 of 3 cycles, a token queue of 2, segments of 1 or 2 beats and one descriptor
 ahead of the lookup, and case d has its re-read but not its row fetch. The
@@ -740,12 +775,18 @@ bytes per cycle, twice the input rate, which gives room for uneven spread and
 for the stalls of small FPDUs and segments. At 8 bytes they would match the
 input exactly and have none.
 
-A group carries the words of one FPDU of one range, so every FPDU or range that
-ends inside a group leaves the rest of that group's cycle unused. A 20-byte FPDU
-is five words, which take two groups at 16 bytes, so a stream of the smallest
-FPDUs runs at about 10 bytes per cycle. A connection's in-order decisions take 4
-cycles each, so segments shorter than ``4 x DATAPATH_BYTES`` (64 bytes at 16)
-are limited by the decision rather than by the stream.
+A group can end one FPDU and begin the next, so FPDUs of any length down to the
+smallest of 20 bytes pass the stream stages at ``DATAPATH_BYTES`` per cycle. A
+range ends with its group, which leaves the rest of that group's cycle unused,
+and a range whose last group also begins an FPDU takes one more cycle, for the
+partial beat of the new FPDU. A connection's in-order decisions take 4 cycles
+each, so segments shorter than ``4 x DATAPATH_BYTES`` (64 bytes at 16) are
+limited by the decision rather than by the stream.
+
+Every FPDU gives at least one beat, so a connection of 20-byte FPDUs at 16
+bytes per cycle needs 0.8 beats per cycle. The egress credits let a slice send
+a beat in every cycle (see `Buffers and credits`_), and the packer holds one
+beat while the stream goes on, so such a connection runs at the full rate.
 
 The egress port sends one beat per cycle, and every FPDU portion in a segment
 ends with a beat of its own. The input rate of a beat per cycle therefore holds
@@ -893,13 +934,12 @@ the link runs at one beat per cycle when the receiver keeps up.
      - 3 beats
      - Egress credits (``EGRESS_CREDITS``). The slice's output register is
        loaded at edge ``t``, the FIFO is written at ``t + 1`` and popped at
-       ``t + 2`` at the earliest, with the credit register, and the slice's
-       input register takes the credit at ``t + 3``. The slice can send again
-       at ``t + 4`` or ``t + 5``, so 3 credits let it send three beats in
-       four or five cycles. A full beat of 64 ULPDU bytes takes a slice four
-       cycles to fill at 16 bytes, so only runs of short beats from small
-       FPDUs are held back. The depth is kept this small because every entry
-       is 576 flops in each of 8 places.
+       ``t + 2`` at the earliest, with the credit register, and the slice
+       spends the credit in the cycle that it arrives, to send again at
+       ``t + 3``. 3 credits therefore let a slice send a beat in every cycle,
+       as a stream of 20-byte FPDUs at 16 bytes per cycle needs 0.8 beats per
+       cycle. The depth is kept this small because every entry is 576 flops
+       in each of 8 places.
    * - Egress station FIFO, from the west
      - 2 beats
      - 2 credits between neighbouring stations. A beat is sent from the west
@@ -1117,11 +1157,12 @@ PLL_STATUS show it as busy from the start of the sequence to its end.
      - Request the core reset, with the old clock still running
      - 5 reference cycles
    * - Down
-     - Set ``pwrdn``
+     - Set ``pwrdn``, and at its end drive the requested divider and bypass
+       onto the pins
      - 5 reference cycles
    * - Load
-     - Drive the requested divider, bypass and power-down onto the pins
-       together
+     - Drive the requested power-down onto its pin, one cycle after the
+       divider and bypass
      - 1 reference cycle
    * - Up
      - Wait until the clock is qualified by 16 reference cycles in a row of
@@ -1138,8 +1179,8 @@ power-down requested. The PLL powers up to 1 GHz from the 100 MHz reference,
 and the core leaves reset about 47 reference cycles (470 ns) after ``ref_rst_n``
 rises. Every later write that changes PLL_CTRL starts the sequence at the Hold
 step, whichever field it changes, so a change of bypass alone also power-cycles
-the PLL. The pins change only in the Load step, while the core is held in reset
-and the PLL is powered down, so the divider and power-down pins are static
+the PLL. The pins change only at the end of the Down step and in the Load step, while
+the core is held in reset and the PLL is powered down, so the divider and power-down pins are static
 while the PLL is locked. If power-down is requested without bypass, the
 sequence ends after the Load step with the core held in reset, because there is
 no clock to qualify.
@@ -1250,7 +1291,9 @@ Pins
      - Egress (``out_*``), to the DDP placement engine
    * - North
      - AHB-Lite (``ahb_*``), events (``evt_*``), ``fabric_clk``,
-       ``fabric_rst_n``, ``core_rst_n``, test and scan
+       ``fabric_rst_n``, ``core_rst_n``, test, and scan chains 0 to 35
+   * - South
+     - Scan chains 36 to 67, the south slices' chains, over their columns
    * - South, centre
      - ``ref_clk``, ``ref_rst_n``, beside the PLL
 
@@ -1346,8 +1389,10 @@ the 30 ps uncertainty.
 Every slice port is registered on both sides, so a crossing path is flop, wire,
 flop. The spine keeps 0.60 ns of the period for its own register, wire and
 repeaters, and the slice keeps 0.40 ns from its pin to its first register, or
-from its last register to its pin. The same slice netlist serves all eight
-places, so each budget is the worst over them.
+from its last register to its pin. The egress credit passes a few gates in the
+slice before its registers, because the slice spends it in the cycle that it
+arrives. The same slice netlist serves all eight places, so each budget is the
+worst over them.
 
 The static drop of the core rails is shared between the levels because their
 drops add. The top may drop 2.0% of the 0.7 V supply (14 mV) from the bumps to a
@@ -1397,7 +1442,9 @@ connection. Each run is selected with ``+test=NAME``.
    * - small
      - 20-byte FPDUs at full rate on 16 connections, tails on eight
        connections of one slice followed by their fills back to back (eight
-       folds), small FPDUs out of order on every slice.
+       folds), small FPDUs out of order on every slice, and last one
+       connection with 1,416-byte segments of 20-byte FPDUs back to back.
+       Prints the per-connection rate as single does.
    * - errors
      - Corrupted CRC fields, pads, payloads and marker reserved bytes, in order
        (status 2), split over segments (FPDU_BAD event) and out of order

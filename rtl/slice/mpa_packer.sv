@@ -21,7 +21,6 @@ module mpa_packer
 
   // stall sources, all registered
   output logic                     held_ready,
-  output logic                     credit_empty,
   output logic                     commit_hold,
 
   // events of the group, in order
@@ -43,6 +42,11 @@ module mpa_packer
 
   token_t token;
   logic   advance;
+
+  // egress credits
+  logic [3:0] credits;
+  logic [3:0] credits_next;
+  logic       credit_empty;
 
   assign token = tokens[in.tag];
   assign advance = enable && in_valid;
@@ -173,8 +177,7 @@ module mpa_packer
   logic                       release_held;
   logic [1:0]                 release_status;
 
-  assign release_held = held_valid && ((!held_wait && !credit_empty)
-                        || (held_wait && advance));
+  assign release_held = held_valid && !credit_empty && (!held_wait || advance);
   assign release_status = !held_wait ? held_desc[OUT_STATUS_LSB +: 2]
                           : (in.crc_present ? (crc_good ? STATUS_GOOD : STATUS_BAD) : STATUS_EVENT);
 
@@ -193,7 +196,7 @@ module mpa_packer
     return value;
   endfunction
 
-  logic                       send;
+  logic                       send_early;
   logic [BEAT_BYTES-1:0][7:0] send_data;
   logic [DESC_BITS-1:0]       send_desc;
   logic                       keep;
@@ -201,38 +204,70 @@ module mpa_packer
   logic [DESC_BITS-1:0]       keep_desc;
   logic                       keep_wait;
 
+  // Spend a credit in the cycle that it arrives. A beat that waits for one is sent
+  // when it comes, and the data goes to the port either way.
+  logic late_ready;
+
+  assign late_ready = credit_empty && ((held_valid && !held_wait)
+                      || (advance && first_beat && !first_wait && !held_valid));
+
   always_comb begin
-    send = 1'b0;
-    send_data = held_data;
-    send_desc = held_desc;
+    send_early = release_held;
+    if (held_valid) begin
+      send_data = held_data;
+      send_desc = held_desc;
+      send_desc[OUT_STATUS_LSB +: 2] = release_status;
+    end else begin
+      send_data = first_data;
+      send_desc = descriptor(token.conn, in.header_seq, first_offset, first_count,
+                             first_last, first_status);
+    end
     keep = 1'b0;
     keep_data = wrapped;
     keep_desc = descriptor(token.conn, in.header_seq, offset + 12'd64, rest, in.run_last, final_status);
     keep_wait = final_wait;
-    if (release_held) begin
-      send = 1'b1;
-      send_desc[OUT_STATUS_LSB +: 2] = release_status;
-    end else if (advance && first_beat) begin
+    if (advance && first_beat) begin
       if (first_wait) begin
         keep = 1'b1;
         keep_data = first_data;
         keep_desc = descriptor(token.conn, in.header_seq, first_offset, first_count,
                                first_last, first_status);
         keep_wait = 1'b1;
-      end else begin
-        send = 1'b1;
-        send_data = first_data;
-        send_desc = descriptor(token.conn, in.header_seq, first_offset, first_count,
+      end else if (held_valid || credit_empty) begin
+        keep = 1'b1;
+        keep_data = first_data;
+        keep_desc = descriptor(token.conn, in.header_seq, first_offset, first_count,
                                first_last, first_status);
+        keep_wait = 1'b0;
+      end else begin
+        send_early = 1'b1;
         keep = second_beat;
       end
     end
   end
 
-  // packer state
+  // next FPDU's first bytes, at the start of a beat
+  logic [BEAT_BYTES-1:0][7:0] second_assembly;
+
+  always_comb begin
+    second_assembly = '0;
+    for (int b = 0; b < RUN_BYTES; b++) begin
+      second_assembly[b] = in.second_run[b];
+    end
+  end
+
+  // packer state, restarted by the start of the next FPDU
   logic [6:0] fill_next;
 
-  assign fill_next = ((first_is_final && flush) || second_beat) ? 7'd0 : rest;
+  always_comb begin
+    if (in.second) begin
+      fill_next = 7'(in.second_run_count);
+    end else if ((first_is_final && flush) || second_beat) begin
+      fill_next = 7'd0;
+    end else begin
+      fill_next = rest;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -251,7 +286,13 @@ module mpa_packer
         for (int b = 0; b < BEAT_BYTES; b++) begin
           fill_above[b] <= (7'(b) >= fill_next);
         end
-        beat_offset <= full ? offset + 12'd64 : offset;
+        if (in.second) begin
+          beat_offset <= '0;
+        end else if (full) begin
+          beat_offset <= offset + 12'd64;
+        end else begin
+          beat_offset <= offset;
+        end
       end
       if (release_held) begin
         held_valid <= 1'b0;
@@ -261,12 +302,32 @@ module mpa_packer
         held_valid <= 1'b1;
         held_wait <= keep_wait;
       end
+      if (late_ready && out_credit) begin
+        held_valid <= 1'b0;
+      end
     end
   end
 
-  // Stall the stream while a held beat waits for the port. Registered, since the
-  // stall reaches every stage.
-  assign held_ready_next = keep ? !keep_wait : (held_valid && !held_wait && !release_held);
+  // Stall the stream when the next group could find no place for its beats. A
+  // group has the port, given a credit, and the held register once it is free,
+  // and only a group from a fill above 48 bytes gives two beats. Registered, since
+  // the stall reaches every stage.
+  logic       held_next;
+  logic       empty_next;
+  logic [6:0] fill_after;
+  logic       crowded_next;
+  logic       ready_without_credit;
+  logic       ready_with_credit;
+
+  assign held_next = keep || (held_valid && !release_held);
+  assign empty_next = (credits_next == 4'd0);
+  assign fill_after = advance ? fill_next : fill;
+  assign crowded_next = (fill_after > 7'(BEAT_BYTES - RUN_BYTES));
+  assign ready_without_credit = (held_next && empty_next) || (crowded_next && (held_next || empty_next));
+  assign ready_with_credit = late_ready ? crowded_next : (crowded_next && held_next);
+
+  // The credit input arrives late, so it only selects between results made without it.
+  assign held_ready_next = out_credit ? ready_with_credit : ready_without_credit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -278,7 +339,9 @@ module mpa_packer
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (flush) begin
+      if (in.second) begin
+        assembly <= second_assembly;
+      end else if (flush) begin
         assembly <= '0;
       end else if (full) begin
         assembly <= wrapped;
@@ -292,11 +355,11 @@ module mpa_packer
     end
   end
 
-  // egress register and credits
-  logic [3:0] credits;
-  logic [3:0] credits_next;
+  // egress register and credits, each without a credit this cycle and with one
+  logic [3:0] credits_with_credit;
 
-  assign credits_next = credits + {3'd0, out_credit} - {3'd0, send};
+  assign credits_next = credits - {3'd0, send_early};
+  assign credits_with_credit = late_ready ? credits : credits + 4'd1 - {3'd0, send_early};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -304,9 +367,9 @@ module mpa_packer
       credits <= 4'(EGRESS_CREDITS);
       credit_empty <= 1'b0;
     end else begin
-      out_valid <= send;
-      credits <= credits_next;
-      credit_empty <= (credits_next == 4'd0);
+      out_valid <= out_credit ? (send_early || late_ready) : send_early;
+      credits <= out_credit ? credits_with_credit : credits_next;
+      credit_empty <= out_credit ? late_ready : empty_next;
     end
   end
 
