@@ -71,7 +71,8 @@ reaches every clear through one kept gate, so the two func-mode entries cover
 1,232 and 704 crossings against 320 and 296 on TS3. Without the column entry
 the crossings check failed on 1,248 unlisted crossings, and without the
 general entry on 704, so each entry is needed. The four-state reset run,
-``make sim SIM_TESTS="resets pll"`` and ``make units`` passed.
+``make sim SIM_TESTS="resets pll"`` and ``make units`` passed, and passed again
+once the 20-byte FPDU changes of the slice (F1 to F3) were merged in.
 
 .. list-table:: The top before and after
    :header-rows: 1
