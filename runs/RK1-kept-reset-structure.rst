@@ -70,7 +70,9 @@ three groups (equiv 6 of 6, rtl 6 of 6, crossings 9 of 9). The raw request now
 reaches every clear through one kept gate, so the two func-mode entries cover
 1,232 and 704 crossings against 320 and 296 on TS3. Without the column entry
 the crossings check failed on 1,248 unlisted crossings, and without the
-general entry on 704, so each entry is needed. The four-state reset run,
+general entry on 704, so each entry is needed. A further run with ``--only
+design,exceptions`` passed both (design 14 of 14, exceptions 3 of 3 with 23
+exceptions), so every remaining exception still matches real paths. The four-state reset run,
 ``make sim SIM_TESTS="resets pll"`` and ``make units`` passed, and passed again
 once the 20-byte FPDU changes of the slice (F1 to F3) were merged in.
 
@@ -110,13 +112,15 @@ What failed or went unchecked
 =============================
 
 The layout was rebuilt only as far as the checks above needed. Slack,
-electrical, structure, exceptions, gatesim and the other sign-off groups were
-not run on RK1, so the setup margin of +5.39 ps in the flow's report is not
+electrical, structure, gatesim and the other sign-off groups were not run on
+RK1, so the setup margin of +5.39 ps in the flow's report is not
 a sign-off figure. The layout has 3,385 more cells than R22, mostly repair
 buffers (1,600 endpoints needed hold repair after the clock tree against 1,320
 in R22). The synthesized netlist differs from R22's beyond the 13 cells, and
 the cause of the extra buffers was not traced. The PLL checks, the scan shift
-and the flat timing were not rerun.
+and the flat timing were not rerun. RK1's layout takes SO5's slice views and
+was built before the F3 slice was merged, so the top must be built again on
+the F3 slice's views.
 
 The crossing entry for shift mode still matches no crossing, as in TS3,
 because the check does not search shift mode. Its reason was restated for the
