@@ -1485,13 +1485,18 @@ chain. The design review lists which of these covers each finding.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``8402037``. Its last changes before the freeze
-were the spine's clock-gate test enables on ``scan_en``, the PLL's divider
-loaded a cycle before power-up, the in-order ``in_ready`` held through the
-SRAM clear, the per-column release of the core reset and the assertions'
-wait for a reset, each with its reason in the commit. A later change of
-function is made as an ECO on the frozen design, with its own sign-off
-configuration.
+The RTL was first frozen at commit ``8402037``. Its last changes before that
+freeze were the spine's clock-gate test enables on ``scan_en``, the PLL's
+divider loaded a cycle before power-up, the in-order ``in_ready`` held through
+the SRAM clear, the per-column release of the core reset and the assertions'
+wait for a reset, each with its reason in the commit.
+
+It is frozen again at commit ``130dbe0``, after two changes that each had a
+failing case: a streaming group that ends one FPDU and begins the next, with
+the egress credit spent on arrival, for the rate of 20-byte FPDUs (Design
+review, case 7), and the raw reset and lock gates behind wrappers of kept kit
+cells (case 8). A later change of function is made as an ECO on the frozen
+design, with its own sign-off configuration.
 
 Sizes
 =====
