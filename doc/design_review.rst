@@ -10,6 +10,15 @@ and the requirements, the third from a measurement of the testbench after the
 RTL freeze, whose fix is a change of function on the frozen RTL, and the fourth
 from a reading of the implementation.
 
+The changed stream plan of case 7 was reviewed in the same way as the first
+plan, from the requirements and the changed plan alone, with concrete cases
+worked through it. That review found that the egress credits still held
+20-byte FPDUs to about 15 bytes per cycle, and that the plan had narrowed the
+rate requirement to FPDUs of 24 bytes and longer. Both are fixed in case 7.
+The other cases it worked (an FPDU boundary at each word of a group, markers
+on either side of it, range ends, tails, a bad CRC beside a good one and the
+projected state) showed no fault.
+
 Severity is blocking when the design cannot meet a requirement at all, serious
 when it fails in a case that traffic or software will produce, and minor when it
 costs margin or clarity only.
