@@ -31,6 +31,42 @@ report_checks -path_delay min -group_path_count 100 -endpoint_path_count 1 -form
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -fields {slew cap fanout} -digits 1
 
+# Shift mode times every lockup latch of a chain that changes clock: the
+# hop into its D from the run before it, and the hop out of its Q into the
+# next run. Each needs a clock check for setup and for hold, and a path that
+# is only bounded by a maximum delay, or not timed, fails.
+set hop_failures 0
+if {$mode eq "shift"} {
+  set latches [lsort [lmap cell [all_registers -level_sensitive -cells] {get_full_name $cell}]]
+  puts "Lockup hops: [llength $latches] latches"
+  if {[llength $latches] == 0} {
+    puts "FAIL  no lockup latch found in shift mode"
+    set hop_failures 1
+  }
+  foreach latch $latches {
+    foreach {hop pin_option pin} [list in -to $latch/D out -through $latch/Q] {
+      foreach {check delay} {setup max hold min} {
+        set ends [find_timing_paths $pin_option [get_pins $pin] -path_delay $delay -group_path_count 1]
+        if {[llength $ends] == 0} {
+          puts "FAIL  $latch $hop hop: no $check check"
+          incr hop_failures
+          continue
+        }
+        set end [lindex $ends 0]
+        set slack [get_property $end slack]
+        puts [format "Lockup hop: %s %s %s %.1f ps, %s to %s" $latch $hop $check $slack \
+          [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        if {[$end is_path_delay] || (![$end is_check] && ![$end is_latch_check])} {
+          puts "FAIL  $latch $hop hop: $check is bounded by a path delay, not by its clock"
+          incr hop_failures
+        } elseif {$slack < 0} {
+          incr hop_failures
+        }
+      }
+    }
+  }
+}
+
 # verdict
 set failed 0
 if {$setup_worst < 0} {
@@ -39,6 +75,10 @@ if {$setup_worst < 0} {
 }
 if {$hold_worst < 0} {
   puts [format "FAIL  hold misses by %.1f ps in %s mode at the %s corner" [expr {-$hold_worst}] $mode $corner]
+  set failed 1
+}
+if {$hop_failures > 0} {
+  puts "FAIL  $hop_failures lockup hop checks missing or negative in $mode mode at the $corner corner"
   set failed 1
 }
 if {$failed} {

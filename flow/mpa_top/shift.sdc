@@ -12,7 +12,9 @@ create_generated_clock -name core_clk -source [get_ports ref_clk] -divide_by 1 [
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
-# fabric clock, at the shift rate
+# Fabric clock, driven from the same shift clock as ref_clk and in phase
+# with it, so every clock of this mode is timed as one synchronous clock. The
+# chain 3 hops through its lockup latches then carry setup and hold checks.
 create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 30 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 10 [get_clocks fabric_clk]
@@ -75,18 +77,3 @@ set_max_delay -ignore_clock_latency -through [get_pins u_pll/lock] 10000
 
 # Test mode ties the PLL's divider, bypass and power-down pins to constants,
 # so no path reaches them in this mode.
-
-# The fabric clock stays asynchronous to the other two. Its register
-# crossings are handshakes behind synchronisers, bounded by one shift period.
-
-# fabric to core and reference
-set_max_delay -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks {core_clk ref_clk}] 10000
-
-# fabric to core and reference: no hold check across the synchronisers
-set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks {core_clk ref_clk}]
-
-# core and reference to fabric
-set_max_delay -ignore_clock_latency -from [get_clocks {core_clk ref_clk}] -to [get_clocks fabric_clk] 10000
-
-# core and reference to fabric: no hold check across the synchronisers
-set_false_path -hold -from [get_clocks {core_clk ref_clk}] -to [get_clocks fabric_clk]
