@@ -61,7 +61,7 @@ define top_flat_check
 	  $(TOP_FLAT_FILES) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_SDC=flow/mpa_top/$$mode.sdc \
 	    CLOCK_INSERTION_PS=595 CLOCK_SKEW_PS=100 SLVT_SHARE_PCT=35 CLOCK_SLEW_LIMIT_PS=60 \
 	    sta -threads $(FLOW_CORES) -no_splash -exit $(1) > $$log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL)|^(Flat timing|Clock insertion|SLVT share|Clock slew):" $$log; \
+	  grep -E "^(PASS|FAIL)|^(Flat timing|Clock insertion|SLVT share|Clock slew|Lockup hops?):" $$log; \
 	done; done; exit $$status
 endef
 
