@@ -62,7 +62,7 @@ signoff-top: signoff-slice views-top pll-views
 
 # checks that the sign-off command does not make; every one runs, and any
 # failure fails the target
-SIGNOFF_CHECKS := fourstate scan-shift scan-shift-top check-slice flat-timing-top clock-insertion-top \
+SIGNOFF_CHECKS := fourstate scan-shift scan-shift-top check-slice flat-timing-top scan-enable-timing clock-insertion-top \
   pll-checks-top slvt-share-top test-mode-resets-top
 
 # the top's 68 chains: its own four and the slices' through their ports
