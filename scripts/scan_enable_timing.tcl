@@ -2,7 +2,13 @@
 
 set level $::env(SCAN_ENABLE_LEVEL)
 set corner $::env(FLAT_CORNER)
+set start_time [clock seconds]
 puts "Scan enable: $level at the $corner corner"
+
+# Return the seconds since the start, for the progress lines.
+proc elapsed {} {
+  return "[expr {[clock seconds] - $::start_time}] s"
+}
 
 # Read the routed layout of the level with its shift constraints: the top
 # flat with its eight slices, or the slice alone.
@@ -58,7 +64,7 @@ if {[info exists ::env(SCAN_ENABLE_PERIOD_PS)] && $::env(SCAN_ENABLE_PERIOD_PS) 
 }
 set inside [expr {0.6 * $period}]
 set period_cut [expr {0.6 * ($sdc_period - $period)}]
-puts [format "Scan enable: period %.0f ps, %.0f ps inside the port" $period $inside]
+puts [format "Scan enable: period %.0f ps, %.0f ps inside the port, design read in %s" $period $inside [elapsed]]
 
 # Return the kind of endpoint that a pin of a scan enable's load is.
 proc endpoint_kind {pin} {
@@ -89,7 +95,7 @@ foreach pin [get_fanout -from $port -endpoints_only -flat] {
   dict set endpoints [get_full_name $pin] $kind
   dict incr counts $kind
 }
-puts "Scan enable: [dict size $endpoints] endpoints reached"
+puts "Scan enable: [dict size $endpoints] endpoints reached, [elapsed]"
 foreach {kind label} $kind_names {
   puts [format "Scan enable: %7d %s" [dict get $counts $kind] $label]
 }
@@ -146,7 +152,7 @@ if {[llength $ends] == 0} {
   exit 1
 }
 set port_arrival [get_property [lindex [get_property [lindex $ends 0] points] 0] arrival]
-puts [format "Scan enable: port arrival %.1f ps, %d paths timed" $port_arrival [llength $ends]]
+puts [format "Scan enable: port arrival %.1f ps, %d paths timed, %s" $port_arrival [llength $ends] [elapsed]]
 
 # Check each endpoint. The margin is the timer's slack, which also counts
 # the endpoint's clock latency against the mean that the port's delay
