@@ -740,7 +740,8 @@ Test and scan
 at 1 the PLL is bypassed and powered down with its divider pins at 10, so
 ``ref_clk`` clocks the core domain. Each domain's reset comes straight from
 its port, and ``scan_en`` at 1 opens every clock gate for shifting. Hold all three resets low across
-every change of ``test_mode``.
+every change of ``test_mode``, and change a reset port only while the shift
+clocks are stopped.
 
 Scan chains 0 to 3 are the top's own. Chain ``4 + 8s + c`` is chain ``c`` of
 slice ``s``. Scan shift runs at 100 MHz. The chains are inserted after
