@@ -43,10 +43,23 @@ TOP_SRAM_LIBS := $(foreach sram,fakeram7_64x256 fakeram_256x64 fakeram_256x128,$
 TOP_FLAT_FILES = TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
   SLICE_NETLIST=$(TOP_SLICE_VIEWS)/6_final.v SLICE_SPEF=$(TOP_SLICE_VIEWS)/6_final.spef
 
+# The kit's clock gates condition their falling arc from CLK to GCLK on the
+# enable. With scan_en held at 1 the timer then drops their rising arc too,
+# and no register behind a clock gate is clocked in shift mode. The flat
+# checks read copies of the sequential libraries without that condition.
+TOP_FLAT_LIBS := $(TOP_WORK)/flat_libs
+TOP_KIT_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_FLAT_SEQ_LIBS := $(addprefix $(TOP_FLAT_LIBS)/,$(notdir $(wildcard $(TOP_KIT_LIBS)/asap7sc7p5t_SEQ_*VT_*.lib)))
+TOP_FLAT_SWAP = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(notdir $(lib))),$(TOP_FLAT_LIBS)/$(notdir $(lib)),$(lib)))
+
+$(TOP_FLAT_LIBS)/%.lib: $(TOP_KIT_LIBS)/%.lib scripts/clock_gate_arcs.awk
+	@mkdir -p $(TOP_FLAT_LIBS)
+	awk -f scripts/clock_gate_arcs.awk $< > $@
+
 # standard cells of each corner, the SRAMs' typical views and the PLL's
-TOP_CORNER_LIBS_slow = $(call TOP_SETTING,WC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(CURDIR)/views/core_pll_ss.lib
-TOP_CORNER_LIBS_typical = $(call TOP_SETTING,TC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(CURDIR)/views/core_pll_tt.lib
-TOP_CORNER_LIBS_fast = $(call TOP_SETTING,BC_NLDM_LIB_FILES) $(TOP_SRAM_LIBS) $(CURDIR)/views/core_pll_ff.lib
+TOP_CORNER_LIBS_slow = $(call TOP_FLAT_SWAP,$(call TOP_SETTING,WC_NLDM_LIB_FILES)) $(TOP_SRAM_LIBS) $(CURDIR)/views/core_pll_ss.lib
+TOP_CORNER_LIBS_typical = $(call TOP_FLAT_SWAP,$(call TOP_SETTING,TC_NLDM_LIB_FILES)) $(TOP_SRAM_LIBS) $(CURDIR)/views/core_pll_tt.lib
+TOP_CORNER_LIBS_fast = $(call TOP_FLAT_SWAP,$(call TOP_SETTING,BC_NLDM_LIB_FILES)) $(TOP_SRAM_LIBS) $(CURDIR)/views/core_pll_ff.lib
 
 # Run one check script in sta for each mode and corner given, each in a
 # session of its own; every run is logged, and any failure fails the target.
@@ -66,15 +79,17 @@ define top_flat_check
 endef
 
 .PHONY: flat-timing-top clock-insertion-top slvt-share-top pll-checks-top
-flat-timing-top:
-	$(call top_flat_check,scripts/flat_timing.tcl,func shift,slow fast,flat_timing)
+# flat timing in both modes, or in those given in FLAT_TIMING_MODES
+FLAT_TIMING_MODES ?= func shift
+flat-timing-top: $(TOP_FLAT_SEQ_LIBS)
+	$(call top_flat_check,scripts/flat_timing.tcl,$(FLAT_TIMING_MODES),slow fast,flat_timing)
 
-clock-insertion-top:
+clock-insertion-top: $(TOP_FLAT_SEQ_LIBS)
 	$(call top_flat_check,scripts/clock_insertion.tcl,func,slow fast,clock_insertion)
 
 # The constraints set no clock slew limit of their own, so clock-tree slew is
 # held to the specification's 60 ps at the typical corner, in both modes.
-slvt-share-top:
+slvt-share-top: $(TOP_FLAT_SEQ_LIBS)
 	$(call top_flat_check,scripts/slvt_share.tcl,func shift,typical,slvt_share)
 
 # PLL checks on the top's final layout at the slow and fast corners
