@@ -6,7 +6,7 @@
 SCAN_ENABLE_PERIOD_PS ?=
 
 .PHONY: scan-enable-timing
-scan-enable-timing:
+scan-enable-timing: $(TOP_FLAT_SEQ_LIBS)
 	@mkdir -p $(TOP_CHECKS)
 	@status=0; for level in top slice; do \
 	  log=$(TOP_CHECKS)/scan_enable_$$level.log; \
