@@ -2,7 +2,7 @@
 
 # Setup and hold of the whole chip, the top and its eight slices timed cell
 # by cell with their extracted parasitics, in one mode at one corner. Any
-# negative slack fails.
+# negative slack or unconstrained endpoint fails.
 source [file join [file dirname [info script]] flat_design.tcl]
 
 # every end constrained
@@ -75,6 +75,10 @@ if {$setup_worst < 0} {
 }
 if {$hold_worst < 0} {
   puts [format "FAIL  hold misses by %.1f ps in %s mode at the %s corner" [expr {-$hold_worst}] $mode $corner]
+  set failed 1
+}
+if {$open_ends > 0} {
+  puts "FAIL  $open_ends unconstrained endpoints in $mode mode at the $corner corner"
   set failed 1
 }
 if {$hop_failures > 0} {
