@@ -2,13 +2,15 @@
 
 # The scan enable's arrival at every scan cell, clock gate and lockup latch,
 # at the slow corner: the top flat with its eight slices, then the slice
-# alone. A trial period can be given in SCAN_ENABLE_PERIOD_PS.
+# alone. A trial period can be given in SCAN_ENABLE_PERIOD_PS, and one level
+# in SCAN_ENABLE_LEVELS.
 SCAN_ENABLE_PERIOD_PS ?=
+SCAN_ENABLE_LEVELS ?= top slice
 
 .PHONY: scan-enable-timing
 scan-enable-timing: $(TOP_FLAT_SEQ_LIBS)
 	@mkdir -p $(TOP_CHECKS)
-	@status=0; for level in top slice; do \
+	@status=0; for level in $(SCAN_ENABLE_LEVELS); do \
 	  log=$(TOP_CHECKS)/scan_enable_$$level.log; \
 	  echo "scan-enable-timing: $$level, log $$log"; \
 	  if [ $$level = top ]; then sdc=flow/mpa_top/shift.sdc; else sdc=flow/mpa_slice/shift.sdc; fi; \
