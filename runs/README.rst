@@ -881,6 +881,14 @@ Records
      - Every gate on a raw reset or lock path is a kept kit cell behind a
        wrapper, the reset crossings are restated on them and the shift-mode
        false path from the core enable is removed.
+   * - `SC1-shift-clock-changes.rst <SC1-shift-clock-changes.rst>`_
+     - SC1
+     - Shift mode times its clocks as one, every lockup hop is timed, and the
+       flat checks see the rising edge behind the clock gates.
+   * - `SE1-scan-enable-timing.rst <SE1-scan-enable-timing.rst>`_
+     - SE1
+     - The scan enable's arrival at every scan cell and clock gate, at both
+       levels.
    * - `R1-top-clock-tree.rst <R1-top-clock-tree.rst>`_
      - R1
      - The top's clock tree waits for the routed slice view, and a PLL arc

@@ -28,7 +28,7 @@ typical-only Liberty view and is an estimate.
 |---|---|---|---|
 | Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold | setup +53.5 ps, hold +3.6 ps | SO5 |
 | Top timing, both modes | the same | setup +26.6 ps (SS), hold +10.2 ps (FF) | TS3 |
-| Flat timing, both levels | no negative slack in either mode | func: setup +30.2 ps, hold +6.9 ps (FF); shift: hold +12.4 ps (FF) | R22, flat |
+| Flat timing, both levels | no negative slack in either mode | func: setup +30.2 ps, hold +6.9 ps (FF); shift: hold +6.9 ps (FF), every lockup hop timed | R22, flat; SC1 |
 | Insertion from the PLL pin | at most 595 ps | 560.2 ps (SS), 364.5 ps (FF) | R22, flat |
 | Skew across both levels | at most 100 ps | 55.5 ps (SS), 39.5 ps (FF) | R22, flat |
 | Clock-tree slew, every tree pin of both levels | 60 ps at TT | 54.7 ps over 185,361 pins, in both modes | R22, flat |
@@ -72,7 +72,8 @@ Closed:
 - The project's own checks: four-state reset simulation,
   scan shift of all 68 chains, floorplan and scan targets, flat timing in both
   modes, clock insertion and skew, clock-tree slew on every tree pin, PLL
-  checks, SLVT share and the test-mode reset proof.
+  checks, SLVT share, the test-mode reset proof and the scan enable's
+  arrival at every scan cell and clock gate (SE1).
 
 Open:
 - 20-byte FPDUs run at about 10 bytes per cycle per connection, against 16: a
@@ -84,11 +85,10 @@ Known weaknesses:
 - Margins are thin in places: hold at FF is +3.6 ps in the slice alone and
   +6.9 ps in flat timing, and the worst clock-tree pin is 54.7 ps against
   60 ps.
-- In shift mode the fabric clock is asynchronous to the core and reference
-  clocks, so the hold of the lockup latches on chain 3 is not timed across
-  them. The latches give half a shift period, and `doc/interface.rst` asks
-  for `fabric_clk` and `ref_clk` from one shift clock, in phase, while
-  shifting. The scan-shift simulation runs without cell delays.
+- Shift mode times every clock as one shift clock, as `doc/interface.rst`
+  asks of the tester, so the hops through chain 3's lockup latches are timed
+  (worst hop hold +30.1 ps at FF, SC1). The scan-shift simulation runs without
+  cell delays.
 
 ## Using the repository
 
