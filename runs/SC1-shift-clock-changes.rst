@@ -38,11 +38,14 @@ every corner on two groups of non-scan paths that the old lines had covered:
   clock into those D pins, is cut, so no scan path (which enters on SI) is
   covered.
 
-The reset line from the PLL controller's core enable and the bound on the
-PLL's lock stay as they were. The slice's shift constraints hold one clock
-and no false path, maximum delay, multicycle path or clock group, so none of
-them can hide a scan path. Their only case analysis holds ``scan_en`` at 1,
-which is the mode itself.
+The bound on the PLL's lock stays as it was. The runs below were made on the
+routed top of TS3 with that layout's shift constraints, which still held the
+false path from the PLL controller's core enable that RK1 takes out. The
+constraints now carry both changes, which have not been timed together.
+
+The slice's shift constraints hold one clock and no false path, maximum
+delay, multicycle path or clock group, so none of them can hide a scan path.
+Their only case analysis holds ``scan_en`` at 1, which is the mode itself.
 
 .. list-table:: Shift-mode exceptions between the clocks
    :header-rows: 1
