@@ -230,6 +230,11 @@ What failed or went unchecked
   every mode, and in functional mode the three clocks are asynchronous.
   ``timing.clock`` already gives every shift clock 10 ns. The crossings check
   was not run on these constraints.
+* Read on TS3's layout, which lacks RK1's kept reset gates, the merged
+  shift constraints time every hop as above but fail removal at SS from
+  ``u_pll_ctrl.core_enable`` into 14 core clock clears, by up to 412.1 ps
+  (sta on the top alone). RK1's layout is meant to block those arcs with
+  ``test_mode``. The merged constraints have not been timed on it.
 * The layout flow still times the functional constraints only, so it does
   not repair the lockup hops. They meet on this layout by about half a
   period out and 30.1 ps in at FF; a rebuilt layout is judged by flat timing
