@@ -137,13 +137,27 @@ synth-top: $(TOP_NETLIST)
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST)
 	mkdir -p $(TOP_WORK)
+	$(TOP_FLOW) clean_synth
 	$(TOP_FLOW) synth
 
-floorplan-top: $(TOP_RESULTS)/1_synth.odb
+# The flow's own make follows only its databases, so floorplan and placement
+# start again here whenever their scripts or the slice's abstract change.
+TOP_FLOORPLAN_SCRIPTS := flow/mpa_top/config.mk flow/mpa_top/layout.sdc flow/mpa_top/func.sdc \
+  flow/mpa_top/kept_cells.tcl flow/mpa_top/pins.tcl flow/mpa_top/macros.tcl flow/mpa_top/pdn.tcl \
+  flow/mpa_top/pll_straps.tcl flow/hooks/scan_swap.tcl views/core_pll.lef
+TOP_PLACE_SCRIPTS := flow/hooks/scan_stitch_clocks.tcl
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_FLOORPLAN_SCRIPTS) $(TOP_SLICE_LEF)
+	$(TOP_FLOW) $(TOP_SYNTH_DONE) clean_floorplan
 	$(TOP_FLOW) $(TOP_SYNTH_DONE) floorplan
 
-place-top: $(TOP_RESULTS)/1_synth.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_PLACE_SCRIPTS)
+	$(TOP_FLOW) $(TOP_SYNTH_DONE) clean_place
 	$(TOP_FLOW) $(TOP_SYNTH_DONE) place
+
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+
+place-top: $(TOP_RESULTS)/3_place.odb
 
 # top layout as DEF, its picture and the floorplan check
 TOP_STAGE ?= 3_place
