@@ -308,3 +308,37 @@ Implementation
      - test-mode reset proof with its check of the 13 kept cells by name and
        type on the synthesized and final netlists, the crossings check,
        +test=resets, +test=pll and the four-state reset run (run RK1)
+   * - 9
+     - In shift mode the fabric clock was asynchronous to the core and
+       reference clocks, with max-delay and hold false paths between them.
+       With ``scan_en`` at 1 those exceptions removed chiefly the setup and
+       hold checks of chain 3's hops through its three lockup latches, so a
+       hold failure at a clock change would break chain 3 on the tester with
+       no run showing it. The flat shift timing also left 180,640 endpoints
+       unclocked, because the timer passes no edge through a clock gate whose
+       test enable is held at 1.
+     - serious
+     - The three shift clocks are timed as one synchronous clock of one shift
+       period, in phase, as the interface asks, and the four exceptions are
+       gone. Two hold-only exceptions remain, each for a named non-scan path:
+       the fabric reset's removal into the core-side crossing clears (the
+       reset ports change only with the shift clocks stopped) and the D pins
+       of the 36 scan flops of the core crossing's payload, which do not
+       sample D while ``scan_en`` is 1. The flat checks read the kit's
+       sequential libraries with the clock gate's enable condition on its
+       output edge removed, and fail on any unconstrained endpoint.
+     - sign-off timing in mode ``shift`` at SS and FF, flat timing of every
+       hop (run SC1)
+   * - 10
+     - ``scan_en`` is held constant in both modes and false-pathed in the
+       layout constraints, so the delay of its tree across the die into every
+       slice was timed nowhere. A late ``scan_en`` at the change between shift
+       and capture corrupts the first bit taken.
+     - serious
+     - A project check reads the routed layouts of both levels flat with
+       parasitics at SS and reports the arrival of ``scan_en`` at every scan
+       multiplexer, scan flop, clock-gate test enable and lockup latch. It
+       fails where an arrival plus the endpoint's setup exceeds the shift
+       period less the port's 40% outside budget.
+     - ``make scan-enable-timing`` among the sign-off checks, seen to fail at
+       a shortened period (run SE1)
