@@ -25,8 +25,10 @@ handoff_corner = $(word 2,$(subst _, ,$1))
 handoff_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$1)))
 handoff_relative = $(patsubst $(CURDIR)/%,%,$1)
 
-# standard cells of each corner as the flow lists them, asked once a run
-handoff_setting = $(or $(HANDOFF_SETTING_$1),$(eval HANDOFF_SETTING_$1 := $(call SLICE_SETTING,$1))$(HANDOFF_SETTING_$1))
+# Standard cells of each corner as the flow lists them, asked once a run. The
+# flow answers only from its work folder, and an empty answer stops the
+# session, since the timer would otherwise link every cell as a black box.
+handoff_setting = $(or $(HANDOFF_SETTING_$1),$(shell mkdir -p $(SLICE_WORK))$(eval HANDOFF_SETTING_$1 := $(call SLICE_SETTING,$1))$(HANDOFF_SETTING_$1))
 HANDOFF_CELLS_ss = $(call handoff_setting,WC_NLDM_LIB_FILES)
 HANDOFF_CELLS_tt = $(call handoff_setting,TC_NLDM_LIB_FILES)
 HANDOFF_CELLS_ff = $(call handoff_setting,BC_NLDM_LIB_FILES)
@@ -43,6 +45,7 @@ handoff_libs = $(HANDOFF_CELLS_$(call handoff_corner,$2)) \
 HANDOFF_STA := sta -threads 1 -no_splash -exit
 HANDOFF_OPENROAD := openroad -threads 1 -no_splash -exit
 HANDOFF_WRITER := $(LAYPNR) -threads 1 -exit
+HANDOFF_MODEL_SETTINGS := tools/handoff_model.tcl
 
 # Run a timer script on a level's hand-off netlist and parasitics in one
 # mode at one corner, in a session of its own, with a log in the work
@@ -50,6 +53,7 @@ HANDOFF_WRITER := $(LAYPNR) -threads 1 -exit
 # output, log name, extra settings.
 define handoff_session
 	@mkdir -p $(HANDOFF_WORK)
+	@test -n "$(strip $(HANDOFF_CELLS_$(call handoff_corner,$2)))" || { echo "handoff: the flow listed no standard cells for $(call handoff_corner,$2)"; exit 1; }
 	@echo "handoff: $(notdir $(lastword $3)) on $1, $2, log $(HANDOFF_WORK)/$6.log"
 	@HANDOFF_LEVEL=$1 HANDOFF_MODE=$(call handoff_mode,$2) HANDOFF_CORNER=$(call handoff_corner,$2) \
 	  HANDOFF_LIBS="$(call handoff_libs,$1,$2)" HANDOFF_NETLIST=$(HANDOFF)/$1/$1.v \
@@ -100,8 +104,9 @@ $(HANDOFF_SLICE)/mpa_slice_%.sdc: flow/mpa_slice/$$(call handoff_mode,$$*).sdc $
 	$(call handoff_session,mpa_slice,$*,$(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl,$<,$@,sdc_mpa_slice_$*,\
 	  HANDOFF_LEFS="$(SLICE_LEFS)" HANDOFF_DEF=$(HANDOFF_SLICE)/mpa_slice.def HANDOFF_GATE_TEST_PINS="$(HANDOFF_GATE_TEST_PINS)")
 
-$(HANDOFF_SLICE)/mpa_slice_%.lib: $(HANDOFF_SLICE)/mpa_slice_%.sdc scripts/handoff_liberty.tcl
-	$(call handoff_session,mpa_slice,$*,$(HANDOFF_WRITER) scripts/handoff_liberty.tcl,$<,$@,liberty_mpa_slice_$*)
+$(HANDOFF_SLICE)/mpa_slice_%.lib: $(HANDOFF_SLICE)/mpa_slice_%.sdc scripts/handoff_liberty.tcl $(HANDOFF_MODEL_SETTINGS)
+	$(call handoff_session,mpa_slice,$*,$(HANDOFF_WRITER) scripts/handoff_liberty.tcl,$<,$@,liberty_mpa_slice_$*,\
+	  HANDOFF_WRITER_SETTINGS=$(HANDOFF_MODEL_SETTINGS))
 
 # slice: budgets as SDC, the clock and port lines of the functional mode at the slow corner
 $(HANDOFF_SLICE)/mpa_slice_budgets.sdc: $(HANDOFF_SLICE)/mpa_slice_func_ss.sdc
@@ -165,8 +170,9 @@ $(HANDOFF_TOP)/mpa_top_%.sdc: flow/mpa_top/$$(call handoff_mode,$$*).sdc $(HANDO
 	$(call handoff_session,mpa_top,$*,$(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl,$<,$@,sdc_mpa_top_$*,\
 	  HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" HANDOFF_DEF=$(HANDOFF_TOP)/mpa_top.def HANDOFF_GATE_TEST_PINS="$(HANDOFF_GATE_TEST_PINS)")
 
-$(HANDOFF_TOP)/mpa_top_%.lib: $(HANDOFF_TOP)/mpa_top_%.sdc scripts/handoff_liberty.tcl
-	$(call handoff_session,mpa_top,$*,$(HANDOFF_WRITER) scripts/handoff_liberty.tcl,$<,$@,liberty_mpa_top_$*)
+$(HANDOFF_TOP)/mpa_top_%.lib: $(HANDOFF_TOP)/mpa_top_%.sdc scripts/handoff_liberty.tcl $(HANDOFF_MODEL_SETTINGS)
+	$(call handoff_session,mpa_top,$*,$(HANDOFF_WRITER) scripts/handoff_liberty.tcl,$<,$@,liberty_mpa_top_$*,\
+	  HANDOFF_WRITER_SETTINGS=$(HANDOFF_MODEL_SETTINGS))
 
 # Flat timing of both levels in both modes at the slow and fast corners,
 # rerun when a netlist or parasitics file is newer than its reports, and
