@@ -5,6 +5,10 @@
 # and the integrator's own driver takes that place.
 source [file join [file dirname [info script]] handoff_design.tcl]
 
+# Apply the writer's own settings, which make keeps with the tools.
+need_file $::env(HANDOFF_WRITER_SETTINGS) "model writer settings"
+source $::env(HANDOFF_WRITER_SETTINGS)
+
 # copy the constraints without the driving cells
 need_file $::env(HANDOFF_SDC) "constraints"
 set source_file [open $::env(HANDOFF_SDC)]

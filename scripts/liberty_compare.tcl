@@ -3,9 +3,11 @@
 # A sample of the ports is timed twice with zero port delays: once on the
 # routed netlist with its parasitics and the model's constraints (the timer
 # step), once on the model alone with ideal clocks (the model step). For an
-# input the setup and hold constraints are compared, for an output the
-# latest and earliest clock-to-output times. The sample takes every bus's
-# first and last bit and every single-bit port but the clocks.
+# input the setup and hold constraints are compared for each clock that
+# checks it, for an output the latest and earliest clock-to-output times.
+# The sample takes every bus's first and last bit and every single-bit port
+# but the clocks. A figure that no Liberty arc can carry is listed as not
+# comparable, with its reason, and counted.
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
@@ -29,6 +31,7 @@ close $sdc_file
 set port_clock [dict create]
 set clock_period [dict create]
 set clock_port [dict create]
+set generated_source [dict create]
 set kept_lines {}
 set constant_ports {}
 foreach line $sdc_lines {
@@ -42,6 +45,9 @@ foreach line $sdc_lines {
   } elseif {[regexp {^create_clock -name (\S+) -period (\S+) } $line -> clock period]} {
     dict set clock_period $clock $period
   }
+  if {[regexp {^create_generated_clock -name (\S+) -source \[get_ports \{([^\}]+)\}\] -divide_by 1 } $line -> clock port]} {
+    dict set generated_source $clock $port
+  }
   if {[regexp {^set_case_analysis \S+ \[get_ports \{([^\}]+)\}\]} $line -> port]} {
     lappend constant_ports $port
   }
@@ -51,6 +57,28 @@ foreach line $sdc_lines {
   lappend kept_lines $line
 }
 puts "Liberty comparison: $level, $mode mode at the $corner corner, [dict size $port_clock] ports with delays in $sdc_path"
+
+# Name each clock as the model knows it: a clock at a port by its own
+# name, a clock passed on undivided from a port by that port's clock, and
+# one that starts inside the level by none.
+set model_clock [dict create]
+dict for {clock port} $clock_port {
+  dict set model_clock $clock $clock
+}
+dict for {clock port} $generated_source {
+  dict for {master master_port} $clock_port {
+    if {$master_port eq $port} {
+      dict set model_clock $clock $master
+    }
+  }
+}
+
+# Both steps set a port's zero delay against the clock as the model knows
+# it, since a delay against a clock passed on inside the level would start
+# after that clock's own latency there.
+set model_port_clock [dict map {name clock} $port_clock {
+  expr {[dict exists $model_clock $clock] ? [dict get $model_clock $clock] : $clock}
+}]
 
 # Return the sample: each bus's first and last bit and every single-bit port.
 proc sample_ports {names} {
@@ -88,27 +116,53 @@ proc zero_port_delays {sample port_clock clock_names} {
   }
 }
 
-# Measure each port of the sample: setup and hold constraint of an input,
-# latest and earliest clock-to-output of an output. Empty where no path.
-proc measure {name port_clock clock_period} {
-  if {![dict exists $port_clock $name]} {
-    return {}
+# Return the worst path from a port to the checks of a clock as its kind
+# (check or path_delay) and its constraint as a model's arc gives it, or
+# nothing. With a zero input delay the setup constraint is the period less
+# the slack and the hold constraint the negated slack. A path under
+# set_max_delay ends at a check too. The path ends are read at once, because
+# the timer deletes them at its next search.
+proc worst_check {port clock delay} {
+  set worst {}
+  set worst_slack {}
+  foreach end [find_timing_paths -from $port -to $clock -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+    set path_delay [$end is_path_delay]
+    if {!([$end is_check] || $path_delay)} continue
+    set slack [$end slack]
+    if {abs($slack) > 1e10 || ($worst_slack ne "" && $slack >= $worst_slack)} continue
+    if {$delay eq "max"} {
+      set constraint [expr {[get_property $clock period] - [sta::time_sta_ui $slack]}]
+    } else {
+      set constraint [expr {-[sta::time_sta_ui $slack]}]
+    }
+    set worst [list [expr {$path_delay ? "path_delay" : "check"}] $constraint]
+    set worst_slack $slack
   }
-  set period [dict get $clock_period [dict get $port_clock $name]]
-  set port [get_ports $name]
+  return $worst
+}
+
+# Return an input's setup and hold constraint against one clock. Where the
+# constraints bound the path with a maximum or minimum delay, or time no
+# hold on it, the quantity reads "excepted" with the reason's key.
+proc input_checks {port clock} {
+  set result {}
+  set setup [worst_check $port $clock max]
+  set hold [worst_check $port $clock min]
+  if {[llength $setup]} {
+    lappend result setup [expr {[lindex $setup 0] eq "check" ? [lindex $setup 1] : {excepted max_delay}}]
+  }
+  if {[llength $hold]} {
+    lappend result hold [expr {[lindex $hold 0] eq "check" ? [lindex $hold 1] : {excepted min_delay}}]
+  } elseif {[llength $setup]} {
+    lappend result hold {excepted false_hold}
+  }
+  return $result
+}
+
+# Return an output's latest and earliest clock-to-output time, empty where
+# no path reaches it.
+proc output_times {port} {
   set pin [sta::get_port_pin $port]
-  if {[get_property $port direction] eq "input"} {
-    # A port that reaches no check reads a slack of zero, not an open one.
-    if {![llength [find_timing_paths -from $port -path_delay min_max]]} {
-      return {}
-    }
-    set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
-    if {$setup eq "" || $hold eq "" || abs($setup) > 1e20 || abs($hold) > 1e20} {
-      return {}
-    }
-    return [list setup [expr {$period - $setup}] hold [expr {-$hold}]]
-  }
   set late {}
   set early {}
   foreach edge {rise fall} {
@@ -122,6 +176,13 @@ proc measure {name port_clock clock_period} {
   }
   return [list late [tcl::mathfunc::max {*}$late] early [tcl::mathfunc::min {*}$early]]
 }
+
+# reasons for figures that a Liberty arc can't carry
+set reasons [dict create \
+  max_delay "bounded by set_max_delay, which a check arc can't carry" \
+  min_delay "bounded by set_min_delay, which a check arc can't carry" \
+  false_hold "no hold check in the constraints, where the model's arc has one" \
+  inner "timed against a clock that starts inside the level, which no arc can refer to"]
 
 # timer step: the routed netlist, its parasitics and the constraints
 # without port delays or driving cells
@@ -139,34 +200,74 @@ if {$step eq "timer"} {
   # sample the ports, the clocks' own ports left out
   set clock_ports [dict values $clock_port]
   set names [lmap port [get_ports *] {get_full_name $port}]
-  # A port whose clock starts inside the level (the top's core clock, at the
-  # PLL's output) has no clock pin that a model's arc could refer to.
   set sample {}
   set inner_clock {}
   foreach name [sample_ports $names] {
     if {$name in $constant_ports} {
       puts "Liberty comparison: $name is held constant in this mode and left out"
-    } elseif {[dict exists $port_clock $name] && ![dict exists $clock_port [dict get $port_clock $name]]} {
+    } elseif {[dict exists $port_clock $name] && ![dict exists $model_clock [dict get $port_clock $name]]} {
       lappend inner_clock $name
     } elseif {$name ni $clock_ports} {
       lappend sample $name
     }
   }
   if {[llength $inner_clock]} {
-    puts "Liberty comparison: [llength $inner_clock] sampled ports are timed against a clock made inside the level and left out: [join $inner_clock { }]"
+    puts "Liberty comparison: [llength $inner_clock] sampled ports are timed against a clock made inside the level: [join $inner_clock { }]"
   }
-  zero_port_delays $sample $port_clock [lmap clock [all_clocks] {get_name $clock}]
+  zero_port_delays $sample $model_port_clock [lmap clock [all_clocks] {get_name $clock}]
 
-  # one line a port and quantity
+  # One line a port, quantity and clock. Where several clocks stand for one
+  # clock of the model, the worst figure is kept, and an exception on any of
+  # them makes the quantity not comparable.
   set table_file [open $table w]
+  foreach name $inner_clock {
+    puts $table_file "$name inner [dict get $port_clock $name]"
+  }
   foreach name $sample {
-    set values [measure $name $port_clock $clock_period]
-    if {![llength $values]} {
+    if {![dict exists $port_clock $name]} {
       puts $table_file "$name none"
       continue
     }
-    dict for {quantity value} $values {
-      puts $table_file [format "%s %s %.4f" $name $quantity $value]
+    set port [get_ports $name]
+    if {[get_property $port direction] ne "input"} {
+      set values [output_times $port]
+      if {![llength $values]} {
+        puts $table_file "$name none"
+      }
+      dict for {quantity value} $values {
+        puts $table_file [format "%s %s %s %.4f" $name $quantity [dict get $port_clock $name] $value]
+      }
+      continue
+    }
+    set figures [dict create]
+    foreach clock [all_clocks] {
+      set clock_name [get_name $clock]
+      dict for {quantity value} [input_checks $port $clock] {
+        if {![dict exists $model_clock $clock_name]} {
+          set value {excepted inner}
+          set target $clock_name
+        } else {
+          set target [dict get $model_clock $clock_name]
+        }
+        set key [list $quantity $target]
+        if {[dict exists $figures $key]} {
+          set known [dict get $figures $key]
+          if {[lindex $known 0] eq "excepted" || ([lindex $value 0] ne "excepted" && $known >= $value)} {
+            continue
+          }
+        }
+        dict set figures $key $value
+      }
+    }
+    if {![dict size $figures]} {
+      puts $table_file "$name none"
+    }
+    dict for {key value} $figures {
+      if {[lindex $value 0] eq "excepted"} {
+        puts $table_file "$name [lindex $key 0] [lindex $key 1] excepted [lindex $value 1]"
+      } else {
+        puts $table_file [format "%s %s %s %.4f" $name [lindex $key 0] [lindex $key 1] $value]
+      }
     }
   }
   close $table_file
@@ -229,19 +330,47 @@ foreach line $kept_lines {
   }
 }
 
-# time the same ports
+# read the timer's figures
 set timer_values [dict create]
+set not_comparable {}
+set inner_ports {}
 set sample {}
 set table_file [open $table]
 foreach line [split [string trim [read $table_file]] "\n"] {
   set name [lindex $line 0]
-  if {$name ni $sample} { lappend sample $name }
-  if {[lindex $line 1] ne "none"} {
-    dict set timer_values $name [lindex $line 1] [lindex $line 2]
+  if {[lindex $line 1] eq "inner"} {
+    lappend inner_ports [list $name [lindex $line 2]]
+    continue
   }
+  if {$name ni $sample} { lappend sample $name }
+  if {[lindex $line 1] eq "none"} continue
+  set key [list [lindex $line 1] [lindex $line 2]]
+  if {[lindex $line 3] eq "excepted"} {
+    lappend not_comparable [list $name {*}$key [lindex $line 4]]
+  }
+  dict set timer_values $name $key [lindex $line 3]
 }
 close $table_file
-zero_port_delays $sample $port_clock [lmap clock [all_clocks] {get_name $clock}]
+zero_port_delays $sample $model_port_clock [lmap clock [all_clocks] {get_name $clock}]
+
+# Time the same ports on the model, an input against each clock.
+proc model_values {name port_clock} {
+  set port [get_ports $name]
+  if {[get_property $port direction] ne "input"} {
+    set values {}
+    dict for {quantity value} [output_times $port] {
+      lappend values [list $quantity [dict get $port_clock $name]] $value
+    }
+    return $values
+  }
+  set values {}
+  foreach clock [all_clocks] {
+    dict for {quantity value} [input_checks $port $clock] {
+      lappend values [list $quantity [get_name $clock]] $value
+    }
+  }
+  return $values
+}
 
 # Compare within 2% of the timer's figure. Below 50 ps the tolerance stays
 # at 1 ps, so a hold constraint near zero is not held to a fraction of a ps.
@@ -249,37 +378,59 @@ set compared 0
 set failed 0
 set no_path {}
 foreach name $sample {
-  set model_values [measure $name $port_clock $clock_period]
+  set model [model_values $name $port_clock]
   set timer_has [dict exists $timer_values $name]
-  if {!$timer_has && ![llength $model_values]} {
+  if {!$timer_has && ![dict size $model]} {
     lappend no_path $name
     continue
   }
-  if {!$timer_has || ![llength $model_values]} {
-    puts [format "  %-28s FAIL  timed in %s only" $name [expr {$timer_has ? "the netlist" : "the model"}]]
-    incr failed
-    continue
-  }
-  dict for {quantity timer_value} [dict get $timer_values $name] {
-    set model_value [dict get $model_values $quantity]
+  set timer [expr {$timer_has ? [dict get $timer_values $name] : {}}]
+  foreach key [lsort -unique [concat [dict keys $timer] [dict keys $model]]] {
+    lassign $key quantity clock
+    set label [format "%-28s %-5s %-10s" $name $quantity $clock]
+    if {[dict exists $timer $key] && [lindex [dict get $timer $key] 0] eq "excepted"} {
+      continue
+    }
+    if {![dict exists $timer $key] || ![dict exists $model $key]} {
+      puts "  $label FAIL  timed in [expr {[dict exists $timer $key] ? {the netlist} : {the model}}] only"
+      incr failed
+      continue
+    }
+    set timer_value [dict get $timer $key]
+    set model_value [dict get $model $key]
+    if {[lindex $model_value 0] eq "excepted"} {
+      puts "  $label FAIL  timed in the netlist only"
+      incr failed
+      continue
+    }
     set gap [expr {$model_value - $timer_value}]
     set allowed [expr {max(0.02 * abs($timer_value), 1.0)}]
     set verdict [expr {abs($gap) <= $allowed ? "pass" : "FAIL"}]
-    puts [format "  %-28s %-5s timer %9.2f ps  model %9.2f ps  gap %7.2f ps (%5.2f%%)  %s" \
-      $name $quantity $timer_value $model_value $gap [expr {abs($timer_value) > 0 ? 100.0 * $gap / abs($timer_value) : 0}] $verdict]
+    puts [format "  %s timer %9.2f ps  model %9.2f ps  gap %7.2f ps (%5.2f%%)  %s" \
+      $label $timer_value $model_value $gap [expr {abs($timer_value) > 0 ? 100.0 * $gap / abs($timer_value) : 0}] $verdict]
     incr compared
     if {$verdict ne "pass"} {
       incr failed
     }
   }
 }
+
+# List what the model can't carry, each with its reason.
+foreach entry $not_comparable {
+  lassign $entry name quantity clock reason
+  puts [format "  %-28s %-5s %-10s not comparable: %s" $name $quantity $clock [dict get $reasons $reason]]
+}
+foreach entry $inner_ports {
+  lassign $entry name clock
+  puts [format "  %-28s %-5s %-10s not comparable: %s" $name all $clock [dict get $reasons inner]]
+}
 if {[llength $no_path]} {
   puts "Liberty comparison: no path in the netlist nor the model for [llength $no_path] sampled ports: [join $no_path { }]"
 }
-puts "Liberty comparison: $compared arcs compared, $failed failed"
+puts "Liberty comparison: $compared arcs compared, $failed failed, [llength $not_comparable] figures and [llength $inner_ports] ports not comparable, [llength $no_path] ports without a path"
 if {$failed || !$compared} {
   puts "FAIL  the $mode $corner model of $level differs from its timing"
   exit 1
 }
-puts "PASS  the $mode $corner model of $level within 2% of its timing"
+puts "PASS  the $mode $corner model of $level within 2% of its timing, with [expr {[llength $not_comparable] + [llength $inner_ports]}] items not comparable"
 exit 0
