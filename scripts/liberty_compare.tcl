@@ -181,7 +181,7 @@ proc output_times {port} {
 set reasons [dict create \
   max_delay "bounded by set_max_delay, which a check arc can't carry" \
   min_delay "bounded by set_min_delay, which a check arc can't carry" \
-  false_hold "no hold check in the constraints, where the model's arc has one" \
+  false_hold "no hold check in the constraints (a false path), which an arc can't carry" \
   inner "timed against a clock that starts inside the level, which no arc can refer to"]
 
 # timer step: the routed netlist, its parasitics and the constraints
