@@ -553,6 +553,14 @@ Known weaknesses
   stopped, so that its tree has half a period on either side.
 * The scan shift simulation of all 68 chains runs on the routed netlists
   without cell delays.
+* The top's Liberty models have no arcs for the ports of the core clock in
+  functional mode, because that clock starts at ``u_pll/clk_out`` inside the
+  block. Time those ports from the stand-alone constraints
+  (``mpa_top_func_<corner>.sdc`` in the hand-off) on the block's netlist and
+  parasitics, or with the port budgets above. The models carry the reset
+  ports' crossings as ordinary check arcs with the block's clock latency in
+  them, where those constraints bound the crossings by a maximum
+  delay without hold, so time the reset ports from the constraints too (HO2).
 * The DRC check of TS3 judged 615 of the block's 3,072 windows, and did not
   judge the 395,274 markers of rule classes that stock blocks also break. Run
   the chip's full DRC over the block's GDS once the SRAM and PLL layouts are

@@ -886,3 +886,8 @@ Records
      - The hand-off views of every level, their constraints read back to the
        sign-off figures and the slice's models within 2%; the top's models
        and the slice's GDS still fail.
+   * - `HO2-top-liberty-model.rst <HO2-top-liberty-model.rst>`_
+     - HO2
+     - The top's models within 2% in both modes once the writer times a gate's
+       inputs one by one and the comparison goes clock by clock; the
+       core-clock ports and the reset crossings are listed as not comparable.
