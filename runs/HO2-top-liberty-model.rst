@@ -176,6 +176,11 @@ five arcs that HO1 reported::
   Liberty comparison: 26 arcs compared, 5 failed, 10 figures and 21 ports not comparable, 2 ports without a path
   FAIL  the func ss model of mpa_top differs from its timing
 
+The same comparison with an empty cell list on the command line
+(``HANDOFF_CELLS_ss=``) stopped before any session::
+
+  handoff: the flow listed no standard cells for ss
+
 Failed or unchecked
 ===================
 
