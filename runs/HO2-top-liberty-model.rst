@@ -138,6 +138,16 @@ mode at SS), and the SS files of both modes and the functional FF file are
 the same bytes as HO1's. The read-back of both SS files equalled TS3's setup
 and hold to 0.000 ps.
 
+The shift-mode constraints have since changed on the main line: the three
+clocks are timed as one, the crossings' maximum delays are gone, and the hold
+from ``fabric_rst_n`` to the core clock is cut. Those constraints were read on
+the same layout (a constraint session, a model and both comparison steps,
+outside make), and the comparison passed with 59 arcs and one figure not
+comparable, the hold of ``fabric_rst_n`` against ``ref_clk``. ``fabric_rst_n``
+against ``ref_clk`` now compares in setup. The layout, built for the earlier
+constraints, misses hold by 426.6 ps under them, which the comparison doesn't
+judge.
+
 What the model can't carry
 ==========================
 
@@ -192,6 +202,11 @@ Failed or unchecked
   against the clock of their port delays.
 * A clock is compared as a port's clock only where it is generated from that
   port undivided. Any other generated clock counts as made inside the level.
+* The model writer leaves out exceptions given with ``-through`` or ``-to``
+  pins, such as the lock's ``set_max_delay -through u_pll/lock`` and the
+  shift-mode false hold to the core crossing's payload flops. The comparison
+  lists a figure as not comparable only where the exception covers the whole
+  clock. A partial one would show as a gap, with the model the tighter.
 * The top's sign-off reads the slice's views from the flow, which are written
   with the writer's default joint input timing. The hand-off slice models were
   not compared with them.
