@@ -194,8 +194,11 @@ The same comparison with an empty cell list on the command line
 Failed or unchecked
 ===================
 
-* Only the SS models were compared. The TT and FF models were rebuilt but not
-  checked against anything.
+* ``make handoff-liberty`` compares the SS models only. The FF models were
+  compared once by hand (``handoff-liberty-one STEM=func_ff`` and
+  ``shift_ff``) and passed at both levels, the top with 26 and 58 arcs and the
+  same items not comparable, largest gap 1.98 ps (``scan_out[67]``, 0.32%).
+  The TT models were not compared.
 * The read-back ran for the top at SS in both modes. The slice's read-back and
   the top's at TT and FF were not rerun.
 * Outputs are still compared over all clocks together, not clock by clock,
