@@ -15,18 +15,19 @@ Joint input timing in the model writer
 --------------------------------------
 
 The hold gaps of ``ahb_hready``, ``ahb_hsel`` and ``ahb_htrans[1]`` (6.14 ps
-each) and both gaps of ``ahb_hwdata[0]`` sit on one cell each. The three hold
-paths share ``_056170_`` (AND4) and ``rebuffer23260`` and end in an AO32
+each) and both gaps of ``ahb_hwdata[0]`` come from the model writer. The three
+hold paths share ``_056170_`` (AND4) and ``rebuffer23260`` and end in an AO32
 (``_056176_`` for ``ahb_hready``, entered at B2). The model writer by default
 times the inputs of such a gate as switching together, and its delay report
 for that arc showed the correction: 5.65 ps off the early delay (37.05 against
 42.70 ps in the timer). The setup path of ``ahb_hwdata[0]`` ends in
 ``_056644_``, an AO32 whose A2 and A3 share one net, where the writer added
-10.15 ps to the late delay (63.67 against 53.52 ps). The sign-off timer times
-each input alone, and the read-back equals its figures, so the model now does
-the same. The writer's setting is in ``tools/handoff_model.tcl``, which
-``make`` passes to ``scripts/handoff_liberty.tcl``. With it, the five arcs
-came within 0.22 ps.
+10.15 ps to the late delay (63.67 against 53.52 ps). The hold path of
+``ahb_hwdata[0]`` (13.34 ps) was not traced, and closed with the same setting.
+The sign-off timer times each input alone, and the read-back equals its
+figures, so the model now does the same. The writer's setting is in
+``tools/handoff_model.tcl``, which ``make`` passes to
+``scripts/handoff_liberty.tcl``. With it, the five arcs came within 0.22 ps.
 
 The slice's functional SS model moved by less than 0.4 ps: its minimum period
 from 916.30 to 915.90 ps, and a few port tables by under 0.3 ps.
@@ -61,9 +62,10 @@ the core ports against ``ref_clk``. The comparison had left them out as timed
 against a clock made inside the level. It now compares a clock passed on
 undivided from a port as that port's clock. The zero port delays of both steps
 are set against ``ref_clk``. A first trial set them against ``core_clk`` in the
-timer, and every core port came out 147.8 ps off in setup and 174.2 ps in hold,
-which is the core clock's own latency from ``ref_clk`` through the bypass, late
-and early.
+timer, and every core port came out 147.8 ps off in setup and 174.2 ps in hold.
+A delay against ``core_clk`` starts after that clock's source latency from
+``ref_clk``, so the offset is taken to be that latency, late and early. It was
+not measured on its own.
 
 Cell list
 ---------
