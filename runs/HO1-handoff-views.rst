@@ -131,12 +131,12 @@ at SS, and the top's 4748.116 and 48.123 ps.
 Timing models
 =============
 
-The models are written by laypnr, a session for each mode and corner, from the
+The models are written by the router, a session for each mode and corner, from the
 hand-off SDC without its driving cells and with no clock uncertainty, which is
 the integrator's margin. A first trial wrote them with OpenSTA's
 ``write_timing_model``, which on the slice put the clock-to-output times 7 to
 91 ps from the slice's own timing and the setup constraints 39 to 52 ps off:
-its one clock-tree delay stands for every register's own latency. laypnr's
+its one clock-tree delay stands for every register's own latency. The router's
 model of the same session came within 0.12%.
 
 ``make handoff-liberty`` compares each level's SS models of both modes with the
@@ -236,7 +236,7 @@ Times
 ====================================================  ================  =========
 Step (HO1, last session's layouts)                    Jobs              Time
 ====================================================  ================  =========
-Constraints (OpenROAD) and models (laypnr), 24 files  2 side by side    12 min 11 s
+Constraints (OpenROAD) and models (the router), 24 files  2 side by side    12 min 11 s
 Read-back, 12 sessions                                2 side by side    4 min 50 s
 Model comparison, 4 levels and modes                  2 side by side    1 min 55 s
 Flat timing, 4 sessions of one thread                 one at a time     about 43 min
@@ -244,7 +244,7 @@ Flat timing, 4 sessions of one thread                 one at a time     about 43
 ====================================================  ================  =========
 
 A constraint session took about a minute on the slice and two and a half on the
-top, a laypnr model about 15 s on the slice, and the netlist with every cell
+top, a model from the router about 15 s on the slice, and the netlist with every cell
 and the top's abstract under half a minute each. The flat timing ran with one
 thread because the session had three. ``flat-timing-top`` takes
 ``HANDOFF_THREADS`` (3 by default) from ``make handoff``.
