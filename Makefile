@@ -70,9 +70,25 @@ SIGNOFF_CHECKS := fourstate scan-shift scan-shift-top check-slice flat-timing-to
 scan-shift-top: views-top
 	$(MAKE) --no-print-directory scan-shift LEVEL=mpa_top
 
+# The checks run three at a time, each with its own log, once the files that
+# several of them read are built.
+CHECK_JOBS ?= 3
+CHECK_LOGS := build/checks
+
 signoff-checks: views-top
+	$(MAKE) --no-print-directory $(TOP_FLAT_SEQ_LIBS) scan-shift-models LEVEL=mpa_slice
+	mkdir -p $(CHECK_LOGS)
+	rm -f $(CHECK_LOGS)/*.status
+	-$(MAKE) --no-print-directory -k -j $(CHECK_JOBS) $(addprefix signoff-check-,$(SIGNOFF_CHECKS))
 	@failed=0; for check in $(SIGNOFF_CHECKS); do \
-	  echo "signoff-checks: $$check"; \
-	  $(MAKE) --no-print-directory $$check LEVEL=mpa_slice || { echo "signoff-checks: $$check FAILED"; failed=$$((failed + 1)); }; \
+	  status=$$(cat $(CHECK_LOGS)/$$check.status 2>/dev/null || echo "FAIL, no result"); \
+	  echo "signoff-checks: $$check $$status"; \
+	  [ "$$status" = PASS ] || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff-checks: $$failed of $(words $(SIGNOFF_CHECKS)) failed"; test $$failed -eq 0
+
+signoff-check-%:
+	@echo "signoff-checks: $* started, log $(CHECK_LOGS)/$*.log"
+	@if $(MAKE) --no-print-directory $* LEVEL=mpa_slice > $(CHECK_LOGS)/$*.log 2>&1; \
+	  then echo PASS > $(CHECK_LOGS)/$*.status; else echo FAIL > $(CHECK_LOGS)/$*.status; fi
+	@echo "signoff-checks: $* $$(cat $(CHECK_LOGS)/$*.status)"
