@@ -192,10 +192,21 @@ proc output_pin {inst} {
   return NULL
 }
 
+# Return 1 if a pin's net is driven by a tie cell.
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [net_driver $net]
+  return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # Find the scan cells: each scan flop takes its chain on SI, each flop with
 # an asynchronous reset on B1 of the multiplexer in front of its D. Fill
 # chain_cell (the pin that takes the chain, to its flop) and return the
-# scan cells and the flops that are none.
+# scan cells, the flops that are none, and the spare scan flops, whose
+# clock is tied and which belong to no chain.
 proc find_scan_cells {} {
   global chain_cell
   array unset chain_cell
@@ -220,9 +231,12 @@ proc find_scan_cells {} {
 
   set scan_cells {}
   set plain_flops {}
+  set spare_flops {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
+    if {[string match SDF* $master] && [tied [$inst findITerm CLK]]} {
+      lappend spare_flops $inst
+    } elseif {[string match SDF* $master]} {
       set chain_cell([$inst findITerm SI]) $inst
       lappend scan_cells $inst
     } elseif {[string match DFF* $master]} {
@@ -237,7 +251,7 @@ proc find_scan_cells {} {
       }
     }
   }
-  return [list $scan_cells $plain_flops]
+  return [list $scan_cells $plain_flops $spare_flops]
 }
 
 # Return what a net reaches through buffers and inverters: the scan cells
@@ -506,7 +520,17 @@ if {$level eq "mpa_slice"} {
 # Scan: every flop a scan cell, each chain from scan_in[i] to scan_out[i]
 # through buffers and inverters, the chains balanced within one cell, and
 # the chain list that the stitch wrote equal to the netlist, where given.
-lassign [find_scan_cells] scan_cells plain_flops
+lassign [find_scan_cells] scan_cells plain_flops spare_flops
+if {[llength $spare_flops] > 0} {
+  set loose {}
+  foreach inst $spare_flops {
+    if {![tied [$inst findITerm SE]] || ![tied [$inst findITerm SI]] || ![tied [$inst findITerm D]]} {
+      lappend loose [$inst getName]
+    }
+  }
+  verdict [expr {[llength $loose] == 0}] \
+    "[llength $spare_flops] spare scan flops with the clock tied, off the chains, each with D, SI and SE tied ([llength $loose] not[expr {[llength $loose] ? ", such as [lindex $loose 0]" : ""}])"
+}
 if {[llength $scan_cells] == 0} {
   puts "  open  scan: no scan cells in this layout yet, so its $scan_chain_target chains are not judged"
 } else {

@@ -76,6 +76,19 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Spares: a group a 36 x 30 um grid point, about 1% of the placed cells.
+# Each group holds two ties and these cells, each with the tie of its inputs.
+# They are laid before detailed placement and are out of the netlist's function.
+export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/spare_cells.tcl
+export SPARE_PREFIX = spare_
+export SPARE_PITCH_UM = 36 30
+export SPARE_VT = R
+export SPARE_TIE_LOW = TIELOx1
+export SPARE_TIE_HIGH = TIEHIx1
+export SPARE_GROUP = NAND2x1:low NOR2x1:high AND2x2:low OR2x2:high AOI22x1:low OAI22x1:high \
+  INVx2:low INVx2:high BUFx2:low BUFx2:high AO22x1:low SDFHx1:low
+export SPARE_LIST = $(RESULTS_DIR)/spare_cells.txt
+
 # hold margin for flat timing across the hierarchy
 export HOLD_SLACK_MARGIN = 6
 
