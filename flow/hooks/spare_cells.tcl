@@ -178,11 +178,12 @@ for {set point_y [expr {[$core yMin] + $spare::pitch_y / 2}]} {$point_y < [$core
     set x $origin
     set names {}
 
-    # ties, each on a net of its own name
+    # Give each tie a net named by its level (spare_g0_low), since a net and
+    # a cell of the same name can't both be read from the netlist.
     set nets [dict create]
     dict for {level master} $tie_masters {
       set tie [spare::place ${group}_tie$level $master $row $x]
-      set net [odb::dbNet_create $block ${group}_tie$level]
+      set net [odb::dbNet_create $block ${group}_$level]
       foreach iterm [$tie getITerms] {
         if {[$iterm isOutputSignal]} {
           $iterm connect $net

@@ -559,20 +559,24 @@ class Tracer:
         return f"last cell {record['cells'][-1]}" if record["cells"] else "no cell"
 
     def flops(self, module_name, prefix=""):
-        """Return the scan flops and the other flops of a module and those below it."""
+        """Return the scan flops, the other flops and the spare scan flops, whose
+        clock is held by a tie, of a module and those below it."""
         graph = self.graph(module_name)
-        scan, other = [], []
+        scan, other, spare = [], [], []
         for name, cell in graph.cells.items():
             master = cell["master"]
             if cell["module"]:
-                inner_scan, inner_other = self.flops(master, f"{prefix}{name}/")
+                inner_scan, inner_other, inner_spare = self.flops(master, f"{prefix}{name}/")
                 scan += inner_scan
                 other += inner_other
+                spare += inner_spare
+            elif SCAN_FLOP.match(master) and graph.constant.get(cell["pins"].get("CLK")) is not None:
+                spare.append(f"{prefix}{name}")
             elif SCAN_FLOP.match(master):
                 scan.append(f"{prefix}{name}")
             elif FLOP.match(master):
                 other.append(f"{prefix}{name}")
-        return scan, other
+        return scan, other, spare
 
 
 def read_chain_list(path):
@@ -642,11 +646,16 @@ def main():
         on_chains = [cell for record in records for cell in record["cells"]]
         if len(set(on_chains)) != len(on_chains):
             raise NetlistError("a flop is on two chains")
-        scan, other = tracer.flops(options.top)
+        scan, other, spare = tracer.flops(options.top)
         on_set = set(on_chains)
         scan_missing = sorted(set(scan) - on_set)
         other_missing = sorted(set(other) - on_set)
         progress(f"{len(scan) + len(other)} flops in the netlist ({len(scan)} scan flops), {len(on_chains)} on the chains")
+        if spare:
+            progress(f"{len(spare)} spare scan flops with a tied clock left out, first {spare[0]}")
+        spare_on_chains = sorted(set(spare) & on_set)
+        if spare_on_chains:
+            raise NetlistError(f"{len(spare_on_chains)} flops with a tied clock on the chains, first {spare_on_chains[0]}")
         if other_missing:
             progress(f"{len(other_missing)} flops without a scan input on no chain, first {other_missing[0]}")
         if scan_missing and not options.only:
