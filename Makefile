@@ -50,6 +50,14 @@ signoff-slice: views-slice gds-slice
 signoff-top: signoff-slice views-top
 	signoff run signoff/mpa_top.toml -j 8 --out build/signoff/mpa_top
 
+# Spare cell tables at the end of the integration notes, from both final
+# layouts, each group checked against the list that its placement wrote
+.PHONY: spare-table
+spare-table:
+	python3 scripts/spare_table.py --doc doc/integration.rst \
+	  --level mpa_slice $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/spare_cells.txt \
+	  --level mpa_top $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/spare_cells.txt
+
 # checks that the sign-off command does not make; every one runs, and any
 # failure fails the target
 SIGNOFF_CHECKS := fourstate scan-shift scan-shift-top check-slice flat-timing-top clock-insertion-top \
