@@ -71,7 +71,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Spares: a group a 24 x 22 um grid point, about 1% of the placed cells.
+# Spares: a group at each point of a 24 x 22 um grid, about 1% of the placed cells.
 # Each group holds two ties and these cells, each with the tie of its inputs.
 # They are laid before detailed placement and are out of the netlist's function.
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/spare_cells.tcl

@@ -76,12 +76,12 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Spares: a group a 36 x 30 um grid point, about 1% of the placed cells.
+# Spares: a group at each point of a 40 x 40 um grid, about 1% of the placed cells.
 # Each group holds two ties and these cells, each with the tie of its inputs.
 # They are laid before detailed placement and are out of the netlist's function.
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/hooks/spare_cells.tcl
 export SPARE_PREFIX = spare_
-export SPARE_PITCH_UM = 36 30
+export SPARE_PITCH_UM = 40 40
 export SPARE_VT = R
 export SPARE_TIE_LOW = TIELOx1
 export SPARE_TIE_HIGH = TIEHIx1
