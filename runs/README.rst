@@ -699,6 +699,50 @@ Runs
      -
      -
      -
+   * - SP1
+     - 12:17 to 13:03
+     - slice
+     - routed with 44 spare groups; partial sign-off
+     - +73.2
+     - 0
+     - +4.5
+     -
+     -
+     - 55,509
+     - 16,819
+   * - SP1
+     - 12:20 to 12:58
+     - top
+     - routed with 58 spare groups; partial sign-off
+     - +13.5
+     - 0
+     - +9.1
+     -
+     -
+     - 74,263
+     - 233,920
+   * - SP0
+     - 12:53 to 13:14
+     - slice
+     - SP1's commit without spares; slack, electrical
+     - +53.5
+     - 0
+     - +3.6
+     -
+     -
+     - 55,110
+     - 16,764
+   * - SP0
+     - 12:59 to 13:22
+     - top
+     - SP1's commit without spares; slack, electrical
+     - +26.6
+     - 0
+     - +10.2
+     -
+     -
+     - 70,627
+     - 233,570
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -792,3 +836,7 @@ Records
      - R1
      - The top's clock tree waits for the routed slice view, and a PLL arc
        exception that zeroed every delay was taken out of the constraints.
+   * - `SP1-spare-cells.rst <SP1-spare-cells.rst>`_
+     - SP0, SP1
+     - Spare cell groups on a grid in both levels, about 1% of their cells,
+       and the scan checks that leave tied-clock spare flops out.
