@@ -222,18 +222,19 @@ The groups are placed after global placement, before detailed placement, at
 the points of a regular grid over the core: 24 x 22 um in the slice and
 40 x 40 um in the top. Each group takes the free place in a row nearest to its
 point, within half a pitch, so a point inside a macro or a keep-out gets no
-group. The groups are fixed (``FIRM``) and ``dont_touch``, and so are their tie
-nets, so that repair, the clock tree and resizing neither move, size nor
-remove them. The scan flop alone has no ``dont_touch``, because the tree
-builder stops on a register that has it.
+group. The cells are fixed (``FIRM``), and they and their tie nets are
+``dont_touch``, so that repair, the clock tree and resizing neither move, size
+nor remove them. The scan flop alone has no ``dont_touch``, because the tree
+builder stops on a register that has it. In run SP1 the slice holds 44 groups
+(616 cells, 1.1% of its placed cells) and the top 58 groups (812 cells, 1.1%).
 
 The cells of group ``N`` are named ``spare_gN_KIND``, with ``KIND`` one of
 ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi22``, ``oai22``, ``inv0``,
 ``inv1``, ``buf0``, ``buf1``, ``ao22`` and ``sdfh``. Its ties are
 ``spare_gN_tielow`` and ``spare_gN_tiehigh``, which drive the nets
-``spare_gN_low`` and ``spare_gN_high``. In the top, the spares of slice ``s`` are ``u_slice<s>/spare_gN_KIND``.
-The layout flow writes each level's groups to ``spare_cells.txt`` beside its
-results.
+``spare_gN_low`` and ``spare_gN_high``. In the top, the spares of slice ``s``
+are ``u_slice<s>/spare_gN_KIND``. The layout flow writes each level's groups to
+``spare_cells.txt`` beside its results.
 
 To use a spare gate in a metal-only change, clear ``dont_touch`` on the cell
 and its tie net, move the inputs that you need from the tie net to the
@@ -243,10 +244,11 @@ enable on the low tie, so it has no clock, no timing path and no place on a
 scan chain. To use it, connect ``CLK`` to the nearest leaf net of the clock
 tree, ``D`` to the new logic and ``QN`` to its loads, and check hold at the
 leaf, which was balanced without it. You can then either leave ``SI`` and
-``SE`` tied, so that the flop stays out of scan, or link it into the nearest
-chain: ``SI`` from the previous cell's ``QN``, its ``QN`` to the next cell's
-``SI`` and ``SE`` onto the scan enable's net, with the chain list updated to
-match.
+``SE`` tied, so that the flop stays out of scan, or link it between two
+neighbouring cells of the nearest chain: ``SI`` from the previous cell's
+``QN``, its ``QN`` to the next cell's ``SI`` and ``SE`` onto the scan enable's
+net. Its ``QN`` inverts, so the chain's inversion changes, and the chain list
+must be updated to match.
 
 The spares are outside the synthesized netlist and take no part in the
 function. The final netlist holds them, and the checks that count flops leave

@@ -1,6 +1,6 @@
-=========================================================
+===========================================================
 SP0 and SP1: spare cells in both levels, 12:13 to 13:45 UTC
-=========================================================
+===========================================================
 
 Both levels now carry groups of spare cells for a later fix in the metal
 layers alone. ``flow/hooks/spare_cells.tcl`` runs before detailed placement
