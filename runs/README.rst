@@ -713,7 +713,7 @@ Runs
    * - SP1
      - 12:20 to 12:58
      - top
-     - routed with 58 spare groups; partial sign-off
+     - routed with 58 spare groups; partial sign-off, clock slew check failed
      - +13.5
      - 0
      - +9.1
@@ -839,4 +839,5 @@ Records
    * - `SP1-spare-cells.rst <SP1-spare-cells.rst>`_
      - SP0, SP1
      - Spare cell groups on a grid in both levels, about 1% of their cells,
-       and the scan checks that leave tied-clock spare flops out.
+       and the scan checks that leave tied-clock spare flops out. The top's
+       clock slew check fails on SP1.

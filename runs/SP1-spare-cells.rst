@@ -188,8 +188,24 @@ top's final netlist with the slice's, 68 chains, 154,899 flops on the chains
 and 410 spare flops (58 of the top and 44 in each slice) left out. The
 macro and supply check (``scripts/check_placed_layout.tcl``) passed on the
 placed slice, spares included.
-The top's scan shift in the simulator and its SLVT share and clock slew
-check had not finished when this record was written.
+The PLL checks passed 18 of 18 on SP1's top (both corners), and clock
+insertion passed at both corners: 558.9 ps with 52.8 ps of skew at the slow
+corner and 364.0 ps with 41.4 ps at the fast one (limits 595 and 100 ps).
+The top's scan shift in the simulator passed on its 68 chains
+(``SCAN SHIFT PASS``, 12,198 shift cycles, no wrong bit).
+
+SP1's top fails the SLVT share and clock slew check (``make
+slvt-share-top``). The SLVT shares pass (top 7.1%, slice 8.8%, at most
+35%; the spares count as regular-threshold cells), but the clock slew at the
+typical corner is 65.8 ps at ``clkbuf_leaf_0__029615_/A`` in both modes,
+against the specification's 60 ps. SP0's top passes the same check at
+54.7 ps. The failing net is one branch of the tree builder's tree for a
+gated clock of the top: a ``BUFx24`` at (28.8, 155.8) um drives 24 leaf
+buffers over the west end of the spine, the farthest at (8.2, 129.3) um. The
+spare group ``spare_g4`` at (18.6, 141.2) um lies within that stretch. SP0
+built that clock's tree otherwise (31 leaves, no ``BUFx24``) on its own
+netlist and placement, so the cause was not pinned on the spares or on the
+slice's changed views, and it was not mended in this run.
 
 ``make check-top`` on the top's placed layout failed 8 of 31 checks: pin sides
 (64 misplaced, such as ``scan_in[36]``), flops without scan, and the tracing
@@ -205,8 +221,7 @@ What was not run
 No whole sign-off was run, and of the sign-off command's checks only those
 listed above. Its ``lvs`` has no device deck for the kit: it traces the GDS's
 metal and vias to the cells' pins, so it says nothing about the spare cells'
-insides. Of the project's own checks (``SIGNOFF_CHECKS``), flat timing, clock
-insertion, the PLL checks and the four-state runs were not made on SP1; the
-four-state runs read the RTL, which the spares don't touch. The spares were
-not used in a trial ECO, so the metal-only steps in the integration notes
-rest on the layout, not on a run.
+insides. Of the project's own checks (``SIGNOFF_CHECKS``), flat timing and the
+four-state runs were not made on SP1; the four-state runs read the RTL, which
+the spares don't touch. The spares were not used in a trial ECO, so the
+metal-only steps in the integration notes rest on the layout, not on a run.
