@@ -39,8 +39,9 @@ the scan tracer of the scan-shift target stopped with ``44 scan flops on no
 chain, first spare_g0_sdfh``. Both now leave out a scan flop whose clock is
 tied. The floorplan check adds a check that every such flop has D, SI and SE
 tied as well, and the tracer fails if such a flop is found on a chain. The
-SLVT share and flat timing scripts needed no change: spares count as cells
-of the regular threshold, and the flop has no timed path.
+SLVT share script was left as it is, and counts the spares as cells of the
+regular threshold. The flat timing script was left as it is too, since the
+spare flop has no clock.
 
 At a 36 x 30 um grid the top took 87 groups (1,218 cells, 1.7%), three rows
 of them in the spine, so its grid was widened to 40 x 40 um.
@@ -64,14 +65,14 @@ The tracer's new failure, a tied-clock flop on a chain, was not provoked.
 Runs
 ====
 
-SP1 is the build with spares, from synthesis on, at commit ``9a8bf9b`` (the
-top's layout was built before the last commit, which reworded only the
-spare comment in both ``config.mk`` files). SP0 is the same commit built
-again with ``PRE_DETAIL_PLACE_TCL`` empty, the top on SP0's slice views, and
-timed by the sign-off command (slack and electrical) with a copy of each
-level's configuration that points at it. Its placed cells (55,110 and
-70,627) and its sign-off slacks equal those of the signed-off layouts SO5 and
-R22.
+SP1 is the build with spares, from synthesis on, with the scripts of commit
+``9a8bf9b``, whose last change, after the build, reworded only the spare
+comment in both ``config.mk`` files. Synthesis ran from a copy of its script
+with fewer threads. SP0 is the same commit built again with
+``PRE_DETAIL_PLACE_TCL`` empty, the top on SP0's slice views, and timed by the
+sign-off command (slack and electrical) with a copy of each level's
+configuration that points at it. Its placed cells (55,110 and 70,627) and its
+sign-off slacks equal those of SO5 and TS3, the signed-off layouts.
 
 Lines from the partial sign-off runs of SP1::
 
