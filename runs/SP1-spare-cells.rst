@@ -199,8 +199,8 @@ SP1's top fails the SLVT share and clock slew check (``make
 slvt-share-top``). The SLVT shares pass (top 7.1%, slice 8.8%, at most
 35%; the spares count as regular-threshold cells), but the clock slew at the
 typical corner is 65.8 ps at ``clkbuf_leaf_0__029615_/A`` in both modes,
-against the specification's 60 ps. SP0's top passes the same check at
-54.7 ps. The failing net is one branch of the tree builder's tree for a
+against the specification's 60 ps. SP0's top passes the same check in both
+modes at 54.7 ps. The failing net is one branch of the tree builder's tree for a
 gated clock of the top: a ``BUFx24`` at (28.8, 155.8) um drives 24 leaf
 buffers over the west end of the spine, the farthest at (8.2, 129.3) um. The
 spare group ``spare_g4`` at (18.6, 141.2) um lies within that stretch. SP0
@@ -222,7 +222,9 @@ What was not run
 No whole sign-off was run, and of the sign-off command's checks only those
 listed above. Its ``lvs`` has no device deck for the kit: it traces the GDS's
 metal and vias to the cells' pins, so it says nothing about the spare cells'
-insides. Of the project's own checks (``SIGNOFF_CHECKS``), flat timing and the
-four-state runs were not made on SP1; the four-state runs read the RTL, which
-the spares don't touch. The spares were not used in a trial ECO, so the
+insides. Of the project's own checks (``SIGNOFF_CHECKS``), flat timing across both
+levels passed in func mode at the slow corner (setup +22.0 ps, hold +21.8 ps,
+no unconstrained endpoint); its func fast and both shift runs had not
+finished at the end of the session and were stopped. The four-state runs
+were not made; they read the RTL, which the spares don't touch. The spares were not used in a trial ECO, so the
 metal-only steps in the integration notes rest on the layout, not on a run.
