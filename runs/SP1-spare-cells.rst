@@ -223,8 +223,9 @@ No whole sign-off was run, and of the sign-off command's checks only those
 listed above. Its ``lvs`` has no device deck for the kit: it traces the GDS's
 metal and vias to the cells' pins, so it says nothing about the spare cells'
 insides. Of the project's own checks (``SIGNOFF_CHECKS``), flat timing across both
-levels passed in func mode at the slow corner (setup +22.0 ps, hold +21.8 ps,
-no unconstrained endpoint); its func fast and both shift runs had not
-finished at the end of the session and were stopped. The four-state runs
+levels passed in func mode at the slow corner (setup +22.0 ps, hold +21.8 ps)
+and at the fast corner (setup +219.2 ps, hold +6.9 ps), with no unconstrained
+endpoint. Its two shift mode runs were stopped unfinished at the end of the
+session. The four-state runs
 were not made; they read the RTL, which the spares don't touch. The spares were not used in a trial ECO, so the
 metal-only steps in the integration notes rest on the layout, not on a run.
