@@ -203,7 +203,7 @@ SLICE_STAMPS := $(SLICE_WORK)/stamps
 SLICE_INPUTS_floorplan := flow/mpa_slice/config.mk flow/mpa_slice/layout.sdc flow/mpa_slice/func.sdc \
   flow/mpa_slice/pins.tcl flow/mpa_slice/macros.tcl flow/mpa_slice/pdn.tcl flow/hooks/scan_swap.tcl
 SLICE_INPUTS_place := flow/hooks/scan_stitch.tcl flow/hooks/spare_cells.tcl
-SLICE_INPUTS_cts := flow/hooks/cts_prepare.tcl flow/hooks/cts_repair.tcl flow/hooks/scan_reorder.tcl
+SLICE_INPUTS_cts := flow/hooks/cts_prepare.tcl flow/hooks/cts_repair.tcl flow/hooks/scan_reorder.tcl flow/hooks/clock_repeaters.tcl
 SLICE_SETTINGS_cts := $(SLICE_CTS_ARGS)
 SLICE_INPUTS_route := flow/hooks/route_slew_repair.tcl
 

@@ -2,7 +2,7 @@
 
 TOP_FINAL := $(CURDIR)/build/mpa_top/final
 TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/6_final.gds
-TOP_CTS_SCRIPTS := flow/mpa_top/clock_tree.tcl flow/mpa_top/cts_repair.tcl flow/mpa_top/config.mk flow/hooks/scan_reorder_clocks.tcl
+TOP_CTS_SCRIPTS := flow/mpa_top/clock_tree.tcl flow/mpa_top/cts_repair.tcl flow/mpa_top/config.mk flow/hooks/scan_reorder_clocks.tcl flow/hooks/clock_repeaters.tcl
 
 # clock tree, redone whenever its scripts change
 .PHONY: cts-top route-top final-top
