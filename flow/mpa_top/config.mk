@@ -119,6 +119,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_repair.tcl
+# clock wires whose far pins exceed this at SS get a repeater halfway
+export CLOCK_REPEAT_SLEW_PS = 50
 
 # Routing: signals on M2 to M7, clock nets from M4, the mesh on M8 and M9.
 # The kit has no density rules, so filler cells are the only fill. Ports

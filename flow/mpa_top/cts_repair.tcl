@@ -239,6 +239,12 @@ foreach bterm [$block getBTerms] {
 }
 puts [format "Port buffers: %d moved under their north pins, %d of them to the spine" $moved $to_spine]
 
+# Long clock wires
+# The tree builder's gated station branches can leave a leaf buffer 100 um
+# from its driver, which took one pin to 70.8 ps at TT against 60.
+source $::env(PROJECT_DIR)/flow/hooks/clock_repeaters.tcl
+repeat_long_clock_wires $::env(CLOCK_REPEAT_SLEW_PS)
+
 # legalise the delay and port buffers, then repair and legalise
 detailed_placement
 estimate_parasitics -placement
