@@ -11,3 +11,9 @@ unset_case_analysis [get_ports scan_en]
 # so its own paths are timed in neither. Left in, its tree across the die
 # and into the slices' pins would set the pace of setup repair.
 set_false_path -from [get_ports scan_en]
+
+# The sign-off timer takes the mean clock arrival from another register than
+# the flow does, and the routed parasitics add a few ps more, so the flow's
+# port hold read some 5 ps better than sign-off's. The flow holds the core
+# inputs 5 ps beyond their budget to keep that margin.
+set_input_delay {*}$core_outside -min -5 [get_ports {in_valid in_data[*] in_desc[*] out_ready evt_ready scan_in[*]}]
