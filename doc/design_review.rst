@@ -342,3 +342,15 @@ Implementation
        period less the port's 40% outside budget.
      - ``make scan-enable-timing`` among the sign-off checks, seen to fail at
        a shortened period (run SE1)
+   * - 11
+     - The layouts held no spare cells, so a fix found after tape-out would
+       need new base layers instead of a change in the metal layers alone.
+     - minor
+     - Both levels hold a regular grid of spare groups, about 1% of their
+       placed cells: ties, small gates, inverters, buffers, an AO22 in place
+       of a multiplexer and a scan flop, with every input tied and every
+       output open. They are laid before detailed placement, outside the
+       synthesized netlist, and kept from repair and the clock tree.
+     - LVS, equivalence and the RTL match of both levels, the floorplan
+       check's test of the spare flops' tied pins, the generated table in
+       the integration notes (run SP1)
