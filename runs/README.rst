@@ -831,6 +831,83 @@ Runs
      -
      - 70,627
      - 233,570
+   * - CL1
+     - 12:15 to 12:41
+     - slice
+     - routed, frozen RTL, hold margin 10 ps; slack, electrical, clocks
+     - +38.1
+     - 0
+     - +7.3
+     -
+     -
+     -
+     -
+   * - CL2
+     - 12:55 to 13:09
+     - slice
+     - routed, F3's RTL; slack, electrical, slew failed
+     - +47.0
+     - 0
+     - +2.4
+     -
+     -
+     -
+     -
+   * - CL3
+     - 13:10 to 13:20
+     - slice
+     - slew repair after the route stage's hold repair; hold failed
+     - +25.5
+     - 
+     - -3.2
+     -
+     -
+     -
+     -
+   * - CL4
+     - 13:22 to 13:32
+     - slice
+     - hold repaired again after the slew repair; slack, electrical
+     - +25.8
+     - 0
+     - +9.0
+     -
+     -
+     -
+     -
+   * - CL5
+     - 14:16 to 14:36
+     - slice
+     - spares and shared clock repeaters; slack, electrical, lvs, structure, placement
+     - +28.4
+     - 0
+     - +7.8
+     -
+     -
+     -
+     -
+   * - CL5
+     - 14:16 to 14:38
+     - top
+     - the same commit; slack, electrical, lvs, structure
+     - +39.8
+     - 0
+     - +0.5
+     -
+     -
+     -
+     -
+   * - CL6
+     - 14:39 to 14:52
+     - top
+     - core inputs held 5 ps beyond budget in the flow; slack, electrical
+     - +37.6
+     - 0
+     - +3.9
+     -
+     -
+     -
+     -
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -964,3 +1041,8 @@ Records
      - Spare cell groups on a grid in both levels, about 1% of their cells,
        and the scan checks that leave tied-clock spare flops out. The top's
        clock slew check fails on SP1.
+   * - `CL1-closure-layouts.rst <CL1-closure-layouts.rst>`_
+     - CL1 to CL6
+     - Both levels closed on the new RTL: the slice's hold margin, a slew and
+       hold repair after the route stage, the top's clock repeaters on long
+       gated branches and its inputs' hold.
