@@ -40,7 +40,7 @@ synth-widths: $(foreach width,$(TRIAL_WIDTHS),$(FLOW_BUILD)/synth/width$(width)/
 # layout by the OpenROAD flow scripts, run on laypnr
 SLICE_WORK := $(FLOW_BUILD)/mpa_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/mpa_slice/base
-SLICE_FLOW = $(MAKE) --no-print-directory -C $(SLICE_WORK) -f $(FLOW_HOME)/Makefile \
+SLICE_FLOW = $(MAKE) --no-print-directory -j1 -C $(SLICE_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/mpa_slice/config.mk WORK_HOME=$(SLICE_WORK) \
   PROJECT_DIR=$(CURDIR) SLICE_NETLIST=$(SLICE_NETLIST) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_CORES)
@@ -125,7 +125,7 @@ $(TOP_NETLIST): rtl/pkg/mpa_pkg.sv $(TOP_SOURCES) flow/mpa_top/func.sdc tools/sy
 # top layout
 TOP_WORK := $(FLOW_BUILD)/mpa_top
 TOP_RESULTS := $(TOP_WORK)/results/asap7/mpa_top/base
-TOP_FLOW = $(MAKE) --no-print-directory -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = $(MAKE) --no-print-directory -j1 -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/mpa_top/config.mk WORK_HOME=$(TOP_WORK) \
   PROJECT_DIR=$(CURDIR) TOP_NETLIST=$(TOP_NETLIST) \
   SLICE_LEF=$(TOP_SLICE_LEF) SLICE_SLOW_LIB=$(TOP_SLICE_VIEWS)/mpa_slice_slow.lib SLICE_FAST_LIB=$(TOP_SLICE_VIEWS)/mpa_slice_fast.lib \
