@@ -127,20 +127,24 @@ proc layer_level {name} {
   [[[ord::get_db] getTech] findLayer $name] getRoutingLevel
 }
 
-# Return the highest signal routing layer in the layout, or none.
+# Return the highest signal routing layer in the layout, or none. The
+# decoder's current layer after a via is the via's upper layer.
 proc highest_signal_layer {} {
   set highest 0
   set name none
+  set decoder [odb::dbWireDecoder]
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      set level [[$shape getTechLayer] getRoutingLevel]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer eq "NULL"} continue
+      set level [$layer getRoutingLevel]
       if {$level > $highest} {
         set highest $level
-        set name [[$shape getTechLayer] getName]
+        set name [$layer getName]
       }
     }
   }
@@ -202,32 +206,172 @@ proc tied {iterm} {
   return [expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}]
 }
 
+# Return BUF for a buffer or delay cell, INV for an inverter, clock
+# inverters included, or nothing.
+proc buffer_kind {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB)} $master]} {
+    return BUF
+  }
+  if {[regexp {^(CK)?INV} $master]} {
+    return INV
+  }
+  return ""
+}
+
+# Return the source of a clock pin: the input port or the cell pin that
+# drives it through buffers, inverters and clock gates.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return "undriven net [$net getName]"
+    }
+    set inst [$driver getInst]
+    if {[buffer_kind $inst] ne ""} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return "[$inst getName]/[[$driver getMTerm] getName]"
+    }
+  }
+  return "no source"
+}
+
+# Return the scan enable's nets through buffers and inverters, each with 1
+# where it is inverted.
+proc scan_enable_nets {} {
+  set enable_nets [dict create]
+  set port [[ord::get_db_block] findBTerm [setting SCAN_ENABLE_PORT]]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    return $enable_nets
+  }
+  set walk [list [list [$port getNet] 0]]
+  for {set index 0} {$index < [llength $walk]} {incr index} {
+    lassign [lindex $walk $index] net inverted
+    if {[dict exists $enable_nets $net]} continue
+    dict set enable_nets $net $inverted
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set kind [buffer_kind $inst]
+      set output [output_pin $inst]
+      if {![$iterm isInputSignal] || $kind eq "" || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+      lappend walk [list [$output getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+    }
+  }
+  return $enable_nets
+}
+
+# Return the value on a pin with the scan enable at 1 (shift) or at 0,
+# through buffers, inverters and up to three levels of AND-OR gates: const
+# 0 or 1, or deps with the gate inputs that it then depends on. Timing
+# repair may rebuild a scan multiplexer from other gates of the same
+# function (an AO22 with its pairs swapped, an AOI22 and an inverter, an
+# AO32 with a term of the data merged in, an AO21 after an AND2), so the
+# multiplexer is found by its function and not by its cell.
+proc shift_value {iterm enable_nets shift depth} {
+  set net [$iterm getNet]
+  set inverted 0
+  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+    if {[dict exists $enable_nets $net]} {
+      return [list const [expr {[dict get $enable_nets $net] ^ $inverted ? !$shift : $shift}]]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set kind [buffer_kind $inst]
+    if {$kind eq ""} {
+      set value [expr {$depth < 3 ? [gate_value $inst $enable_nets $shift [expr {$depth + 1}]] : ""}]
+      if {$value eq ""} break
+      return [expr {$inverted ? [invert_value $value] : $value}]
+    }
+    if {$kind eq "INV"} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list deps [list $iterm]]
+}
+
+# Return a value inverted.
+proc invert_value {value} {
+  lassign $value kind content
+  expr {$kind eq "const" ? [list const [expr {!$content}]] : $value}
+}
+
+# Combine values by AND (or by OR with the constants swapped).
+proc combine_values {values absorbing} {
+  set deps {}
+  foreach value $values {
+    lassign $value kind content
+    if {$kind eq "const" && $content == $absorbing} {
+      return [list const $absorbing]
+    }
+    if {$kind eq "deps"} {
+      lappend deps {*}$content
+    }
+  }
+  expr {[llength $deps] ? [list deps [lsort -unique $deps]] : [list const [expr {!$absorbing}]]}
+}
+
+# Return the value of an AND, OR, AO or OA gate's output, or nothing for
+# another kind of cell. AO and OA gates group their inputs by letter.
+proc gate_value {inst enable_nets shift depth} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(AOI|AO|OAI|OA)[0-9]+x} $master -> family]} {
+    set grouped 1
+  } elseif {[regexp {^(NAND|AND|NOR|OR)[0-9]+x} $master -> family]} {
+    set grouped 0
+  } else {
+    return ""
+  }
+  set inner [expr {[regexp {^(AOI|AO|NAND|AND)$} $family] ? 0 : 1}]
+  set groups [dict create]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set group [expr {$grouped ? [string index $pin 0] : "all"}]
+    dict lappend groups $group [shift_value $iterm $enable_nets $shift $depth]
+  }
+  set terms {}
+  dict for {group values} $groups {
+    lappend terms [combine_values $values $inner]
+  }
+  set value [expr {$grouped ? [combine_values $terms [expr {!$inner}]] : [lindex $terms 0]}]
+  expr {[regexp {^(AOI|OAI|NAND|NOR)$} $family] ? [invert_value $value] : $value}
+}
+
+# Return the pin that takes the chain in front of a flop's D: the one input
+# that D follows in shift and ignores with the scan enable at 0, or NULL.
+proc scan_pin {flop enable_nets} {
+  set data [$flop findITerm D]
+  lassign [shift_value $data $enable_nets 1 0] kind shifted
+  if {$kind ne "deps" || [llength $shifted] != 1} {
+    return NULL
+  }
+  lassign [shift_value $data $enable_nets 0 0] kind functional
+  if {$kind eq "deps" && $shifted in $functional} {
+    return NULL
+  }
+  return $shifted
+}
+
 # Find the scan cells: each scan flop takes its chain on SI, each flop with
-# an asynchronous reset on B1 of the multiplexer in front of its D. Fill
+# an asynchronous reset on the chain input of its scan multiplexer. Fill
 # chain_cell (the pin that takes the chain, to its flop) and return the
 # scan cells, the flops that are none, and the spare scan flops, whose
 # clock is tied and which belong to no chain.
 proc find_scan_cells {} {
   global chain_cell
   array unset chain_cell
-
-  # the scan enable's nets, through buffers and inverters
-  set enable_nets [dict create]
-  set port [[ord::get_db_block] findBTerm scan_en]
-  set nets [expr {$port eq "NULL" || [$port getNet] eq "NULL" ? {} : [list [$port getNet]]}]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    set net [lindex $nets $index]
-    dict set enable_nets $net 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-        set output [output_pin $inst]
-        if {$output ne "NULL" && [$output getNet] ne "NULL" && ![dict exists $enable_nets [$output getNet]]} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
+  set enable_nets [scan_enable_nets]
 
   set scan_cells {}
   set plain_flops {}
@@ -237,14 +381,17 @@ proc find_scan_cells {} {
     if {[string match SDF* $master] && [tied [$inst findITerm CLK]]} {
       lappend spare_flops $inst
     } elseif {[string match SDF* $master]} {
-      set chain_cell([$inst findITerm SI]) $inst
-      lappend scan_cells $inst
-    } elseif {[string match DFF* $master]} {
-      set data [[$inst findITerm D] getNet]
-      set mux [expr {$data eq "NULL" ? "NULL" : [net_driver $data]}]
-      if {$mux ne "NULL" && [string match AO22* [[[$mux getInst] getMaster] getName]]
-          && [dict exists $enable_nets [[[$mux getInst] findITerm B2] getNet]]} {
-        set chain_cell([[$mux getInst] findITerm B1]) $inst
+      set enable [[$inst findITerm SE] getNet]
+      if {$enable ne "NULL" && [dict exists $enable_nets $enable] && [dict get $enable_nets $enable] == 0} {
+        set chain_cell([$inst findITerm SI]) $inst
+        lappend scan_cells $inst
+      } else {
+        lappend plain_flops $inst
+      }
+    } elseif {[regexp {^(ASYNC_)?DFF} $master]} {
+      set pin [scan_pin $inst $enable_nets]
+      if {$pin ne "NULL"} {
+        set chain_cell($pin) $inst
         lappend scan_cells $inst
       } else {
         lappend plain_flops $inst
@@ -254,68 +401,114 @@ proc find_scan_cells {} {
   return [list $scan_cells $plain_flops $spare_flops]
 }
 
-# Return what a net reaches through buffers and inverters: the scan cells
-# whose chain pins it drives and the scan outputs.
+# Return 1 for a lockup latch: a cell of the flow's lockup latch, in any
+# size and threshold.
+proc lockup_latch {inst} {
+  global lockup_family
+  expr {$lockup_family ne "" && [string match "${lockup_family}x*" [[$inst getMaster] getName]]}
+}
+
+# Return what a net reaches through buffers, inverters and lockup latches:
+# the scan cells whose chain pins it drives and the scan outputs, each with
+# the lockup latches on the way.
 proc chain_loads {net} {
   global chain_cell
   set found {}
-  set nets [list $net]
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    set net [lindex $nets $index]
+  set seen [dict create]
+  set walk [list [list $net {}]]
+  for {set index 0} {$index < [llength $walk]} {incr index} {
+    lassign [lindex $walk $index] net latches
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       if {[info exists chain_cell($iterm)]} {
-        lappend found [list cell $chain_cell($iterm) [$chain_cell($iterm) getName]]
+        lappend found [list cell $chain_cell($iterm) [$chain_cell($iterm) getName] $latches]
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-        set output [output_pin $inst]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
+      set output [output_pin $inst]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      if {[buffer_kind $inst] ne ""} {
+        lappend walk [list [$output getNet] $latches]
+      } elseif {[lockup_latch $inst] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend walk [list [$output getNet] [concat $latches [list $inst]]]
       }
     }
     foreach bterm [$net getBTerms] {
-      if {[string match {scan_out\[*} [$bterm getName]]} {
-        lappend found [list port [$bterm getName] [$bterm getName]]
+      if {[string match "[setting SCAN_OUT_PORT]\\\[*" [$bterm getName]]} {
+        lappend found [list port [$bterm getName] [$bterm getName] $latches]
       }
     }
   }
   return $found
 }
 
-# Trace chain i from scan_in[i], link by link, to scan_out[i]. Return the
-# names of its cells and the fault that ended it, or none.
-proc trace_chain {chain} {
+# Return what is wrong with one link of a chain from a cell of one clock to
+# a cell of another, or nothing. A change of clock needs exactly one lockup
+# latch, clocked as the cell before it, and a link within one clock none.
+proc link_fault {from to latches where} {
+  if {$from eq $to && [llength $latches] == 0} {
+    return ""
+  }
+  if {$from eq $to} {
+    return "lockup latch [[lindex $latches 0] getName] within $from before $where"
+  }
+  if {[llength $latches] != 1} {
+    return "[llength $latches] lockup latches from $from to $to before $where"
+  }
+  set latch_clock [clock_source [[lindex $latches 0] findITerm CLK]]
+  if {$latch_clock ne $from} {
+    return "lockup latch [[lindex $latches 0] getName] on $latch_clock after a cell on $from"
+  }
+  return ""
+}
+
+# Trace chain i from scan_in[i], link by link, to scan_out[i]. The scan
+# ports are timed to the main clock, so a chain begins and ends on it.
+# Return the names of its cells, its clocks in order, its lockup latches
+# and the fault that ended it, or none.
+proc trace_chain {chain main_clock} {
   set block [ord::get_db_block]
-  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port [$block findBTerm "[setting SCAN_IN_PORT]\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    return [list {} "no net on scan_in\[$chain\]"]
+    return [list {} {} 0 "no net on [setting SCAN_IN_PORT]\[$chain\]"]
   }
   set names {}
+  set clocks [list $main_clock]
+  set latch_count 0
   set seen [dict create]
   set net [$port getNet]
   while 1 {
     set loads [chain_loads $net]
     if {[llength $loads] != 1} {
-      return [list $names "[llength $loads] chain loads on [$net getName]: [lmap load [lrange $loads 0 3] {lindex $load 2}]"]
+      return [list $names $clocks $latch_count "[llength $loads] chain loads on [$net getName]: [lmap load [lrange $loads 0 3] {lindex $load 2}]"]
     }
-    lassign [lindex $loads 0] kind load
+    lassign [lindex $loads 0] kind load name latches
+    incr latch_count [llength $latches]
     if {$kind eq "port"} {
-      if {$load ne "scan_out\[$chain\]"} {
-        return [list $names "ends at $load"]
+      if {$load ne "[setting SCAN_OUT_PORT]\[$chain\]"} {
+        return [list $names $clocks $latch_count "ends at $load"]
       }
-      return [list $names none]
+      set fault [link_fault [lindex $clocks end] $main_clock $latches $load]
+      return [list $names $clocks $latch_count [expr {$fault eq "" ? "none" : $fault}]]
     }
     if {[dict exists $seen $load]} {
-      return [list $names "loops back to [$load getName]"]
+      return [list $names $clocks $latch_count "loops back to $name"]
     }
     dict set seen $load 1
-    lappend names [$load getName]
+    set clock [clock_source [$load findITerm CLK]]
+    set fault [link_fault [lindex $clocks end] $clock $latches $name]
+    if {$fault ne ""} {
+      return [list $names $clocks $latch_count $fault]
+    }
+    if {$clock ne [lindex $clocks end]} {
+      lappend clocks $clock
+    }
+    lappend names $name
     set output [output_pin $load]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      return [list $names "[$load getName] drives nothing"]
+      return [list $names $clocks $latch_count "$name drives nothing"]
     }
     set net [$output getNet]
   }
@@ -430,8 +623,11 @@ if {$level eq "mpa_slice"} {
   verdict [expr {$top_wire eq "none" || [layer_level $top_wire] <= [layer_level $highest_layer]}] \
     "signal wires up to $top_wire (at most $highest_layer)"
 
-  # scan: eight chains once they are stitched
+  # scan: eight chains on the clock port once they are stitched
   set scan_chain_target 8
+  set main_clock clk
+  set shared_chain none
+  set lockup_family ""
 } else {
   puts "Top targets"
 
@@ -492,16 +688,38 @@ if {$level eq "mpa_slice"} {
     verdict [expr {[llength $missing] == 0}] "routing keep-out over the PLL on M1 to M7 ([llength $missing] layers open)"
   }
 
-  # pins: ingress west, egress east, AHB-Lite and events north, ref_clk south centre
+  # Pins: ingress west, egress east, AHB-Lite, events, test and scan chains
+  # 0 to 35 north, ref_clk and ref_rst_n south beside the PLL. Chain
+  # 4 + 8s + c is chain c of slice s, so chains 36 to 67 belong to the
+  # south row and come in from the south edge over their own slice.
+  set south_chains [expr {4 + 8 * 4}]
   set misplaced {}
   foreach pin [port_pins] {
     lassign $pin name layer pin_box
     set edge [pin_edge $pin_box]
     set x [expr {([lindex $pin_box 0] + [lindex $pin_box 2]) / 2}]
-    if {[regexp {^in_} $name] && $edge ne "west"} { lappend misplaced $name }
-    if {[regexp {^out_} $name] && $edge ne "east"} { lappend misplaced $name }
-    if {[regexp {^(ahb_|evt_|fabric_|core_rst_n|test_mode|scan_)} $name] && $edge ne "north"} { lappend misplaced $name }
-    if {[regexp {^ref_} $name] && ($edge ne "south" || abs($x - ($die_left + $die_right) / 2) > 30.0)} { lappend misplaced $name }
+    if {[regexp {^scan_(?:in|out)\[(\d+)\]$} $name -> bit]} {
+      if {$bit < $south_chains} {
+        set placed [expr {$edge eq "north"}]
+      } else {
+        set slice [$block findInst "u_slice[expr {($bit - 4) / 8}]"]
+        set span [expr {$slice eq "NULL" ? {0 0 0 0} : [box_um [$slice getBBox]]}]
+        set placed [expr {$edge eq "south" && $x >= [lindex $span 0] && $x <= [lindex $span 2]}]
+      }
+    } elseif {[regexp {^in_} $name]} {
+      set placed [expr {$edge eq "west"}]
+    } elseif {[regexp {^out_} $name]} {
+      set placed [expr {$edge eq "east"}]
+    } elseif {[regexp {^(ahb_|evt_|fabric_clk$|fabric_rst_n$|core_rst_n$|test_mode$|scan_en$)} $name]} {
+      set placed [expr {$edge eq "north"}]
+    } elseif {[regexp {^ref_(clk|rst_n)$} $name]} {
+      set placed [expr {$edge eq "south" && abs($x - ($die_left + $die_right) / 2) <= 30.0}]
+    } else {
+      set placed 0
+    }
+    if {!$placed} {
+      lappend misplaced "$name ($edge)"
+    }
   }
   verdict [expr {[llength $misplaced] == 0}] \
     "pin sides ([llength $misplaced] misplaced[expr {[llength $misplaced] ? ", such as [lindex $misplaced 0]" : ""}])"
@@ -514,12 +732,18 @@ if {$level eq "mpa_slice"} {
   verdict [expr {$top_wire eq "none" || [layer_level $top_wire] <= [layer_level $highest_layer]}] \
     "signal wires up to $top_wire (at most $highest_layer)"
 
+  # scan: four chains on the PLL's clock, one of them through the other clocks
   set scan_chain_target 4
+  set main_clock u_pll/clk_out
+  set shared_chain [setting SCAN_SHARED_CHAIN]
+  regexp {^([A-Z]+)x} [setting SCAN_LOCKUP_CELL] -> lockup_family
 }
 
 # Scan: every flop a scan cell, each chain from scan_in[i] to scan_out[i]
-# through buffers and inverters, the chains balanced within one cell, and
-# the chain list that the stitch wrote equal to the netlist, where given.
+# through buffers, inverters and lockup latches, on the main clock but for
+# the shared chain, which passes the other clocks through a lockup latch at
+# each change, the chains balanced within one cell, and the chain list that
+# the stitch wrote equal to the netlist, where given.
 lassign [find_scan_cells] scan_cells plain_flops spare_flops
 if {[llength $spare_flops] > 0} {
   set loose {}
@@ -540,12 +764,15 @@ if {[llength $scan_cells] == 0} {
   set lengths {}
   set on_chains 0
   for {set chain 0} {$chain < $scan_chain_target} {incr chain} {
-    lassign [trace_chain $chain] names fault
+    lassign [trace_chain $chain $main_clock] names clocks latch_count fault
     dict set traced $chain $names
     lappend lengths [llength $names]
     incr on_chains [llength $names]
+    if {$fault eq "none" && $chain ne $shared_chain && [llength $clocks] > 1} {
+      set fault "[join $clocks {, }] on a chain of $main_clock only"
+    }
     verdict [expr {$fault eq "none" && [llength $names] > 0}] \
-      "chain $chain from scan_in\[$chain\] to scan_out\[$chain\], [llength $names] cells[expr {$fault eq "none" ? "" : ", broken: $fault"}]"
+      "chain $chain from scan_in\[$chain\] to scan_out\[$chain\], [llength $names] cells, $latch_count lockup latches, clocks [join $clocks {, }][expr {$fault eq "none" ? "" : ", broken: $fault"}]"
   }
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
