@@ -168,9 +168,11 @@ TOP_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 $(TOP_WORK)/mpa_top_$(TOP_STAGE).def: $(TOP_RESULTS)/$(TOP_STAGE).odb
 	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit tools/export_def.tcl > $(TOP_WORK)/export_def.log 2>&1
 
+# The chain list holds the reorder's order from the clock tree on.
 .PHONY: check-top image-top
 check-top: $(TOP_WORK)/mpa_top_$(TOP_STAGE).def
 	CHECK_LEVEL=mpa_top CHECK_DEF=$< CHECK_LEFS="$(TOP_LEFS)" CHECK_CONFIG=flow/mpa_top/config.mk \
+	  $(if $(filter 4_cts 5_route 6_final,$(TOP_STAGE)),CHECK_SCAN_CHAINS=$(TOP_RESULTS)/scan_chains.txt) \
 	  openroad -no_splash -exit scripts/check_floorplan.tcl
 
 image-top: $(TOP_WORK)/mpa_top_$(TOP_STAGE).def
