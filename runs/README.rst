@@ -933,6 +933,11 @@ Records
      - SE1
      - The scan enable's arrival at every scan cell and clock gate, at both
        levels.
+   * - `CT1-top-check.rst <CT1-top-check.rst>`_
+     - CT1
+     - The floorplan check traces the chains through lockup latches and
+       rebuilt scan multiplexers and places the south slices' scan pins
+       south, so the placed and final top pass all its checks.
    * - `R1-top-clock-tree.rst <R1-top-clock-tree.rst>`_
      - R1
      - The top's clock tree waits for the routed slice view, and a PLL arc
