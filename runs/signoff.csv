@@ -27,7 +27,7 @@ mpa_top,exceptions,21
 mpa_top,hold_slack_ns,0.003935
 mpa_top,max_delays_ns,37
 mpa_top,period_ns,10
-mpa_top,power_mw,22.6745
+mpa_top,power_mw,276.722
 mpa_top,setup_slack_ns,0.037631
 mpa_top,synth_cells,43999
 mpa_top,timed_endpoints,109093
