@@ -1,6 +1,6 @@
-=================================================================
-CL1 to CL6: both levels closed on the new RTL, 12:15 to 14:52 UTC
-=================================================================
+==================================================================
+CL1 to CL7: both levels closed on the new RTL, 12:15 to 16:15 UTC
+==================================================================
 
 These runs took both levels from the layouts of the first freeze to the
 layouts that the release run rebuilds: the slice on the RTL with the 20-byte
@@ -105,6 +105,30 @@ of CL6 is +3.9 ps, from ``u_ingress_port.head_beat[495]`` to the scan input of
 the second arrives 56 ps after the first's and the first flop's ``QN`` drives
 the short wire straight to ``SI``. The kit's scan flop checks hold at ``SI``
 in both modes, so the hop counts in the functional figure too.
+
+Record
+======
+
+CL7 ran the groups that give the recorded figures (bench, size, placement,
+routing, exceptions, constrained, slack and power) with ``--record`` on the
+layouts of CL5 (slice) and CL6 (top), which the release's scripts rebuild
+byte for byte (the slice's DEF was compared). Every group passed. The release
+run is compared with this record, since the sign-off command writes a record
+only outside a release.
+
+The top's first power figure was 22.7 mW: run alone, the top's power check
+found no whole run of the slice and counted each slice at what its Liberty
+view states. The top's configuration now gives each slice the 31.76 mW of the
+slice's own run, and the top's power reads 276.7 mW with its eight slices.
+
+.. code-block:: text
+
+   mpa_slice figures: synth_cells=46926 die_area_um2=27312 cell_area_um2=10659
+     wire_length_um=5.3634e+05 power_mw=31.756 setup_slack_ns=0.028437
+     hold_slack_ns=0.007757 timed_endpoints=69836
+   mpa_top figures: synth_cells=43999 die_area_um2=2.9961e+05 cell_area_um2=14002
+     wire_length_um=1.8202e+06 power_mw=276.72 setup_slack_ns=0.037631
+     hold_slack_ns=0.003935 timed_endpoints=1.0909e+05 exceptions=21
 
 Not checked
 ===========

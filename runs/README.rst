@@ -908,6 +908,28 @@ Runs
      -
      -
      -
+   * - CL7
+     - 15:16 to 15:50
+     - slice
+     - recorded: bench, size, placement, routing, exceptions, constrained, slack, power
+     - +28.4
+     - 0
+     - +7.8
+     -
+     -
+     -
+     -
+   * - CL7
+     - 15:16 to 16:15
+     - top
+     - recorded: the same groups; power again with each slice's own figure
+     - +37.6
+     - 0
+     - +3.9
+     -
+     -
+     -
+     -
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -1047,7 +1069,7 @@ Records
        and the scan checks that leave tied-clock spare flops out. The top's
        clock slew check fails on SP1.
    * - `CL1-closure-layouts.rst <CL1-closure-layouts.rst>`_
-     - CL1 to CL6
+     - CL1 to CL7
      - Both levels closed on the new RTL: the slice's hold margin, a slew and
        hold repair after the route stage, the top's clock repeaters on long
        gated branches and its inputs' hold.

@@ -11,11 +11,16 @@ eight copies of one hardened partition `mpa_slice`, 40 SRAMs and the core PLL
 
 ![mpa_top routed: two rows of four slices on the spine, the PLL at south centre](runs/images/top_routed.png)
 
-**Both levels are signed off.** The partition `mpa_slice` gives SIGNOFF PASS in
-a whole run of the sign-off command (SO5), and the top `mpa_top`, with the
-slice's views from that run, gives SIGNOFF PASS in a whole run (TS3). Both runs
-are recorded in `runs/signoff.csv`. One performance item stays open, listed
-under Open below and in `signoff/pending`.
+**Status.** The closure changes are in: 20-byte FPDUs now run at the
+connection rate, the raw reset and lock gates are kept cells, shift mode times
+its clock changes, the scan enable's arrival is checked, both levels carry
+spare cells, and the hand-off views are built by `make handoff`. Both levels
+are rebuilt on the RTL frozen again at `130dbe0`. The groups of the sign-off
+command that decide timing, LVS, structure and power passed on these layouts
+(CL5 to CL7), and their figures are recorded in `runs/signoff.csv`. The whole
+release run of both levels (RL1) is the sign-off of this state; until its
+record lands, neither level is signed off on this RTL. The last whole
+sign-offs, SO5 and TS3, were of the RTL frozen at `8402037`.
 
 ## Targets and results
 
@@ -26,69 +31,49 @@ typical-only Liberty view and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold | setup +53.5 ps, hold +3.6 ps | SO5 |
-| Top timing, both modes | the same | setup +26.6 ps (SS), hold +10.2 ps (FF) | TS3 |
-| Flat timing, both levels | no negative slack in either mode | func: setup +30.2 ps, hold +6.9 ps (FF); shift: hold +6.9 ps (FF), every lockup hop timed | R22, flat; SC1 |
-| Insertion from the PLL pin | at most 595 ps | 560.2 ps (SS), 364.5 ps (FF) | R22, flat |
-| Skew across both levels | at most 100 ps | 55.5 ps (SS), 39.5 ps (FF) | R22, flat |
-| Clock-tree slew, every tree pin of both levels | 60 ps at TT | 54.7 ps over 185,361 pins, in both modes | R22, flat |
-| Slice clock tree | about 230 ps from the slice's pin, 60 ps clock-pin slew | 219.8 ps mean arrival, register clock pins 41.8 ps | SO5 |
-| PLL `clk_out` | at most 10 fF, 20 ps | 2.91 fF, 10.9 ps (SS); 18 of 18 PLL checks pass at SS and FF | R22, PLL checks |
-| Sustained ingress | 64 bytes per cycle | 64.0 | bench `workload`, SO5 and TS3 |
-| Per connection | 16 bytes per cycle | 15.92 (1,416-byte segments); about 10 with 20-byte FPDUs | bench `single`, SO5; bench `small` |
-| In-order first beat | at most 22 cycles | 21 | bench `latency`, SO5 |
+| Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold | setup +28.4 ps, hold +7.8 ps | CL5 |
+| Top timing, both modes | the same | setup +37.6 ps (SS), hold +3.9 ps (FF, a scan hop) | CL6 |
+| Per connection | 16 bytes per cycle | 15.92 (1,416-byte segments), 15.89 with 20-byte FPDUs | bench `single`, CL7; bench `small`, F3 |
+| Sustained ingress | 64 bytes per cycle | 64.0 | bench `workload`, CL7 |
+| In-order first beat | at most 22 cycles | 21 | bench `latency`, CL7 |
 | Marker decision | within two cycles of the hole-list read | edge k+2, asserted in every run | RTL assertion |
-| Static IR drop | 0.5% in a slice, 2.0% at the top, 2.5% together, AVDD 2% | slice 0.26%; top VDD 0.83%, VSS 1.17%; AVDD 0.03% | SO5, TS3 |
-| SLVT share | at most 35% per level | top 8.4%, slice 7.8% | R22 |
-| Scan | 8 chains a partition, 4 at the top | slice: 8 chains of 2,040 and 2,039; top: 4 chains of 6,087 and 6,086 with 3 lockup latches; all 68 chains shifted in simulation of the routed netlists | SO5, R22 |
-| Coverage | 90% of lines and branches | slice 99.3% and 98.9%; top 98.8% and 98.6% | SO5, TS3 |
-| Mutants | 26 of 30 and 14 of 20 | slice 27 and 17; top 26 and 17 | SO5, TS3 |
-| Slice cells | 25,000 planned | 45,441 synthesized, 55,110 placed | SO5 |
-| Top cells of its own | 16,000 planned | 44,114 synthesized, 70,627 placed | TS3 |
-| Cells of both levels, placed | about 216,000 | 511,507 (eight slices of 55,110 and the top's 70,627) | TS3 |
-| Slice outline | 56% utilization at the floorplan | 220.86 x 123.66 um, 56% at the floorplan, 63.4% routed | P3, SO5 |
-| Die | about 3:1 | 951.7 x 314.8 um, channels 9.83 to 9.97 um | T1 |
-
-SO5 ran on the sources of commit `992cefa` and TS3 on those of commit
-`7a0a419`, with the RTL frozen at `8402037`. The R22 figures come from the
-project's flat scripts and PLL checks on the layout that TS3 signed off, which
-the scripts of commit `7a0a419` rebuild (the PLL check's scan-aware lock trace
-is that of commit `47f8aea`). The slice's scripts of commit `91b99be` rebuild
-the same slice layout as SO5's, with the same netlist, parasitics and views.
+| Clock-tree slew, every tree pin of both levels | 60 ps at TT | 51.1 ps | CL5, flat |
+| SLVT share | at most 35% per level | top 7.5%, slice 8.7% | CL5 |
+| Power on the sustained workload | none given | slice 31.8 mW, top with its slices 276.7 mW (TT) | CL7 |
+| Slice cells | 25,000 planned | 46,926 synthesized | CL7 |
+| Top cells of its own | 16,000 planned | 43,999 synthesized | CL7 |
+| Outlines | slice at most 27,312 um², die at most 299,650 um² | 220.86 x 123.66 um (27,312 um²), 951.696 x 314.82 um (299,613 um²) | CL7 |
 
 ## What is closed and what is open
 
 Closed:
-- The specification, interface, review and integration documents (`doc/`).
+- The specification, interface, review and integration documents (`doc/`),
+  with the closure's findings 7 to 11 in the design review.
 - Two protocol models, run by `make model` outside CI.
-- The full-size RTL of both levels at `DATAPATH_BYTES` = 16, frozen at
-  `8402037`, with the reference model and the self-checking testbench.
-- Constraints by mode, floorplans, macro and pin placement, power grids, scan
-  of both levels, designed clock trees, routing, a setup ECO stage and GDS of
-  both levels.
-- `mpa_slice`: SIGNOFF PASS in a whole run (SO5).
-- `mpa_top`: SIGNOFF PASS in a whole run (TS3), with DRC, LVS, equivalence,
-  gate-level runs, power and IR.
-- The project's own checks: four-state reset simulation,
-  scan shift of all 68 chains, floorplan and scan targets, flat timing in both
-  modes, clock insertion and skew, clock-tree slew on every tree pin, PLL
-  checks, SLVT share, the test-mode reset proof and the scan enable's
-  arrival at every scan cell and clock gate (SE1).
+- The full-size RTL of both levels at `DATAPATH_BYTES` = 16, frozen again at
+  `130dbe0`, with the reference model and the self-checking testbench.
+- 20-byte FPDUs at 15.89 bytes per cycle per connection (F1 to F3).
+- Kept reset and lock gates, with the test-mode reset proof checking them by
+  name (RK1).
+- Shift mode timed as one shift clock, so every lockup-latch hop is timed
+  (SC1); the scan enable's arrival at every scan cell and clock gate (SE1).
+- Spare cells in both levels (SP1); hand-off views of both levels and the PLL
+  with the stand-alone SDC read back and the models compared (HO1, HO2); the
+  top's floorplan and scan check (CT1).
 
 Open:
-- 20-byte FPDUs run at about 10 bytes per cycle per connection, against 16: a
-  streaming cycle takes the words of one FPDU. It stands in `signoff/pending`.
-- Both levels exceed the planned cell counts: 511,507 cells are placed over
-  both levels against about 216,000 (`doc/design_review.rst`, R14).
+- The whole release run RL1 of both levels and its record.
+- Both levels exceed the planned cell counts (`doc/design_review.rst`, R14).
 
 Known weaknesses:
-- Margins are thin in places: hold at FF is +3.6 ps in the slice alone and
-  +6.9 ps in flat timing, and the worst clock-tree pin is 54.7 ps against
-  60 ps.
-- Shift mode times every clock as one shift clock, as `doc/interface.rst`
-  asks of the tester, so the hops through chain 3's lockup latches are timed
-  (worst hop hold +30.1 ps at FF, SC1). The scan-shift simulation runs without
-  cell delays.
+- Hold at FF is thin at the top: +3.9 ps on a chain hop between neighbouring
+  flops of the ingress port (CL6).
+- The top's Liberty models carry no arcs for the core-clock ports, whose clock
+  starts inside the block, and list the reset crossings as not comparable
+  (HO2). An integrator times those from the stand-alone SDC.
+- Shift mode keeps two hold-only exceptions for named non-scan paths (SC1),
+  and the scan enable's check is made at SS only (SE1).
+- The scan-shift simulation runs without cell delays.
 
 ## Using the repository
 
