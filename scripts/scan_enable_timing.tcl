@@ -100,15 +100,34 @@ foreach {kind label} $kind_names {
   puts [format "Scan enable: %7d %s" [dict get $counts $kind] $label]
 }
 
+# Return 1 if a tie-low cell drives a pin's net.
+proc tied_low {pin} {
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Every scan cell and clock gate must be among them: one that the scan
-# enable does not reach would keep its function while the chain shifts.
+# enable does not reach would keep its function while the chain shifts. A
+# spare scan flop, with its clock and scan enable tied low, is on no chain
+# and is counted apart.
 set failures 0
 set unreached {}
+set spares 0
 foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
-  if {![dict exists $endpoints [get_full_name $cell]/SE]} {
-    lappend unreached [get_full_name $cell]/SE
+  set name [get_full_name $cell]
+  if {![dict exists $endpoints $name/SE]} {
+    if {[tied_low [get_pins $name/SE]] && [tied_low [get_pins $name/CLK]]} {
+      incr spares
+    } else {
+      lappend unreached $name/SE
+    }
   }
 }
+puts "Scan enable: $spares spare scan flops with clock and scan enable tied low, left out"
 foreach cell [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   if {![dict exists $endpoints [get_full_name $cell]/SE]} {
     lappend unreached [get_full_name $cell]/SE
