@@ -234,14 +234,43 @@ set registers [dict create]
 foreach register [all_registers -cells] {
   dict set registers [get_full_name $register] 1
 }
+set lock_ends [get_fanout -from $lock_pin -endpoints_only -flat]
+
+# A reset stage's register has the raw reset request on its asynchronous
+# clear and, through the kept reset selection, on its D as well. The clear
+# holds it while the request is low, so its D changes only under the clear.
+set cleared [dict create]
+foreach end $lock_ends {
+  if {[get_property $end lib_pin_name] in {RESETN SETN}} {
+    dict set cleared [get_full_name [get_cells -of_objects $end]] 1
+  }
+}
+
+# A partition's reset input clears its registers at once, as the
+# asynchronous pins of the top's own registers do.
+set partition_resets [dict create]
+foreach macro [get_cells -hierarchical -filter "ref_name == mpa_slice"] {
+  dict set partition_resets [get_full_name $macro]/rst_n 1
+}
+
 set chains {}
 set stray {}
 set held {}
-foreach end [get_fanout -from $lock_pin -endpoints_only -flat] {
+set stages 0
+set partitions 0
+foreach end $lock_ends {
   set end_name [get_full_name $end]
   set cell [get_cells -of_objects $end]
   set pin [get_property $end lib_pin_name]
   if {$pin in {RESETN SETN}} {
+    continue
+  }
+  if {$pin eq "D" && [dict exists $cleared [get_full_name $cell]]} {
+    incr stages
+    continue
+  }
+  if {[dict exists $partition_resets $end_name]} {
+    incr partitions
     continue
   }
   # The fanout ends at a gate's input where the mode's constants on another
@@ -294,7 +323,7 @@ foreach end [get_fanout -from $lock_pin -endpoints_only -flat] {
   lappend chains "$first -> $second_cell on [get_full_name $first_clock]"
 }
 verdict [expr {[llength $chains] > 0 && [llength $stray] == 0}] \
-  "lock reaches registers only through a two-flop synchroniser or asynchronous resets ([join $chains {, }][expr {[llength $held] ? "; stopped by constants at [join $held {, }]" : ""}][expr {[llength $stray] ? "; also [lrange $stray 0 4]" : ""}])"
+  "lock reaches registers only through a two-flop synchroniser or asynchronous resets ([join $chains {, }]; $stages reset stages under their own clear, $partitions partition reset inputs[expr {[llength $held] ? "; stopped by constants at [join $held {, }]" : ""}][expr {[llength $stray] ? "; also [lrange $stray 0 4]" : ""}])"
 
 # divider, bypass and power-down
 # Each starts at registers of the reference clock alone, so that it holds
