@@ -15,9 +15,11 @@ the Koherun-MPA specification. Neither is repeated here.
 Every figure from a run names that run, and nearly all of them stand in the
 tables below, so that a later release replaces them in one place. The runs and
 their records are listed in the project's run table. The current
-figures come from the signed-off layouts, SO5 for the slice and R22 for the top,
-which its whole sign-off TS3 judged, and from the project's own flat checks on
-R22.
+figures come from the layouts of commit ``87f85e7``, whose slice was built in
+run CL5 and top in run CL6, and from the project's own flat checks on them.
+Figures of those layouts name CL6. The release run RL1 rebuilds the same commit
+from a clean checkout. Where a figure names an earlier run, CL6 did not give
+it.
 
 Outline and pins
 ================
@@ -27,7 +29,7 @@ spine. The south row is mirrored about the x axis, so that every slice faces the
 spine, and the PLL sits at the middle of the south edge between ``u_slice5`` and
 ``u_slice6``. Coordinates below are in um from the block's lower left corner.
 
-.. list-table:: Outline and placement, from R22's final DEF
+.. list-table:: Outline and placement, from CL6's final DEF
    :header-rows: 1
    :widths: 30 50 20
 
@@ -58,7 +60,7 @@ spine, and the PLL sits at the middle of the south edge between ``u_slice5`` and
 All 1,439 pins stand on the block's edges. Each group alternates between two
 layers from pin to pin, so that neighbouring pins sit on different tracks.
 
-.. list-table:: Pins, from R22's final DEF
+.. list-table:: Pins, from CL6's final DEF
    :header-rows: 1
    :widths: 40 10 30 20
 
@@ -167,7 +169,7 @@ top's final DEF. Your bump map must place a bump of the right net over each
 group of those points. If it cannot, run the analysis again with your bump
 positions.
 
-.. list-table:: Bump plan, from ``scripts/bump_plan.py`` on R22's final DEF
+.. list-table:: Bump plan, from ``scripts/bump_plan.py`` on CL6's final DEF
    :header-rows: 1
    :widths: 40 60
 
@@ -285,14 +287,14 @@ budgets below.
      - Run
    * - Insertion from ``u_pll/clk_out`` to every flop and SRAM, both levels
      - 595 ps
-     - 504.8 to 560.2 ps
-     - at most 364.5 ps
-     - R22, flat
+     - 502.6 to 580.8 ps
+     - at most 382.3 ps
+     - CL6, flat
    * - Skew over both levels
      - 100 ps
-     - 55.5 ps
-     - 39.5 ps
-     - R22, flat
+     - 78.2 ps
+     - 61.7 ps
+     - CL6, flat
    * - Mean arrival at the core clock registers of both levels, midway
        between early and late, the reference of the port delays
      -
@@ -306,14 +308,14 @@ budgets below.
      - TS3
    * - Load and transition at ``u_pll/clk_out``
      - 10 fF, 20 ps
-     - 2.91 fF, 10.9 ps
-     -
-     - R22, PLL checks
+     - 3.36 fF, 12.3 ps
+     - 3.81 fF, 8.3 ps
+     - CL6, PLL checks
    * - Worst clock-tree pin of both levels, at TT
      - 60 ps
-     - 54.7 ps
+     - 51.0 ps
      -
-     - R22, flat
+     - CL6, flat
 
 Shift mode
 ----------
@@ -420,51 +422,51 @@ drives 10 fF.
    * - ``in_valid``, ``in_data``, ``in_desc``
      - core
      - 400 ps
-     - +38.8 ps
-     - +20.7 ps
-     - R22, flat
+     - +112.8 ps
+     - +3.7 ps
+     - CL6, flat
    * - ``in_ready``
      - core
      - 400 ps
-     - +240.8 ps
-     - +143.9 ps
-     - R22, flat
+     - +241.9 ps
+     - +138.7 ps
+     - CL6, flat
    * - ``out_valid``, ``out_data``, ``out_desc``
      - core
      - 500 ps
-     - +167.1 ps
-     - +67.5 ps
-     - R22, flat
+     - +114.4 ps
+     - +77.8 ps
+     - CL6, flat
    * - ``out_ready``
      - core
      - 500 ps
-     - +30.2 ps
-     - +31.5 ps
-     - R22, flat
+     - +86.3 ps
+     - +3.2 ps
+     - CL6, flat
    * - ``evt_valid``, ``evt_data``
      - core
      - 450 ps
-     - +171.2 ps
-     - +107.0 ps
-     - R22, flat
+     - +157.8 ps
+     - +116.5 ps
+     - CL6, flat
    * - ``evt_ready``
      - core
      - 450 ps
-     - +81.4 ps
-     - +23.4 ps
-     - R22, flat
+     - +69.8 ps
+     - +4.7 ps
+     - CL6, flat
    * - AHB-Lite inputs
      - fabric
      - 900 ps
-     - +596.7 ps
-     - +20.2 ps
-     - R22, flat
+     - +582.8 ps
+     - +44.4 ps
+     - CL6, flat
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - fabric
      - 900 ps
-     - +643.2 ps
-     - +101.2 ps
-     - R22, flat
+     - +641.2 ps
+     - +84.8 ps
+     - CL6, flat
 
 The scan ports take 400 ps outside in func mode, and in shift mode every port
 takes 4,000 ps, 40% of the shift period. The partitions' budgets inside the
@@ -484,27 +486,31 @@ each mode from the hand-off folder instead (see Rebuilding the views).
      - Mode
      - Value
      - Run
-   * - Worst setup slack, SS
+   * - Worst setup slack, SS, on the reset request into the slices' clears
+       (see Open items)
      - func
-     - +30.2 ps
-     - R22, flat
+     - -50.5 ps
+     - CL6, flat
    * - Worst hold slack, FF
      - func
-     - +6.9 ps
-     - R22, flat
-   * - Worst hold slack, FF, with ``fabric_clk`` still asynchronous in the
-       shift constraints
+     - +3.2 ps
+     - CL6, flat
+   * - Worst setup slack, SS
      - shift
-     - +12.4 ps
-     - R22, flat
+     - +3,842.9 ps
+     - CL6, flat
+   * - Worst hold slack, FF
+     - shift
+     - +3.7 ps
+     - CL6, flat
    * - Worst setup and hold slack of the top alone, sign-off
      - both
-     - +26.6 ps (SS), +10.2 ps (FF)
-     - TS3
+     - +37.6 ps (SS), +3.9 ps (FF)
+     - CL6
    * - Worst setup and hold slack of the slice alone, sign-off
      - both
-     - +53.5 ps (SS), +3.6 ps (FF)
-     - SO5
+     - +28.4 ps (SS), +7.8 ps (FF)
+     - CL5
 
 Connecting the neighbouring engines
 ===================================
@@ -543,14 +549,27 @@ Estimates
 Known weaknesses
 ----------------
 
-* Margins are thin in places. Hold at FF, in the slice alone and in flat
-  timing, and the worst clock-tree pin against its 60 ps limit leave a few
-  picoseconds (timing tables above).
-* ``scan_en`` is held constant in both timing modes and its own paths are false
-  in the layout's constraints, so its arrival at the scan multiplexers, the
-  clock gates' test enables and the lockup latches is not timed. Change
-  ``scan_en`` midway between shift clock edges, or with the shift clock
+* Margins are thin in places. The top alone holds at FF by 3.9 ps, on a scan
+  hop between neighbouring flops of the ingress port
+  (``u_ingress_port.head_beat[495]`` into the scan input of
+  ``head_beat[498]``), which the kit's scan flop checks in both modes. Flat hold
+  at FF is 3.2 ps in functional mode and 3.7 ps in shift mode, and the ports
+  ``in_*``, ``out_ready`` and ``evt_ready`` hold by 3 to 5 ps against your
+  shortest path of 0 ps. Clock insertion at SS leaves 14.2 ps of its 595 ps
+  (timing tables above).
+* ``scan_en`` is held constant in both timing modes, so neither the layout nor
+  the sign-off command times it. ``make scan-enable-timing`` measures its
+  arrival at every scan flop, scan multiplexer and clock gate against the
+  10 ns shift clock, at SS only. Its hold and the fast corner are not checked.
+  Change ``scan_en`` midway between shift clock edges, or with the shift clock
   stopped, so that its tree has half a period on either side.
+* The shift-mode constraints cut two checks that the test procedure covers
+  instead: the removal of ``fabric_rst_n`` into the core clock's registers,
+  and the hold from the fabric clock into D of the 36 core-side payload scan
+  flops ``u_reg_block.u_core_dest.issue_payload``, which take their scan input
+  while ``scan_en`` is 1. Both rest on the rule that a reset port changes only
+  while the shift clocks are stopped (interface specification, section Test and
+  scan), and no testbench checks your side of that rule.
 * The scan shift simulation of all 68 chains runs on the routed netlists
   without cell delays.
 * The top's Liberty models have no arcs for the ports of the core clock in
@@ -559,8 +578,9 @@ Known weaknesses
   (``mpa_top_func_<corner>.sdc`` in the hand-off) on the block's netlist and
   parasitics, or with the port budgets above. The models carry the reset
   ports' crossings as ordinary check arcs with the block's clock latency in
-  them, where those constraints bound the crossings by a maximum
-  delay without hold, so time the reset ports from the constraints too (HO2).
+  them, where those constraints bound the crossings by a maximum delay without
+  hold, so the model comparison lists them as not comparable. Time the reset
+  ports from the constraints too (HO2).
 * The DRC check of TS3 judged 615 of the block's 3,072 windows, and did not
   judge the 395,274 markers of rule classes that stock blocks also break. Run
   the chip's full DRC over the block's GDS once the SRAM and PLL layouts are
@@ -572,11 +592,23 @@ Open items
 The open items are those of the README, section What is closed and what is
 open.
 
-* 20-byte FPDUs run at about 10 bytes per cycle per connection, against 16,
-  because a streaming cycle takes the words of one FPDU. It stands in
-  ``signoff/pending``.
-* Both levels exceed the planned cell counts (Design review, R14). TS3 places
-  511,507 cells over both levels against about 216,000.
+* Flat timing fails in functional mode at SS. The path from the PLL
+  controller's ``u_pll_ctrl.applied_bypass`` through the kept lock and reset
+  request gates and the column reset stages to the slices' asynchronous
+  clears takes up to 1,085.4 ps against the 1,000 ps that the constraints
+  allow from ``ref_clk`` to ``core_clk``, so it misses by 50.5 ps (total
+  -9,278.4 ps, CL6, flat). The top alone meets the bound, because the slice's
+  timing model ends the path at its ``rst_n`` pin.
+* The PLL checks fail one of their 18 checks at both corners (CL6). Besides
+  its two-flop synchroniser, the trace of ``u_pll/lock`` reaches D of the four
+  column reset stages (``g_column_reset[0]`` to ``[3]``, ``u_stage.stage``)
+  and the slices' reset pins (the check names ``u_slice0/rst_n`` among the
+  first five). On R22 the functional mode's constants stopped the trace at a
+  gate of synthesis; it now passes the kept reset selection gates. Whether a
+  lock edge at those pins can do harm was not analysed.
+* Both levels exceed the planned cell counts (Design review, R14). CL6 places
+  546,675 cells over both levels (eight slices of 58,757 and the top's 76,619)
+  against about 216,000.
 
 Rebuilding the views
 ====================
@@ -693,8 +725,9 @@ point, within half a pitch, so a point inside a macro or a keep-out gets no
 group. The cells are fixed (``FIRM``), and they and their tie nets are
 ``dont_touch``, so that repair, the clock tree and resizing neither move, size
 nor remove them. The scan flop alone has no ``dont_touch``, because the tree
-builder stops on a register that has it. In run SP1 the slice holds 44 groups
-(616 cells, 1.1% of its placed cells) and the top 58 groups (812 cells, 1.1%).
+builder stops on a register that has it. In CL6 the slice holds 44 groups
+(616 cells, 1.0% of its 58,757 placed cells) and the top 58 groups (812 cells,
+1.1% of its 76,619).
 
 The cells of group ``N`` are named ``spare_gN_KIND``, with ``KIND`` one of
 ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi22``, ``oai22``, ``inv0``,
