@@ -298,9 +298,9 @@ budgets below.
    * - Mean arrival at the core clock registers of both levels, midway
        between early and late, the reference of the port delays
      -
-     - 495.2 ps
-     - 319.8 ps
-     - R22, flat
+     - 497.7 ps
+     - 320.9 ps
+     - CL6, flat
    * - Port skew of the core clock, sign-off
      - 50 ps
      - 22.0 ps
@@ -596,9 +596,9 @@ open.
   controller's ``u_pll_ctrl.applied_bypass`` through the kept lock and reset
   request gates and the column reset stages to the slices' asynchronous
   clears takes up to 1,085.4 ps against the 1,000 ps that the constraints
-  allow from ``ref_clk`` to ``core_clk``, so it misses by 50.5 ps (total
-  -9,278.4 ps, CL6, flat). The top alone meets the bound, because the slice's
-  timing model ends the path at its ``rst_n`` pin.
+  allow from ``ref_clk`` to ``core_clk``. It misses by up to 50.5 ps at 543
+  clears in six of the slices (total -9,278.4 ps, CL6, flat). The top alone,
+  timed with the slice's model, meets the bound.
 * The PLL checks fail one of their 18 checks at both corners (CL6). Besides
   its two-flop synchroniser, the trace of ``u_pll/lock`` reaches D of the four
   column reset stages (``g_column_reset[0]`` to ``[3]``, ``u_stage.stage``)
@@ -658,8 +658,8 @@ signoff/mpa_top_bumps.toml`` after any change of the top's outline or grid, and
 and commit what they write.
 
 The times below were taken from the run records and the flow's logs. The
-layout steps ran with up to eight threads, the flat checks with four, and
-several runs shared the machine.
+layout steps ran with up to eight threads, and several runs shared the
+machine.
 
 .. list-table:: Build times
    :header-rows: 1
@@ -693,11 +693,11 @@ several runs shared the machine.
      - 79 min (``-j 8``)
      - TS3
    * - Flat timing, clock insertion, SLVT share and clock-tree slew
-     - 5 to 9 min for each mode and corner, eight sessions
-     - R22, flat
+     - 9 to 12 min for each mode and corner on one thread, about 9 GB
+     - CL6, flat
    * - PLL checks
-     - about 2 min a corner
-     - R22
+     - about 2 min a corner on one thread
+     - CL6
    * - Scan shift of all 68 chains
      - 39 min
      - R22
