@@ -15,11 +15,13 @@ the Koherun-MPA specification. Neither is repeated here.
 Every figure from a run names that run, and nearly all of them stand in the
 tables below, so that a later release replaces them in one place. The runs and
 their records are listed in the project's run table. The current
-figures come from the layouts of commit ``87f85e7``, whose slice was built in
-run CL5 and top in run CL6, and from the project's own flat checks on them.
-Figures of those layouts name CL6. The release run RL1 rebuilds the same commit
-from a clean checkout. Where a figure names an earlier run, CL6 did not give
-it.
+figures come from the release run RL1, which rebuilt both levels from a clean
+checkout of commit ``87f85e7``, and from the project's own checks on its
+layouts. A figure that names CL6 comes from an earlier build of the same
+commit. Its slice is the same layout as RL1's. Its top is not, because the
+top's timing repair does not repeat exactly from run to run, and CL6's top has
+other repair buffers and slightly other timing. Where a figure names an older run,
+neither RL1 nor CL6 gave it.
 
 Outline and pins
 ================
@@ -29,7 +31,7 @@ spine. The south row is mirrored about the x axis, so that every slice faces the
 spine, and the PLL sits at the middle of the south edge between ``u_slice5`` and
 ``u_slice6``. Coordinates below are in um from the block's lower left corner.
 
-.. list-table:: Outline and placement, from CL6's final DEF
+.. list-table:: Outline and placement, from RL1's final DEF
    :header-rows: 1
    :widths: 30 50 20
 
@@ -60,7 +62,7 @@ spine, and the PLL sits at the middle of the south edge between ``u_slice5`` and
 All 1,439 pins stand on the block's edges. Each group alternates between two
 layers from pin to pin, so that neighbouring pins sit on different tracks.
 
-.. list-table:: Pins, from CL6's final DEF
+.. list-table:: Pins, from RL1's final DEF
    :header-rows: 1
    :widths: 40 10 30 20
 
@@ -169,7 +171,7 @@ top's final DEF. Your bump map must place a bump of the right net over each
 group of those points. If it cannot, run the analysis again with your bump
 positions.
 
-.. list-table:: Bump plan, from ``scripts/bump_plan.py`` on CL6's final DEF
+.. list-table:: Bump plan, from ``scripts/bump_plan.py`` on RL1's final DEF
    :header-rows: 1
    :widths: 40 60
 
@@ -606,8 +608,8 @@ open.
   first five). On R22 the functional mode's constants stopped the trace at a
   gate of synthesis; it now passes the kept reset selection gates. Whether a
   lock edge at those pins can do harm was not analysed.
-* Both levels exceed the planned cell counts (Design review, R14). CL6 places
-  546,675 cells over both levels (eight slices of 58,757 and the top's 76,619)
+* Both levels exceed the planned cell counts (Design review, R14). RL1 places
+  543,763 cells over both levels (eight slices of 58,757 and the top's 73,707)
   against about 216,000.
 
 Rebuilding the views
@@ -725,9 +727,9 @@ point, within half a pitch, so a point inside a macro or a keep-out gets no
 group. The cells are fixed (``FIRM``), and they and their tie nets are
 ``dont_touch``, so that repair, the clock tree and resizing neither move, size
 nor remove them. The scan flop alone has no ``dont_touch``, because the tree
-builder stops on a register that has it. In CL6 the slice holds 44 groups
+builder stops on a register that has it. In RL1 the slice holds 44 groups
 (616 cells, 1.0% of its 58,757 placed cells) and the top 58 groups (812 cells,
-1.1% of its 76,619).
+1.1% of its 73,707).
 
 The cells of group ``N`` are named ``spare_gN_KIND``, with ``KIND`` one of
 ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi22``, ``oai22``, ``inv0``,
