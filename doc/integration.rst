@@ -491,12 +491,12 @@ each mode from the hand-off folder instead (see Rebuilding the views).
    * - Worst setup slack, SS, on the reset request into the slices' clears
        (see Open items)
      - func
-     - -50.5 ps
-     - CL6, flat
-   * - Worst hold slack, FF
+     - -70.8 ps
+     - RL1, flat
+   * - Worst hold slack, FF, from ``in_desc[0]`` (see Open items)
      - func
-     - +3.2 ps
-     - CL6, flat
+     - -3.3 ps
+     - RL1, flat
    * - Worst setup slack, SS
      - shift
      - +3,842.9 ps
@@ -597,10 +597,16 @@ open.
 * Flat timing fails in functional mode at SS. The path from the PLL
   controller's ``u_pll_ctrl.applied_bypass`` through the kept lock and reset
   request gates and the column reset stages to the slices' asynchronous
-  clears takes up to 1,085.4 ps against the 1,000 ps that the constraints
-  allow from ``ref_clk`` to ``core_clk``. It misses by up to 50.5 ps at 543
-  clears in six of the slices (total -9,278.4 ps, CL6, flat). The top alone,
-  timed with the slice's model, meets the bound.
+  clears takes up to 1,105.6 ps against the 1,000 ps that the constraints
+  allow from ``ref_clk`` to ``core_clk``. It misses by up to 70.8 ps at 568
+  clears in three of the slices (total -11,251.6 ps, RL1, flat). CL6 missed
+  by 50.5 ps at 543 clears in six slices. The top alone, timed with the
+  slice's model, meets the bound.
+* Flat timing fails hold in functional mode at FF, by 3.3 ps from
+  ``in_desc[0]`` to ``u_ingress_port.skid_beat[512]`` and by 1.4 ps at
+  ``skid_beat[534]`` (RL1, flat). The port delays allow your side a shortest
+  path of 0 ps, so give these ports at least 3.3 ps of your own delay, or have
+  the block's hold repaired. CL6 held there by 3.7 ps.
 * The PLL checks fail one of their 18 checks at both corners (CL6). Besides
   its two-flop synchroniser, the trace of ``u_pll/lock`` reaches D of the four
   column reset stages (``g_column_reset[0]`` to ``[3]``, ``u_stage.stage``)
@@ -659,9 +665,9 @@ signoff/mpa_top_bumps.toml`` after any change of the top's outline or grid, and
 ``python3 views/gen_core_pll_views.py`` after any change of the PLL's figures,
 and commit what they write.
 
-The times below were taken from the run records and the flow's logs. The
-layout steps ran with up to eight threads, and several runs shared the
-machine.
+The times below were taken from RL1's log and the times of its files, from
+the run records and from the flow's logs. The layout steps ran with up to
+eight threads, and several runs shared the machine.
 
 .. list-table:: Build times
    :header-rows: 1
@@ -670,24 +676,24 @@ machine.
    * - Step
      - Time
      - Run
+   * - Synthesis of the slice, and of the top on the slice's views
+     - about 30 s and 20 s
+     - RL1
    * - Slice floorplan and placement
      - about 30 s
-     - SO5's layout
+     - RL1
    * - Slice clock tree, routing, GDS and views
      - about 1.5 min
-     - SO5's layout, rebuilt at commit ``91b99be``
+     - RL1
    * - Top floorplan and placement
-     - about 50 s
-     - R20
+     - about 1 min
+     - RL1
    * - Top clock tree, routing, setup ECO and final files
-     - about 2.5 min
-     - R22
-   * - Whole top flow, from synthesis or from the clock tree
-     - 2 to 4 min on five cores
-     - R16 to R19
-   * - Synthesis of either level
-     - not recorded
-     -
+     - about 3.5 min
+     - RL1
+   * - Whole top flow, from synthesis
+     - about 5 min
+     - RL1
    * - Sign-off command, slice, whole
      - 34 min (``-j 5``)
      - SO5
