@@ -289,20 +289,20 @@ budgets below.
      - Run
    * - Insertion from ``u_pll/clk_out`` to every flop and SRAM, both levels
      - 595 ps
-     - 502.6 to 580.8 ps
-     - at most 382.3 ps
-     - CL6, flat
+     - 502.6 to 590.0 ps
+     - at most 382.4 ps
+     - RL1, flat
    * - Skew over both levels
      - 100 ps
-     - 78.2 ps
-     - 61.7 ps
-     - CL6, flat
+     - 87.4 ps
+     - 61.4 ps
+     - RL1, flat
    * - Mean arrival at the core clock registers of both levels, midway
        between early and late, the reference of the port delays
      -
-     - 497.7 ps
-     - 320.9 ps
-     - CL6, flat
+     - 496.8 ps
+     - 320.1 ps
+     - RL1, flat
    * - Port skew of the core clock, sign-off
      - 50 ps
      - 22.0 ps
@@ -310,14 +310,14 @@ budgets below.
      - TS3
    * - Load and transition at ``u_pll/clk_out``
      - 10 fF, 20 ps
-     - 3.36 fF, 12.3 ps
-     - 3.81 fF, 8.3 ps
-     - CL6, PLL checks
+     - 3.41 fF, 12.4 ps
+     - 3.86 fF, 8.4 ps
+     - RL1, PLL checks
    * - Worst clock-tree pin of both levels, at TT
      - 60 ps
-     - 51.0 ps
+     - 49.5 ps
      -
-     - CL6, flat
+     - RL1, flat
 
 Shift mode
 ----------
@@ -424,51 +424,51 @@ drives 10 fF.
    * - ``in_valid``, ``in_data``, ``in_desc``
      - core
      - 400 ps
-     - +112.8 ps
-     - +3.7 ps
-     - CL6, flat
+     - +51.2 ps
+     - -3.3 ps
+     - RL1, flat
    * - ``in_ready``
      - core
      - 400 ps
-     - +241.9 ps
-     - +138.7 ps
-     - CL6, flat
+     - +197.1 ps
+     - +143.6 ps
+     - RL1, flat
    * - ``out_valid``, ``out_data``, ``out_desc``
      - core
      - 500 ps
-     - +114.4 ps
-     - +77.8 ps
-     - CL6, flat
+     - +117.6 ps
+     - +90.4 ps
+     - RL1, flat
    * - ``out_ready``
      - core
      - 500 ps
-     - +86.3 ps
-     - +3.2 ps
-     - CL6, flat
+     - +103.7 ps
+     - +2.7 ps
+     - RL1, flat
    * - ``evt_valid``, ``evt_data``
      - core
      - 450 ps
-     - +157.8 ps
-     - +116.5 ps
-     - CL6, flat
+     - +148.5 ps
+     - +92.9 ps
+     - RL1, flat
    * - ``evt_ready``
      - core
      - 450 ps
-     - +69.8 ps
-     - +4.7 ps
-     - CL6, flat
+     - +98.5 ps
+     - +16.0 ps
+     - RL1, flat
    * - AHB-Lite inputs
      - fabric
      - 900 ps
-     - +582.8 ps
-     - +44.4 ps
-     - CL6, flat
+     - +579.9 ps
+     - +51.3 ps
+     - RL1, flat
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - fabric
      - 900 ps
-     - +641.2 ps
-     - +84.8 ps
-     - CL6, flat
+     - +665.5 ps
+     - +88.9 ps
+     - RL1, flat
 
 The scan ports take 400 ps outside in func mode, and in shift mode every port
 takes 4,000 ps, 40% of the shift period. The partitions' budgets inside the
@@ -499,12 +499,12 @@ each mode from the hand-off folder instead (see Rebuilding the views).
      - RL1, flat
    * - Worst setup slack, SS
      - shift
-     - +3,842.9 ps
-     - CL6, flat
-   * - Worst hold slack, FF
+     - +3,818.2 ps
+     - RL1, flat
+   * - Worst hold slack, FF, from ``in_desc[0]`` (see Open items)
      - shift
-     - +3.7 ps
-     - CL6, flat
+     - -3.3 ps
+     - RL1, flat
    * - Worst setup and hold slack of the top alone, sign-off
      - both
      - +37.6 ps (SS), +3.9 ps (FF)
@@ -551,14 +551,13 @@ Estimates
 Known weaknesses
 ----------------
 
-* Margins are thin in places. The top alone holds at FF by 3.9 ps, on a scan
-  hop between neighbouring flops of the ingress port
+* Margins are thin in places. In CL6 the top alone held at FF by 3.9 ps, on
+  a scan hop between neighbouring flops of the ingress port
   (``u_ingress_port.head_beat[495]`` into the scan input of
-  ``head_beat[498]``), which the kit's scan flop checks in both modes. Flat hold
-  at FF is 3.2 ps in functional mode and 3.7 ps in shift mode, and the ports
-  ``in_*``, ``out_ready`` and ``evt_ready`` hold by 3 to 5 ps against your
-  shortest path of 0 ps. Clock insertion at SS leaves 14.2 ps of its 595 ps
-  (timing tables above).
+  ``head_beat[498]``), which the kit's scan flop checks in both modes. Besides
+  the failing ingress ports, ``out_ready`` holds by 2.7 ps at FF against your
+  shortest path of 0 ps, and clock insertion at SS leaves 5.0 ps of its
+  595 ps (RL1, timing tables above).
 * ``scan_en`` is held constant in both timing modes, so neither the layout nor
   the sign-off command times it. ``make scan-enable-timing`` measures its
   arrival at every scan flop, scan multiplexer and clock gate against the
@@ -602,18 +601,23 @@ open.
   clears in three of the slices (total -11,251.6 ps, RL1, flat). CL6 missed
   by 50.5 ps at 543 clears in six slices. The top alone, timed with the
   slice's model, meets the bound.
-* Flat timing fails hold in functional mode at FF, by 3.3 ps from
-  ``in_desc[0]`` to ``u_ingress_port.skid_beat[512]`` and by 1.4 ps at
-  ``skid_beat[534]`` (RL1, flat). The port delays allow your side a shortest
+* Flat timing fails hold at FF in both modes, by 3.3 ps from ``in_desc[0]``
+  to ``u_ingress_port.skid_beat[512]`` and by 1.4 ps at ``skid_beat[534]``
+  (RL1, flat). The port delays allow your side a shortest
   path of 0 ps, so give these ports at least 3.3 ps of your own delay, or have
   the block's hold repaired. CL6 held there by 3.7 ps.
-* The PLL checks fail one of their 18 checks at both corners (CL6). Besides
+* The PLL checks fail one of their 18 checks at both corners (RL1 and CL6). Besides
   its two-flop synchroniser, the trace of ``u_pll/lock`` reaches D of the four
   column reset stages (``g_column_reset[0]`` to ``[3]``, ``u_stage.stage``)
   and the slices' reset pins (the check names ``u_slice0/rst_n`` among the
   first five). On R22 the functional mode's constants stopped the trace at a
   gate of synthesis; it now passes the kept reset selection gates. Whether a
   lock edge at those pins can do harm was not analysed.
+* ``make scan-enable-timing`` fails at both levels in RL1. It counts the spare
+  scan flops, whose scan enable is tied, among the scan cells that ``scan_en``
+  must reach (44 in the slice, 410 at the top). Every other endpoint was
+  reached, with a worst margin of 5,498.5 ps in the slice and 4,045.0 ps at
+  the top.
 * Both levels exceed the planned cell counts (Design review, R14). RL1 places
   543,763 cells over both levels (eight slices of 58,757 and the top's 73,707)
   against about 216,000.
@@ -701,11 +705,11 @@ eight threads, and several runs shared the machine.
      - 79 min (``-j 8``)
      - TS3
    * - Flat timing, clock insertion, SLVT share and clock-tree slew
-     - 9 to 12 min for each mode and corner on one thread, about 9 GB
-     - CL6, flat
+     - 7 to 9 min for each mode and corner, eight threads, about 9 GB
+     - RL1, flat
    * - PLL checks
-     - about 2 min a corner on one thread
-     - CL6
+     - about 2 min a corner
+     - RL1
    * - Scan shift of all 68 chains
      - 39 min
      - R22
