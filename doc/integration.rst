@@ -17,11 +17,11 @@ tables below, so that a later release replaces them in one place. The runs and
 their records are listed in the project's run table. The current
 figures come from the release run RL1, which rebuilt both levels from a clean
 checkout of commit ``87f85e7``, and from the project's own checks on its
-layouts. A figure that names CL6 comes from an earlier build of the same
-commit. Its slice is the same layout as RL1's. Its top is not, because the
-top's timing repair does not repeat exactly from run to run, and CL6's top has
-other repair buffers and slightly other timing. Where a figure names an older run,
-neither RL1 nor CL6 gave it.
+layouts. A figure that names CL5 or CL6 comes from the builds that led to that
+commit. CL5's slice is the same layout as RL1's. CL6's top is not, because the
+top's timing repair does not repeat exactly from run to run, so CL6's top has
+other repair buffers and slightly other timing. Where a figure names an older
+run, none of these gave it.
 
 Outline and pins
 ================
@@ -603,16 +603,17 @@ open.
   slice's model, meets the bound.
 * Flat timing fails hold at FF in both modes, by 3.3 ps from ``in_desc[0]``
   to ``u_ingress_port.skid_beat[512]`` and by 1.4 ps at ``skid_beat[534]``
-  (RL1, flat). The port delays allow your side a shortest
-  path of 0 ps, so give these ports at least 3.3 ps of your own delay, or have
-  the block's hold repaired. CL6 held there by 3.7 ps.
-* The PLL checks fail one of their 18 checks at both corners (RL1 and CL6). Besides
-  its two-flop synchroniser, the trace of ``u_pll/lock`` reaches D of the four
-  column reset stages (``g_column_reset[0]`` to ``[3]``, ``u_stage.stage``)
-  and the slices' reset pins (the check names ``u_slice0/rst_n`` among the
-  first five). On R22 the functional mode's constants stopped the trace at a
-  gate of synthesis; it now passes the kept reset selection gates. Whether a
-  lock edge at those pins can do harm was not analysed.
+  (RL1, flat). The port delays allow your side a shortest path of 0 ps, so
+  give these ports at least 3.3 ps of your own delay, or have the block's hold
+  repaired. CL6 held there by 3.7 ps.
+* The PLL checks fail one of their 18 checks at both corners, in RL1 as in
+  CL6. Besides its two-flop synchroniser, the trace of ``u_pll/lock`` reaches
+  D of the four column reset stages (``g_column_reset[0]`` to ``[3]``,
+  ``u_stage.stage``) and the slices' reset pins (the check names
+  ``u_slice0/rst_n`` among the first five). On R22 the functional mode's
+  constants stopped the trace at a gate of synthesis, and it now passes the
+  kept reset selection gates. Whether a lock edge at those pins can do harm
+  was not analysed.
 * ``make scan-enable-timing`` fails at both levels in RL1. It counts the spare
   scan flops, whose scan enable is tied, among the scan cells that ``scan_en``
   must reach (44 in the slice, 410 at the top). Every other endpoint was
@@ -705,7 +706,7 @@ eight threads, and several runs shared the machine.
      - 79 min (``-j 8``)
      - TS3
    * - Flat timing, clock insertion, SLVT share and clock-tree slew
-     - 7 to 9 min for each mode and corner, eight threads, about 9 GB
+     - 7 to 9 min for each mode and corner, eight threads
      - RL1, flat
    * - PLL checks
      - about 2 min a corner
