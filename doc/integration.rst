@@ -712,8 +712,8 @@ eight threads, and several runs shared the machine.
      - about 2 min a corner
      - RL1
    * - Scan shift of all 68 chains
-     - 39 min
-     - R22
+     - 44 min, beside the other checks
+     - RL1
    * - ``make handoff`` and ``make handoff-check``
      - not yet run
      -
