@@ -17,8 +17,8 @@ tables below, so that a later release replaces them in one place. The runs and
 their records are listed in the project's run table. The current
 figures come from the release run RL1, which rebuilt both levels from a clean
 checkout of commit ``87f85e7``, and from the project's own checks on its
-layouts. A figure that names CL5 or CL6 comes from the builds that led to that
-commit. CL5's slice is the same layout as RL1's. CL6's top is not, because the
+layouts. A figure that names CL5, CL6 or CL7 comes from the builds of that
+commit before RL1 (CL5 and CL6) or from a run on them (CL7). CL5's slice is the same layout as RL1's. CL6's top is not, because the
 top's timing repair does not repeat exactly from run to run, so CL6's top has
 other repair buffers and slightly other timing. Where a figure names an older
 run, none of these gave it.
@@ -187,7 +187,7 @@ positions.
    * - AVSS feed points
      - 472.86, 17.08; 472.86, 33.08; 484.86, 17.08; 484.86, 33.08
    * - Current per core bump, derived
-     - about 2.3 mA (270.9 mW of TS3 at 0.7 V over 172 VDD bumps), an
+     - about 2.3 mA (276.7 mW of CL7 at 0.7 V over 172 VDD bumps), an
        estimate
 
 The specification shares the static drop out between the levels, because their
@@ -234,8 +234,8 @@ budget.
      - TS3
    * - Power on the sustained workload at TT
      -
-     - 270.9 mW, an estimate
-     - TS3
+     - 276.7 mW, an estimate
+     - CL7
 
 Clocks
 ======
@@ -545,7 +545,7 @@ Estimates
   estimate scaled, and the constraints derate the PLL's arcs by 10%. The PLL is
   an empty cell in the GDS. When the analog team's views arrive, put them in
   ``views/``, rebuild the top and run the PLL checks and flat timing again.
-* The power figure of TS3 comes from the sustained workload's activity at TT
+* The power figure of CL7 comes from the sustained workload's activity at TT
   and is an estimate.
 
 Known weaknesses
