@@ -18,10 +18,11 @@ their records are listed in the project's run table. The current
 figures come from the release run RL1, which rebuilt both levels from a clean
 checkout of commit ``87f85e7``, and from the project's own checks on its
 layouts. A figure that names CL5, CL6 or CL7 comes from the builds of that
-commit before RL1 (CL5 and CL6) or from a run on them (CL7). CL5's slice is the same layout as RL1's. CL6's top is not, because the
-top's timing repair does not repeat exactly from run to run, so CL6's top has
-other repair buffers and slightly other timing. Where a figure names an older
-run, none of these gave it.
+commit before RL1 (CL5 and CL6) or from a run on them (CL7). CL5's slice is the
+same layout as RL1's. CL6's top is not, because the top's timing repair does
+not repeat exactly from run to run, so CL6's top has other repair buffers and
+slightly other timing. Where a figure names an older run, none of these gave
+it.
 
 Outline and pins
 ================
