@@ -15,9 +15,14 @@ the Koherun-MPA specification. Neither is repeated here.
 Every figure from a run names that run, and nearly all of them stand in the
 tables below, so that a later release replaces them in one place. The runs and
 their records are listed in the project's run table. The current
-figures come from the signed-off layouts, SO5 for the slice and R22 for the top,
-which its whole sign-off TS3 judged, and from the project's own flat checks on
-R22.
+figures come from the release run RL1, which rebuilt both levels from a clean
+checkout of commit ``87f85e7``, and from the project's own checks on its
+layouts. A figure that names CL5, CL6 or CL7 comes from the builds of that
+commit before RL1 (CL5 and CL6) or from a run on them (CL7). CL5's slice is the
+same layout as RL1's. CL6's top is not, because the top's timing repair does
+not repeat exactly from run to run, so CL6's top has other repair buffers and
+slightly other timing. Where a figure names an older run, none of these gave
+it.
 
 Outline and pins
 ================
@@ -27,7 +32,7 @@ spine. The south row is mirrored about the x axis, so that every slice faces the
 spine, and the PLL sits at the middle of the south edge between ``u_slice5`` and
 ``u_slice6``. Coordinates below are in um from the block's lower left corner.
 
-.. list-table:: Outline and placement, from R22's final DEF
+.. list-table:: Outline and placement, from RL1's final DEF
    :header-rows: 1
    :widths: 30 50 20
 
@@ -58,7 +63,7 @@ spine, and the PLL sits at the middle of the south edge between ``u_slice5`` and
 All 1,439 pins stand on the block's edges. Each group alternates between two
 layers from pin to pin, so that neighbouring pins sit on different tracks.
 
-.. list-table:: Pins, from R22's final DEF
+.. list-table:: Pins, from RL1's final DEF
    :header-rows: 1
    :widths: 40 10 30 20
 
@@ -167,7 +172,7 @@ top's final DEF. Your bump map must place a bump of the right net over each
 group of those points. If it cannot, run the analysis again with your bump
 positions.
 
-.. list-table:: Bump plan, from ``scripts/bump_plan.py`` on R22's final DEF
+.. list-table:: Bump plan, from ``scripts/bump_plan.py`` on RL1's final DEF
    :header-rows: 1
    :widths: 40 60
 
@@ -183,7 +188,7 @@ positions.
    * - AVSS feed points
      - 472.86, 17.08; 472.86, 33.08; 484.86, 17.08; 484.86, 33.08
    * - Current per core bump, derived
-     - about 2.3 mA (270.9 mW of TS3 at 0.7 V over 172 VDD bumps), an
+     - about 2.3 mA (276.7 mW of CL7 at 0.7 V over 172 VDD bumps), an
        estimate
 
 The specification shares the static drop out between the levels, because their
@@ -230,8 +235,8 @@ budget.
      - TS3
    * - Power on the sustained workload at TT
      -
-     - 270.9 mW, an estimate
-     - TS3
+     - 276.7 mW, an estimate
+     - CL7
 
 Clocks
 ======
@@ -285,20 +290,20 @@ budgets below.
      - Run
    * - Insertion from ``u_pll/clk_out`` to every flop and SRAM, both levels
      - 595 ps
-     - 504.8 to 560.2 ps
-     - at most 364.5 ps
-     - R22, flat
+     - 502.6 to 590.0 ps
+     - at most 382.4 ps
+     - RL1, flat
    * - Skew over both levels
      - 100 ps
-     - 55.5 ps
-     - 39.5 ps
-     - R22, flat
+     - 87.4 ps
+     - 61.4 ps
+     - RL1, flat
    * - Mean arrival at the core clock registers of both levels, midway
        between early and late, the reference of the port delays
      -
-     - 495.2 ps
-     - 319.8 ps
-     - R22, flat
+     - 496.8 ps
+     - 320.1 ps
+     - RL1, flat
    * - Port skew of the core clock, sign-off
      - 50 ps
      - 22.0 ps
@@ -306,14 +311,14 @@ budgets below.
      - TS3
    * - Load and transition at ``u_pll/clk_out``
      - 10 fF, 20 ps
-     - 2.91 fF, 10.9 ps
-     -
-     - R22, PLL checks
+     - 3.41 fF, 12.4 ps
+     - 3.86 fF, 8.4 ps
+     - RL1, PLL checks
    * - Worst clock-tree pin of both levels, at TT
      - 60 ps
-     - 54.7 ps
+     - 49.5 ps
      -
-     - R22, flat
+     - RL1, flat
 
 Shift mode
 ----------
@@ -420,51 +425,51 @@ drives 10 fF.
    * - ``in_valid``, ``in_data``, ``in_desc``
      - core
      - 400 ps
-     - +38.8 ps
-     - +20.7 ps
-     - R22, flat
+     - +51.2 ps
+     - -3.3 ps
+     - RL1, flat
    * - ``in_ready``
      - core
      - 400 ps
-     - +240.8 ps
-     - +143.9 ps
-     - R22, flat
+     - +197.1 ps
+     - +143.6 ps
+     - RL1, flat
    * - ``out_valid``, ``out_data``, ``out_desc``
      - core
      - 500 ps
-     - +167.1 ps
-     - +67.5 ps
-     - R22, flat
+     - +117.6 ps
+     - +90.4 ps
+     - RL1, flat
    * - ``out_ready``
      - core
      - 500 ps
-     - +30.2 ps
-     - +31.5 ps
-     - R22, flat
+     - +103.7 ps
+     - +2.7 ps
+     - RL1, flat
    * - ``evt_valid``, ``evt_data``
      - core
      - 450 ps
-     - +171.2 ps
-     - +107.0 ps
-     - R22, flat
+     - +148.5 ps
+     - +92.9 ps
+     - RL1, flat
    * - ``evt_ready``
      - core
      - 450 ps
-     - +81.4 ps
-     - +23.4 ps
-     - R22, flat
+     - +98.5 ps
+     - +16.0 ps
+     - RL1, flat
    * - AHB-Lite inputs
      - fabric
      - 900 ps
-     - +596.7 ps
-     - +20.2 ps
-     - R22, flat
+     - +579.9 ps
+     - +51.3 ps
+     - RL1, flat
    * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
      - fabric
      - 900 ps
-     - +643.2 ps
-     - +101.2 ps
-     - R22, flat
+     - +665.5 ps
+     - +88.9 ps
+     - RL1, flat
 
 The scan ports take 400 ps outside in func mode, and in shift mode every port
 takes 4,000 ps, 40% of the shift period. The partitions' budgets inside the
@@ -484,27 +489,31 @@ each mode from the hand-off folder instead (see Rebuilding the views).
      - Mode
      - Value
      - Run
+   * - Worst setup slack, SS, on the reset request into the slices' clears
+       (see Open items)
+     - func
+     - -70.8 ps
+     - RL1, flat
+   * - Worst hold slack, FF, from ``in_desc[0]`` (see Open items)
+     - func
+     - -3.3 ps
+     - RL1, flat
    * - Worst setup slack, SS
-     - func
-     - +30.2 ps
-     - R22, flat
-   * - Worst hold slack, FF
-     - func
-     - +6.9 ps
-     - R22, flat
-   * - Worst hold slack, FF, with ``fabric_clk`` still asynchronous in the
-       shift constraints
      - shift
-     - +12.4 ps
-     - R22, flat
+     - +3,818.2 ps
+     - RL1, flat
+   * - Worst hold slack, FF, from ``in_desc[0]`` (see Open items)
+     - shift
+     - -3.3 ps
+     - RL1, flat
    * - Worst setup and hold slack of the top alone, sign-off
      - both
-     - +26.6 ps (SS), +10.2 ps (FF)
-     - TS3
+     - +37.6 ps (SS), +3.9 ps (FF)
+     - CL6
    * - Worst setup and hold slack of the slice alone, sign-off
      - both
-     - +53.5 ps (SS), +3.6 ps (FF)
-     - SO5
+     - +28.4 ps (SS), +7.8 ps (FF)
+     - CL5
 
 Connecting the neighbouring engines
 ===================================
@@ -537,20 +546,32 @@ Estimates
   estimate scaled, and the constraints derate the PLL's arcs by 10%. The PLL is
   an empty cell in the GDS. When the analog team's views arrive, put them in
   ``views/``, rebuild the top and run the PLL checks and flat timing again.
-* The power figure of TS3 comes from the sustained workload's activity at TT
+* The power figure of CL7 comes from the sustained workload's activity at TT
   and is an estimate.
 
 Known weaknesses
 ----------------
 
-* Margins are thin in places. Hold at FF, in the slice alone and in flat
-  timing, and the worst clock-tree pin against its 60 ps limit leave a few
-  picoseconds (timing tables above).
-* ``scan_en`` is held constant in both timing modes and its own paths are false
-  in the layout's constraints, so its arrival at the scan multiplexers, the
-  clock gates' test enables and the lockup latches is not timed. Change
-  ``scan_en`` midway between shift clock edges, or with the shift clock
+* Margins are thin in places. In CL6 the top alone held at FF by 3.9 ps, on
+  a scan hop between neighbouring flops of the ingress port
+  (``u_ingress_port.head_beat[495]`` into the scan input of
+  ``head_beat[498]``), which the kit's scan flop checks in both modes. Besides
+  the failing ingress ports, ``out_ready`` holds by 2.7 ps at FF against your
+  shortest path of 0 ps, and clock insertion at SS leaves 5.0 ps of its
+  595 ps (RL1, timing tables above).
+* ``scan_en`` is held constant in both timing modes, so neither the layout nor
+  the sign-off command times it. ``make scan-enable-timing`` measures its
+  arrival at every scan flop, scan multiplexer and clock gate against the
+  10 ns shift clock, at SS only. Its hold and the fast corner are not checked.
+  Change ``scan_en`` midway between shift clock edges, or with the shift clock
   stopped, so that its tree has half a period on either side.
+* The shift-mode constraints cut two checks that the test procedure covers
+  instead: the removal of ``fabric_rst_n`` into the core clock's registers,
+  and the hold from the fabric clock into D of the 36 core-side payload scan
+  flops ``u_reg_block.u_core_dest.issue_payload``, which take their scan input
+  while ``scan_en`` is 1. Both rest on the rule that a reset port changes only
+  while the shift clocks are stopped (interface specification, section Test and
+  scan), and no testbench checks your side of that rule.
 * The scan shift simulation of all 68 chains runs on the routed netlists
   without cell delays.
 * The top's Liberty models have no arcs for the ports of the core clock in
@@ -559,8 +580,9 @@ Known weaknesses
   (``mpa_top_func_<corner>.sdc`` in the hand-off) on the block's netlist and
   parasitics, or with the port budgets above. The models carry the reset
   ports' crossings as ordinary check arcs with the block's clock latency in
-  them, where those constraints bound the crossings by a maximum
-  delay without hold, so time the reset ports from the constraints too (HO2).
+  them, where those constraints bound the crossings by a maximum delay without
+  hold, so the model comparison lists them as not comparable. Time the reset
+  ports from the constraints too (HO2).
 * The DRC check of TS3 judged 615 of the block's 3,072 windows, and did not
   judge the 395,274 markers of rule classes that stock blocks also break. Run
   the chip's full DRC over the block's GDS once the SRAM and PLL layouts are
@@ -572,11 +594,35 @@ Open items
 The open items are those of the README, section What is closed and what is
 open.
 
-* 20-byte FPDUs run at about 10 bytes per cycle per connection, against 16,
-  because a streaming cycle takes the words of one FPDU. It stands in
-  ``signoff/pending``.
-* Both levels exceed the planned cell counts (Design review, R14). TS3 places
-  511,507 cells over both levels against about 216,000.
+* Flat timing fails in functional mode at SS. The path from the PLL
+  controller's ``u_pll_ctrl.applied_bypass`` through the kept lock and reset
+  request gates and the column reset stages to the slices' asynchronous
+  clears takes up to 1,105.6 ps against the 1,000 ps that the constraints
+  allow from ``ref_clk`` to ``core_clk``. It misses by up to 70.8 ps at 568
+  clears in three of the slices (total -11,251.6 ps, RL1, flat). CL6 missed
+  by 50.5 ps at 543 clears in six slices. The top alone, timed with the
+  slice's model, meets the bound.
+* Flat timing fails hold at FF in both modes, by 3.3 ps from ``in_desc[0]``
+  to ``u_ingress_port.skid_beat[512]`` and by 1.4 ps at ``skid_beat[534]``
+  (RL1, flat). The port delays allow your side a shortest path of 0 ps, so
+  give these ports at least 3.3 ps of your own delay, or have the block's hold
+  repaired. CL6 held there by 3.7 ps.
+* The PLL checks fail one of their 18 checks at both corners, in RL1 as in
+  CL6. Besides its two-flop synchroniser, the trace of ``u_pll/lock`` reaches
+  D of the four column reset stages (``g_column_reset[0]`` to ``[3]``,
+  ``u_stage.stage``) and the slices' reset pins (the check names
+  ``u_slice0/rst_n`` among the first five). On R22 the functional mode's
+  constants stopped the trace at a gate of synthesis, and it now passes the
+  kept reset selection gates. Whether a lock edge at those pins can do harm
+  was not analysed.
+* ``make scan-enable-timing`` fails at both levels in RL1. It counts the spare
+  scan flops, whose scan enable is tied, among the scan cells that ``scan_en``
+  must reach (44 in the slice, 410 at the top). Every other endpoint was
+  reached, with a worst margin of 5,498.5 ps in the slice and 4,045.0 ps at
+  the top.
+* Both levels exceed the planned cell counts (Design review, R14). RL1 places
+  543,763 cells over both levels (eight slices of 58,757 and the top's 73,707)
+  against about 216,000.
 
 Rebuilding the views
 ====================
@@ -625,9 +671,9 @@ signoff/mpa_top_bumps.toml`` after any change of the top's outline or grid, and
 ``python3 views/gen_core_pll_views.py`` after any change of the PLL's figures,
 and commit what they write.
 
-The times below were taken from the run records and the flow's logs. The
-layout steps ran with up to eight threads, the flat checks with four, and
-several runs shared the machine.
+The times below were taken from RL1's log and the times of its files, from
+the run records and from the flow's logs. The layout steps ran with up to
+eight threads, and several runs shared the machine.
 
 .. list-table:: Build times
    :header-rows: 1
@@ -636,24 +682,24 @@ several runs shared the machine.
    * - Step
      - Time
      - Run
+   * - Synthesis of the slice, and of the top on the slice's views
+     - about 30 s and 20 s
+     - RL1
    * - Slice floorplan and placement
      - about 30 s
-     - SO5's layout
+     - RL1
    * - Slice clock tree, routing, GDS and views
      - about 1.5 min
-     - SO5's layout, rebuilt at commit ``91b99be``
+     - RL1
    * - Top floorplan and placement
-     - about 50 s
-     - R20
+     - about 1 min
+     - RL1
    * - Top clock tree, routing, setup ECO and final files
-     - about 2.5 min
-     - R22
-   * - Whole top flow, from synthesis or from the clock tree
-     - 2 to 4 min on five cores
-     - R16 to R19
-   * - Synthesis of either level
-     - not recorded
-     -
+     - about 3.5 min
+     - RL1
+   * - Whole top flow, from synthesis
+     - about 5 min
+     - RL1
    * - Sign-off command, slice, whole
      - 34 min (``-j 5``)
      - SO5
@@ -661,14 +707,14 @@ several runs shared the machine.
      - 79 min (``-j 8``)
      - TS3
    * - Flat timing, clock insertion, SLVT share and clock-tree slew
-     - 5 to 9 min for each mode and corner, eight sessions
-     - R22, flat
+     - 7 to 9 min for each mode and corner, eight threads
+     - RL1, flat
    * - PLL checks
      - about 2 min a corner
-     - R22
+     - RL1
    * - Scan shift of all 68 chains
-     - 39 min
-     - R22
+     - 44 min, beside the other checks
+     - RL1
    * - ``make handoff`` and ``make handoff-check``
      - not yet run
      -
@@ -693,8 +739,9 @@ point, within half a pitch, so a point inside a macro or a keep-out gets no
 group. The cells are fixed (``FIRM``), and they and their tie nets are
 ``dont_touch``, so that repair, the clock tree and resizing neither move, size
 nor remove them. The scan flop alone has no ``dont_touch``, because the tree
-builder stops on a register that has it. In run SP1 the slice holds 44 groups
-(616 cells, 1.1% of its placed cells) and the top 58 groups (812 cells, 1.1%).
+builder stops on a register that has it. In RL1 the slice holds 44 groups
+(616 cells, 1.0% of its 58,757 placed cells) and the top 58 groups (812 cells,
+1.1% of its 73,707).
 
 The cells of group ``N`` are named ``spare_gN_KIND``, with ``KIND`` one of
 ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi22``, ``oai22``, ``inv0``,
