@@ -930,6 +930,28 @@ Runs
      -
      -
      -
+   * - RL1
+     - 16:16 to 17:08
+     - both
+     - release run from a clean clone; slice sign-off killed for lack of memory, 3 of 10 own checks failed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - RL2
+     - from 17:15
+     - slice
+     - the slice's sign-off with the release bars alone, on RL1's layout
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -1073,3 +1095,8 @@ Records
      - Both levels closed on the new RTL: the slice's hold margin, a slew and
        hold repair after the route stage, the top's clock repeaters on long
        gated branches and its inputs' hold.
+   * - `RL1-release-run.rst <RL1-release-run.rst>`_
+     - RL1, RL2
+     - The release run: the attempts before it, the slice's sign-off killed
+       for lack of memory, two own checks corrected and the flat timing
+       misses at the slices' reset clears and one top port.

@@ -1,0 +1,129 @@
+=========================================================
+RL1 and RL2: the release runs, 14:53 to 17:08 UTC and on
+=========================================================
+
+RL1 ran ``make -j2 signoff RELEASE=1`` from a clean clone, with an empty build
+folder, on the sources of commit ``2fea2f7``. It rebuilt both levels, ran the
+sign-off command with the release bars on the slice, and ran the project's own
+checks beside it. It did not reach the end: the sign-off process of the slice
+was killed by the kernel for lack of memory, so the top's sign-off never
+started and 1.0 is not signed off.
+
+Attempts before it
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Start
+     - What stopped it
+     - Fix
+   * - 14:53
+     - With ``make -j2`` the flow's own make ran the slice's GDS merge beside
+       its final stage, which had not written the final DEF yet.
+     - The flow's make runs one job at a time (``35ed6eb``).
+   * - 15:05
+     - The sign-off command refuses ``--release`` with ``--record``: a release
+       compares its figures with the record.
+     - The figures were recorded in ``--only`` runs on the same layouts
+       (CL7), and ``RECORD`` is no longer passed with ``RELEASE``.
+   * - 15:50
+     - Stopped by hand: run alone, the top's power check had counted each
+       slice at its Liberty power, and recorded 22.7 mW for the top.
+     - The top's configuration counts each slice at its own run's power,
+       and the top's power was recorded again at 276.7 mW (``2fea2f7``).
+
+RL1
+===
+
+The flows rebuilt the slice byte for byte as CL5 (DEF and SPEF). The top's
+synthesis netlist equalled CL6's, but its layout did not: the floorplan
+stage's timing repair swapped pins on 45 instances here and on 46 in CL6, and
+the final top holds 343,989 components against 346,350. The top's flow is
+therefore not repeatable run to run at eight threads, and the own checks below
+judged RL1's own top.
+
+The slice's sign-off passed every group that finished (lock, design, bench,
+size, equiv, lvs, electrical, parasitics, corners, slack, crossings and
+coverage) and was then killed while it ran its later groups beside three
+of the own checks and other timer sessions on the machine:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 539 s
+   make: *** [Makefile:58: signoff-slice] Killed
+   Out of memory: Killed process 13540 (python3) ... anon-rss:8163208kB
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Check
+     - Result
+     - Figures or cause
+   * - fourstate
+     - pass
+     -
+   * - scan-shift (slice)
+     - pass
+     - 8 chains
+   * - scan-shift-top
+     - pass
+     - 68 chains of the routed netlists; chain 3 with 3 lockup latches
+   * - check-slice
+     - pass
+     - 47 checks
+   * - clock-insertion-top
+     - pass
+     - 590.0 ps (at most 595), skew 87.4 ps at SS; 382.4 ps, 61.4 ps at FF
+   * - slvt-share-top
+     - pass
+     - top 6.8%, slice 8.7%; worst clock-tree pin 49.5 ps at TT
+   * - test-mode-resets-top
+     - pass
+     - synthesized and final netlists, 13 kept gates found
+   * - scan-enable-timing
+     - fail
+     - The check counted the spare scan flops (44 in a slice, 410 at the
+       top), whose scan enable is tied low, as scan cells that ``scan_en``
+       does not reach. A fault of the check: it now leaves out a scan flop
+       with its clock and scan enable tied low (``a9c5a4a``), and passed on
+       the slice of the same layout, worst margin 5,498.5 ps.
+   * - pll-checks-top
+     - fail
+     - The lock trace ended at the D pins of the four column reset stages
+       and at the slices' ``rst_n``, which the kept reset selection now
+       reaches from the raw request. Each stage register has the same
+       request on its asynchronous clear, which holds it while D changes,
+       and ``rst_n`` clears the slice's registers at once. The trace now
+       passes both (``c859e81``) and gave 18 of 18 on CL6's top.
+   * - flat-timing-top
+     - fail
+     - Setup at SS in func mode misses by 70.8 ps (total -11,251.6 ps) at
+       568 asynchronous clears inside ``u_slice4``, ``u_slice0`` and
+       ``u_slice7``, on the 1,000 ps bound from ``ref_clk`` to ``core_clk``:
+       from ``u_pll_ctrl.applied_bypass`` through the kept lock gate, the
+       core request and a column's reset selection, then down the slice's
+       reset tree. The top alone meets the bound at the slices' pins. Hold
+       at FF misses by 3.3 ps in both modes, from ``in_desc[0]`` to
+       ``u_ingress_port.skid_beat[512]``: the flat port delays count from
+       the mean arrival over both levels' registers, later than the top's
+       own, which the flow's 5 ps of port hold margin did not cover.
+
+The flat misses are faults of the design's margins, not of the check. The
+bound on the controller's flags was written for the core reset's
+asynchronous input. The controller requests the core reset five reference
+cycles before it changes the PLL, so a bound of one reference period is the
+one that the design needs. That change, and more port hold margin at the top,
+need the top's layout and its sign-off again, and are not made here.
+
+RL2
+===
+
+RL2 runs the slice's whole sign-off with the release bars alone, in RL1's
+clone and on RL1's layouts, and the corrected own checks on RL1's top. Its
+results are given in the README as they land.
