@@ -44,9 +44,9 @@ the final top holds 343,989 components against 346,350. The top's flow is
 therefore not repeatable run to run at eight threads, and the own checks below
 judged RL1's own top.
 
-The slice's sign-off passed every group that finished (lock, design, bench,
-size, equiv, lvs, electrical, parasitics, corners, slack, crossings and
-coverage) and was then killed while it ran its later groups beside three
+The slice's sign-off passed every group that finished (lock, placement,
+size, grid, structure, design, equiv, lvs, electrical, parasitics, corners,
+slack, crossings and coverage) and was then killed while it ran its later groups beside three
 of the own checks and other timer sessions on the machine:
 
 .. code-block:: text

@@ -11,37 +11,48 @@ eight copies of one hardened partition `mpa_slice`, 40 SRAMs and the core PLL
 
 ![mpa_top routed: two rows of four slices on the spine, the PLL at south centre](runs/images/top_routed.png)
 
-**Status.** The closure changes are in: 20-byte FPDUs now run at the
-connection rate, the raw reset and lock gates are kept cells, shift mode times
-its clock changes, the scan enable's arrival is checked, both levels carry
-spare cells, and the hand-off views are built by `make handoff`. Both levels
-are rebuilt on the RTL frozen again at `130dbe0`. The groups of the sign-off
-command that decide timing, LVS, structure and power passed on these layouts
-(CL5 to CL7), and their figures are recorded in `runs/signoff.csv`. The whole
-release run of both levels (RL1) is the sign-off of this state; until its
-record lands, neither level is signed off on this RTL. The last whole
-sign-offs, SO5 and TS3, were of the RTL frozen at `8402037`.
+**Release 1.0 is not signed off.** The release run RL1 (`make signoff
+RELEASE=1` from a clean clone of commit `2fea2f7`, RTL frozen again at
+`130dbe0`) rebuilt both levels, but the slice's sign-off was killed for lack
+of memory after every group it finished had passed, so the top's sign-off
+never ran, and three of the project's ten own checks failed. Two of those were
+faults of the checks, corrected since (`a9c5a4a`, `c859e81`). The third is
+real: flat timing across both levels misses setup by 70.8 ps on the bound of
+the PLL controller's flags into the slices' reset clears, and hold at FF by
+3.3 ps at one top input port. The last whole sign-offs that passed, SO5 and
+TS3, were of the RTL frozen at `8402037`. `runs/RL1-release-run.rst` gives
+the run, and RL2 (the slice's release sign-off alone, on RL1's layout) follows
+it there.
 
 ## Targets and results
 
 Each figure names the run that gave it; `runs/` has the run table and a record
 of each run. Timing is at SS (0.63 V, 100 C) with 5% OCV for setup and at FF for
 hold, with extracted parasitics. Timing through the SRAMs rests on their
-typical-only Liberty view and is an estimate.
+typical-only Liberty view and is an estimate. RL1 ran on the sources of
+`2fea2f7`, CL5 to CL7 on those of `305fb86` to `2fea2f7`, whose slice layout
+RL1 rebuilt byte for byte.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold | setup +28.4 ps, hold +7.8 ps | CL5 |
-| Top timing, both modes | the same | setup +37.6 ps (SS), hold +3.9 ps (FF, a scan hop) | CL6 |
+| Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold | setup +28.4 ps, hold +7.8 ps | CL5, CL7 |
+| Top timing alone, both modes | the same | setup +37.6 ps (SS), hold +3.9 ps (FF, a chain hop) | CL6, CL7 (CL6's top) |
+| Flat timing, both levels | no negative slack in either mode | **func setup -70.8 ps (SS), hold -3.3 ps (FF); shift hold -3.3 ps (FF)** | RL1 |
+| Insertion from the PLL pin | at most 595 ps | 590.0 ps (SS), 382.4 ps (FF) | RL1 |
+| Skew across both levels | at most 100 ps | 87.4 ps (SS), 61.4 ps (FF) | RL1 |
+| Clock-tree slew, every tree pin of both levels | 60 ps at TT | 49.5 ps over 187,325 pins | RL1 |
 | Per connection | 16 bytes per cycle | 15.92 (1,416-byte segments), 15.89 with 20-byte FPDUs | bench `single`, CL7; bench `small`, F3 |
 | Sustained ingress | 64 bytes per cycle | 64.0 | bench `workload`, CL7 |
 | In-order first beat | at most 22 cycles | 21 | bench `latency`, CL7 |
 | Marker decision | within two cycles of the hole-list read | edge k+2, asserted in every run | RTL assertion |
-| Clock-tree slew, every tree pin of both levels | 60 ps at TT | 51.1 ps | CL5, flat |
-| SLVT share | at most 35% per level | top 7.5%, slice 8.7% | CL5 |
+| SLVT share | at most 35% per level | top 6.8%, slice 8.7% | RL1 |
+| Scan | 8 chains a partition, 4 at the top | all 68 chains shifted in simulation of the routed netlists; chain 3 with 3 lockup latches | RL1 |
+| Scan enable | arrival plus setup within 60% of the shift period | worst margin 5,498.5 ps in the slice | CL5 |
+| Coverage | 90% of lines and branches | slice 99.4% and 98.9% | F3 |
+| Mutants | 26 of 30 and 14 of 20 | slice 27 and 17 | F3 |
 | Power on the sustained workload | none given | slice 31.8 mW, top with its slices 276.7 mW (TT) | CL7 |
-| Slice cells | 25,000 planned | 46,926 synthesized | CL7 |
-| Top cells of its own | 16,000 planned | 43,999 synthesized | CL7 |
+| Slice cells | 25,000 planned | 46,926 synthesized | CL7 (RL1 synthesized the same netlist) |
+| Top cells of its own | 16,000 planned | 43,999 synthesized (CL7 and RL1), 73,707 in the final netlist (RL1) |
 | Outlines | slice at most 27,312 um², die at most 299,650 um² | 220.86 x 123.66 um (27,312 um²), 951.696 x 314.82 um (299,613 um²) | CL7 |
 
 ## What is closed and what is open
@@ -52,22 +63,35 @@ Closed:
 - Two protocol models, run by `make model` outside CI.
 - The full-size RTL of both levels at `DATAPATH_BYTES` = 16, frozen again at
   `130dbe0`, with the reference model and the self-checking testbench.
-- 20-byte FPDUs at 15.89 bytes per cycle per connection (F1 to F3).
+- 20-byte FPDUs at 15.89 bytes per cycle per connection (F1 to F3), so
+  nothing stands in `signoff/pending`.
 - Kept reset and lock gates, with the test-mode reset proof checking them by
-  name (RK1).
+  name (RK1, and RL1 on the final netlist).
 - Shift mode timed as one shift clock, so every lockup-latch hop is timed
   (SC1); the scan enable's arrival at every scan cell and clock gate (SE1).
 - Spare cells in both levels (SP1); hand-off views of both levels and the PLL
-  with the stand-alone SDC read back and the models compared (HO1, HO2); the
-  top's floorplan and scan check (CT1).
+  with the stand-alone SDC read back and the models compared (HO1, HO2, on
+  the previous layouts); the top's floorplan and scan check (CT1).
 
 Open:
-- The whole release run RL1 of both levels and its record.
+- Release 1.0: no whole sign-off of either level on the new RTL has finished.
+  RL1's slice sign-off was killed for lack of memory, and the top's never ran.
+- Flat timing (RL1): setup -70.8 ps on the 1,000 ps bound from `ref_clk` to
+  `core_clk`, from the PLL controller's bypass flag through the kept reset
+  gates into 568 reset clears inside three slices, and hold -3.3 ps at FF from
+  `in_desc[0]` into `u_ingress_port.skid_beat[512]`. The planned fix is a
+  bound of one reference period, which the controller's five-cycle Hold step
+  gives, and more port hold margin in the top's flow, with the top's layout
+  and sign-off again.
+- `make handoff` has not been run on the new layouts.
 - Both levels exceed the planned cell counts (`doc/design_review.rst`, R14).
 
 Known weaknesses:
 - Hold at FF is thin at the top: +3.9 ps on a chain hop between neighbouring
   flops of the ingress port (CL6).
+- Insertion is 590.0 ps against 595 at SS (RL1).
+- The top's flow is not repeatable run to run: RL1's floorplan repair swapped
+  pins on 45 instances where CL6's swapped 46, from the same netlist.
 - The top's Liberty models carry no arcs for the core-clock ports, whose clock
   starts inside the block, and list the reset crossings as not comparable
   (HO2). An integrator times those from the stand-alone SDC.
