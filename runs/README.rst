@@ -942,9 +942,9 @@ Runs
      -
      -
    * - RL2
-     - from 17:15
+     - 17:15 to 17:46
      - slice
-     - the slice's sign-off with the release bars alone, on RL1's layout
+     - the slice's sign-off with the release bars alone, on RL1's layout: SIGNOFF PASS
      -
      -
      -

@@ -124,6 +124,53 @@ need the top's layout and its sign-off again, and are not made here.
 RL2
 ===
 
-RL2 runs the slice's whole sign-off with the release bars alone, in RL1's
-clone and on RL1's layouts, and the corrected own checks on RL1's top. Its
-results are given in the README as they land.
+RL2 ran the sign-off command with the release bars on each level alone, in
+RL1's clone and on RL1's layouts, after the clone was brought to commit
+``abf3f30``. That commit changes the two corrected own checks and documents;
+every file that the sign-off command reads is as at ``2fea2f7``.
+
+The slice gave SIGNOFF PASS (17:15 to 17:46), every check passing and its
+figures within 2% of the record:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1516 s
+   PASS  gatesim      22 of 22 items passed, 1534 s
+   PASS  ir           2 of 2 items passed, 1544 s
+   PASS  mutants      2 of 2 items passed, 1679 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mpa_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - RL2, ``mpa_slice``
+   * - Setup, hold (both modes)
+     - +28.4 ps at SS, +7.8 ps at FF
+   * - Static drop
+     - VDD 0.20%, VSS 0.23% (at most 0.5%)
+   * - Coverage
+     - lines 99.4%, branches 98.9%
+   * - Mutants
+     - 27 of 30, 17 of 20
+   * - Per connection, lowest run
+     - 15.89 bytes per cycle (bench ``small``), 15.92 in ``single``
+   * - Clock pins
+     - 37.9 ps at TT; port skew 23.9 ps at SS
+   * - Power
+     - 31.76 mW at TT on the sustained workload
+   * - Cells, area
+     - 46,926 synthesized, 58,757 placed, 65.4% of the core
+   * - DRC, LVS
+     - no marker over the deck's 258 rules; LVS clean
+
+The corrected own checks ran on RL1's top in the same clone. The PLL checks
+passed 18 of 18 at SS and FF. The scan enable check passed at both levels:
+159,257 endpoints at the top with a worst margin of 4,045.0 ps and 410 spare
+flops left out, and 16,855 in the slice with 5,498.5 ps and 44 spares left
+out.
+
+The top's sign-off with the release bars started at 17:46.

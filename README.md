@@ -14,15 +14,15 @@ eight copies of one hardened partition `mpa_slice`, 40 SRAMs and the core PLL
 **Release 1.0 is not signed off.** The release run RL1 (`make signoff
 RELEASE=1` from a clean clone of commit `2fea2f7`, RTL frozen again at
 `130dbe0`) rebuilt both levels, but the slice's sign-off was killed for lack
-of memory after every group it finished had passed, so the top's sign-off
-never ran, and three of the project's ten own checks failed. Two of those were
-faults of the checks, corrected since (`a9c5a4a`, `c859e81`). The third is
-real: flat timing across both levels misses setup by 70.8 ps on the bound of
-the PLL controller's flags into the slices' reset clears, and hold at FF by
-3.3 ps at one top input port. The last whole sign-offs that passed, SO5 and
-TS3, were of the RTL frozen at `8402037`. `runs/RL1-release-run.rst` gives
-the run, and RL2 (the slice's release sign-off alone, on RL1's layout) follows
-it there.
+of memory, so the top's never started, and three of the project's ten own
+checks failed. Two of those were faults of the checks, corrected since
+(`a9c5a4a`, `c859e81`) and passed on RL1's layouts in RL2. The third is real:
+flat timing across both levels misses setup by 70.8 ps on the bound of the PLL
+controller's flags into the slices' reset clears, and hold at FF by 3.3 ps at
+one top input port. In RL2 the slice, run alone with the release bars on
+RL1's layout, gives **SIGNOFF PASS**; the top's release sign-off follows it in
+`runs/RL1-release-run.rst`. The last whole sign-off of the top that passed,
+TS3, was of the RTL frozen at `8402037`.
 
 ## Targets and results
 
@@ -35,21 +35,23 @@ RL1 rebuilt byte for byte.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold | setup +28.4 ps, hold +7.8 ps | CL5, CL7 |
+| Slice sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS, 29 checks | RL2 |
+| Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold | setup +28.4 ps, hold +7.8 ps | RL2 |
+| Slice static IR drop | 0.5% | VDD 0.20%, VSS 0.23% | RL2 |
 | Top timing alone, both modes | the same | setup +37.6 ps (SS), hold +3.9 ps (FF, a chain hop) | CL6, CL7 (CL6's top) |
 | Flat timing, both levels | no negative slack in either mode | **func setup -70.8 ps (SS), hold -3.3 ps (FF); shift hold -3.3 ps (FF)** | RL1 |
 | Insertion from the PLL pin | at most 595 ps | 590.0 ps (SS), 382.4 ps (FF) | RL1 |
 | Skew across both levels | at most 100 ps | 87.4 ps (SS), 61.4 ps (FF) | RL1 |
 | Clock-tree slew, every tree pin of both levels | 60 ps at TT | 49.5 ps over 187,325 pins | RL1 |
-| Per connection | 16 bytes per cycle | 15.92 (1,416-byte segments), 15.89 with 20-byte FPDUs | bench `single`, CL7; bench `small`, F3 |
-| Sustained ingress | 64 bytes per cycle | 64.0 | bench `workload`, CL7 |
-| In-order first beat | at most 22 cycles | 21 | bench `latency`, CL7 |
+| Per connection | 16 bytes per cycle | 15.92 (1,416-byte segments), 15.89 with 20-byte FPDUs | benches `single` and `small`, RL2 |
+| Sustained ingress | 64 bytes per cycle | 64.0 | bench `workload`, RL2 |
+| In-order first beat | at most 22 cycles | 21 | bench `latency`, RL2 |
 | Marker decision | within two cycles of the hole-list read | edge k+2, asserted in every run | RTL assertion |
 | SLVT share | at most 35% per level | top 6.8%, slice 8.7% | RL1 |
 | Scan | 8 chains a partition, 4 at the top | all 68 chains shifted in simulation of the routed netlists; chain 3 with 3 lockup latches | RL1 |
-| Scan enable | arrival plus setup within 60% of the shift period | worst margin 5,498.5 ps in the slice | CL5 |
-| Coverage | 90% of lines and branches | slice 99.4% and 98.9% | F3 |
-| Mutants | 26 of 30 and 14 of 20 | slice 27 and 17 | F3 |
+| Scan enable | arrival plus setup within 60% of the shift period | worst margin 4,045.0 ps at the top, 5,498.5 ps in the slice | RL2 (own check on RL1's layouts) |
+| Coverage | 90% of lines and branches | slice 99.4% and 98.9% | RL2 |
+| Mutants | 26 of 30 and 14 of 20 | slice 27 and 17 | RL2 |
 | Power on the sustained workload | none given | slice 31.8 mW, top with its slices 276.7 mW (TT) | CL7 |
 | Slice cells | 25,000 planned | 46,926 synthesized | CL7 (RL1 synthesized the same netlist) |
 | Top cells of its own | 16,000 planned | 43,999 synthesized (CL7 and RL1), 73,707 in the final netlist (RL1) |
@@ -74,8 +76,8 @@ Closed:
   the previous layouts); the top's floorplan and scan check (CT1).
 
 Open:
-- Release 1.0: no whole sign-off of either level on the new RTL has finished.
-  RL1's slice sign-off was killed for lack of memory, and the top's never ran.
+- Release 1.0: the top's whole sign-off on the new RTL has not finished
+  (RL2 runs it), and the release run RL1 did not reach its end.
 - Flat timing (RL1): setup -70.8 ps on the 1,000 ps bound from `ref_clk` to
   `core_clk`, from the PLL controller's bypass flag through the kept reset
   gates into 568 reset clears inside three slices, and hold -3.3 ps at FF from
