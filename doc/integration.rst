@@ -207,12 +207,12 @@ budget.
      - Run
    * - VDD inside a slice
      - 0.5%
-     - 0.26%
-     - SO5
+     - 0.20% (1.39 mV)
+     - RL2
    * - VSS inside a slice
      - 0.5%
-     - 0.22%
-     - SO5
+     - 0.23% (1.64 mV)
+     - RL2
    * - VDD, bumps to the slices' pins
      - 2.0%
      - 0.83% (5.81 mV)
@@ -223,8 +223,8 @@ budget.
      - TS3
    * - Both levels, worst figures added
      - 2.5%
-     - VDD 1.09%, VSS 1.39%
-     - SO5 and TS3
+     - VDD 1.03%, VSS 1.40%
+     - RL2 and TS3
    * - AVDD, bumps to the PLL's pins
      - 2%
      - 0.03% (0.22 mV)
