@@ -945,9 +945,20 @@ Runs
      - 17:15 to 17:46
      - slice
      - the slice's sign-off with the release bars alone, on RL1's layout: SIGNOFF PASS
+     - +28.4
+     - 0
+     - +7.8
+     -
+     - 0
+     - 58,757
+     - 17,282
+   * - RL2
+     - from 17:46
+     - top
+     - the top's sign-off with the release bars, on RL1's layout: hold failed at FF
      -
      -
-     -
+     - -2.2
      -
      -
      -

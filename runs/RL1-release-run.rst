@@ -173,4 +173,22 @@ passed 18 of 18 at SS and FF. The scan enable check passed at both levels:
 flops left out, and 16,855 in the slice with 5,498.5 ps and 44 spares left
 out.
 
-The top's sign-off with the release bars started at 17:46.
+The top's sign-off with the release bars, started at 17:46, failed hold at
+FF on RL1's top, in both modes, on three endpoints fed from input ports:
+
+.. code-block:: text
+
+   FAIL  slack        46 of 48 items passed, 537 s
+     fail hold/func/FF: -0.002186 ns (at least 0), in_desc[0] to
+       u_ingress_port.skid_beat[512]$_DFF_P_/D; 3 of 53236 endpoints miss,
+       by 0.00269 ns in all
+
+It is the path on which RL1's flat timing missed by 3.3 ps. CL6's top, from
+the same netlist and scripts, held there by +6.5 ps alone, but RL1's floorplan
+repair took a different course (see above), and the flow's 5 ps of extra
+input hold did not cover this port on RL1's layout. Every other group that
+had finished by then passed (lock, structure, design, crossings, grid,
+coverage, parasitics, electrical, corners, rtl and gatesim). The fix is a
+hold ECO on the routed top as a scripted stage, or more input hold margin in
+the top's flow, and the top's sign-off again; neither is made here. So 1.0
+is not signed off at the top.

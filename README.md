@@ -20,9 +20,11 @@ checks failed. Two of those were faults of the checks, corrected since
 flat timing across both levels misses setup by 70.8 ps on the bound of the PLL
 controller's flags into the slices' reset clears, and hold at FF by 3.3 ps at
 one top input port. In RL2 the slice, run alone with the release bars on
-RL1's layout, gives **SIGNOFF PASS**; the top's release sign-off follows it in
-`runs/RL1-release-run.rst`. The last whole sign-off of the top that passed,
-TS3, was of the RTL frozen at `8402037`.
+RL1's layout, gives **SIGNOFF PASS**. The top's release sign-off on RL1's
+layout **fails** hold at FF by 2.2 ps on three endpoints fed from the input
+port `in_desc[0]`, the same path that flat timing misses. The last whole
+sign-off of the top that passed, TS3, was of the RTL frozen at `8402037`.
+`runs/RL1-release-run.rst` gives both runs.
 
 ## Targets and results
 
@@ -38,7 +40,8 @@ RL1 rebuilt byte for byte.
 | Slice sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS, 29 checks | RL2 |
 | Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold | setup +28.4 ps, hold +7.8 ps | RL2 |
 | Slice static IR drop | 0.5% | VDD 0.20%, VSS 0.23% | RL2 |
-| Top timing alone, both modes | the same | setup +37.6 ps (SS), hold +3.9 ps (FF, a chain hop) | CL6, CL7 (CL6's top) |
+| Top sign-off | SIGNOFF PASS under the release bars | **fails: hold -2.2 ps at FF on 3 endpoints from `in_desc[0]`** | RL2 |
+| Top timing alone, both modes | the same | setup +37.6 ps (SS), hold +3.9 ps (FF, a chain hop) on CL6's layout | CL6, CL7 |
 | Flat timing, both levels | no negative slack in either mode | **func setup -70.8 ps (SS), hold -3.3 ps (FF); shift hold -3.3 ps (FF)** | RL1 |
 | Insertion from the PLL pin | at most 595 ps | 590.0 ps (SS), 382.4 ps (FF) | RL1 |
 | Skew across both levels | at most 100 ps | 87.4 ps (SS), 61.4 ps (FF) | RL1 |
@@ -76,8 +79,10 @@ Closed:
   the previous layouts); the top's floorplan and scan check (CT1).
 
 Open:
-- Release 1.0: the top's whole sign-off on the new RTL has not finished
-  (RL2 runs it), and the release run RL1 did not reach its end.
+- Release 1.0: the top's release sign-off fails hold at FF by 2.2 ps on three
+  endpoints from `in_desc[0]` (RL2), and the release run RL1 did not reach its
+  end. The fix planned is a scripted hold ECO on the routed top, or more input
+  hold margin in its flow, and the top's sign-off again.
 - Flat timing (RL1): setup -70.8 ps on the 1,000 ps bound from `ref_clk` to
   `core_clk`, from the PLL controller's bypass flag through the kept reset
   gates into 568 reset clears inside three slices, and hold -3.3 ps at FF from
