@@ -13,9 +13,12 @@ sources are those of commit ``2fea2f7``, with the RTL frozen at ``130dbe0``.
 Release 1.0 is not signed off. Its release run RL1 (``make signoff
 RELEASE=1`` from a clean clone, 16:16 to 17:08 UTC on 2026-12-25) rebuilt both
 levels, but the slice's sign-off was killed for lack of memory and the top's
-did not run, and flat timing across both levels misses setup and hold. The
-run, its figures and its failures are in the project's run record of RL1 and
-RL2, and the README gives the figures with their runs.
+did not run, and flat timing across both levels misses setup and hold. Run
+again alone on RL1's layouts (RL2), the slice gives SIGNOFF PASS under the
+release bars, and the top fails hold at FF by 2.2 ps on three endpoints fed
+from the input port ``in_desc[0]``. The runs, their figures and their failures
+are in the project's run record of RL1 and RL2, and the README gives the
+figures with their runs.
 
 What it contains
 ----------------
@@ -57,7 +60,9 @@ files. Under the release bars no item may stay open.
 Open items
 ----------
 
-* No whole sign-off of either level on the new RTL has finished.
+* The top's sign-off under the release bars fails hold at FF by 2.2 ps on
+  three endpoints from ``in_desc[0]`` (RL2). The fix planned is a scripted
+  hold ECO on the routed top, or more input hold margin in its flow.
 * Flat timing: setup -70.8 ps at SS on the bound from the PLL controller's
   flags into 568 reset clears inside three slices, and hold -3.3 ps at FF at
   one top input port (RL1). The bound was written for the core reset's own
