@@ -14,6 +14,6 @@ set_false_path -from [get_ports scan_en]
 
 # The sign-off timer takes the mean clock arrival from another register than
 # the flow does, and the routed parasitics add a few ps more, so the flow's
-# port hold read some 5 ps better than sign-off's. The flow holds the core
-# inputs 5 ps beyond their budget to keep that margin.
-set_input_delay {*}$core_outside -min -5 [get_ports {in_valid in_data[*] in_desc[*] out_ready evt_ready scan_in[*]}]
+# port hold read up to 9 ps better than sign-off's (RL2: -2.2 ps on in_desc[0]
+# with 5 ps here). The flow holds the core inputs 12 ps beyond their budget.
+set_input_delay {*}$core_outside -min -12 [get_ports {in_valid in_data[*] in_desc[*] out_ready evt_ready scan_in[*]}]
