@@ -963,6 +963,17 @@ Runs
      -
      -
      -
+   * - RL3
+     - from 18:09
+     - top
+     - rebuilt with 12 ps of input hold in the flow; release sign-off, every group passed by 19:18, DRC running
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -1107,7 +1118,7 @@ Records
        hold repair after the route stage, the top's clock repeaters on long
        gated branches and its inputs' hold.
    * - `RL1-release-run.rst <RL1-release-run.rst>`_
-     - RL1, RL2
+     - RL1 to RL3
      - The release run: the attempts before it, the slice's sign-off killed
        for lack of memory, two own checks corrected and the flat timing
        misses at the slices' reset clears and one top port.

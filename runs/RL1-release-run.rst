@@ -1,6 +1,6 @@
-=========================================================
-RL1 and RL2: the release runs, 14:53 to 17:08 UTC and on
-=========================================================
+================================================================
+RL1 to RL3: the release runs, 14:53 to 17:08 UTC and after them
+================================================================
 
 RL1 ran ``make -j2 signoff RELEASE=1`` from a clean clone, with an empty build
 folder, on the sources of commit ``2fea2f7``. It rebuilt both levels, ran the
@@ -192,3 +192,19 @@ coverage, parasitics, electrical, corners, rtl and gatesim). The fix is a
 hold ECO on the routed top as a scripted stage, or more input hold margin in
 the top's flow, and the top's sign-off again; neither is made here. So 1.0
 is not signed off at the top.
+
+RL3
+===
+
+The top's flow now holds its core inputs 12 ps beyond their budget instead
+of 5 (``f645054``). RL3 rebuilt the top in RL1's clone at that commit, on
+RL2's slice, and ran the top's sign-off with the release bars from 18:09.
+Every group that had finished by 19:18 passed: lock, rebuilt, size,
+structure, placement, design, crossings, equiv, grid, parasitics,
+electrical, slack, corners, bench, macros, rtl, coverage, power, gatesim,
+lvs, constrained, clocks, exceptions, sdc, routing, ir and mutants. DRC was
+still running then.
+
+The project's flat timing in func mode on RL3's layout held at FF by +2.8 ps,
+so the port's hold miss is gone, and still missed setup at SS by 70.9 ps on
+the bound from the PLL controller's flags into the slices' reset clears.

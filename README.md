@@ -24,7 +24,10 @@ RL1's layout, gives **SIGNOFF PASS**. The top's release sign-off on RL1's
 layout **fails** hold at FF by 2.2 ps on three endpoints fed from the input
 port `in_desc[0]`, the same path that flat timing misses. The last whole
 sign-off of the top that passed, TS3, was of the RTL frozen at `8402037`.
-`runs/RL1-release-run.rst` gives both runs.
+RL3 rebuilt the top with 12 ps of input hold margin in its flow and runs its
+release sign-off again; every group that had finished by 19:18 passed, and
+flat timing's hold then held (+2.8 ps at FF). `runs/RL1-release-run.rst`
+gives the three runs.
 
 ## Targets and results
 
