@@ -964,15 +964,15 @@ Runs
      -
      -
    * - RL3
-     - from 18:09
+     - 18:09 to 19:25
      - top
-     - rebuilt with 12 ps of input hold in the flow; release sign-off, every group passed by 19:18, DRC running
+     - rebuilt with 12 ps of input hold in the flow; release sign-off: SIGNOFF PASS
+     - +36.3
+     - 0
+     - +5.8
      -
-     -
-     -
-     -
-     -
-     -
+     - 0
+     - 74,238
      -
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM

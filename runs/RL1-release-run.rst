@@ -198,13 +198,39 @@ RL3
 
 The top's flow now holds its core inputs 12 ps beyond their budget instead
 of 5 (``f645054``). RL3 rebuilt the top in RL1's clone at that commit, on
-RL2's slice, and ran the top's sign-off with the release bars from 18:09.
-Every group that had finished by 19:18 passed: lock, rebuilt, size,
-structure, placement, design, crossings, equiv, grid, parasitics,
-electrical, slack, corners, bench, macros, rtl, coverage, power, gatesim,
-lvs, constrained, clocks, exceptions, sdc, routing, ir and mutants. DRC was
-still running then.
+RL2's slice, and ran the top's sign-off with the release bars from 18:09 to
+19:25. It gave SIGNOFF PASS, every check passing and its figures within 2% of
+the record:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4217 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mpa_top: 31 passed; not applicable: frozen, antenna, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - RL3, ``mpa_top``
+   * - Setup, hold (both modes)
+     - +36.3 ps at SS, +5.8 ps at FF
+   * - Static drop
+     - VDD 0.85%, VSS 1.19% (at most 2%); AVDD 0.03%, AVSS 0.05%
+   * - Power
+     - 276.7 mW at TT with the eight slices
+   * - Cells, area
+     - 43,999 synthesized, 74,238 placed; die 299,613 um²
+   * - Clocks
+     - port skew 47.7 ps; worst clock pin 25.9 ps at TT
+   * - DRC
+     - no marker
 
 The project's flat timing in func mode on RL3's layout held at FF by +2.8 ps,
 so the port's hold miss is gone, and still missed setup at SS by 70.9 ps on
 the bound from the PLL controller's flags into the slices' reset clears.
+Flat timing in shift mode and the other own checks were not run on RL3's
+top, nor was ``make handoff``.

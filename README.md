@@ -11,23 +11,18 @@ eight copies of one hardened partition `mpa_slice`, 40 SRAMs and the core PLL
 
 ![mpa_top routed: two rows of four slices on the spine, the PLL at south centre](runs/images/top_routed.png)
 
-**Release 1.0 is not signed off.** The release run RL1 (`make signoff
-RELEASE=1` from a clean clone of commit `2fea2f7`, RTL frozen again at
-`130dbe0`) rebuilt both levels, but the slice's sign-off was killed for lack
-of memory, so the top's never started, and three of the project's ten own
-checks failed. Two of those were faults of the checks, corrected since
-(`a9c5a4a`, `c859e81`) and passed on RL1's layouts in RL2. The third is real:
-flat timing across both levels misses setup by 70.8 ps on the bound of the PLL
-controller's flags into the slices' reset clears, and hold at FF by 3.3 ps at
-one top input port. In RL2 the slice, run alone with the release bars on
-RL1's layout, gives **SIGNOFF PASS**. The top's release sign-off on RL1's
-layout **fails** hold at FF by 2.2 ps on three endpoints fed from the input
-port `in_desc[0]`, the same path that flat timing misses. The last whole
-sign-off of the top that passed, TS3, was of the RTL frozen at `8402037`.
-RL3 rebuilt the top with 12 ps of input hold margin in its flow and runs its
-release sign-off again; every group that had finished by 19:18 passed, and
-flat timing's hold then held (+2.8 ps at FF). `runs/RL1-release-run.rst`
-gives the three runs.
+**Release 1.0 is not signed off, though both levels now pass the release
+bars of the sign-off command.** In RL2 the slice gives **SIGNOFF PASS** under
+the release bars, and in RL3 the top, rebuilt with 12 ps of input hold margin
+in its flow (commit `f645054`), gives **SIGNOFF PASS** under the release bars
+with that slice. The release run itself, RL1 (`make signoff RELEASE=1` from a
+clean clone of `2fea2f7`, RTL frozen again at `130dbe0`), did not reach its
+end: the slice's sign-off was killed for lack of memory beside the own checks.
+One own check still fails on the signed-off layouts: flat timing across both
+levels misses setup by 70.9 ps at SS on the 1,000 ps bound of the PLL
+controller's flags into the slices' reset clears (RL3's layout, func mode).
+Two other own checks failed in RL1 on faults of their own, corrected since and
+passed on RL1's layouts. `runs/RL1-release-run.rst` gives the three runs.
 
 ## Targets and results
 
@@ -43,9 +38,10 @@ RL1 rebuilt byte for byte.
 | Slice sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS, 29 checks | RL2 |
 | Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold | setup +28.4 ps, hold +7.8 ps | RL2 |
 | Slice static IR drop | 0.5% | VDD 0.20%, VSS 0.23% | RL2 |
-| Top sign-off | SIGNOFF PASS under the release bars | **fails: hold -2.2 ps at FF on 3 endpoints from `in_desc[0]`** | RL2 |
-| Top timing alone, both modes | the same | setup +37.6 ps (SS), hold +3.9 ps (FF, a chain hop) on CL6's layout | CL6, CL7 |
-| Flat timing, both levels | no negative slack in either mode | **func setup -70.8 ps (SS), hold -3.3 ps (FF); shift hold -3.3 ps (FF)** | RL1 |
+| Top sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS, 31 checks (RL2 on RL1's top had failed hold by 2.2 ps) | RL3 |
+| Top timing alone, both modes | the same | setup +36.3 ps (SS), hold +5.8 ps (FF) | RL3 |
+| Top static IR drop | 2.0%, AVDD 2% | VDD 0.85%, VSS 1.19%; AVDD 0.03% | RL3 |
+| Flat timing, both levels | no negative slack in either mode | **func setup -70.9 ps (SS)**, hold +2.8 ps (FF) | RL3 (func mode only) |
 | Insertion from the PLL pin | at most 595 ps | 590.0 ps (SS), 382.4 ps (FF) | RL1 |
 | Skew across both levels | at most 100 ps | 87.4 ps (SS), 61.4 ps (FF) | RL1 |
 | Clock-tree slew, every tree pin of both levels | 60 ps at TT | 49.5 ps over 187,325 pins | RL1 |
@@ -82,23 +78,22 @@ Closed:
   the previous layouts); the top's floorplan and scan check (CT1).
 
 Open:
-- Release 1.0: the top's release sign-off fails hold at FF by 2.2 ps on three
-  endpoints from `in_desc[0]` (RL2), and the release run RL1 did not reach its
-  end. The fix planned is a scripted hold ECO on the routed top, or more input
-  hold margin in its flow, and the top's sign-off again.
-- Flat timing (RL1): setup -70.8 ps on the 1,000 ps bound from `ref_clk` to
+- Release 1.0: the release run RL1 did not reach its end, and the level
+  sign-offs that pass (RL2, RL3) ran apart from it. A whole `make signoff
+  RELEASE=1` from a clean clone is still to be run, with the own checks beside
+  it at a memory budget that leaves the sign-off room.
+- Flat timing: setup -70.9 ps at SS on the 1,000 ps bound from `ref_clk` to
   `core_clk`, from the PLL controller's bypass flag through the kept reset
-  gates into 568 reset clears inside three slices, and hold -3.3 ps at FF from
-  `in_desc[0]` into `u_ingress_port.skid_beat[512]`. The planned fix is a
-  bound of one reference period, which the controller's five-cycle Hold step
-  gives, and more port hold margin in the top's flow, with the top's layout
-  and sign-off again.
+  gates into the reset clears inside three slices (RL3; -70.8 ps in RL1). The
+  planned fix is a bound of one reference period, which the controller's
+  five-cycle Hold step gives, with the top's sign-off again. RL1's hold miss
+  of 3.3 ps at `in_desc[0]` is gone on RL3's layout (+2.8 ps).
 - `make handoff` has not been run on the new layouts.
 - Both levels exceed the planned cell counts (`doc/design_review.rst`, R14).
 
 Known weaknesses:
-- Hold at FF is thin at the top: +3.9 ps on a chain hop between neighbouring
-  flops of the ingress port (CL6).
+- Hold at FF is thin: +5.8 ps at the top alone (RL3) and +2.8 ps in flat
+  timing (RL3).
 - Insertion is 590.0 ps against 595 at SS (RL1).
 - The top's flow is not repeatable run to run: RL1's floorplan repair swapped
   pins on 45 instances where CL6's swapped 46, from the same netlist.
