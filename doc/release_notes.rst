@@ -12,13 +12,14 @@ sources are those of commit ``2fea2f7``, with the RTL frozen at ``130dbe0``.
 
 Release 1.0 is not signed off. Its release run RL1 (``make signoff
 RELEASE=1`` from a clean clone, 16:16 to 17:08 UTC on 2026-12-25) rebuilt both
-levels, but the slice's sign-off was killed for lack of memory and the top's
-did not run, and flat timing across both levels misses setup and hold. Run
-again alone on RL1's layouts (RL2), the slice gives SIGNOFF PASS under the
-release bars, and the top fails hold at FF by 2.2 ps on three endpoints fed
-from the input port ``in_desc[0]``. The runs, their figures and their failures
-are in the project's run record of RL1 and RL2, and the README gives the
-figures with their runs.
+levels, but the slice's sign-off was killed for lack of memory beside the
+project's own checks, so the run did not reach its end. Run apart on the same
+sources, both levels pass the release bars of the sign-off command: the slice
+on RL1's layout (RL2), and the top on a layout rebuilt with 12 ps of input
+hold margin in its flow, commit ``f645054`` (RL3). The project's flat timing
+across both levels still misses setup by 70.9 ps on one constraint bound. The
+runs, their figures and their failures are in the project's run record of
+RL1 to RL3, and the README gives the figures with their runs.
 
 What it contains
 ----------------
@@ -60,12 +61,10 @@ files. Under the release bars no item may stay open.
 Open items
 ----------
 
-* The top's sign-off under the release bars fails hold at FF by 2.2 ps on
-  three endpoints from ``in_desc[0]`` (RL2). The fix planned is a scripted
-  hold ECO on the routed top, or more input hold margin in its flow.
-* Flat timing: setup -70.8 ps at SS on the bound from the PLL controller's
-  flags into 568 reset clears inside three slices, and hold -3.3 ps at FF at
-  one top input port (RL1). The bound was written for the core reset's own
+* A whole release run from a clean clone that reaches its end, with the own
+  checks run at a memory budget that leaves the sign-off room.
+* Flat timing: setup -70.9 ps at SS on the bound from the PLL controller's
+  flags into the reset clears inside three slices (RL3). The bound was written for the core reset's own
   asynchronous input. The planned fix is a bound of one reference period,
   which the controller's five-cycle Hold step gives, with more port hold
   margin in the top's flow.
@@ -75,7 +74,7 @@ Open items
 Known weaknesses
 ----------------
 
-* Hold at FF is +3.9 ps at the top alone, on a chain hop (CL6).
+* Hold at FF is +5.8 ps at the top alone and +2.8 ps in flat timing (RL3).
 * Clock insertion is 590.0 ps at SS against 595 ps (RL1).
 * The top's flow does not repeat exactly from run to run.
 * The top's Liberty models carry no arcs for the core-clock ports and list the
