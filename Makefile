@@ -18,7 +18,7 @@ help:
 	@echo "make signoff   every level rebuilt, signed off and checked"
 
 # run every unit bench
-units: unit-crc unit-slice unit-top ref-test
+units: unit-crc unit-slice unit-top column-release ref-test
 
 # Run the checks of every landing, up to three steps at a time: the two
 # sign-off runs side by side, and the layout steps beside them. The last
@@ -71,7 +71,7 @@ spare-table:
 # checks that the sign-off command does not make; every one runs, and any
 # failure fails the target
 SIGNOFF_CHECKS := fourstate scan-shift scan-shift-top check-slice flat-timing-top scan-enable-timing clock-insertion-top \
-  pll-checks-top slvt-share-top test-mode-resets-top
+  pll-checks-top slvt-share-top test-mode-resets-top column-release column-release-faults
 
 # the top's 68 chains: its own four and the slices' through their ports
 .PHONY: scan-shift-top

@@ -354,3 +354,28 @@ Implementation
      - LVS, equivalence and the RTL match of both levels, the floorplan
        check's test of the spare flops' tied pins, the generated table in
        the integration notes (run SP1)
+   * - 12
+     - Flat timing of both levels failed setup by 70.9 ps at SS in mode
+       ``func`` (run RL3 layouts): the controller's applied bypass reached
+       the recovery checks of the slices' registers through the lock gate,
+       the core reset request and a column's reset gate in 1,106 ps, against
+       one core period set for every path from ``ref_clk`` to ``core_clk``.
+       The top's sign-off, which reads each slice as its timing model, did
+       not see it.
+     - serious
+     - The bound was wrong for that input, not the layout. A column's gate
+       is the request AND its stage register; the register is cleared by the
+       same request and rises on the third core edge after the request's
+       release at the earliest, so a release that reaches the gate within two
+       core periods passes no edge. The functional constraints bound the
+       request into each column's gate by two core periods: both edges from
+       ``ref_clk`` (the controller lowers the core enable five reference
+       periods before it powers the PLL down) and the release from
+       ``core_rst_n``. Every other path from ``ref_clk`` to ``core_clk``
+       keeps one core period.
+     - ``make column-release``: assertions on the controller, the reset
+       generation and four stages under random settings and resets (a
+       column's reset rises only with a core edge and its stage register; the
+       stage rises no earlier than the third edge; the bypass changes only
+       with the enable low), each seen to fail on a planted fault; flat
+       timing (run CR1)

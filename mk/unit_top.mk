@@ -49,3 +49,49 @@ lint-top:
 	  $(TOP_UNIT_DIR)/mpa_top_lint.vlt $(TOP_RTL) rtl/pll/core_pll.sv $(TOP_LINT_PARTITION) \
 	  $(TOP_CELL_MODELS)
 	@echo "lint-top: clean"
+
+# Column reset release: the assertions behind the top's two-period bound on
+# the core request's release into the columns' reset gates, on random
+# settings and resets. Each fault build must fail; a fault that passes fails
+# the target.
+COLUMN_RELEASE_SOURCES := \
+  rtl/common/mpa_sync_2ff.sv \
+  rtl/common/mpa_reset_sync.sv \
+  rtl/common/mpa_reset_stage.sv \
+  rtl/common/mpa_reset_select.sv \
+  rtl/common/mpa_reset_and.sv \
+  rtl/common/mpa_lock_gate.sv \
+  rtl/top/mpa_pll_ctrl.sv \
+  rtl/top/mpa_reset_gen.sv \
+  rtl/models/core_pll_model.sv \
+  $(TOP_UNIT_DIR)/mpa_column_release_tb.sv
+COLUMN_RELEASE_SEEDS ?= 1 2 3
+COLUMN_RELEASE_FAULTS := FAULT_GATE_OPEN FAULT_STAGE_EARLY FAULT_BYPASS_LIVE
+
+.PHONY: column-release column-release-faults
+column-release: $(COLUMN_RELEASE_SOURCES)
+	@echo "column-release: building the bench"
+	@mkdir -p $(TOP_UNIT_BUILD)/column_release
+	@verilator --binary --timing --assert --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module mpa_column_release_tb --Mdir $(TOP_UNIT_BUILD)/column_release \
+	  $(COLUMN_RELEASE_SOURCES) $(TOP_CELL_MODELS) > $(TOP_UNIT_BUILD)/column_release/build.log 2>&1 \
+	  || { tail -20 $(TOP_UNIT_BUILD)/column_release/build.log; exit 1; }
+	@status=0; for seed in $(COLUMN_RELEASE_SEEDS); do \
+	  log=$(TOP_UNIT_BUILD)/column_release/seed$$seed.log; \
+	  $(TOP_UNIT_BUILD)/column_release/Vmpa_column_release_tb +seed=$$seed > $$log 2>&1; \
+	  grep "^column release: [0-9]\|^COLUMN" $$log; grep -q "^COLUMN RELEASE PASS" $$log || status=1; \
+	done; exit $$status
+
+column-release-faults: $(COLUMN_RELEASE_SOURCES)
+	@status=0; for fault in $(COLUMN_RELEASE_FAULTS); do \
+	  dir=$(TOP_UNIT_BUILD)/column_release_$$fault; \
+	  echo "column-release-faults: $$fault"; \
+	  mkdir -p $$dir; \
+	  verilator --binary --timing --assert --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+	    --timescale 1ns/1ps --top-module mpa_column_release_tb --Mdir $$dir -D$$fault \
+	    $(COLUMN_RELEASE_SOURCES) $(TOP_CELL_MODELS) > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	  $$dir/Vmpa_column_release_tb +seed=1 > $$dir/run.log 2>&1; \
+	  grep -m2 "^FAIL" $$dir/run.log; \
+	  if grep -q "^COLUMN RELEASE FAIL" $$dir/run.log; then echo "column-release-faults: $$fault caught"; \
+	  else echo "column-release-faults: $$fault NOT caught"; status=1; fi; \
+	done; exit $$status

@@ -103,9 +103,10 @@ set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n ref_rst_n}]
 
 # lock: it changes asynchronously (the PLL's view launches it from ref_in
 # only to give it a start), asserts the core reset at once and is
-# synchronised in the reference domain, so one core period bounds it. Its
-# hold into the synchroniser is timed as a reference path from that arc, and
-# its paths into the core reset have no hold check, as below.
+# synchronised in the reference domain, so one core period bounds it (two
+# into the columns' reset gates, below). Its hold into the synchroniser is
+# timed as a reference path from that arc, and its paths into the core reset
+# have no hold check, as below.
 set_max_delay -ignore_clock_latency -through [get_pins u_pll/lock] 1000
 
 # The divider, bypass and power-down are static while the PLL runs: the
@@ -143,7 +144,30 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks fabric_clk]
 
 # reference to core: the controller's clock-enable and bypass flags reach the
 # core reset's asynchronous input, whose release the core's synchroniser times
+# (two core periods into the columns' reset gates, below)
 set_max_delay -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk] 1000
 
 # reference to core: no hold check on the asynchronous reset input
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
+
+# Each column's reset is the kept OR-AND gate of its reset stage: the raw core
+# request AND (the stage register OR test_mode). The stage register is cleared
+# by the same request and loads the core synchroniser's output, which is low
+# for two core edges after the request's release reaches the synchroniser, so
+# the stage register rises on the third edge at the earliest. A release of
+# the request that reaches the gate within two core periods thus finds the
+# stage register low and passes no edge: the columns and their slices are
+# released by the stage registers, on core paths. The request's assertion
+# from the reference domain needs no tighter bound: the controller lowers the
+# core enable five reference periods before it powers the PLL down, and the
+# raw lock's synchroniser first samples a fall up to one reference period
+# later. So two core periods bound both edges from the reference clock into
+# the columns' gates, and the release from the core reset port, whose
+# assertion keeps half of the port's reset length.
+set column_gates [get_pins {g_column_reset[*].u_stage.u_select.u_cell/B}]
+
+# reference to core: the request into a column's gate
+set_max_delay -ignore_clock_latency -from [get_clocks ref_clk] -through $column_gates 2000
+
+# core reset port: release into a column's gate
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -rise_through $column_gates 2000
