@@ -33,16 +33,16 @@ else \
 fi
 endef
 
-.PHONY: ci-all ci-signoff-slice ci-signoff-top ci-synth-slice ci-floorplan-slice ci-place ci-export ci-constraints-func ci-constraints-shift \
+.PHONY: ci-all ci-column-release ci-signoff-slice ci-signoff-top ci-synth-slice ci-floorplan-slice ci-place ci-export ci-constraints-func ci-constraints-shift \
   ci-layout ci-eqcheck ci-eqcheck-top ci-early-slice ci-abstract-slice ci-synth-top ci-early-top ci-detail-place ci-floorplan
 
 # every step of ci-all, for the count at the end
 CI_STEPS := signoff-slice signoff-top synth-slice floorplan-slice global-place-slice export-slice \
   constraints-func constraints-shift layout eqcheck-slice early-slice abstract-slice synth-top eqcheck-top \
-  early-top detail-place-slice floorplan
+  early-top detail-place-slice floorplan column-release
 
 ci-all: ci-signoff-slice ci-signoff-top ci-constraints-func ci-constraints-shift ci-layout ci-eqcheck \
-  ci-floorplan ci-early-slice ci-eqcheck-top ci-early-top
+  ci-floorplan ci-early-slice ci-eqcheck-top ci-early-top ci-column-release
 
 # sign-off of the sources, the bench and the mutants
 ci-signoff-slice:
@@ -50,6 +50,11 @@ ci-signoff-slice:
 
 ci-signoff-top:
 	$(call ci_step,signoff-top,signoff run signoff/mpa_top.toml --only $(CI_SIGNOFF_CHECKS) -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/signoff-top)
+
+# the assertions behind the top's bound on the columns' reset release, and
+# their faults, each of which must fail
+ci-column-release:
+	$(call ci_step,column-release,$(MAKE) --no-print-directory column-release column-release-faults)
 
 # slice synthesis and layout through global placement
 ci-synth-slice:
