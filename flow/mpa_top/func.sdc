@@ -166,8 +166,13 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 # assertion keeps half of the port's reset length.
 set column_gates [get_pins {g_column_reset[*].u_stage.u_select.u_cell/B}]
 
+# the request's sources in the reference domain: the controller's core enable
+# and applied bypass, and the raw lock, which the PLL's view launches from
+# ref_in
+set request_sources [get_pins {u_pll_ctrl.core_enable*/CLK u_pll_ctrl.applied_bypass*/CLK u_pll/ref_in}]
+
 # reference to core: the request into a column's gate
-set_max_delay -ignore_clock_latency -from [get_clocks ref_clk] -through $column_gates 2000
+set_max_delay -ignore_clock_latency -from $request_sources -through $column_gates 2000
 
 # core reset port: release into a column's gate
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] -rise_through $column_gates 2000
