@@ -974,6 +974,17 @@ Runs
      - 0
      - 74,238
      -
+   * - CR1
+     - 20:02 to 21:09
+     - both
+     - the core request bounded by two core periods into the columns' reset gates; flat timing in func mode on RL3's layouts, and the exceptions recorded again
+     - +6.7
+     - 0
+     - +2.8
+     -
+     -
+     -
+     -
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -1122,3 +1133,8 @@ Records
      - The release run: the attempts before it, the slice's sign-off killed
        for lack of memory, two own checks corrected and the flat timing
        misses at the slices' reset clears and one top port.
+   * - `CR1-column-reset-bound.rst <CR1-column-reset-bound.rst>`_
+     - CR1
+     - The core request's bound into the columns' reset gates is two core
+       periods, with a bench that asserts why; flat timing in func mode
+       passes on RL3's layouts.

@@ -22,8 +22,8 @@ mpa_top,bench_ingress_bytes_per_cycle,64
 mpa_top,cell_area_um2,14001.6
 mpa_top,core_area_um2,296882
 mpa_top,die_area_um2,299613
-mpa_top,excepted_endpoints,2857
-mpa_top,exceptions,21
+mpa_top,excepted_endpoints,3319
+mpa_top,exceptions,23
 mpa_top,hold_slack_ns,0.003935
 mpa_top,max_delays_ns,37
 mpa_top,period_ns,10
