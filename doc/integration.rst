@@ -583,6 +583,18 @@ Known weaknesses
   them, where those constraints bound the crossings by a maximum delay without
   hold, so the model comparison lists them as not comparable. Time the reset
   ports from the constraints too (HO2).
+* The slice's timing model gives ``rst_n`` 90 to 98 ps of setup at SS, but
+  inside the slice the reset passes about 290 ps of buffers before the
+  registers' clears, whose recovery is another 35 ps (CR1). The top's own
+  sign-off, which reads the slices as models, therefore under-states the
+  reset paths into the slices; flat timing judges them. Time a changed reset
+  path into a slice flat, with the slice's netlist and parasitics.
+* The functional constraints bound the raw core reset request into each
+  column's reset gate by two core periods, not one: the column's stage
+  register, cleared by the same request, releases the column and its slices
+  on the third core edge at the earliest (Design review, case 12). Keep the
+  four ``g_column_reset`` stages and their kept gates if the top's netlist is
+  edited, since ``make column-release`` asserts the premise on the RTL only.
 * The DRC check of TS3 judged 615 of the block's 3,072 windows, and did not
   judge the 395,274 markers of rule classes that stock blocks also break. Run
   the chip's full DRC over the block's GDS once the SRAM and PLL layouts are
