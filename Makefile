@@ -60,6 +60,13 @@ signoff-slice: views-slice gds-slice
 signoff-top: signoff-slice views-top pll-views
 	signoff run signoff/mpa_top.toml -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/mpa_top
 
+# The README's picture of the routed top, drawn from its final layout and
+# scaled to 1,200 pixels wide in 256 colours with ImageMagick's convert
+.PHONY: readme-image
+readme-image:
+	$(MAKE) --no-print-directory image-top TOP_STAGE=6_final
+	convert $(TOP_WORK)/mpa_top_6_final.png -resize 1200x -colors 256 PNG8:runs/images/top_routed.png
+
 # Spare cell tables at the end of the integration notes, from both final
 # layouts, each group checked against the list that its placement wrote
 .PHONY: spare-table
