@@ -22,13 +22,13 @@ mpa_top,bench_ingress_bytes_per_cycle,64
 mpa_top,cell_area_um2,14001.6
 mpa_top,core_area_um2,296882
 mpa_top,die_area_um2,299613
-mpa_top,excepted_endpoints,3319
+mpa_top,excepted_endpoints,3317
 mpa_top,exceptions,23
-mpa_top,hold_slack_ns,0.003935
+mpa_top,hold_slack_ns,0.010138
 mpa_top,max_delays_ns,37
 mpa_top,period_ns,10
 mpa_top,power_mw,276.722
-mpa_top,setup_slack_ns,0.037631
+mpa_top,setup_slack_ns,0.008169
 mpa_top,synth_cells,43999
 mpa_top,timed_endpoints,109093
 mpa_top,wire_length_um,1.82022e+06
