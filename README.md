@@ -11,92 +11,87 @@ eight copies of one hardened partition `mpa_slice`, 40 SRAMs and the core PLL
 
 ![mpa_top routed: two rows of four slices on the spine, the PLL at south centre](runs/images/top_routed.png)
 
-**Release 1.0 is not signed off, though both levels now pass the release
-bars of the sign-off command.** In RL2 the slice gives **SIGNOFF PASS** under
-the release bars, and in RL3 the top, rebuilt with 12 ps of input hold margin
-in its flow (commit `f645054`), gives **SIGNOFF PASS** under the release bars
-with that slice. The release run itself, RL1 (`make signoff RELEASE=1` from a
-clean clone of `2fea2f7`, RTL frozen again at `130dbe0`), did not reach its
-end: the slice's sign-off was killed for lack of memory beside the own checks.
-One own check still fails on the signed-off layouts: flat timing across both
-levels misses setup by 70.9 ps at SS on the 1,000 ps bound of the PLL
-controller's flags into the slices' reset clears (RL3's layout, func mode).
-Two other own checks failed in RL1 on faults of their own, corrected since and
-passed on RL1's layouts. `runs/RL1-release-run.rst` gives the three runs.
+**Release 1.0 is not signed off yet.** The release run RL4 (`make signoff
+RELEASE=1` from a clean clone of `18dd523`, RTL frozen at `130dbe0`) gave
+**SIGNOFF PASS** for the slice under the release bars, and the top passed
+every check but one item of the record: its exceptions covered 3,317
+endpoints against 3,319 recorded on an earlier layout, whose netlist was
+synthesized before the constraints changed. make stopped there. Every own
+check then passed on RL4's layouts, flat timing included. With the figures
+recorded on RL4's layout, the release run was started again from a clean
+clone of `7b98eb9` (RL5). `runs/RL4-release-run.rst` gives both runs.
 
 ## Targets and results
 
 Each figure names the run that gave it; `runs/` has the run table and a record
 of each run. Timing is at SS (0.63 V, 100 C) with 5% OCV for setup and at FF for
 hold, with extracted parasitics. Timing through the SRAMs rests on their
-typical-only Liberty view and is an estimate. RL1 ran on the sources of
-`2fea2f7`, CL5 to CL7 on those of `305fb86` to `2fea2f7`, whose slice layout
-RL1 rebuilt byte for byte.
+typical-only Liberty view and is an estimate. RL4 ran on the sources of
+`18dd523`; its slice is the layout of CL5, RL1 and RL2, rebuilt byte for byte.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS, 29 checks | RL2 |
-| Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold | setup +28.4 ps, hold +7.8 ps | RL2 |
-| Slice static IR drop | 0.5% | VDD 0.20%, VSS 0.23% | RL2 |
-| Top sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS, 31 checks (RL2 on RL1's top had failed hold by 2.2 ps) | RL3 |
-| Top timing alone, both modes | the same | setup +36.3 ps (SS), hold +5.8 ps (FF) | RL3 |
-| Top static IR drop | 2.0%, AVDD 2% | VDD 0.85%, VSS 1.19%; AVDD 0.03% | RL3 |
-| Flat timing, both levels | no negative slack in either mode | **func setup -70.9 ps (SS)**, hold +2.8 ps (FF) | RL3 (func mode only) |
-| Insertion from the PLL pin | at most 595 ps | 590.0 ps (SS), 382.4 ps (FF) | RL1 |
-| Skew across both levels | at most 100 ps | 87.4 ps (SS), 61.4 ps (FF) | RL1 |
-| Clock-tree slew, every tree pin of both levels | 60 ps at TT | 49.5 ps over 187,325 pins | RL1 |
-| Per connection | 16 bytes per cycle | 15.92 (1,416-byte segments), 15.89 with 20-byte FPDUs | benches `single` and `small`, RL2 |
-| Sustained ingress | 64 bytes per cycle | 64.0 | bench `workload`, RL2 |
-| In-order first beat | at most 22 cycles | 21 | bench `latency`, RL2 |
+| Slice sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS, 29 checks | RL4 |
+| Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold | setup +28.4 ps, hold +7.8 ps | RL4 |
+| Slice static IR drop | 0.5% | VDD 0.20%, VSS 0.23% | RL4 |
+| Top sign-off | SIGNOFF PASS under the release bars | **failed the record only** (30 checks passed); RL3's top gave SIGNOFF PASS | RL4 |
+| Top timing alone, both modes | the same | setup +8.2 ps (SS), hold +10.1 ps (FF) | RL4 |
+| Top static IR drop | 2.0%, AVDD 2% | VDD 0.85%, VSS 1.19%; AVDD 0.03% | RL4 |
+| Flat timing, both levels | no negative slack in either mode | func setup +17.5 ps (SS), hold +8.3 ps (FF); shift hold +8.3 ps (FF) | RL4 |
+| Insertion from the PLL pin | at most 595 ps | 587.7 ps (SS), 379.8 ps (FF) | RL4 |
+| Skew across both levels | at most 100 ps | 83.0 ps (SS), 57.7 ps (FF) | RL4 |
+| Clock-tree slew, every tree pin of both levels | 60 ps at TT | 55.0 ps over 187,463 pins | RL4 |
+| Per connection | 16 bytes per cycle | 15.92 (1,416-byte segments), 15.89 with 20-byte FPDUs | benches `single` and `small`, RL4 |
+| Sustained ingress | 64 bytes per cycle | 64.0 | bench `workload`, RL4 |
+| In-order first beat | at most 22 cycles | 21 | bench `latency`, RL4 |
 | Marker decision | within two cycles of the hole-list read | edge k+2, asserted in every run | RTL assertion |
-| SLVT share | at most 35% per level | top 6.8%, slice 8.7% | RL1 |
-| Scan | 8 chains a partition, 4 at the top | all 68 chains shifted in simulation of the routed netlists; chain 3 with 3 lockup latches | RL1 |
-| Scan enable | arrival plus setup within 60% of the shift period | worst margin 4,045.0 ps at the top, 5,498.5 ps in the slice | RL2 (own check on RL1's layouts) |
-| Coverage | 90% of lines and branches | slice 99.4% and 98.9% | RL2 |
-| Mutants | 26 of 30 and 14 of 20 | slice 27 and 17 | RL2 |
-| Power on the sustained workload | none given | slice 31.8 mW, top with its slices 276.7 mW (TT) | CL7 |
-| Slice cells | 25,000 planned | 46,926 synthesized | CL7 (RL1 synthesized the same netlist) |
-| Top cells of its own | 16,000 planned | 43,999 synthesized (CL7 and RL1), 73,707 in the final netlist (RL1) |
-| Outlines | slice at most 27,312 um², die at most 299,650 um² | 220.86 x 123.66 um (27,312 um²), 951.696 x 314.82 um (299,613 um²) | CL7 |
+| SLVT share | at most 35% per level | top 7.5%, slice 8.7% | RL4 |
+| Scan | 8 chains a partition, 4 at the top | all 68 chains shifted in simulation of the routed netlists | RL4 |
+| Scan enable | arrival plus setup within 60% of the shift period | worst margin 3,427.3 ps at the top, 5,498.5 ps in the slice | RL4 |
+| Coverage | 90% of lines and branches | slice 99.4% and 98.9% | RL4 |
+| Mutants | 26 of 30 and 14 of 20 | slice 27 and 17, top 26 and 17 | RL4 |
+| Power on the sustained workload | none given | slice 31.8 mW, top with its slices 276.9 mW (TT) | RL4 |
+| Slice cells | 25,000 planned | 46,926 synthesized, 58,757 placed | RL4 |
+| Top cells of its own | 16,000 planned | 43,987 synthesized, 78,028 placed | RL4 |
+| Outlines | slice at most 27,312 um², die at most 299,650 um² | 220.86 x 123.66 um (27,312 um²), 951.696 x 314.82 um (299,613 um²) | RL4 |
 
 ## What is closed and what is open
 
 Closed:
 - The specification, interface, review and integration documents (`doc/`),
-  with the closure's findings 7 to 11 in the design review.
+  with the closure's findings 7 to 12 in the design review.
 - Two protocol models, run by `make model` outside CI.
 - The full-size RTL of both levels at `DATAPATH_BYTES` = 16, frozen again at
   `130dbe0`, with the reference model and the self-checking testbench.
 - 20-byte FPDUs at 15.89 bytes per cycle per connection (F1 to F3), so
   nothing stands in `signoff/pending`.
 - Kept reset and lock gates, with the test-mode reset proof checking them by
-  name (RK1, and RL1 on the final netlist).
+  name (RK1, and RL4 on the final netlist).
 - Shift mode timed as one shift clock, so every lockup-latch hop is timed
   (SC1); the scan enable's arrival at every scan cell and clock gate (SE1).
-- Spare cells in both levels (SP1); hand-off views of both levels and the PLL
-  with the stand-alone SDC read back and the models compared (HO1, HO2, on
-  the previous layouts); the top's floorplan and scan check (CT1).
+- Spare cells in both levels (SP1); the top's floorplan and scan check (CT1).
+- Flat timing across both levels in both modes: the core reset request's
+  bound into the columns' reset gates is two core periods, with a bench that
+  asserts why (CR1, Design review case 12); it passes on RL4's layouts.
 
 Open:
-- Release 1.0: the release run RL1 did not reach its end, and the level
-  sign-offs that pass (RL2, RL3) ran apart from it. A whole `make signoff
-  RELEASE=1` from a clean clone is still to be run, with the own checks beside
-  it at a memory budget that leaves the sign-off room.
-- Flat timing: setup -70.9 ps at SS on the 1,000 ps bound from `ref_clk` to
-  `core_clk`, from the PLL controller's bypass flag through the kept reset
-  gates into the reset clears inside three slices (RL3; -70.8 ps in RL1). The
-  planned fix is a bound of one reference period, which the controller's
-  five-cycle Hold step gives, with the top's sign-off again. RL1's hold miss
-  of 3.3 ps at `in_desc[0]` is gone on RL3's layout (+2.8 ps).
-- `make handoff` has not been run on the new layouts.
+- Release 1.0: RL4 stopped on the top's record; RL5, from a clean clone of
+  `7b98eb9`, is the release run that follows it.
+- `make handoff` built the slice's and the PLL's folders from RL4's layouts
+  and refused the top's, whose sign-off had not passed. The stand-alone SDC
+  read-back and the model comparison have not run on the release's layouts.
 - Both levels exceed the planned cell counts (`doc/design_review.rst`, R14).
 
 Known weaknesses:
-- Hold at FF is thin: +5.8 ps at the top alone (RL3) and +2.8 ps in flat
-  timing (RL3).
-- Insertion is 590.0 ps against 595 at SS (RL1).
+- Margins are thin: the top alone has +8.2 ps of setup at SS on an ingress
+  input carrying six hold buffers (RL4; +36.3 ps in RL3), insertion is
+  587.7 ps against 595 at SS, and clock-tree slew 55.0 ps against 60 (RL4).
 - The top's flow is not repeatable run to run: RL1's floorplan repair swapped
-  pins on 45 instances where CL6's swapped 46, from the same netlist.
+  pins on 45 instances where CL6's swapped 46, from the same netlist, and the
+  top's setup margin moved from +36.3 ps (RL3) to +8.2 ps (RL4).
+- The slice's timing model gives `rst_n` 90 to 98 ps of setup, where flat
+  timing sees about 290 ps of buffers inside the slice before the clears
+  (CR1). Reset paths into the slices are judged by flat timing only.
 - The top's Liberty models carry no arcs for the core-clock ports, whose clock
   starts inside the block, and list the reset crossings as not comparable
   (HO2). An integrator times those from the stand-alone SDC.
@@ -119,7 +114,8 @@ It ends with a count of its steps. Other targets:
 | Target | Does |
 |---|---|
 | `make sim` | the testbench's eleven runs in Verilator |
-| `make units` | the unit benches of the CRC, slice, spine and reference model |
+| `make units` | the unit benches of the CRC, slice, spine, column reset release and reference model |
+| `make column-release` | the column reset release bench on three seeds; `make column-release-faults` plants its three faults |
 | `make model` | the two protocol models (needs Debian's `rumur`) |
 | `make fourstate` | the four-state reset simulation of the top |
 | `make scan-shift LEVEL=mpa_slice` | a pattern through every scan chain of the routed slice |
