@@ -985,6 +985,39 @@ Runs
      -
      -
      -
+   * - RL4
+     - 21:10 to 22:56
+     - slice
+     - release run from a clean clone of 18dd523: SIGNOFF PASS
+     - +28.4
+     - 0
+     - +7.8
+     -
+     - 0
+     - 58,757
+     -
+   * - RL4
+     - 21:44 to 22:56
+     - top
+     - release sign-off: every check passed but the record (excepted endpoints 3,317 against 3,319); make stopped
+     - +8.2
+     - 0
+     - +10.1
+     -
+     - 0
+     - 78,028
+     -
+   * - RL4
+     - 22:57 to 00:10
+     - both
+     - figures recorded on RL4's top; all 12 own checks passed on RL4's layouts (flat func setup +17.5, hold +8.3); hand-off refused the top
+     - +17.5
+     - 0
+     - +8.3
+     -
+     -
+     -
+     -
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -1133,6 +1166,11 @@ Records
      - The release run: the attempts before it, the slice's sign-off killed
        for lack of memory, two own checks corrected and the flat timing
        misses at the slices' reset clears and one top port.
+   * - `RL4-release-run.rst <RL4-release-run.rst>`_
+     - RL4, RL5
+     - The release run from a clean clone: the slice signed off, the top
+       stopped on its record, every own check passed on its layouts; the
+       figures recorded again and the release run repeated.
    * - `CR1-column-reset-bound.rst <CR1-column-reset-bound.rst>`_
      - CR1
      - The core request's bound into the columns' reset gates is two core
