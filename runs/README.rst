@@ -1166,13 +1166,13 @@ Records
      - The release run: the attempts before it, the slice's sign-off killed
        for lack of memory, two own checks corrected and the flat timing
        misses at the slices' reset clears and one top port.
-   * - `RL4-release-run.rst <RL4-release-run.rst>`_
-     - RL4, RL5
-     - The release run from a clean clone: the slice signed off, the top
-       stopped on its record, every own check passed on its layouts; the
-       figures recorded again and the release run repeated.
    * - `CR1-column-reset-bound.rst <CR1-column-reset-bound.rst>`_
      - CR1
      - The core request's bound into the columns' reset gates is two core
        periods, with a bench that asserts why; flat timing in func mode
        passes on RL3's layouts.
+   * - `RL4-release-run.rst <RL4-release-run.rst>`_
+     - RL4, RL5
+     - The release run from a clean clone: the slice signed off, the top
+       stopped on its record, every own check passed on its layouts; the
+       figures recorded again and the release run repeated.
