@@ -137,3 +137,27 @@ to, because the top's sign-off run had not passed:
 
    handoff: the sign-off run in /work/rel4/build/signoff/mpa_top did not pass (FAIL)
    make: *** [tools/handoff.mk:161: /work/rel4/build/handoff/mpa_top/mpa_top_ss.spef] Error 1
+
+RL5
+===
+
+RL5 ran ``make signoff RELEASE=1`` (no ``-j``) from a clean clone of commit
+``7b98eb9``, with an empty build folder, from 23:21 on 2026-12-25. Both
+levels' layouts came out byte for byte as RL4's (the final DEF of each level
+and the top's SPEF compared by checksum), so the top's flow repeated exactly
+this time, and the figures of RL4 above are RL5's too.
+
+.. code-block:: text
+
+   signoff run signoff/mpa_slice.toml -j 8 --release  --out build/signoff/mpa_slice
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mpa_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/mpa_top.toml -j 8 --release  --out build/signoff/mpa_top
+   PASS  slack        48 of 48 items passed, 296 s
+   PASS  drc          3 of 3 items passed, 4338 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mpa_top: 31 passed; not applicable: frozen, antenna, faults
+
+The slice's sign-off ended at 23:45 and the top's at 01:01; the top's DRC
+group (4,338 s) set the length of the top's run.
