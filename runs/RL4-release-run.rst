@@ -161,3 +161,28 @@ this time, and the figures of RL4 above are RL5's too.
 
 The slice's sign-off ended at 23:45 and the top's at 01:01; the top's DRC
 group (4,338 s) set the length of the top's run.
+
+The project's own checks then ran on RL5's layouts, three at a time, from
+01:01 to 01:36, and all twelve passed (``signoff-checks: 0 of 12 failed``)
+with the figures of RL4's table above, the layouts being the same:
+
+.. code-block:: text
+
+   Flat timing: func slow setup worst 17.5 ps, total 0.0 ps
+   Flat timing: func fast hold worst 8.3 ps, total 0.0 ps
+   Flat timing: shift slow setup worst 3818.3 ps, total 0.0 ps
+   Flat timing: shift fast hold worst 8.3 ps, total 0.0 ps
+   Clock insertion: 587.7 ps (at most 595), skew 83.0 ps (at most 100)
+   Clock slew: func typical worst 55.0 ps at clkbuf_3_5__f__029645_/A over 187463 pins (limit 60)
+   PASS  scan_en reaches 159257 endpoints of the top within the budget, worst margin 3427.3 ps
+   PLL checks: 18 checks, 0 failed
+   scan shift: mpa_top SCAN SHIFT PASS (exit 0)
+   signoff-checks: 0 of 12 failed
+
+Hold below +5 ps: none. The thinnest hold is the top alone's +10.1 ps at FF
+(a scan hop in ``g_column[0].u_egress_station``) and, flat, +8.3 ps at FF
+from ``u_slice0/u_packer.held_data[449]`` into the scan input of
+``held_data[405]``, a chain hop inside the slice, which the scan flop checks
+in both modes. The top's thinnest setup, +8.2 ps at SS, is the ingress input
+``in_data[127]`` into ``u_ingress_port.head_beat[127]``, where hold repair
+put six hold buffers (330 ps) on the path; flat, the same path has +17.5 ps.
