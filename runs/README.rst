@@ -1018,6 +1018,39 @@ Runs
      -
      -
      -
+   * - RL5
+     - 23:21 to 23:45
+     - slice
+     - release run from a clean clone of 7b98eb9, layouts byte for byte as RL4's: SIGNOFF PASS
+     - +28.4
+     - 0
+     - +7.8
+     -
+     - 0
+     - 58,757
+     -
+   * - RL5
+     - 23:49 to 01:01
+     - top
+     - release sign-off: SIGNOFF PASS, record 19 of 19
+     - +8.2
+     - 0
+     - +10.1
+     -
+     - 0
+     - 78,028
+     -
+   * - RL5
+     - 01:01 to 02:04
+     - both
+     - all 12 own checks passed (flat func setup +17.5, hold +8.3 at FF); make handoff: 12 SDC read-backs within 1 ps, the slice's func SS model failed the comparison on evt_credit setup (-16.8%)
+     - +17.5
+     - 0
+     - +8.3
+     -
+     -
+     -
+     -
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -1173,6 +1206,6 @@ Records
        passes on RL3's layouts.
    * - `RL4-release-run.rst <RL4-release-run.rst>`_
      - RL4, RL5
-     - The release run from a clean clone: the slice signed off, the top
-       stopped on its record, every own check passed on its layouts; the
-       figures recorded again and the release run repeated.
+     - The release runs from a clean clone: RL4 stopped on the top's record;
+       RL5 signed off both levels with every own check passing and stopped
+       in the hand-off on one model arc of the slice.

@@ -186,3 +186,30 @@ from ``u_slice0/u_packer.held_data[449]`` into the scan input of
 in both modes. The top's thinnest setup, +8.2 ps at SS, is the ingress input
 ``in_data[127]`` into ``u_ingress_port.head_beat[127]``, where hold repair
 put six hold buffers (330 ps) on the path; flat, the same path has +17.5 ps.
+
+``make handoff``, the last step of ``make signoff``, ran from 01:36 to 02:04.
+It built the folders of both levels and the PLL (the top's ``MANIFEST``
+lists 26 files), ran flat timing again for the hand-off's reports, and read
+each of the twelve stand-alone SDC files back within 1 ps of the sign-off
+figures. The first Liberty model comparison then failed, and make stopped
+(``make exit 2``, 163 minutes after the start):
+
+.. code-block:: text
+
+   PASS  read-back of /work/rel5/build/handoff/mpa_top/mpa_top_shift_ff.sdc within 1.0 ps of the sign-off run
+     evt_credit                   setup core_clk   timer     83.62 ps  model     69.59 ps  gap  -14.03 ps (-16.78%)  FAIL
+   FAIL  the func ss model of mpa_slice differs from its timing
+   handoff: compare_model_mpa_slice_func_ss FAILED
+
+Every other sampled arc of that model lay within 1.7%. The model gives
+``evt_credit`` a setup of 69.59 ps at the smallest transition, where the
+timer on the routed netlist and its parasitics gives 83.62 ps. The cause was
+not analysed: an sta session of the slice with the comparison's timer
+constraints found no path from ``evt_credit``, so the timer step's figure
+was not traced to its endpoint here. The remaining models (the slice's other
+five, the top's six) were not compared in RL5; HO2 compared the models of
+earlier layouts of both levels within 2%.
+
+Release 1.0 is therefore not signed off, for this item alone: both levels
+give SIGNOFF PASS under the release bars and every own check passes on the
+release's layouts.
