@@ -8,18 +8,19 @@ Release 1.0
 Release 1.0 is ``mpa_top``, the receive MPA out-of-order recovery engine of a
 400GbE RDMA-over-TCP NIC, as a hardened block in ASAP7 at 1.0 GHz, with its
 eight ``mpa_slice`` partitions and the PLL ``core_pll`` as a black box. Its
-sources are those of commit ``2fea2f7``, with the RTL frozen at ``130dbe0``.
+sources are those of commit ``7b98eb9``, with the RTL frozen at ``130dbe0``.
 
-Release 1.0 is not signed off. Its release run RL1 (``make signoff
-RELEASE=1`` from a clean clone, 16:16 to 17:08 UTC on 2026-12-25) rebuilt both
-levels, but the slice's sign-off was killed for lack of memory beside the
-project's own checks, so the run did not reach its end. Run apart on the same
-sources, both levels pass the release bars of the sign-off command: the slice
-on RL1's layout (RL2), and the top on a layout rebuilt with 12 ps of input
-hold margin in its flow, commit ``f645054`` (RL3). The project's flat timing
-across both levels still misses setup by 70.9 ps on one constraint bound. The
-runs, their figures and their failures are in the project's run record of
-RL1 to RL3, and the README gives the figures with their runs.
+Release 1.0 is not signed off, for one item. Its release run RL5 (``make
+signoff RELEASE=1`` from a clean clone of ``7b98eb9`` with an empty build
+folder, from 23:21 UTC on 2026-12-25 to 02:04 on 2026-12-26) rebuilt both
+levels, gave SIGNOFF PASS under the sign-off command's release bars for
+``mpa_slice`` and then for ``mpa_top`` on the slice's views, and passed all
+12 of the project's own checks on the same layouts. Its last step, the
+hand-off, built every view and read every stand-alone SDC back within 1 ps of
+the sign-off figures, then failed its first Liberty model comparison: the
+slice's functional model at SS gives ``evt_credit`` a setup of 69.6 ps where
+the timer on the routed netlist gives 83.6 ps. The project's run record of
+RL4 and RL5 gives every figure and its log excerpts.
 
 What it contains
 ----------------
@@ -29,11 +30,51 @@ What it contains
 * Constraints for the functional and scan shift modes, the floorplans, power
   grids, scan chains (8 in each slice and 4 at the top, 68 at the block's
   pins), clock trees, spare cells and the layout scripts of both levels.
-* The make rules of the hand-off views (``make handoff``), one folder for
-  each level and for the PLL, each with a manifest. They have not been built
-  from the release's layouts.
+* The hand-off (``make handoff``): one folder for each level and for the
+  PLL, each with a manifest, built from RL5's layouts. Its stand-alone SDC
+  files read back within 1 ps; its Liberty models are not all verified (see
+  Open items).
 * The specification, interface specification, design review, integration
   notes and these notes in ``doc/``.
+
+Figures
+-------
+
+All from RL5; the slice's are those of its own sign-off, the top's of its
+sign-off with the slices as their views, and flat figures from the
+project's checks on both levels read together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``mpa_slice``
+     - ``mpa_top``
+   * - Sign-off, release bars
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 31 checks
+   * - Setup at SS, worst over modes
+     - +28.4 ps
+     - +8.2 ps (flat, both levels: +17.5 ps)
+   * - Hold at FF, worst over modes
+     - +7.8 ps
+     - +10.1 ps (flat: +8.3 ps)
+   * - Static IR drop
+     - VDD 0.20%, VSS 0.23%
+     - VDD 0.85%, VSS 1.19%, AVDD 0.03%
+   * - Clock insertion and skew, flat, at SS
+     -
+     - 587.7 ps, 83.0 ps
+   * - Placed cells, outline
+     - 58,757 in 27,312 um²
+     - 78,028 in 299,613 um²
+   * - Power at TT, sustained workload
+     - 31.8 mW
+     - 276.9 mW with the slices
+   * - Per-connection rate, ingress, first beat
+     - 15.92 B/cycle (15.89 with 20-byte FPDUs), 64 B/cycle, 21 cycles
+     -
 
 What changed since the first freeze
 -----------------------------------
@@ -47,11 +88,14 @@ What changed since the first freeze
   hop of chain 3 is timed (case 9), and a check times the scan enable's
   arrival at every scan cell and clock gate (case 10).
 * Both levels hold spare cells for metal-only fixes (case 11).
+* The core reset request's bound into the columns' reset gates is two core
+  periods, which the column stages' structure allows and a bench asserts
+  (case 12); flat timing passes with it.
 
 Limits
 ------
 
-The release run judges both levels against the specification's locked
+The release run judged both levels against the specification's locked
 limits: 1.0 GHz with 30 ps of setup and 10 ps of hold uncertainty and 5% OCV,
 the ports' budgets, a static drop of 0.5% in a slice and 2.0% at the top
 (AVDD 2%), a clock-tree slew of 60 ps, the outlines (a slice at most
@@ -61,22 +105,28 @@ files. Under the release bars no item may stay open.
 Open items
 ----------
 
-* A whole release run from a clean clone that reaches its end, with the own
-  checks run at a memory budget that leaves the sign-off room.
-* Flat timing: setup -70.9 ps at SS on the bound from the PLL controller's
-  flags into the reset clears inside three slices (RL3). The bound was written for the core reset's own
-  asynchronous input. The planned fix is a bound of one reference period,
-  which the controller's five-cycle Hold step gives, with more port hold
-  margin in the top's flow.
-* The hand-off views have not been built from the release's layouts.
-* Both levels exceed the planned cell counts.
+* The slice's functional Liberty model at SS gives ``evt_credit`` 14 ps
+  less setup than the slice's own timing (-16.8% against the 2% allowed),
+  and the hand-off's comparison stopped there, so the slice's other five
+  models and the top's six were not compared on the release's layouts.
+  Until that is closed, time ``evt_credit`` at the top from the slice's
+  stand-alone SDC, netlist and parasitics.
+* Both levels exceed the planned cell counts (Design review, R14).
+* ``runs/signoff.csv`` holds figures recorded before the release run on the
+  same sources (CL7, and RL4 for the top's exceptions and slack), since the
+  sign-off command writes no record in a release run.
 
 Known weaknesses
 ----------------
 
-* Hold at FF is +5.8 ps at the top alone and +2.8 ps in flat timing (RL3).
-* Clock insertion is 590.0 ps at SS against 595 ps (RL1).
-* The top's flow does not repeat exactly from run to run.
+* Margins are thin: the top alone has +8.2 ps of setup at SS on an ingress
+  input that hold repair loaded with six hold buffers, flat hold at FF is
+  +8.3 ps, clock insertion leaves 7.3 ps of its 595 ps and clock-tree slew
+  5 ps of its 60 ps.
+* The top's flow did not repeat exactly between earlier builds (RL1 and
+  CL6); RL4 and RL5 built the same layouts byte for byte.
+* The slice's timing model under-states the reset paths into the slice,
+  which flat timing judges (run CR1).
 * The top's Liberty models carry no arcs for the core-clock ports and list the
   reset crossings as not comparable; an integrator times those from the
   stand-alone SDC.
@@ -84,3 +134,5 @@ Known weaknesses
   scan enable's check is made at the slow corner only.
 * The SRAMs' and the PLL's timing views are estimates, and the scan-shift
   simulation runs without cell delays.
+* Four of the top's 30 mutants and three of its 20 control mutants survive
+  the bench (86.7% and 85%, against 85% and 70%).
