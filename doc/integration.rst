@@ -14,15 +14,16 @@ the Koherun-MPA specification. Neither is repeated here.
 
 Every figure from a run names that run, and nearly all of them stand in the
 tables below, so that a later release replaces them in one place. The runs and
-their records are listed in the project's run table. The current
-figures come from the release run RL1, which rebuilt both levels from a clean
-checkout of commit ``87f85e7``, and from the project's own checks on its
-layouts. A figure that names CL5, CL6 or CL7 comes from the builds of that
-commit before RL1 (CL5 and CL6) or from a run on them (CL7). CL5's slice is the
-same layout as RL1's. CL6's top is not, because the top's timing repair does
-not repeat exactly from run to run, so CL6's top has other repair buffers and
-slightly other timing. Where a figure names an older run, none of these gave
-it.
+their records are listed in the project's run table. The release run is RL5,
+which rebuilt both levels from a clean checkout of commit ``7b98eb9`` and
+signed them off; a figure that names RL5 comes from it, from the project's own
+checks on its layouts or from its hand-off. RL5's slice is the layout of CL5,
+RL1 and RL2, byte for byte. Its top is not RL1's: the top's timing repair
+did not repeat between those builds, and the top's constraints changed after
+RL1 (Design review, case 12), so figures that name RL1, CL6, CL7, TS3 or an
+older run describe an earlier top layout of the same design and were not
+measured again on RL5's. They are kept where RL5 gave no figure of its own,
+as the order of size to expect.
 
 Outline and pins
 ================
@@ -208,35 +209,35 @@ budget.
    * - VDD inside a slice
      - 0.5%
      - 0.20% (1.39 mV)
-     - RL2
+     - RL5
    * - VSS inside a slice
      - 0.5%
      - 0.23% (1.64 mV)
-     - RL2
+     - RL5
    * - VDD, bumps to the slices' pins
      - 2.0%
-     - 0.83% (5.81 mV)
-     - TS3
+     - 0.85% (5.96 mV)
+     - RL5
    * - VSS, bumps to the slices' pins
      - 2.0%
-     - 1.17% (8.16 mV)
-     - TS3
+     - 1.19% (8.36 mV)
+     - RL5
    * - Both levels, worst figures added
      - 2.5%
-     - VDD 1.03%, VSS 1.40%
-     - RL2 and TS3
+     - VDD 1.05%, VSS 1.43%
+     - RL5
    * - AVDD, bumps to the PLL's pins
      - 2%
      - 0.03% (0.22 mV)
-     - TS3
+     - RL5
    * - AVSS
      - 2%
-     - 0.05% (0.33 mV)
-     - TS3
+     - 0.05% (0.34 mV)
+     - RL5
    * - Power on the sustained workload at TT
      -
-     - 276.7 mW, an estimate
-     - CL7
+     - 276.9 mW, an estimate
+     - RL5
 
 Clocks
 ======
@@ -290,14 +291,14 @@ budgets below.
      - Run
    * - Insertion from ``u_pll/clk_out`` to every flop and SRAM, both levels
      - 595 ps
-     - 502.6 to 590.0 ps
-     - at most 382.4 ps
-     - RL1, flat
+     - 504.7 to 587.7 ps
+     - 322.1 to 379.8 ps
+     - RL5, flat
    * - Skew over both levels
      - 100 ps
-     - 87.4 ps
-     - 61.4 ps
-     - RL1, flat
+     - 83.0 ps
+     - 57.7 ps
+     - RL5, flat
    * - Mean arrival at the core clock registers of both levels, midway
        between early and late, the reference of the port delays
      -
@@ -306,19 +307,19 @@ budgets below.
      - RL1, flat
    * - Port skew of the core clock, sign-off
      - 50 ps
-     - 22.0 ps
+     - 39.7 ps
      -
-     - TS3
+     - RL5
    * - Load and transition at ``u_pll/clk_out``
      - 10 fF, 20 ps
-     - 3.41 fF, 12.4 ps
-     - 3.86 fF, 8.4 ps
-     - RL1, PLL checks
+     - 3.47 fF, 12.6 ps
+     - 3.93 fF, 8.5 ps
+     - RL5, PLL checks
    * - Worst clock-tree pin of both levels, at TT
      - 60 ps
-     - 49.5 ps
+     - 55.0 ps
      -
-     - RL1, flat
+     - RL5, flat
 
 Shift mode
 ----------
@@ -546,19 +547,19 @@ Estimates
   estimate scaled, and the constraints derate the PLL's arcs by 10%. The PLL is
   an empty cell in the GDS. When the analog team's views arrive, put them in
   ``views/``, rebuild the top and run the PLL checks and flat timing again.
-* The power figure of CL7 comes from the sustained workload's activity at TT
+* The power figure of RL5 comes from the sustained workload's activity at TT
   and is an estimate.
 
 Known weaknesses
 ----------------
 
-* Margins are thin in places. In CL6 the top alone held at FF by 3.9 ps, on
-  a scan hop between neighbouring flops of the ingress port
-  (``u_ingress_port.head_beat[495]`` into the scan input of
-  ``head_beat[498]``), which the kit's scan flop checks in both modes. Besides
-  the failing ingress ports, ``out_ready`` holds by 2.7 ps at FF against your
-  shortest path of 0 ps, and clock insertion at SS leaves 5.0 ps of its
-  595 ps (RL1, timing tables above).
+* Margins are thin in places (RL5). The top alone has +8.2 ps of setup at
+  SS, from ``in_data[127]`` to ``u_ingress_port.head_beat[127]``, an input
+  that the flow's hold repair loaded with six hold buffers, and +10.1 ps of
+  hold at FF on a scan hop in ``g_column[0].u_egress_station``. Read flat,
+  both levels hold at FF by 8.3 ps in each mode. Clock insertion at SS leaves
+  7.3 ps of its 595 ps, and the clock tree's worst slew at TT is 55.0 ps
+  against 60.
 * ``scan_en`` is held constant in both timing modes, so neither the layout nor
   the sign-off command times it. ``make scan-enable-timing`` measures its
   arrival at every scan flop, scan multiplexer and clock gate against the
@@ -606,35 +607,21 @@ Open items
 The open items are those of the README, section What is closed and what is
 open.
 
-* Flat timing fails in functional mode at SS. The path from the PLL
-  controller's ``u_pll_ctrl.applied_bypass`` through the kept lock and reset
-  request gates and the column reset stages to the slices' asynchronous
-  clears takes up to 1,105.6 ps against the 1,000 ps that the constraints
-  allow from ``ref_clk`` to ``core_clk``. It misses by up to 70.8 ps at 568
-  clears in three of the slices (total -11,251.6 ps, RL1, flat). CL6 missed
-  by 50.5 ps at 543 clears in six slices. The top alone, timed with the
-  slice's model, meets the bound.
-* Flat timing fails hold at FF in both modes, by 3.3 ps from ``in_desc[0]``
-  to ``u_ingress_port.skid_beat[512]`` and by 1.4 ps at ``skid_beat[534]``
-  (RL1, flat). The port delays allow your side a shortest path of 0 ps, so
-  give these ports at least 3.3 ps of your own delay, or have the block's hold
-  repaired. CL6 held there by 3.7 ps.
-* The PLL checks fail one of their 18 checks at both corners, in RL1 as in
-  CL6. Besides its two-flop synchroniser, the trace of ``u_pll/lock`` reaches
-  D of the four column reset stages (``g_column_reset[0]`` to ``[3]``,
-  ``u_stage.stage``) and the slices' reset pins (the check names
-  ``u_slice0/rst_n`` among the first five). On R22 the functional mode's
-  constants stopped the trace at a gate of synthesis, and it now passes the
-  kept reset selection gates. Whether a lock edge at those pins can do harm
-  was not analysed.
-* ``make scan-enable-timing`` fails at both levels in RL1. It counts the spare
-  scan flops, whose scan enable is tied, among the scan cells that ``scan_en``
-  must reach (44 in the slice, 410 at the top). Every other endpoint was
-  reached, with a worst margin of 5,498.5 ps in the slice and 4,045.0 ps at
-  the top.
-* Both levels exceed the planned cell counts (Design review, R14). RL1 places
-  543,763 cells over both levels (eight slices of 58,757 and the top's 73,707)
-  against about 216,000.
+* The slice's functional Liberty model at SS gives ``evt_credit`` a setup
+  of 69.6 ps, where the slice's timing on its routed netlist and parasitics
+  gives 83.6 ps (RL5's hand-off comparison, -16.8% against 2%). The
+  comparison stopped there, so the slice's other models and the top's were
+  not compared on RL5's layouts. Time ``evt_credit`` from the slice's
+  stand-alone SDC, netlist and parasitics, or flat, until this is closed.
+* Both levels exceed the planned cell counts (Design review, R14). RL5
+  places 548,084 cells over both levels (eight slices of 58,757 and the
+  top's 78,028) against about 216,000.
+* The sign-off command writes no record in a release run, so
+  ``runs/signoff.csv`` holds figures recorded before RL5: the slice's in CL7,
+  on the layout that RL5 rebuilt byte for byte; the top's exceptions,
+  endpoints and slack in RL4, on RL5's layout; the top's size, area, wire
+  length, power and bench figures in CL7, on an earlier top layout, within
+  2% of RL5's.
 
 Rebuilding the views
 ====================
@@ -683,9 +670,9 @@ signoff/mpa_top_bumps.toml`` after any change of the top's outline or grid, and
 ``python3 views/gen_core_pll_views.py`` after any change of the PLL's figures,
 and commit what they write.
 
-The times below were taken from RL1's log and the times of its files, from
-the run records and from the flow's logs. The layout steps ran with up to
-eight threads, and several runs shared the machine.
+The times below were taken from RL5's log and the times of its files. The
+layout steps ran with eight threads, and RL5 ran alone on the machine until
+its own checks.
 
 .. list-table:: Build times
    :header-rows: 1
@@ -695,41 +682,32 @@ eight threads, and several runs shared the machine.
      - Time
      - Run
    * - Synthesis of the slice, and of the top on the slice's views
-     - about 30 s and 20 s
-     - RL1
+     - 21 s and 26 s
+     - RL5
    * - Slice floorplan and placement
-     - about 30 s
-     - RL1
+     - 30 s
+     - RL5
    * - Slice clock tree, routing, GDS and views
-     - about 1.5 min
-     - RL1
+     - 65 s
+     - RL5
    * - Top floorplan and placement
      - about 1 min
-     - RL1
-   * - Top clock tree, routing, setup ECO and final files
-     - about 3.5 min
-     - RL1
-   * - Whole top flow, from synthesis
-     - about 5 min
-     - RL1
-   * - Sign-off command, slice, whole
-     - 34 min (``-j 5``)
-     - SO5
-   * - Sign-off command, top, whole
-     - 79 min (``-j 8``)
-     - TS3
-   * - Flat timing, clock insertion, SLVT share and clock-tree slew
-     - 7 to 9 min for each mode and corner, eight threads
-     - RL1, flat
-   * - PLL checks
-     - about 2 min a corner
-     - RL1
-   * - Scan shift of all 68 chains
-     - 44 min, beside the other checks
-     - RL1
-   * - ``make handoff`` and ``make handoff-check``
-     - not yet run
-     -
+     - RL5
+   * - Top clock tree, routing, final files and GDS
+     - about 3 min
+     - RL5
+   * - Sign-off command, slice, whole, release bars
+     - 22 min (``-j 8``)
+     - RL5
+   * - Sign-off command, top, whole, release bars
+     - 72 min (``-j 8``), most of it in DRC
+     - RL5
+   * - The project's own checks, three at a time
+     - 35 min
+     - RL5
+   * - ``make handoff``, with its read-back and model comparison
+     - 28 min, ending on the failed model comparison
+     - RL5
 
 Spare cells
 ===========
