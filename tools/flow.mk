@@ -241,18 +241,43 @@ gds-slice: $(SLICE_RESULTS)/6_final.gds
 # Hand-off views of the routed slice: its LEF, and Liberty at the slow,
 # typical and fast corners, each in a session of its own from the final
 # layout and an SDC without the driving cells, with the budgets as SDC.
+# laypnr's write_timing_model follows no timing arc that starts at an output
+# pin, such as the full adder's CON to SN, which the timers follow; each
+# written model is kept as *_written.lib and gets what it left out by
+# scripts/handoff_model_arcs.tcl (OpenSTA) and scripts/liberty_shift.py.
 SLICE_VIEWS := $(SLICE_WORK)/views
 SLICE_VIEW_CORNERS := slow typical fast
+SLICE_VIEW_LIBS_slow = $(call SLICE_SETTING,SLOW_LIB_FILES)
+SLICE_VIEW_LIBS_typical = $(call SLICE_SETTING,TYPICAL_LIB_FILES)
+SLICE_VIEW_LIBS_fast = $(call SLICE_SETTING,FAST_LIB_FILES)
 
-$(SLICE_VIEWS)/mpa_slice.lef: $(SLICE_RESULTS)/6_final.gds
+# Add what the model writer left out to a written model, from the same
+# netlist, parasitics and constraints. Arguments: level, mode, corner,
+# libraries, netlist, parasitics, the writer's SDC, written model, table of
+# differences, model, log.
+define model_arcs
+	@test -n "$(strip $4)" || { echo "model arcs: no libraries for $1 at $3"; exit 1; }
+	HANDOFF_LEVEL=$1 HANDOFF_MODE=$2 HANDOFF_CORNER=$3 HANDOFF_LIBS="$(strip $4)" HANDOFF_NETLIST=$5 HANDOFF_SPEF=$6 \
+	  HANDOFF_SDC=$7 HANDOFF_ARCS_TABLE=$9 sta -threads 1 -no_splash -exit scripts/handoff_model_arcs.tcl > $(11) 2>&1 \
+	  || { grep -E "^(Error|FAIL)" $(11); echo "model arcs: $(11) FAILED"; exit 1; }
+	@grep -E "^Model arcs: [0-9]+ (ports|figures)" $(11)
+	python3 scripts/liberty_shift.py $8 $9 $(10)
+endef
+
+slice_view_model = $(call model_arcs,mpa_slice,func,$1,$(SLICE_VIEW_LIBS_$1),$(SLICE_RESULTS)/6_final.v,$(SLICE_RESULTS)/6_views.spef,$(SLICE_RESULTS)/6_views.sdc,$(SLICE_VIEWS)/mpa_slice_$1_written.lib,$(SLICE_VIEWS)/model_arcs_$1.txt,$(SLICE_VIEWS)/mpa_slice_$1.lib,$(SLICE_VIEWS)/model_arcs_$1.log)
+
+$(SLICE_VIEWS)/mpa_slice.lef: $(SLICE_RESULTS)/6_final.gds scripts/handoff_model_arcs.tcl scripts/handoff_design.tcl scripts/liberty_shift.py
 	mkdir -p $(SLICE_VIEWS)
 	cp $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_views.odb
 	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_views.spef
 	grep -v '^set_driving_cell' $(SLICE_RESULTS)/6_final.sdc > $(SLICE_RESULTS)/6_views.sdc
 	for corner in $(SLICE_VIEW_CORNERS); do \
 	  $(SLICE_FLOW) ABSTRACT_SOURCE=6_views CORNERS=$$corner do-generate_abstract > $(SLICE_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
-	  cp $(SLICE_RESULTS)/mpa_slice_$$corner.lib $(SLICE_VIEWS)/; \
+	  cp $(SLICE_RESULTS)/mpa_slice_$$corner.lib $(SLICE_VIEWS)/mpa_slice_$${corner}_written.lib; \
 	done
+	$(call slice_view_model,slow)
+	$(call slice_view_model,typical)
+	$(call slice_view_model,fast)
 	cp $(SLICE_RESULTS)/6_views.sdc $(SLICE_VIEWS)/mpa_slice_budgets.sdc
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.v $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/scan_chains.txt $(SLICE_VIEWS)/
 	cp $(SLICE_RESULTS)/mpa_slice.lef $@

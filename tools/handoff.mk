@@ -61,7 +61,21 @@ define handoff_session
 	  HANDOFF_WORK=$(HANDOFF_WORK) $7 \
 	  $3 > $(HANDOFF_WORK)/$6.log 2>&1 \
 	  || { grep -E "^(Error|FAIL|\[ERROR|Read-back)|FAIL$$" $(HANDOFF_WORK)/$6.log | head -20; echo "handoff: $6 FAILED"; exit 1; }
-	@grep -E "^(Hand-off SDC|Hand-off Liberty: wrote|Read-back|Liberty comparison: [0-9]|PASS|FAIL)" $(HANDOFF_WORK)/$6.log || true
+	@grep -E "^(Hand-off SDC|Hand-off Liberty: wrote|Read-back|Liberty comparison: [0-9]|Model arcs: [0-9]+ (ports|figures)|PASS|FAIL)" $(HANDOFF_WORK)/$6.log || true
+endef
+
+# A level's timing model in one mode at one corner: laypnr writes it, then
+# scripts/handoff_model_arcs.tcl times in OpenSTA what the writer leaves out
+# (arcs that start at an output pin, such as the full adder's CON to SN) and
+# scripts/liberty_shift.py adds it to the written tables. The written model
+# and the table of differences stay in the work folder. Arguments: level,
+# mode and corner, model.
+HANDOFF_MODEL_SCRIPTS := scripts/handoff_liberty.tcl $(HANDOFF_MODEL_SETTINGS) scripts/handoff_model_arcs.tcl scripts/liberty_shift.py
+
+define handoff_model
+	$(call handoff_session,$1,$2,$(HANDOFF_WRITER) scripts/handoff_liberty.tcl,$(HANDOFF)/$1/$1_$2.sdc,$(HANDOFF_WORK)/$1_$2_written.lib,liberty_$1_$2,HANDOFF_WRITER_SETTINGS=$(HANDOFF_MODEL_SETTINGS))
+	$(call handoff_session,$1,$2,$(HANDOFF_STA) scripts/handoff_model_arcs.tcl,$(HANDOFF_WORK)/$1_$2_written_model.sdc,none,model_arcs_$1_$2,HANDOFF_ARCS_TABLE=$(HANDOFF_WORK)/model_arcs_$1_$2.txt)
+	python3 scripts/liberty_shift.py $(HANDOFF_WORK)/$1_$2_written.lib $(HANDOFF_WORK)/model_arcs_$1_$2.txt $3
 endef
 
 # A missing sign-off report stops the hand-off; make signoff writes it.
@@ -104,9 +118,8 @@ $(HANDOFF_SLICE)/mpa_slice_%.sdc: flow/mpa_slice/$$(call handoff_mode,$$*).sdc $
 	$(call handoff_session,mpa_slice,$*,$(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl,$<,$@,sdc_mpa_slice_$*,\
 	  HANDOFF_LEFS="$(SLICE_LEFS)" HANDOFF_DEF=$(HANDOFF_SLICE)/mpa_slice.def HANDOFF_GATE_TEST_PINS="$(HANDOFF_GATE_TEST_PINS)")
 
-$(HANDOFF_SLICE)/mpa_slice_%.lib: $(HANDOFF_SLICE)/mpa_slice_%.sdc scripts/handoff_liberty.tcl $(HANDOFF_MODEL_SETTINGS)
-	$(call handoff_session,mpa_slice,$*,$(HANDOFF_WRITER) scripts/handoff_liberty.tcl,$<,$@,liberty_mpa_slice_$*,\
-	  HANDOFF_WRITER_SETTINGS=$(HANDOFF_MODEL_SETTINGS))
+$(HANDOFF_SLICE)/mpa_slice_%.lib: $(HANDOFF_SLICE)/mpa_slice_%.sdc $(HANDOFF_MODEL_SCRIPTS)
+	$(call handoff_model,mpa_slice,$*,$@)
 
 # slice: budgets as SDC, the clock and port lines of the functional mode at the slow corner
 $(HANDOFF_SLICE)/mpa_slice_budgets.sdc: $(HANDOFF_SLICE)/mpa_slice_func_ss.sdc
@@ -170,9 +183,8 @@ $(HANDOFF_TOP)/mpa_top_%.sdc: flow/mpa_top/$$(call handoff_mode,$$*).sdc $(HANDO
 	$(call handoff_session,mpa_top,$*,$(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl,$<,$@,sdc_mpa_top_$*,\
 	  HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" HANDOFF_DEF=$(HANDOFF_TOP)/mpa_top.def HANDOFF_GATE_TEST_PINS="$(HANDOFF_GATE_TEST_PINS)")
 
-$(HANDOFF_TOP)/mpa_top_%.lib: $(HANDOFF_TOP)/mpa_top_%.sdc scripts/handoff_liberty.tcl $(HANDOFF_MODEL_SETTINGS)
-	$(call handoff_session,mpa_top,$*,$(HANDOFF_WRITER) scripts/handoff_liberty.tcl,$<,$@,liberty_mpa_top_$*,\
-	  HANDOFF_WRITER_SETTINGS=$(HANDOFF_MODEL_SETTINGS))
+$(HANDOFF_TOP)/mpa_top_%.lib: $(HANDOFF_TOP)/mpa_top_%.sdc $(HANDOFF_MODEL_SCRIPTS)
+	$(call handoff_model,mpa_top,$*,$@)
 
 # Flat timing of both levels in both modes at the slow and fast corners,
 # rerun when a netlist or parasitics file is newer than its reports, and
