@@ -51,7 +51,9 @@ set arcs {}
 foreach cell [get_lib_cells */*] {
   foreach arc_set [$cell timing_arc_sets] {
     set from [$arc_set from]
-    if {[get_property $from direction] eq "output"} {
+    if {$from eq "NULL" || $from eq ""} continue
+    if {[$from is_bus] || [$from is_bundle]} continue
+    if {[get_property -object_type lib_pin $from direction] eq "output"} {
       lappend arcs [list $cell [get_name $from] [get_name [$arc_set to]]]
     }
   }
