@@ -111,6 +111,17 @@ abstract-slice: $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) $(SLICE_TYPICAL_LIB) $(SLICE
 TOP_SLICE_VIEWS := $(SLICE_WORK)/views
 TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/mpa_slice.lef
 
+# The top's synthesis and layout read the slice's models as the writer gave
+# them (TOP_SLICE_WRITTEN names their suffix), its sign-off and the hand-off
+# the finished ones. The two differ only on evt_credit, whose paths at the top
+# keep over 200 ps of setup and 270 ps of hold at SS, while a top placed and
+# routed on the finished models came out different throughout (setup +12.6 ps,
+# hold +9.0 ps in the sign-off command's slack group), so the implementation
+# keeps the signed-off layout. CI's placed abstract has no written copy and
+# sets the suffix empty.
+TOP_SLICE_WRITTEN ?= _written
+top_slice_lib = $(TOP_SLICE_VIEWS)/mpa_slice_$1$(TOP_SLICE_WRITTEN).lib
+
 # top synthesis on the slice's and the PLL's slow views
 TOP_SOURCES := $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
 TOP_SYNTH := $(FLOW_BUILD)/synth/mpa_top
@@ -118,7 +129,7 @@ TOP_NETLIST := $(TOP_SYNTH)/mpa_top.v
 
 $(TOP_NETLIST): rtl/pkg/mpa_pkg.sv $(TOP_SOURCES) flow/mpa_top/func.sdc tools/synth_mpa_top.tcl $(TOP_SLICE_LEF) views/core_pll_ss.lib
 	mkdir -p $(TOP_SYNTH)
-	FLOW_CORES=$(FLOW_CORES) gatesyn tools/synth_mpa_top.tcl rtl/pkg/mpa_pkg.sv $(TOP_SYNTH) $(TOP_SLICE_VIEWS)/mpa_slice_slow.lib views/core_pll_ss.lib > $(TOP_SYNTH)/synth.log 2>&1 \
+	FLOW_CORES=$(FLOW_CORES) gatesyn tools/synth_mpa_top.tcl rtl/pkg/mpa_pkg.sv $(TOP_SYNTH) $(call top_slice_lib,slow) views/core_pll_ss.lib > $(TOP_SYNTH)/synth.log 2>&1 \
 	  || { tail -20 $(TOP_SYNTH)/synth.log; exit 1; }
 	grep FLOW-040 $(TOP_SYNTH)/synth.log
 
@@ -128,7 +139,7 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/mpa_top/base
 TOP_FLOW = $(MAKE) --no-print-directory -j1 -C $(TOP_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/mpa_top/config.mk WORK_HOME=$(TOP_WORK) \
   PROJECT_DIR=$(CURDIR) TOP_NETLIST=$(TOP_NETLIST) \
-  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_SLOW_LIB=$(TOP_SLICE_VIEWS)/mpa_slice_slow.lib SLICE_FAST_LIB=$(TOP_SLICE_VIEWS)/mpa_slice_fast.lib \
+  SLICE_LEF=$(TOP_SLICE_LEF) SLICE_SLOW_LIB=$(call top_slice_lib,slow) SLICE_FAST_LIB=$(call top_slice_lib,fast) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_CORES)
 TOP_SYNTH_DONE := -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
