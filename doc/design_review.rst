@@ -379,3 +379,25 @@ Implementation
        stage rises no earlier than the third edge; the bypass changes only
        with the enable low), each seen to fail on a planted fault; flat
        timing (run CR1)
+   * - 13
+     - The slice's functional timing model at SS gave the input
+       ``evt_credit`` 69.6 ps of setup where the timer on the routed netlist
+       gave 83.6 ps (-16.8% against the comparison's 2%), in release run
+       RL5. The model writer follows no Liberty arc that starts at an output
+       pin; the cells' full adder and half adder have one from CON to SN,
+       and the port's worst path runs through a full adder's CON into its
+       SN. The top's sign-off read the same writer's views of the slice, so
+       it saw those paths 14 ps short too.
+     - minor
+     - Every timing model is finished after it is written: a timer session
+       on the same netlist, parasitics and constraints times each port that
+       reaches such an arc with the arcs on and with them disabled, and the
+       differences are added to that port's tables. Only ``evt_credit``
+       reaches one, at every corner and mode of the slice (setup +12.8 to
+       +14.2 ps at SS); no port of the top does. The top's synthesis and
+       layout keep reading the written views, since the change is on paths
+       that keep over 200 ps of setup at the top; its sign-off and the
+       hand-off read the finished ones.
+     - ``make handoff``'s model comparison, which fails on the written model
+       and passes on the finished one (run MA1); the top's sign-off in the
+       release run

@@ -6,8 +6,8 @@ The runs below took ``mpa_slice`` from its first synthesis to a routed layout
 that passes the sign-off command's slack, electrical and clock checks, and
 ``mpa_top`` from its first floorplan to a placement that meets timing on the
 slice's placed abstract. They also include the runs of the protocol models, the
-testbench and the mutant checks. Every run was made on 2026-12-25, and the
-times are UTC. The record named in the last table gives the cause, fix and
+testbench and the mutant checks. The runs were made on 2026-12-25 and, from
+RL5's own checks on, 2026-12-26; the times are UTC. The record named in the last table gives the cause, fix and
 figures of each run that decided something.
 
 Reading the table
@@ -1051,6 +1051,17 @@ Runs
      -
      -
      -
+   * - MA1
+     - 02:21 to 03:07
+     - both
+     - the slice's models finished with the adder arcs that the writer left out (evt_credit at SS: setup 69.6 to 83.2 ps against the timer's 83.6); a top placed and routed on them, slack group only
+     - +12.6
+     -
+     - +9.0
+     -
+     -
+     -
+     -
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -1209,3 +1220,9 @@ Records
      - The release runs from a clean clone: RL4 stopped on the top's record;
        RL5 signed off both levels with every own check passing and stopped
        in the hand-off on one model arc of the slice.
+   * - `MA1-model-arcs.rst <MA1-model-arcs.rst>`_
+     - MA1
+     - The model writer leaves out the adders' CON-to-SN arcs; every model
+       is finished with their timing, and the top's sign-off and the
+       hand-off read the finished models while its layout keeps the written
+       ones.
