@@ -6,9 +6,10 @@ The runs below took ``mpa_slice`` from its first synthesis to a routed layout
 that passes the sign-off command's slack, electrical and clock checks, and
 ``mpa_top`` from its first floorplan to a placement that meets timing on the
 slice's placed abstract. They also include the runs of the protocol models, the
-testbench and the mutant checks. The runs were made on 2026-12-25 and, from
-RL5's own checks on, 2026-12-26; the times are UTC. The record named in the last table gives the cause, fix and
-figures of each run that decided something.
+testbench and the mutant checks. The runs were made on 2026-12-25 and
+2026-12-26, RL5 running across midnight; the times are UTC. The record named in
+the last table gives the cause, fix and figures of each run that decided
+something.
 
 Reading the table
 =================
