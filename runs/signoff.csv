@@ -19,7 +19,7 @@ mpa_top,bench_connection_bytes_per_cycle,15.92
 mpa_top,bench_cycles,2208
 mpa_top,bench_first_beat_latency_cycles,21
 mpa_top,bench_ingress_bytes_per_cycle,64
-mpa_top,cell_area_um2,14001.6
+mpa_top,cell_area_um2,14089.4
 mpa_top,core_area_um2,296882
 mpa_top,die_area_um2,299613
 mpa_top,excepted_endpoints,3317
@@ -27,8 +27,8 @@ mpa_top,exceptions,23
 mpa_top,hold_slack_ns,0.010138
 mpa_top,max_delays_ns,37
 mpa_top,period_ns,10
-mpa_top,power_mw,276.722
+mpa_top,power_mw,276.919
 mpa_top,setup_slack_ns,0.008169
-mpa_top,synth_cells,43999
+mpa_top,synth_cells,43987
 mpa_top,timed_endpoints,109093
-mpa_top,wire_length_um,1.82022e+06
+mpa_top,wire_length_um,1.81541e+06
