@@ -1063,6 +1063,50 @@ Runs
      -
      -
      -
+   * - RL6
+     - 03:08 to 03:37
+     - slice
+     - release run from a clean clone of b5fb774, layouts byte for byte as RL5's: SIGNOFF PASS
+     - +28.4
+     - 0
+     - +7.8
+     -
+     - 0
+     - 58,757
+     -
+   * - RL6
+     - 03:37 to 04:50
+     - top
+     - release sign-off on the finished slice views: SIGNOFF PASS, record 19 of 19
+     - +8.2
+     - 0
+     - +10.1
+     -
+     - 0
+     - 78,028
+     -
+   * - RL6
+     - 04:50 to 06:05
+     - both
+     - all 12 own checks passed (flat func setup +17.5, hold +8.3 at FF); make handoff: 12 SDC read-backs within 1 ps, 4 model comparisons passed (203 arcs); make exit 0: Release 1.0 signed off
+     - +17.5
+     - 0
+     - +8.3
+     -
+     -
+     -
+     -
+   * - RC1
+     - 05:00 to 05:13
+     - top
+     - the sign-off command's size, routing, power and placement groups with --record, on a top whose DEF, netlist and SPEF equal RL5's and RL6's: synth cells, wire length, power and cell area written to runs/signoff.csv
+     -
+     -
+     -
+     -
+     -
+     - 78,028
+     - 299,613
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -1217,10 +1261,13 @@ Records
        periods, with a bench that asserts why; flat timing in func mode
        passes on RL3's layouts.
    * - `RL4-release-run.rst <RL4-release-run.rst>`_
-     - RL4, RL5
+     - RL4 to RL6, RC1
      - The release runs from a clean clone: RL4 stopped on the top's record;
        RL5 signed off both levels with every own check passing and stopped
-       in the hand-off on one model arc of the slice.
+       in the hand-off on one model arc of the slice; RL6 signed off Release
+       1.0 at ``b5fb774`` with every own check and the hand-off's checks
+       passing. RC1 recorded the top's remaining figures on the release's
+       layout.
    * - `MA1-model-arcs.rst <MA1-model-arcs.rst>`_
      - MA1
      - The model writer leaves out the adders' CON-to-SN arcs; every model

@@ -1,5 +1,5 @@
 ====================================================
-RL4 and RL5: release runs, 21:10 UTC and after
+RL4 to RL6: release runs, 21:10 UTC and after
 ====================================================
 
 RL4
@@ -204,12 +204,114 @@ figures. The first Liberty model comparison then failed, and make stopped
 Every other sampled arc of that model lay within 1.7%. The model gives
 ``evt_credit`` a setup of 69.59 ps at the smallest transition, where the
 timer on the routed netlist and its parasitics gives 83.62 ps. The cause was
-not analysed: an sta session of the slice with the comparison's timer
+not analysed in RL5: an sta session of the slice with the comparison's timer
 constraints found no path from ``evt_credit``, so the timer step's figure
-was not traced to its endpoint here. The remaining models (the slice's other
-five, the top's six) were not compared in RL5; HO2 compared the models of
-earlier layouts of both levels within 2%.
+was not traced to its endpoint here (MA1 later traced it through a full
+adder's CON-to-SN arc, which the model writer leaves out). The comparison
+covers each level's SS models, one a mode, so three comparisons were left:
+the slice's shift model and the top's two. They were not run in RL5; MA1
+ran them on RL5's hand-off files, and they passed.
 
 Release 1.0 is therefore not signed off, for this item alone: both levels
 give SIGNOFF PASS under the release bars and every own check passes on the
 release's layouts.
+
+RL6
+===
+
+RL6 ran ``make signoff RELEASE=1`` (no ``-j``) from a clean clone of commit
+``b5fb774``, with an empty build folder, from 03:08 to 06:05 on 2026-12-26.
+Its sources differ from RL5's in the timing models alone: each written model
+is finished with the adders' CON-to-SN arcs that the writer leaves out, and
+the top's synthesis and layout read the slice's models as written (run MA1).
+CI ran beside it from 03:08 to 03:21, and the record runs RC1 from 05:00 to
+05:13.
+
+Both levels' layouts came out byte for byte as RL5's (the final DEF and
+netlist of each level, the top's synthesized netlist and the flow's SPEF,
+compared by checksum), and every figure of both sign-off reports equals
+RL5's but the simulator's run time:
+
+.. code-block:: text
+
+   signoff run signoff/mpa_slice.toml -j 8 --release  --out build/signoff/mpa_slice
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mpa_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff run signoff/mpa_top.toml -j 8 --release  --out build/signoff/mpa_top
+   PASS  slack        48 of 48 items passed, 297 s
+   PASS  drc          3 of 3 items passed, 4170 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mpa_top: 31 passed; not applicable: frozen, antenna, faults
+
+The slice's sign-off ran from 03:13 to 03:37 and the top's from 03:41 to
+04:50. The top's sign-off read the finished slice views; at the top the
+paths into the slices' ``evt_credit`` keep over 200 ps of setup with them
+(MA1), and its figures equal RL5's.
+
+The project's own checks ran from 04:50 to 05:24, three at a time, and all
+twelve passed, each log equal to RL5's but for paths and times:
+
+.. code-block:: text
+
+   Flat timing: func slow setup worst 17.5 ps, total 0.0 ps
+   Flat timing: func fast hold worst 8.3 ps, total 0.0 ps
+   Flat timing: shift slow setup worst 3818.3 ps, total 0.0 ps
+   Flat timing: shift fast hold worst 8.3 ps, total 0.0 ps
+   Clock insertion: 587.7 ps (at most 595), skew 83.0 ps (at most 100)
+   PASS  scan_en reaches 159257 endpoints of the top within the budget, worst margin 3427.3 ps
+   PLL checks: 18 checks, 0 failed
+   scan shift: mpa_top SCAN SHIFT PASS (exit 0)
+   SLVT share: top     5860 of  78028 cells, 7.5% (at most 35%)
+   signoff-checks: 0 of 12 failed
+
+``make handoff`` ran from 05:24 to 06:05. Each of the twelve models was
+written and then finished; the slice's three functional models moved on
+``evt_credit`` alone, and no other model moved. Every stand-alone SDC read
+back within 1 ps, and all four model comparisons passed, 203 arcs in all:
+
+.. code-block:: text
+
+   Model arcs: 4 figures differ, table /work/rel6/build/handoff/work/model_arcs_mpa_slice_func_ss.txt
+   Model arcs: 0 figures differ, table /work/rel6/build/handoff/work/model_arcs_mpa_slice_shift_ss.txt
+   Model arcs: 0 figures differ, table /work/rel6/build/handoff/work/model_arcs_mpa_top_func_ss.txt
+   PASS  read-back of /work/rel6/build/handoff/mpa_top/mpa_top_shift_ff.sdc within 1.0 ps of the sign-off run
+   Liberty comparison: 62 arcs compared, 0 failed, 0 figures and 0 ports not comparable, 0 ports without a path
+   PASS  the func ss model of mpa_slice within 2% of its timing, with 0 items not comparable
+   Liberty comparison: 56 arcs compared, 0 failed, 0 figures and 0 ports not comparable, 3 ports without a path
+   PASS  the shift ss model of mpa_slice within 2% of its timing, with 0 items not comparable
+   Liberty comparison: 26 arcs compared, 0 failed, 10 figures and 21 ports not comparable, 2 ports without a path
+   PASS  the func ss model of mpa_top within 2% of its timing, with 31 items not comparable
+   Liberty comparison: 59 arcs compared, 0 failed, 1 figures and 0 ports not comparable, 9 ports without a path
+   PASS  the shift ss model of mpa_top within 2% of its timing, with 1 items not comparable
+
+The widest gap above 50 ps was ``evt_credit``'s hold, +0.88 ps (0.87%);
+below 50 ps, where 1 ps is allowed, ``reg_req_valid``'s setup, -0.90 ps.
+The comparison's failure on a bad input stands from RL5 and MA1, where it
+failed on the written model. ``make`` ended with exit 0, 177 minutes after
+the start.
+
+Release 1.0 is signed off at ``b5fb774``: both levels give SIGNOFF PASS
+under the release bars, every own check passes on the release's layouts,
+and the hand-off's read-back and model comparisons pass.
+
+Record on the release's layouts (RC1)
+-------------------------------------
+
+The sign-off command writes no record in a release run. ``runs/signoff.csv``
+held the top's size, area, wire length and power from CL7, on an earlier
+top layout. From 05:00 to 05:13 the size, routing, power and placement
+groups ran with ``--record`` on a build whose top DEF, netlist and SPEF
+equal RL5's and RL6's byte for byte, with the finished slice views, and
+wrote:
+
+.. code-block:: text
+
+   figures: synth_cells=43987 wire_length_um=1.8154e+06 power_mw=276.92
+   figures: die_area_um2=2.9961e+05 core_area_um2=2.9688e+05 cell_area_um2=14089
+
+Every figure of the file now comes from a layout that RL6 rebuilt byte for
+byte: the slice's from CL7, the top's exceptions, endpoints and slack from
+RL4, and the rest of the top's from RC1. RL6 itself compared against the
+file as it stood before RC1 and passed; its figures equal those that RC1
+wrote.
+
