@@ -399,5 +399,5 @@ Implementation
        that keep over 200 ps of setup at the top; its sign-off and the
        hand-off read the finished ones.
      - ``make handoff``'s model comparison, which fails on the written model
-       and passes on the finished one (run MA1); the top's sign-off in the
-       release run
+       and passes on the finished one (runs MA1 and RL6); the top's sign-off
+       on the finished views (RL6)

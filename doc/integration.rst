@@ -14,16 +14,16 @@ the Koherun-MPA specification. Neither is repeated here.
 
 Every figure from a run names that run, and nearly all of them stand in the
 tables below, so that a later release replaces them in one place. The runs and
-their records are listed in the project's run table. The release run is RL5,
-which rebuilt both levels from a clean checkout of commit ``7b98eb9`` and
-signed them off; a figure that names RL5 comes from it, from the project's own
-checks on its layouts or from its hand-off. RL5's slice is the layout of CL5,
-RL1 and RL2, byte for byte. Its top is not RL1's: the top's timing repair
-did not repeat between those builds, and the top's constraints changed after
-RL1 (Design review, case 12), so figures that name RL1, CL6, CL7, TS3 or an
-older run describe an earlier top layout of the same design and were not
-measured again on RL5's. They are kept where RL5 gave no figure of its own,
-as the order of size to expect.
+their records are listed in the project's run table. The release run is RL6,
+which rebuilt both levels from a clean checkout of commit ``b5fb774`` and
+signed them off; a figure that names RL6 comes from it, from the project's own
+checks on its layouts or from its hand-off. RL6's layouts are those of RL4 and
+RL5 byte for byte, and its slice is the layout of CL5, RL1 and RL2. Its top is
+not RL1's: the top's timing repair did not repeat between those builds, and
+the top's constraints changed after RL1 (Design review, case 12), so figures
+that name RL1, CL6, CL7, TS3 or an older run describe an earlier top layout of
+the same design and were not measured again on RL6's. They are kept where RL6
+gave no figure of its own, as the order of size to expect.
 
 Outline and pins
 ================
@@ -209,35 +209,35 @@ budget.
    * - VDD inside a slice
      - 0.5%
      - 0.20% (1.39 mV)
-     - RL5
+     - RL6
    * - VSS inside a slice
      - 0.5%
      - 0.23% (1.64 mV)
-     - RL5
+     - RL6
    * - VDD, bumps to the slices' pins
      - 2.0%
      - 0.85% (5.96 mV)
-     - RL5
+     - RL6
    * - VSS, bumps to the slices' pins
      - 2.0%
      - 1.19% (8.36 mV)
-     - RL5
+     - RL6
    * - Both levels, worst figures added
      - 2.5%
      - VDD 1.05%, VSS 1.43%
-     - RL5
+     - RL6
    * - AVDD, bumps to the PLL's pins
      - 2%
      - 0.03% (0.22 mV)
-     - RL5
+     - RL6
    * - AVSS
      - 2%
      - 0.05% (0.34 mV)
-     - RL5
+     - RL6
    * - Power on the sustained workload at TT
      -
      - 276.9 mW, an estimate
-     - RL5
+     - RL6
 
 Clocks
 ======
@@ -293,12 +293,12 @@ budgets below.
      - 595 ps
      - 504.7 to 587.7 ps
      - 322.1 to 379.8 ps
-     - RL5, flat
+     - RL6, flat
    * - Skew over both levels
      - 100 ps
      - 83.0 ps
      - 57.7 ps
-     - RL5, flat
+     - RL6, flat
    * - Mean arrival at the core clock registers of both levels, midway
        between early and late, the reference of the port delays
      -
@@ -309,17 +309,17 @@ budgets below.
      - 50 ps
      - 39.7 ps
      -
-     - RL5
+     - RL6
    * - Load and transition at ``u_pll/clk_out``
      - 10 fF, 20 ps
      - 3.47 fF, 12.6 ps
      - 3.93 fF, 8.5 ps
-     - RL5, PLL checks
+     - RL6, PLL checks
    * - Worst clock-tree pin of both levels, at TT
      - 60 ps
      - 55.0 ps
      -
-     - RL5, flat
+     - RL6, flat
 
 Shift mode
 ----------
@@ -490,31 +490,30 @@ each mode from the hand-off folder instead (see Rebuilding the views).
      - Mode
      - Value
      - Run
-   * - Worst setup slack, SS, on the reset request into the slices' clears
-       (see Open items)
+   * - Worst setup slack, SS, at ``u_ingress_port.head_beat[127]``
      - func
-     - -70.8 ps
-     - RL1, flat
-   * - Worst hold slack, FF, from ``in_desc[0]`` (see Open items)
+     - +17.5 ps
+     - RL6, flat
+   * - Worst hold slack, FF, on a scan hop in ``u_slice0``'s packer
      - func
-     - -3.3 ps
-     - RL1, flat
-   * - Worst setup slack, SS
+     - +8.3 ps
+     - RL6, flat
+   * - Worst setup slack, SS, out of a lockup latch of chain 3
      - shift
-     - +3,818.2 ps
-     - RL1, flat
-   * - Worst hold slack, FF, from ``in_desc[0]`` (see Open items)
+     - +3,818.3 ps
+     - RL6, flat
+   * - Worst hold slack, FF
      - shift
-     - -3.3 ps
-     - RL1, flat
+     - +8.3 ps
+     - RL6, flat
    * - Worst setup and hold slack of the top alone, sign-off
      - both
-     - +37.6 ps (SS), +3.9 ps (FF)
-     - CL6
+     - +8.2 ps (SS), +10.1 ps (FF)
+     - RL6
    * - Worst setup and hold slack of the slice alone, sign-off
      - both
      - +28.4 ps (SS), +7.8 ps (FF)
-     - CL5
+     - RL6
 
 Connecting the neighbouring engines
 ===================================
@@ -547,13 +546,13 @@ Estimates
   estimate scaled, and the constraints derate the PLL's arcs by 10%. The PLL is
   an empty cell in the GDS. When the analog team's views arrive, put them in
   ``views/``, rebuild the top and run the PLL checks and flat timing again.
-* The power figure of RL5 comes from the sustained workload's activity at TT
+* The power figure of RL6 comes from the sustained workload's activity at TT
   and is an estimate.
 
 Known weaknesses
 ----------------
 
-* Margins are thin in places (RL5). The top alone has +8.2 ps of setup at
+* Margins are thin in places (RL6). The top alone has +8.2 ps of setup at
   SS, from ``in_data[127]`` to ``u_ingress_port.head_beat[127]``, an input
   that the flow's hold repair loaded with six hold buffers, and +10.1 ps of
   hold at FF on a scan hop in ``g_column[0].u_egress_station``. Read flat,
@@ -590,6 +589,16 @@ Known weaknesses
   sign-off, which reads the slices as models, therefore under-states the
   reset paths into the slices; flat timing judges them. Time a changed reset
   path into a slice flat, with the slice's netlist and parasitics.
+* Every Liberty model, the slice views that the top's sign-off reads and
+  the hand-off's, is the model writer's with the delay of the adders'
+  CON-to-SN arcs added by the project's own step, since the writer leaves
+  those arcs out (Design review, case 13; run MA1). Only the slice's
+  ``evt_credit`` reaches one, so only its setup and hold tables moved (setup
+  +12.8 to +14.5 ps at SS). Each difference, timed at the port's zero
+  slew, is added alike at every slew of a table.
+  The top was synthesized, placed and routed on the slice's models as
+  written and signed off on the finished ones; at the top the paths into
+  ``evt_credit`` keep over 200 ps of setup either way.
 * The functional constraints bound the raw core reset request into each
   column's reset gate by two core periods, not one: the column's stage
   register, cleared by the same request, releases the column and its slices
@@ -607,21 +616,15 @@ Open items
 The open items are those of the README, section What is closed and what is
 open.
 
-* The slice's functional Liberty model at SS gives ``evt_credit`` a setup
-  of 69.6 ps, where the slice's timing on its routed netlist and parasitics
-  gives 83.6 ps (RL5's hand-off comparison, -16.8% against 2%). The
-  comparison stopped there, so the slice's other models and the top's were
-  not compared on RL5's layouts. Time ``evt_credit`` from the slice's
-  stand-alone SDC, netlist and parasitics, or flat, until this is closed.
-* Both levels exceed the planned cell counts (Design review, R14). RL5
+* Both levels exceed the planned cell counts (Design review, R14). RL6
   places 548,084 cells over both levels (eight slices of 58,757 and the
   top's 78,028) against about 216,000.
 * The sign-off command writes no record in a release run, so
-  ``runs/signoff.csv`` holds figures recorded before RL5: the slice's in CL7,
-  on the layout that RL5 rebuilt byte for byte; the top's exceptions,
-  endpoints and slack in RL4, on RL5's layout; the top's size, area, wire
-  length, power and bench figures in CL7, on an earlier top layout, within
-  2% of RL5's.
+  ``runs/signoff.csv`` was not recorded by RL6 itself. Its figures were
+  recorded on layouts that RL6 rebuilt byte for byte: the slice's in CL7,
+  the top's exceptions, endpoints and slack in RL4, and the top's size,
+  areas, wire length and power in RC1. RL6 compared every one of them and
+  passed.
 
 Rebuilding the views
 ====================
@@ -640,11 +643,13 @@ is synthesized and placed on the slice's routed views.
      - Folder
    * - ``make views-slice``
      - The slice from synthesis to GDS, with its LEF, Liberty at SS, TT and
-       FF, netlist, SPEF, the SDC with its port budgets and the scan chain list
+       FF (as written, ``*_written.lib``, and finished with the adders'
+       CON-to-SN arcs), netlist, SPEF, the SDC with its port budgets and the
+       scan chain list
      - ``build/flow/mpa_slice/views``
    * - ``make views-top``
-     - The top from synthesis on the slice's views to its final DEF, netlist,
-       SPEF, GDS merged with the slices', and its constraints
+     - The top from synthesis on the slice's written views to its final DEF,
+       netlist, SPEF, GDS merged with the slices', and its constraints
      - ``build/mpa_top/final``
    * - ``make signoff``
      - Every level rebuilt, the sign-off command on each, and the project's own
@@ -660,7 +665,7 @@ is synthesized and placed on the slice's routed views.
        ``build/handoff/core_pll``
    * - ``make handoff-check``
      - Reads each stand-alone SDC back against the sign-off figures, and
-       compares each Liberty model with its level's timing
+       compares each level's SS models, one a mode, with its own timing
      - ``build/handoff``
 
 The hand-off takes its parasitics from the sign-off runs' own extraction, so
@@ -670,9 +675,10 @@ signoff/mpa_top_bumps.toml`` after any change of the top's outline or grid, and
 ``python3 views/gen_core_pll_views.py`` after any change of the PLL's figures,
 and commit what they write.
 
-The times below were taken from RL5's log and the times of its files. The
-layout steps ran with eight threads, and RL5 ran alone on the machine until
-its own checks.
+The times below were taken from RL6's log and the times of its files. The
+layout steps ran with eight threads. CI ran beside RL6 from 03:08 to 03:21,
+during the slice's layout and sign-off, and the record runs RC1 from 05:00 to
+05:13, during the own checks; otherwise RL6 ran alone on the machine.
 
 .. list-table:: Build times
    :header-rows: 1
@@ -682,32 +688,35 @@ its own checks.
      - Time
      - Run
    * - Synthesis of the slice, and of the top on the slice's views
-     - 21 s and 26 s
-     - RL5
+     - 24 s and 27 s
+     - RL6
    * - Slice floorplan and placement
-     - 30 s
-     - RL5
-   * - Slice clock tree, routing, GDS and views
-     - 65 s
-     - RL5
+     - 35 s
+     - RL6
+   * - Slice clock tree, routing and GDS
+     - 72 s
+     - RL6
+   * - Slice views: LEF and three models, each written and finished
+     - 2 min 46 s
+     - RL6
    * - Top floorplan and placement
-     - about 1 min
-     - RL5
+     - 50 s
+     - RL6
    * - Top clock tree, routing, final files and GDS
-     - about 3 min
-     - RL5
+     - 2 min 29 s
+     - RL6
    * - Sign-off command, slice, whole, release bars
-     - 22 min (``-j 8``)
-     - RL5
+     - 24 min (``-j 8``)
+     - RL6
    * - Sign-off command, top, whole, release bars
-     - 72 min (``-j 8``), most of it in DRC
-     - RL5
+     - 70 min (``-j 8``), most of it in DRC (4,170 s)
+     - RL6
    * - The project's own checks, three at a time
-     - 35 min
-     - RL5
+     - 34 min
+     - RL6
    * - ``make handoff``, with its read-back and model comparison
-     - 28 min, ending on the failed model comparison
-     - RL5
+     - 41 min
+     - RL6
 
 Spare cells
 ===========

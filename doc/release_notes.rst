@@ -8,19 +8,17 @@ Release 1.0
 Release 1.0 is ``mpa_top``, the receive MPA out-of-order recovery engine of a
 400GbE RDMA-over-TCP NIC, as a hardened block in ASAP7 at 1.0 GHz, with its
 eight ``mpa_slice`` partitions and the PLL ``core_pll`` as a black box. Its
-sources are those of commit ``7b98eb9``, with the RTL frozen at ``130dbe0``.
+sources are those of commit ``b5fb774``, with the RTL frozen at ``130dbe0``.
 
-Release 1.0 is not signed off, for one item. Its release run RL5 (``make
-signoff RELEASE=1`` from a clean clone of ``7b98eb9`` with an empty build
-folder, from 23:21 UTC on 2026-12-25 to 02:04 on 2026-12-26) rebuilt both
-levels, gave SIGNOFF PASS under the sign-off command's release bars for
-``mpa_slice`` and then for ``mpa_top`` on the slice's views, and passed all
-12 of the project's own checks on the same layouts. Its last step, the
-hand-off, built every view and read every stand-alone SDC back within 1 ps of
-the sign-off figures, then failed its first Liberty model comparison: the
-slice's functional model at SS gives ``evt_credit`` a setup of 69.6 ps where
-the timer on the routed netlist gives 83.6 ps. The project's run record of
-RL4 and RL5 gives every figure and its log excerpts.
+Release 1.0 is signed off. Its release run RL6 (``make signoff RELEASE=1``
+from a clean clone of ``b5fb774`` with an empty build folder, from 03:08 to
+06:05 UTC on 2026-12-26) rebuilt both levels, gave SIGNOFF PASS under the
+sign-off command's release bars for ``mpa_slice`` and then for ``mpa_top`` on
+the slice's views, and passed all 12 of the project's own checks on the same
+layouts. Its last step, the hand-off, built every view, read every
+stand-alone SDC back within 1 ps of the sign-off figures and found each
+level's SS models, one a mode, within 2% of that level's own timing. The project's
+run record of RL4 to RL6 gives every figure and its log excerpts.
 
 What it contains
 ----------------
@@ -31,16 +29,17 @@ What it contains
   grids, scan chains (8 in each slice and 4 at the top, 68 at the block's
   pins), clock trees, spare cells and the layout scripts of both levels.
 * The hand-off (``make handoff``): one folder for each level and for the
-  PLL, each with a manifest, built from RL5's layouts. Its stand-alone SDC
-  files read back within 1 ps; its Liberty models are not all verified (see
-  Open items).
+  PLL, each with a manifest, built from RL6's layouts. Its stand-alone SDC
+  files read back within 1 ps of the sign-off figures, and its Liberty models
+  at SS agree with each level's own timing within 2%.
 * The specification, interface specification, design review, integration
   notes and these notes in ``doc/``.
 
 Figures
 -------
 
-All from RL5; the slice's are those of its own sign-off, the top's of its
+All from RL6, whose layouts and sign-off figures equal RL5's; the slice's
+are those of its own sign-off, the top's of its
 sign-off with the slices as their views, and flat figures from the
 project's checks on both levels read together.
 
@@ -91,6 +90,9 @@ What changed since the first freeze
 * The core reset request's bound into the columns' reset gates is two core
   periods, which the column stages' structure allows and a bench asserts
   (case 12); flat timing passes with it.
+* Every timing model, the slice views that the top's sign-off reads and the
+  hand-off's, is finished with the delay of the adders' CON-to-SN arcs,
+  which the model writer leaves out (case 13).
 
 Limits
 ------
@@ -105,16 +107,12 @@ files. Under the release bars no item may stay open.
 Open items
 ----------
 
-* The slice's functional Liberty model at SS gives ``evt_credit`` 14 ps
-  less setup than the slice's own timing (-16.8% against the 2% allowed),
-  and the hand-off's comparison stopped there, so the slice's other five
-  models and the top's six were not compared on the release's layouts.
-  Until that is closed, time ``evt_credit`` at the top from the slice's
-  stand-alone SDC, netlist and parasitics.
 * Both levels exceed the planned cell counts (Design review, R14).
-* ``runs/signoff.csv`` holds figures recorded before the release run on the
-  same sources (CL7, and RL4 for the top's exceptions and slack), since the
-  sign-off command writes no record in a release run.
+* ``runs/signoff.csv`` holds figures recorded on the release's layouts, byte
+  for byte, but not by the release run itself, since the sign-off command
+  writes no record in a release run: the slice's in CL7, the top's
+  exceptions and slack in RL4, its size, areas, wire length and power in
+  RC1. RL6 compared every one of them and passed.
 
 Known weaknesses
 ----------------
@@ -124,7 +122,10 @@ Known weaknesses
   +8.3 ps, clock insertion leaves 7.3 ps of its 595 ps and clock-tree slew
   5 ps of its 60 ps.
 * The top's flow did not repeat exactly between earlier builds (RL1 and
-  CL6); RL4 and RL5 built the same layouts byte for byte.
+  CL6); RL4, RL5 and RL6 built the same layouts byte for byte.
+* The top was synthesized, placed and routed on the slice's models as the
+  writer gave them, and signed off on the finished ones; they differ on
+  ``evt_credit`` alone, whose paths at the top keep over 200 ps of setup.
 * The slice's timing model under-states the reset paths into the slice,
   which flat timing judges (run CR1).
 * The top's Liberty models carry no arcs for the core-clock ports and list the
