@@ -11,65 +11,65 @@ eight copies of one hardened partition `mpa_slice`, 40 SRAMs and the core PLL
 
 ![mpa_top routed: two rows of four slices on the spine, the PLL at south centre](runs/images/top_routed.png)
 
-**Release 1.0, commit `7b98eb9`, is not signed off, for one item: the
-hand-off's model comparison.** Its release run RL5 (`make signoff RELEASE=1`
-from a clean clone of `7b98eb9`, with an empty build folder; RTL frozen at
-`130dbe0`) rebuilt both levels and gave **SIGNOFF PASS** under the sign-off
-command's release bars for `mpa_slice` and then for `mpa_top`, and all 12 of
-the project's own checks passed on the same layouts. `make handoff`, the
-run's last step, built every view and read every stand-alone SDC back within
-1 ps of the sign-off figures, then failed the first Liberty model comparison:
-the slice's functional model at SS gives `evt_credit` a setup of 69.6 ps
-where the timer on the routed netlist gives 83.6 ps (-16.8%, against 2%).
-The cause was not analysed, and the other models were not compared in RL5.
-Every figure below is RL5's. RL4, the release run before it, built the same
-layouts byte for byte and stopped on the top's record
-(`runs/RL4-release-run.rst`).
+**Release 1.0, commit `b5fb774`, is signed off.** Its release run RL6 (`make
+signoff RELEASE=1` from a clean clone of `b5fb774` with an empty build folder,
+from 03:08 to 06:05 UTC on 2026-12-26; RTL frozen at `130dbe0`) rebuilt both
+levels and gave **SIGNOFF PASS** under the sign-off command's release bars for
+`mpa_slice` and then for `mpa_top`; all 12 of the project's own checks passed
+on the same layouts; and `make handoff`, the run's last step, built every view
+of both levels and the PLL, read each of the 12 stand-alone SDC files back
+within 1 ps of the sign-off figures and found each of the four Liberty model
+comparisons within 2%. Every figure below is RL6's. Its layouts equal RL5's
+byte for byte (DEF, netlists and parasitics). RL5 had stopped at the slice's
+model of `evt_credit`, which the model writer had timed without the adders'
+CON-to-SN arcs; every model is now finished with them
+(`runs/MA1-model-arcs.rst`, Design review case 13).
 
 ## Targets and results
 
 Each figure names the run that gave it; `runs/` has the run table and a record
 of each run. Timing is at SS (0.63 V, 100 C) with 5% OCV for setup and at FF for
 hold, with extracted parasitics. Timing through the SRAMs rests on their
-typical-only Liberty view and is an estimate. RL5 ran on the sources of
-`7b98eb9`. Its layouts equal RL4's byte for byte, and its slice is the layout
-of CL5, RL1 and RL2.
+typical-only Liberty view and is an estimate. RL6 ran on the sources of
+`b5fb774`. Its layouts equal those of RL4 and RL5 byte for byte, and its slice
+is the layout of CL5, RL1 and RL2.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Slice sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS, 29 checks | RL5 |
-| Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold | setup +28.4 ps, hold +7.8 ps | RL5 |
-| Slice static IR drop | 0.5% | VDD 0.20%, VSS 0.23% | RL5 |
-| Top sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS, 31 checks | RL5 |
-| Top timing alone, both modes | the same | setup +8.2 ps (SS), hold +10.1 ps (FF) | RL5 |
-| Top static IR drop | 2.0%, AVDD 2% | VDD 0.85%, VSS 1.19%; AVDD 0.03% | RL5 |
-| Flat timing, both levels | no negative slack in either mode | func setup +17.5 ps (SS), hold +8.3 ps (FF); shift hold +8.3 ps (FF) | RL5 |
-| Insertion from the PLL pin | at most 595 ps | 587.7 ps (SS), 379.8 ps (FF) | RL5 |
-| Skew across both levels | at most 100 ps | 83.0 ps (SS), 57.7 ps (FF) | RL5 |
-| Clock-tree slew, every tree pin of both levels | 60 ps at TT | 55.0 ps over 187,463 pins | RL5 |
-| Per connection | 16 bytes per cycle | 15.92 (1,416-byte segments), 15.89 with 20-byte FPDUs | benches `single` and `small`, RL5 |
-| Sustained ingress | 64 bytes per cycle | 64.0 | bench `workload`, RL5 |
-| In-order first beat | at most 22 cycles | 21 | bench `latency`, RL5 |
+| Slice sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS, 29 checks | RL6 |
+| Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold | setup +28.4 ps, hold +7.8 ps | RL6 |
+| Slice static IR drop | 0.5% | VDD 0.20%, VSS 0.23% | RL6 |
+| Top sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS, 31 checks | RL6 |
+| Top timing alone, both modes | the same | setup +8.2 ps (SS), hold +10.1 ps (FF) | RL6 |
+| Top static IR drop | 2.0%, AVDD 2% | VDD 0.85%, VSS 1.19%; AVDD 0.03% | RL6 |
+| Flat timing, both levels | no negative slack in either mode | func setup +17.5 ps (SS), hold +8.3 ps (FF); shift hold +8.3 ps (FF) | RL6 |
+| Insertion from the PLL pin | at most 595 ps | 587.7 ps (SS), 379.8 ps (FF) | RL6 |
+| Skew across both levels | at most 100 ps | 83.0 ps (SS), 57.7 ps (FF) | RL6 |
+| Clock-tree slew, every tree pin of both levels | 60 ps at TT | 55.0 ps over 187,463 pins | RL6 |
+| Per connection | 16 bytes per cycle | 15.92 (1,416-byte segments), 15.89 with 20-byte FPDUs | benches `single` and `small`, RL6 |
+| Sustained ingress | 64 bytes per cycle | 64.0 | bench `workload`, RL6 |
+| In-order first beat | at most 22 cycles | 21 | bench `latency`, RL6 |
 | Marker decision | within two cycles of the hole-list read | edge k+2, asserted in every run | RTL assertion |
-| SLVT share | at most 35% per level | top 7.5%, slice 8.7% | RL5 |
-| Scan | 8 chains a partition, 4 at the top | all 68 chains shifted in simulation of the routed netlists | RL5 |
-| Scan enable | arrival plus setup within 60% of the shift period | worst margin 3,427.3 ps at the top, 5,498.5 ps in the slice | RL5 |
-| Coverage | 90% of lines and branches | slice 99.4% and 98.9% | RL5 |
-| Mutants | 26 of 30 and 14 of 20 | slice 27 and 17, top 26 and 17 | RL5 |
-| Power on the sustained workload | none given | slice 31.8 mW, top with its slices 276.9 mW (TT) | RL5 |
-| Slice cells | 25,000 planned | 46,926 synthesized, 58,757 placed | RL5 |
-| Top cells of its own | 16,000 planned | 43,987 synthesized, 78,028 placed | RL5 |
-| Hand-off | each stand-alone SDC within 1 ps of sign-off, each model within 2% of its level's timing | read-back 12 of 12 within 1 ps; **model comparison failed**: slice, func, SS, `evt_credit` setup -16.8% | RL5 |
-| Outlines | slice at most 27,312 um², die at most 299,650 um² | 220.86 x 123.66 um (27,312 um²), 951.696 x 314.82 um (299,613 um²) | RL5 |
+| SLVT share | at most 35% per level | top 7.5%, slice 8.7% | RL6 |
+| Scan | 8 chains a partition, 4 at the top | all 68 chains shifted in simulation of the routed netlists | RL6 |
+| Scan enable | arrival plus setup within 60% of the shift period | worst margin 3,427.3 ps at the top, 5,498.5 ps in the slice | RL6 |
+| Coverage | 90% of lines and branches | slice 99.4% and 98.9% | RL6 |
+| Mutants | 26 of 30 and 14 of 20 | slice 27 and 17, top 26 and 17 | RL6 |
+| Power on the sustained workload | none given | slice 31.8 mW, top with its slices 276.9 mW (TT) | RL6 |
+| Slice cells | 25,000 planned | 46,926 synthesized, 58,757 placed | RL6 |
+| Top cells of its own | 16,000 planned | 43,987 synthesized, 78,028 placed | RL6 |
+| Hand-off | each stand-alone SDC within 1 ps of sign-off, each model within 2% of its level's timing | read-back 12 of 12 within 1 ps; models 4 of 4, 203 arcs, worst 0.87% (above 50 ps) and 0.90 ps (below it, where 1 ps is allowed) | RL6 |
+| Outlines | slice at most 27,312 um², die at most 299,650 um² | 220.86 x 123.66 um (27,312 um²), 951.696 x 314.82 um (299,613 um²) | RL6 |
 
 ## What is closed and what is open
 
 Closed:
-- Both levels signed off under the release bars in one `make signoff
-  RELEASE=1` from a clean clone (RL5), with every own check passing on the
-  same layouts.
+- Release 1.0: both levels signed off under the release bars in one `make
+  signoff RELEASE=1` from a clean clone (RL6), with every own check passing
+  on the same layouts and the hand-off's read-back and model comparisons
+  passing.
 - The specification, interface, review and integration documents (`doc/`),
-  with the closure's findings 7 to 12 in the design review, and the release
+  with the closure's findings 7 to 13 in the design review, and the release
   notes (`doc/release_notes.rst`).
 - Two protocol models, run by `make model` outside CI.
 - The full-size RTL of both levels at `DATAPATH_BYTES` = 16, frozen again at
@@ -77,7 +77,7 @@ Closed:
 - 20-byte FPDUs at 15.89 bytes per cycle per connection (F1 to F3), so
   nothing stands in `signoff/pending`.
 - Kept reset and lock gates, with the test-mode reset proof checking them by
-  name on the synthesized and final netlists (RK1, RL5).
+  name on the synthesized and final netlists (RK1, RL6).
 - Shift mode timed as one shift clock, so every lockup-latch hop is timed
   (SC1); the scan enable's arrival at every scan cell and clock gate (SE1).
 - Spare cells in both levels (SP1); the top's floorplan and scan check (CT1).
@@ -85,29 +85,34 @@ Closed:
   bound into the columns' reset gates is two core periods, with a bench that
   asserts why (CR1, Design review case 12).
 - Hand-off views of both levels and the PLL (`make handoff`), each folder
-  with its manifest, and every stand-alone SDC read back within 1 ps of the
-  sign-off figures (RL5).
+  with its manifest; every stand-alone SDC read back within 1 ps of the
+  sign-off figures, and every level's SS models, one a mode, compared with
+  its own timing within 2%, after the adders' CON-to-SN arcs that the model
+  writer leaves out were added to them (MA1, RL6).
 
 Open:
-- Release 1.0: the hand-off's model comparison fails on the slice's
-  functional model at SS, `evt_credit` setup 69.6 ps against the timer's
-  83.6 ps (RL5), so `make signoff` did not reach its end; the cause was not
-  analysed, and the remaining models were not compared in RL5.
-- Both levels exceed the planned cell counts (`doc/design_review.rst`, R14).
-- `runs/signoff.csv` was recorded before RL5, since the sign-off command
-  writes no record in a release run: the slice's figures in CL7 on the layout
-  that RL5 rebuilt byte for byte, the top's exceptions, endpoints and slack
-  in RL4 on RL5's layout, and the top's other figures in CL7 on an earlier
-  top layout, within 2% of RL5's.
+- Both levels exceed the planned cell counts (`doc/design_review.rst`, R14):
+  548,084 cells placed over both levels against about 216,000.
+- `runs/signoff.csv` is not recorded by RL6 itself, since the sign-off
+  command writes no record in a release run. Its figures were recorded on
+  layouts that RL6 rebuilt byte for byte: the slice's in CL7, the top's
+  exceptions, endpoints and slack in RL4, its size, areas, wire length and
+  power in RC1. RL6 compared every one of them (record 18 of 18 and 19 of
+  19).
 
 Known weaknesses:
 - Margins are thin: the top alone has +8.2 ps of setup at SS on an ingress
   input that the flow's hold repair loaded with six hold buffers (+36.3 ps
   in RL3), flat hold at FF is +8.3 ps on a scan hop inside a slice, insertion
-  is 587.7 ps against 595 at SS, and clock-tree slew 55.0 ps against 60 (RL5).
+  is 587.7 ps against 595 at SS, and clock-tree slew 55.0 ps against 60 (RL6).
 - The top's flow did not repeat exactly between earlier builds (RL1's
-  floorplan repair swapped pins on 45 instances where CL6's swapped 46); RL4
-  and RL5 built the same layouts byte for byte.
+  floorplan repair swapped pins on 45 instances where CL6's swapped 46); RL4,
+  RL5 and RL6 built the same layouts byte for byte.
+- Every timing model is the model writer's, finished with the adders'
+  CON-to-SN arcs by the project's own step; only `evt_credit` of the slice
+  moves (setup +12.8 to +14.5 ps at SS). The top was synthesized, placed and
+  routed on the slice's models as written, and signed off on the finished
+  ones (MA1).
 - The slice's timing model gives `rst_n` 90 to 98 ps of setup, where flat
   timing sees about 290 ps of buffers inside the slice before the clears
   (CR1). Reset paths into the slices are judged by flat timing only.
@@ -118,7 +123,7 @@ Known weaknesses:
   and the scan enable's check is made at SS only (SE1).
 - The scan-shift simulation runs without cell delays.
 - Four of the top's 30 mutants and three of its 20 control mutants survive
-  the bench (RL5), above the bars of 85% and 70%.
+  the bench (RL6), above the bars of 85% and 70%.
 
 ## Using the repository
 
