@@ -112,7 +112,8 @@ Known weaknesses:
   CON-to-SN arcs by the project's own step; only `evt_credit` of the slice
   moves (setup +12.8 to +14.5 ps at SS). The top was synthesized, placed and
   routed on the slice's models as written, and signed off on the finished
-  ones (MA1).
+  ones (MA1). The comparison takes the SS model of each mode; the TT and FF
+  models are written and finished the same way but not compared.
 - The slice's timing model gives `rst_n` 90 to 98 ps of setup, where flat
   timing sees about 290 ps of buffers inside the slice before the clears
   (CR1). Reset paths into the slices are judged by flat timing only.
