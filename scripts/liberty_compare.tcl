@@ -377,6 +377,8 @@ proc model_values {name port_clock} {
 set compared 0
 set failed 0
 set no_path {}
+set widest_percent {}
+set widest_ps {}
 foreach name $sample {
   set model [model_values $name $port_clock]
   set timer_has [dict exists $timer_values $name]
@@ -406,8 +408,19 @@ foreach name $sample {
     set gap [expr {$model_value - $timer_value}]
     set allowed [expr {max(0.02 * abs($timer_value), 1.0)}]
     set verdict [expr {abs($gap) <= $allowed ? "pass" : "FAIL"}]
+    set percent [expr {abs($timer_value) > 0 ? 100.0 * $gap / abs($timer_value) : 0}]
     puts [format "  %s timer %9.2f ps  model %9.2f ps  gap %7.2f ps (%5.2f%%)  %s" \
-      $label $timer_value $model_value $gap [expr {abs($timer_value) > 0 ? 100.0 * $gap / abs($timer_value) : 0}] $verdict]
+      $label $timer_value $model_value $gap $percent $verdict]
+
+    # keep the widest gap of each band
+    set where "$name $quantity $clock"
+    if {abs($timer_value) > 50.0} {
+      if {$widest_percent eq "" || abs($percent) > abs([lindex $widest_percent 0])} {
+        set widest_percent [list $percent $where]
+      }
+    } elseif {$widest_ps eq "" || abs($gap) > abs([lindex $widest_ps 0])} {
+      set widest_ps [list $gap $where]
+    }
     incr compared
     if {$verdict ne "pass"} {
       incr failed
@@ -428,6 +441,9 @@ if {[llength $no_path]} {
   puts "Liberty comparison: no path in the netlist nor the model for [llength $no_path] sampled ports: [join $no_path { }]"
 }
 puts "Liberty comparison: $compared arcs compared, $failed failed, [llength $not_comparable] figures and [llength $inner_ports] ports not comparable, [llength $no_path] ports without a path"
+set above [expr {$widest_percent eq "" ? "no arc" : [format "%+.2f%% (%s)" {*}$widest_percent]}]
+set below [expr {$widest_ps eq "" ? "no arc" : [format "%+.2f ps (%s)" {*}$widest_ps]}]
+puts "Liberty comparison: widest gap above 50 ps $above, at or below 50 ps $below"
 if {$failed || !$compared} {
   puts "FAIL  the $mode $corner model of $level differs from its timing"
   exit 1
