@@ -61,7 +61,7 @@ define handoff_session
 	  HANDOFF_WORK=$(HANDOFF_WORK) $7 \
 	  $3 > $(HANDOFF_WORK)/$6.log 2>&1 \
 	  || { grep -E "^(Error|FAIL|\[ERROR|Read-back)|FAIL$$" $(HANDOFF_WORK)/$6.log | head -20; echo "handoff: $6 FAILED"; exit 1; }
-	@grep -E "^(Hand-off SDC|Hand-off Liberty: wrote|Read-back|Liberty comparison: [0-9]|Model arcs: [0-9]+ (ports|figures)|PASS|FAIL)" $(HANDOFF_WORK)/$6.log || true
+	@grep -E "^(Hand-off SDC|Hand-off Liberty: wrote|Read-back|Liberty comparison: ([0-9]|widest)|Model arcs: [0-9]+ (ports|figures)|PASS|FAIL)" $(HANDOFF_WORK)/$6.log || true
 endef
 
 # A level's timing model in one mode at one corner: laypnr writes it, then
@@ -238,19 +238,40 @@ handoff-readback-one:
 	$(call handoff_session,$(LEVEL),$(STEM),$(HANDOFF_STA) scripts/handoff_readback.tcl,$(READBACK_SDC),none,readback_$(LEVEL)_$(STEM),\
 	  HANDOFF_REPORT=$(SIGNOFF_RUNS)/$(LEVEL)/report.json HANDOFF_TOLERANCE_PS=$(HANDOFF_READBACK_PS))
 
-# Compare each level's slow-corner models with its own timing, in both
-# modes; LIBERTY_MODEL takes another model for a failing-input run.
-HANDOFF_COMPARISONS := $(foreach level,mpa_slice mpa_top,$(foreach mode,$(HANDOFF_MODES),compare-$(level)-$(mode)_ss))
+# Compare every model written, each mode at each corner of both levels,
+# with the level's own timing at that corner. Each comparison is a target of
+# its own, as the read-backs are. LIBERTY_MODEL takes another model for a
+# failing-input run.
+HANDOFF_COMPARISONS := $(foreach level,mpa_slice mpa_top,$(foreach stem,$(HANDOFF_STEMS),compare-$(level)-$(stem)))
 
 .PHONY: $(HANDOFF_COMPARISONS)
 $(HANDOFF_COMPARISONS): compare-%: handoff-views
 	@$(MAKE) --no-print-directory handoff-liberty-one LEVEL=$(word 1,$(subst -, ,$*)) STEM=$(word 2,$(subst -, ,$*))
 
-handoff-liberty: $(HANDOFF_COMPARISONS)
+# Every comparison runs even when one fails, side by side under -j. The
+# verdict of each is then read from its own log, and a missing verdict or
+# any failure fails the target.
+handoff-liberty: handoff-views
+	@status=0; $(MAKE) --no-print-directory -k $(HANDOFF_COMPARISONS) || status=$$?; \
+	failed=0; echo "handoff: model comparisons"; \
+	for target in $(HANDOFF_COMPARISONS); do \
+	  name=$${target#compare-}; log=$(HANDOFF_WORK)/compare_model_$${name/-/_}.log; \
+	  verdict=$$(sed -n -E "s/^(PASS|FAIL)  .*/\1/p" $$log 2>/dev/null | tail -1); \
+	  arcs=$$(sed -n -E "s/^Liberty comparison: ([0-9]+ arcs compared, [0-9]+ failed).*/\1/p" $$log 2>/dev/null); \
+	  widest=$$(sed -n "s/^Liberty comparison: widest gap //p" $$log 2>/dev/null); \
+	  [ -n "$$verdict" ] || verdict="FAIL (no verdict)"; \
+	  echo "  $$target $$verdict $$arcs; $$widest"; \
+	  [ "$$verdict" = PASS ] || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -eq 0 ] && [ $$status -ne 0 ]; then failed=1; echo "handoff: make failed outside the comparisons"; fi; \
+	echo "handoff: $(words $(HANDOFF_COMPARISONS)) model comparisons, $$failed failed"; [ $$failed -eq 0 ]
 
+# One comparison; its logs and table are removed first, so that a log of an
+# earlier run is never read as this run's verdict.
 LIBERTY_MODEL ?= $(HANDOFF)/$(LEVEL)/$(LEVEL)_$(STEM).lib
 .PHONY: handoff-liberty-one
 handoff-liberty-one:
+	@rm -f $(addprefix $(HANDOFF_WORK)/,compare_timer_$(LEVEL)_$(STEM).log compare_model_$(LEVEL)_$(STEM).log compare_$(LEVEL)_$(STEM).txt)
 	$(call handoff_session,$(LEVEL),$(STEM),$(HANDOFF_STA) scripts/liberty_compare.tcl,$(HANDOFF)/$(LEVEL)/$(LEVEL)_$(STEM).sdc,none,compare_timer_$(LEVEL)_$(STEM),\
 	  COMPARE_STEP=timer COMPARE_TABLE=$(HANDOFF_WORK)/compare_$(LEVEL)_$(STEM).txt HANDOFF_MODEL=$(LIBERTY_MODEL))
 	$(call handoff_session,$(LEVEL),$(STEM),$(HANDOFF_STA) scripts/liberty_compare.tcl,$(HANDOFF)/$(LEVEL)/$(LEVEL)_$(STEM).sdc,none,compare_model_$(LEVEL)_$(STEM),\
