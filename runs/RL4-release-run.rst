@@ -135,8 +135,8 @@ to, because the top's sign-off run had not passed:
 
 .. code-block:: text
 
-   handoff: the sign-off run in /work/rel4/build/signoff/mpa_top did not pass (FAIL)
-   make: *** [tools/handoff.mk:161: /work/rel4/build/handoff/mpa_top/mpa_top_ss.spef] Error 1
+   handoff: the sign-off run in build/signoff/mpa_top did not pass (FAIL)
+   make: *** [tools/handoff.mk:161: build/handoff/mpa_top/mpa_top_ss.spef] Error 1
 
 RL5
 ===
@@ -196,7 +196,7 @@ figures. The first Liberty model comparison then failed, and make stopped
 
 .. code-block:: text
 
-   PASS  read-back of /work/rel5/build/handoff/mpa_top/mpa_top_shift_ff.sdc within 1.0 ps of the sign-off run
+   PASS  read-back of build/handoff/mpa_top/mpa_top_shift_ff.sdc within 1.0 ps of the sign-off run
      evt_credit                   setup core_clk   timer     83.62 ps  model     69.59 ps  gap  -14.03 ps (-16.78%)  FAIL
    FAIL  the func ss model of mpa_slice differs from its timing
    handoff: compare_model_mpa_slice_func_ss FAILED
@@ -271,10 +271,10 @@ back within 1 ps, and all four model comparisons passed, 203 arcs in all:
 
 .. code-block:: text
 
-   Model arcs: 4 figures differ, table /work/rel6/build/handoff/work/model_arcs_mpa_slice_func_ss.txt
-   Model arcs: 0 figures differ, table /work/rel6/build/handoff/work/model_arcs_mpa_slice_shift_ss.txt
-   Model arcs: 0 figures differ, table /work/rel6/build/handoff/work/model_arcs_mpa_top_func_ss.txt
-   PASS  read-back of /work/rel6/build/handoff/mpa_top/mpa_top_shift_ff.sdc within 1.0 ps of the sign-off run
+   Model arcs: 4 figures differ, table build/handoff/work/model_arcs_mpa_slice_func_ss.txt
+   Model arcs: 0 figures differ, table build/handoff/work/model_arcs_mpa_slice_shift_ss.txt
+   Model arcs: 0 figures differ, table build/handoff/work/model_arcs_mpa_top_func_ss.txt
+   PASS  read-back of build/handoff/mpa_top/mpa_top_shift_ff.sdc within 1.0 ps of the sign-off run
    Liberty comparison: 62 arcs compared, 0 failed, 0 figures and 0 ports not comparable, 0 ports without a path
    PASS  the func ss model of mpa_slice within 2% of its timing, with 0 items not comparable
    Liberty comparison: 56 arcs compared, 0 failed, 0 figures and 0 ports not comparable, 3 ports without a path
