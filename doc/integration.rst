@@ -665,7 +665,11 @@ is synthesized and placed on the slice's routed views.
        ``build/handoff/core_pll``
    * - ``make handoff-check``
      - Reads each stand-alone SDC back against the sign-off figures, and
-       compares each level's SS models, one a mode, with its own timing
+       compares each of the twelve models (both modes at SS, TT and FF, at
+       each level) with its level's own timing at the same corner. A model
+       passes when every sampled arc lies within 2% of the timer's figure,
+       or within 1 ps where that figure is 50 ps or less. All twelve run, and
+       one failure fails the target
      - ``build/handoff``
 
 The hand-off takes its parasitics from the sign-off runs' own extraction, so

@@ -88,7 +88,10 @@ Closed:
   with its manifest; every stand-alone SDC read back within 1 ps of the
   sign-off figures, and every level's SS models, one a mode, compared with
   its own timing within 2%, after the adders' CON-to-SN arcs that the model
-  writer leaves out were added to them (MA1, RL6).
+  writer leaves out were added to them (MA1, RL6). `make handoff` now
+  compares all twelve models, each mode at SS, TT and FF of both levels,
+  with the level's own timing at the same corner, and all twelve pass on
+  RL6's hand-off (HO3).
 
 Open:
 - Both levels exceed the planned cell counts (`doc/design_review.rst`, R14):
@@ -112,8 +115,9 @@ Known weaknesses:
   CON-to-SN arcs by the project's own step; only `evt_credit` of the slice
   moves (setup +12.8 to +14.5 ps at SS). The top was synthesized, placed and
   routed on the slice's models as written, and signed off on the finished
-  ones (MA1). The comparison takes the SS model of each mode; the TT and FF
-  models are written and finished the same way but not compared.
+  ones (MA1). RL6 compared the SS model of each mode only; the TT and FF
+  models, written and finished the same way, were compared on RL6's
+  hand-off afterwards (HO3).
 - The slice's timing model gives `rst_n` 90 to 98 ps of setup, where flat
   timing sees about 290 ps of buffers inside the slice before the clears
   (CR1). Reset paths into the slices are judged by flat timing only.
