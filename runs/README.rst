@@ -1107,6 +1107,17 @@ Runs
      -
      - 78,028
      - 299,613
+   * - HO3
+     - 10:41 to 10:59
+     - both
+     - the 12 Liberty models of RL6's hand-off, each mode at SS, TT and FF, compared with their level's own timing: 12 of 12 passed; make handoff exit 0
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -1274,3 +1285,8 @@ Records
        is finished with their timing, and the top's sign-off and the
        hand-off read the finished models while its layout keeps the written
        ones.
+   * - `HO3-model-corners.rst <HO3-model-corners.rst>`_
+     - HO3
+     - The hand-off compares all twelve models, each mode at SS, TT and FF,
+       with the same rule; all pass on RL6's hand-off, and a TT model with
+       one arc 10% slow fails.
