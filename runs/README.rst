@@ -1118,6 +1118,17 @@ Runs
      -
      -
      -
+   * - AC1
+     - 11:36 to 12:06
+     - both
+     - census of RL6's layouts: placed cells by class, hold chains by place with their clock arrivals at FF and SS, power by class at TT
+     -
+     -
+     -
+     -
+     -
+     - 58,757 / 78,028
+     -
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -1290,3 +1301,9 @@ Records
      - The hand-off compares all twelve models, each mode at SS, TT and FF,
        with the same rule; all pass on RL6's hand-off, and a TT model with
        one arc 10% slow fails.
+   * - `AC1-area-census.rst <AC1-area-census.rst>`_
+     - AC1
+     - Where release 1.0's cells, hold delay cells and power go: hold repair
+       pads ends that already meet its margin, delay cells serve as
+       buffers, input registers sit late in the tree, and the SRAMs' clocks
+       run every cycle.
