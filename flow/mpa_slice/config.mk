@@ -24,11 +24,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # DFFHQx4 has no scan twin. The platform sets this list, so it is overridden.
-# Scan flops are free here, so that repair can size them once swapped in, and
-# so are the delay cells HB*xp67, which the platform's *xp* would bar, for
-# hold repair at the SRAM inputs and along the scan chains.
+# Scan flops are free here, so that repair can size them once swapped in.
+# The delay cells HB*xp67 are barred like the platform's other *xp* cells,
+# and hold repair frees them for itself (flow/hooks/hold_repair.tcl).
 SMALL_CELLS = A2O AOI O2A OAI INV HA MAJI NAND NOR XNOR XOR
-override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach cell,$(SMALL_CELLS),$(cell)*xp*_ASAP7*) ICG* DFFHQx4_ASAP7*
+export HOLD_DELAY_CELLS = HB*xp67_ASAP7*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach cell,$(SMALL_CELLS),$(cell)*xp*_ASAP7*) $(HOLD_DELAY_CELLS) ICG* DFFHQx4_ASAP7*
 
 # Outline from the first synthesis: 8,265 um2 of cells and 6,623 um2 of SRAMs
 # fill 56% of a 218.7 x 121.5 um core (4,050 sites by 450 rows, 1.8:1).
@@ -99,7 +100,11 @@ export CLOCK_WIRE_LAYER = M5
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts_repair.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/hooks/route_slew_repair.tcl
+
+# On global routes the hook replaces the stage's own repair, so that hold is
+# repaired only where it misses, then repairs slew once more.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 
 # Clock pins whose transition the placement's wires put over 50 ps at the
 # slow corner get a repeater; the routed tree then stays under the

@@ -21,12 +21,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB) $(PLL_VIEWS)/core
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB) $(PLL_VIEWS)/core_pll_ff.lib
 
 # DFFHQx4 has no scan twin. The platform sets this list, so it is overridden.
-# Scan flops are free here, so that repair can size them once swapped in, and
-# so are the delay cells HB*xp67, which the platform's *xp* would bar, for
-# hold repair along the scan chains. With them the top's hold repair took
-# some 12,000 cells, where it took 22,000 buffers before scan.
+# Scan flops are free here, so that repair can size them once swapped in.
+# The delay cells HB*xp67 are barred like the platform's other *xp* cells,
+# and hold repair frees them for itself (flow/hooks/hold_repair.tcl).
 SMALL_CELLS = A2O AOI O2A OAI INV HA MAJI NAND NOR XNOR XOR
-override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach cell,$(SMALL_CELLS),$(cell)*xp*_ASAP7*) ICG* DFFHQx4_ASAP7*
+export HOLD_DELAY_CELLS = HB*xp67_ASAP7*
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(foreach cell,$(SMALL_CELLS),$(cell)*xp*_ASAP7*) $(HOLD_DELAY_CELLS) ICG* DFFHQx4_ASAP7*
 
 # Outline from the slice's: the south row holds four 220.86 um slices, two
 # 10 um channels and the 46 um PLL gap, and two 123.66 um rows leave a 65 um spine.
@@ -123,10 +123,12 @@ export POST_CTS_TCL = $(DESIGN_DIR)/cts_repair.tcl
 export CLOCK_REPEAT_SLEW_PS = 50
 
 # Routing: signals on M2 to M7, clock nets from M4, the mesh on M8 and M9.
-# The kit has no density rules, so filler cells are the only fill. Ports
-# whose buffers the repair removed get them back before detailed routing.
-export SKIP_INCREMENTAL_REPAIR = 0
-export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/port_buffers.tcl
+# The kit has no density rules, so filler cells are the only fill. The
+# stage's own repair is replaced by the hook's, which repairs hold only where
+# it misses. Ports whose buffers the repair removed get them back before
+# detailed routing.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 
 # GDS: the slices' own GDS is merged in. The PLL is a black box with no GDS:
 # it stays an empty cell of its own name at its place, and so do the SRAMs

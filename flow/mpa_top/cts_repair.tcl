@@ -246,9 +246,11 @@ source $::env(PROJECT_DIR)/flow/hooks/clock_repeaters.tcl
 repeat_long_clock_wires $::env(CLOCK_REPEAT_SLEW_PS)
 
 # legalise the delay and port buffers, then repair and legalise
+source $::env(PROJECT_DIR)/flow/hooks/hold_repair.tcl
 detailed_placement
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+repair_hold
 detailed_placement
 
 # clock arrival and threshold share
