@@ -12,13 +12,23 @@ module mpa_sram_256x64 (
 
   logic [63:0] macro_data;
   logic read_taken;
+  logic macro_clk;
+
+  // Clock the macro only in cycles that read or write it. Its clock pin
+  // takes the same energy on every edge, selected or not.
+  mpa_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (read || write),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
 
   fakeram_256x64 u_macro (
     .rd_out  (macro_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (read || write)
   );
 
