@@ -47,7 +47,7 @@ set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
 set leaf_buffers {}
 set added 0
-foreach {pin_name root_name} $::sram_clock_pins {
+foreach {pin_name entry_name root_name} $::sram_clock_pins {
   set root [$block findNet $root_name]
 
   # the leaf buffers: they drive register clock pins, behind no clock gate
@@ -71,6 +71,7 @@ foreach {pin_name root_name} $::sram_clock_pins {
 
   # the nearest leaf buffer to the pin
   set iterm [$block findITerm $pin_name]
+  set clock_entry [$block findITerm $entry_name]
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -89,16 +90,27 @@ foreach {pin_name root_name} $::sram_clock_pins {
     utl::error FLW 940 "no register clock tree for $pin_name"
   }
 
-  # a copy of it beside the pin, outside the SRAM
+  # A copy of it beside the pin, outside the SRAM. An SRAM's clock gate
+  # goes there first, in a size that drives the SRAM's 25 fF clock pin: the
+  # smallest gate took 168 ps and a 384 ps transition to do it at SS. The
+  # buffer then stands beside the gate. The legaliser later moves both clear.
   set sram_box [[$iterm getInst] getBBox]
   set outward [expr {$pin_x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? -1 : 1}]
   set x [expr {$pin_x + $outward * round(3.0 * $microns)}]
+  set y $pin_y
+  if {$clock_entry ne $iterm} {
+    set gate [$clock_entry getInst]
+    $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE_CELL)]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set x [expr {$x + $outward * round(2.0 * $microns)}]
+  }
   set buffer [odb::dbInst_create $block [$nearest getMaster] "sram_clock_buffer_$added"]
   set net [odb::dbNet_create $block "sram_clock_$added"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $x $pin_y
+  $clock_entry connect $net
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
   # Try the nets from the leaf up, four at most, and keep the one whose

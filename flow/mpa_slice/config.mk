@@ -97,6 +97,7 @@ export SETUP_SLACK_MARGIN = 20
 # hung on the register tree after it; the constraints are then read again
 # and timing repaired.
 export CLOCK_WIRE_LAYER = M5
+export SRAM_CLOCK_GATE_CELL = ICGx5_ASAP7_75t_R
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts_repair.tcl
