@@ -18,8 +18,14 @@ load_ff = 10.0
 [[timing.port]]
 name = ["in_*", "out_*", "evt_*", "reg_*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.020, 0.600]
 output_ns = [0.0, 0.600]
+
+# the ingress bus changes no sooner than the spine registers' clock-to-output
+[[timing.port]]
+name = ["out_*", "evt_*", "reg_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["scan_*"]
@@ -30,8 +36,13 @@ output_pct = [0.0, 40.0]
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 40.0]
+input_pct = [0.2, 40.0]
 output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["out_*", "evt_*", "reg_*", "rst_n", "scan_*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
 
 [[mode]]
 name = "func"

@@ -29,10 +29,15 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set spine_budget 600
 
-# ingress
+# Ingress. The bus comes straight from the spine's station registers, which
+# the top clocks with the slice's registers, so it changes no sooner than
+# their clock-to-output after the slice's mean clock arrival (at least 25 ps
+# at FF in release 1.0's flat timing). The slice counts on 20 ps of that, and
+# the top's hold check against the slice's model holds the spine to it.
 set ingress_inputs [get_ports {in_valid in_data[*] in_desc[*]}]
+set ingress_hold 20
 set_input_delay {*}$outside -max $spine_budget $ingress_inputs
-set_input_delay {*}$outside -min 0 $ingress_inputs
+set_input_delay {*}$outside -min $ingress_hold $ingress_inputs
 set_output_delay {*}$outside -max $spine_budget [get_ports in_credit]
 set_output_delay {*}$outside -min 0 [get_ports in_credit]
 

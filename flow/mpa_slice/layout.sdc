@@ -11,5 +11,6 @@ unset_case_analysis [get_ports scan_en]
 # the flow does, and the routed parasitics add a few ps more, so the flow's
 # port hold read up to 4 ps better than sign-off's. The flow holds the data
 # inputs 5 ps beyond their budget to keep that margin.
-set flow_hold_inputs [get_ports {in_valid in_data[*] in_desc[*] out_credit evt_credit reg_req_valid reg_req_op[*] reg_req_conn[*] reg_req_wdata[*]}]
+set flow_hold_inputs [get_ports {out_credit evt_credit reg_req_valid reg_req_op[*] reg_req_conn[*] reg_req_wdata[*]}]
 set_input_delay {*}$outside -min -5 $flow_hold_inputs
+set_input_delay {*}$outside -min [expr {$ingress_hold - 5}] $ingress_inputs

@@ -33,5 +33,9 @@ set shift_budget 4000
 set timed_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max $shift_budget $timed_inputs
 set_input_delay {*}$outside -min 0 $timed_inputs
+
+# The ingress bus changes no sooner than the spine registers' clock-to-output,
+# as in the functional mode.
+set_input_delay {*}$outside -min 20 [get_ports {in_valid in_data[*] in_desc[*]}]
 set_output_delay {*}$outside -max $shift_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
