@@ -107,6 +107,9 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/hooks/cts_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 
+# a threshold-swap setup ECO on the routed layout, in the final stage
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_report.tcl
+
 # Clock pins whose transition the placement's wires put over 50 ps at the
 # slow corner get a repeater; the routed tree then stays under the
 # specification's 60 ps at the typical corner.

@@ -7,13 +7,15 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # Setup ECO on the routed layout
 # Repair at global route can leave an end or two a few ps short once the
-# wires are extracted. Cells on those paths move to a faster threshold of the
-# same footprint, which needs no new wiring. The clock tree is left as built.
+# wires are extracted, and the worst path moved by up to 17 ps between trial
+# layouts. Cells on the paths that end under 15 ps move to a faster
+# threshold of the same footprint, which needs no new wiring. The clock tree
+# is left as built.
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_eco.spef
 read_spef $::env(RESULTS_DIR)/6_eco.spef
-repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin 5 -skip_last_gasp
+repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin 15 -skip_last_gasp
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
