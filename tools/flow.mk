@@ -218,7 +218,7 @@ SLICE_INPUTS_floorplan := flow/mpa_slice/config.mk flow/mpa_slice/layout.sdc flo
 SLICE_INPUTS_place := flow/hooks/scan_stitch.tcl flow/hooks/spare_cells.tcl
 SLICE_INPUTS_cts := flow/hooks/cts_prepare.tcl flow/hooks/cts_repair.tcl flow/hooks/scan_reorder.tcl flow/hooks/clock_repeaters.tcl
 SLICE_SETTINGS_cts := $(SLICE_CTS_ARGS)
-SLICE_INPUTS_route := flow/hooks/route_slew_repair.tcl
+SLICE_INPUTS_route := flow/mpa_slice/global_route.tcl flow/hooks/route_repair.tcl flow/hooks/hold_repair.tcl flow/hooks/route_slew_repair.tcl
 
 $(SLICE_STAMPS)/%.sum: FORCE
 	@mkdir -p $(dir $@)
@@ -241,7 +241,7 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route.s
 	$(SLICE_STAGE_FLOW) do-route
 
 # final database, its DEF for sign-off and the GDS
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb flow/mpa_slice/final_report.tcl
 	$(SLICE_STAGE_FLOW) do-finish do-gds
 
 .PHONY: cts-slice route-slice gds-slice

@@ -2,7 +2,7 @@
 
 TOP_FINAL := $(CURDIR)/build/mpa_top/final
 TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/6_final.gds
-TOP_CTS_SCRIPTS := flow/mpa_top/clock_tree.tcl flow/mpa_top/cts_repair.tcl flow/mpa_top/config.mk flow/hooks/scan_reorder_clocks.tcl flow/hooks/clock_repeaters.tcl
+TOP_CTS_SCRIPTS := flow/mpa_top/clock_tree.tcl flow/mpa_top/cts_repair.tcl flow/mpa_top/config.mk flow/hooks/hold_repair.tcl flow/hooks/scan_reorder_clocks.tcl flow/hooks/clock_repeaters.tcl
 
 # clock tree, redone whenever its scripts change
 .PHONY: cts-top route-top final-top
@@ -14,7 +14,8 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 
 # global and detailed routing with filler cells, then the final database,
 # its DEF and the GDS merged with the slices'
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb tools/top_route_parts.tcl flow/mpa_top/port_buffers.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb tools/top_route_parts.tcl flow/mpa_top/port_buffers.tcl \
+  flow/mpa_top/global_route.tcl flow/hooks/route_repair.tcl flow/hooks/hold_repair.tcl
 	$(TOP_FLOW) $(TOP_SYNTH_DONE) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/top_route_parts.tcl do-route
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/mpa_top/final_report.tcl
