@@ -7,8 +7,9 @@ had no part in it and were given only the requirements and the plan. Each
 finding is a case that fails under the plan as it was, and each fix is now part
 of the specification. The second table comes from a second reading of the plan
 and the requirements, the third from a measurement of the testbench after the
-RTL freeze, whose fix is a change of function on the frozen RTL, and the fourth
-from a reading of the implementation.
+RTL freeze, whose fix is a change of function on the frozen RTL, the fourth
+from a reading of the implementation, and the fifth from a reading of release
+1.0 with a clean-clone release run beside it.
 
 The changed stream plan of case 7 was reviewed in the same way as the first
 plan, from the requirements and the changed plan alone, with concrete cases
@@ -401,3 +402,48 @@ Implementation
      - ``make handoff``'s model comparison, which fails on the written model
        and passes on the finished one (runs MA1 and RL6); the top's sign-off
        on the finished views (RL6)
+
+Review of release 1.0
+=====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - Each slice held 5,548 delay cells among 58,757 placed cells and the
+       top 13,445 among 78,028, and the top's thinnest setup path was an
+       ingress input that hold repair had loaded with 330 ps of delay cells.
+       At sign-off the hold chains of both levels left more slack than their
+       own delay, on average, at FF and at SS. Hold repair padded ends that
+       already met its margin, placement and setup repair took the delay
+       cell as their smallest buffer, and the slice's input registers sat
+       24 ps late against the port budget's reference. The SRAMs' clock pins,
+       clocked every cycle, took 61% of the chip's power.
+     - minor
+     - Hold repair mends only ends that miss, in the project's own steps, and
+       is the only step that may use delay cells; a last hold repair follows
+       the route stage's slew repair. Each SRAM is clocked through a gate in
+       its wrapper, placed beside the SRAM and sized to drive it. The ingress
+       bus takes a 20 ps hold budget from the spine registers'
+       clock-to-output. Threshold-swap ECOs on the routed layouts keep the
+       setup margins.
+     - runs AC1 and AR1, ``make census``; the release run of 1.1
+   * - 15
+     - ``make handoff`` compared only each level's SS model of each mode
+       with the level's own timing, while the TT and FF models were handed
+       off too.
+     - minor
+     - All twelve models are compared under the same rule.
+     - run HO3; ``make handoff``
+   * - 16
+     - The release run's record quoted report lines with a build machine's
+       absolute paths.
+     - minor
+     - Paths are quoted relative to the checkout.
+     - reading of ``runs/``
