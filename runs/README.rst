@@ -1130,6 +1130,150 @@ Runs
      - 58,757 / 78,028
      -
 
+   * - A
+     - 10:37 to 10:46
+     - top
+     - routed on RL6's slice: hold repair only where it misses, delay cells for hold only, repair hook on global routes
+     - +35.2
+     -
+     - +4.98
+     -
+     -
+     - 68,501
+     -
+   * - A2
+     - 10:37 to 10:47
+     - top
+     - A with placement's buffers not kept; dropped
+     -
+     -
+     -
+     -
+     -
+     - 71,974
+     -
+   * - B
+     - 11:09 to 11:18
+     - both
+     - routed: slice as A's top, and the top on it
+     - +33.7 / +20.9
+     -
+     - +6.0 / +4.97
+     -
+     -
+     - 56,933 / 66,036
+     -
+   * - A3
+     - 11:19 to 11:30
+     - top
+     - B with signal wires estimated from the routed layers; dropped
+     -
+     -
+     -
+     -
+     -
+     - 65,571
+     -
+   * - C
+     - 11:31 to 11:41
+     - both
+     - routed: B with SRAM clock gates
+     - +27.0
+     -
+     - -9.4
+     -
+     -
+     - 56,273 / 66,154
+     -
+   * - D1 to D3
+     - 11:44 to 11:48
+     - slice
+     - routed: C with placement's buffers not kept, setup aim 10 ps, no input port buffers; dropped
+     -
+     -
+     -
+     -
+     -
+     - 56,571, 57,094, 56,504
+     -
+   * - D4
+     - 11:45 to 11:49
+     - slice
+     - routed: C with the ingress bus's 20 ps hold budget
+     - +12.5
+     -
+     - -9.4
+     -
+     -
+     - 55,997
+     -
+   * - E
+     - 11:52 to 12:03
+     - both
+     - routed: D4 with a last hold repair, top hold margin 9 ps
+     - +12.5 / +3.6
+     -
+     - +5.5 / +5.5
+     -
+     -
+     - 55,997 / 71,630
+     -
+   * - D3t
+     - 12:01 to 12:05
+     - slice
+     - routed: E2's settings with four synthesis builds; dropped
+     -
+     -
+     -
+     -
+     -
+     - 56,336
+     -
+   * - E2
+     - 12:00 to 12:12
+     - slice
+     - routed: E with the setup ECO to 30 ps
+     - +33.4
+     -
+     - +5.5
+     -
+     -
+     - 55,997
+     -
+   * - E3 to E5
+     - 12:04 to 12:25
+     - top
+     - routed on E2's slice: margins 7, 6 and 6.5 ps, setup ECO to 15 ps
+     - +10.9 (E4)
+     -
+     - +5.001 (E4)
+     -
+     -
+     - 69,008, 68,993, 68,542
+     -
+   * - E6
+     - 12:20 to 12:30
+     - top
+     - routed: E4 with hold repaired on global routes only
+     - +18.2
+     -
+     - +2.6
+     -
+     -
+     - 67,920
+     -
+   * - RC2
+     - 12:29 to 13:12
+     - both
+     - the release's layouts built on 8 threads (equal to E2 and E4), recorded with --record on the bench, size, placement, routing, power, slack, constrained and exceptions groups; flat timing in both modes passes
+     - +33.4 / +10.9
+     -
+     - +5.5 / +5.0
+     -
+     -
+     - 55,997 / 68,993
+     -
+
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
 timing report of the flow, which is computed on extracted parasitics, and the
@@ -1307,3 +1451,8 @@ Records
        pads ends that already meet its margin, delay cells serve as
        buffers, input registers sit late in the tree, and the SRAMs' clocks
        run every cycle.
+   * - `AR1-area-recovery.rst <AR1-area-recovery.rst>`_
+     - A to E6, RC2
+     - Hold repair only where it misses, delay cells for hold repair alone,
+       SRAM clock gates, the slice's ingress hold budget and setup ECOs at
+       both levels: release 1.1's settings. Two cell targets stay missed.

@@ -14,11 +14,11 @@ def = "build/mpa_top/final/mpa_top.def"
 gds = "build/mpa_top/final/mpa_top.gds"
 
 # Each slice counts with the power of its own run on the sustained workload
-# (31.76 mW at TT, recorded for mpa_slice in runs/signoff.csv). Stated here so
+# (20.44 mW at TT, recorded for mpa_slice in runs/signoff.csv). Stated here so
 # that a run of the top's power alone counts it too; the slice's own record
 # check fails if its power moves more than 2% from this.
 [power]
-macro_mw.mpa_slice = 31.756
+macro_mw.mpa_slice = 20.438
 
 [[mode]]
 name = "func"
