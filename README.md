@@ -25,6 +25,16 @@ model of `evt_credit`, which the model writer had timed without the adders'
 CON-to-SN arcs; every model is now finished with them
 (`runs/MA1-model-arcs.rst`, Design review case 13).
 
+Release 1.1 is built from `acfa456` on, and is not yet signed off: its
+release run has not been made at this commit, so release 1.0 above remains
+the signed-off release and the table below gives its figures. The census of
+release 1.0 (`runs/AC1-area-census.rst`) and the trials that chose 1.1's
+settings (`runs/AR1-area-recovery.rst`) are recorded, and run RC2 recorded
+1.1's figures in `runs/signoff.csv` with the sign-off command's `--record`:
+slice setup +33.4 ps and hold +5.5 ps, top alone +10.9 ps and +5.0 ps, 55,997
+and 68,993 placed cells, 186.3 mW with the slices. Two of 1.1's cell targets
+and its clock-insertion target are missed and stand in `signoff/pending`.
+
 ## Targets and results
 
 Each figure names the run that gave it; `runs/` has the run table and a record
