@@ -355,6 +355,67 @@ both modes on the same layouts:
      - 1,815,410
      - 1,818,070
 
+.. list-table:: Power at TT on the sustained workload by group, RC2 against RL6 (mW; AC1's method)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Group
+     - Slice 1.0
+     - Slice 1.1
+     - Top's own 1.0
+     - Top's own 1.1
+   * - SRAMs (Liberty, and 1.5 mW each that the specification states)
+     - 21.06
+     - 9.77
+     -
+     -
+   * - Clock tree buffers
+     - 3.35
+     - 3.42
+     - 3.58
+     - 3.53
+   * - Registers
+     - 5.06
+     - 5.06
+     - 5.81
+     - 5.77
+   * - Clock gates
+     - 0.17
+     - 0.18
+     - 0.03
+     - 0.03
+   * - Setup, slew and fanout repair buffers
+     - 0.74
+     - 0.57
+     - 8.42
+     - 8.42
+   * - Synthesized logic, ties, scan insertion and rebuilt logic
+     - 1.14
+     - 1.18
+     - 2.50
+     - 2.57
+   * - Port buffers
+     - 0.13
+     - 0.26
+     - 0.66
+     - 0.59
+   * - Hold repair cells
+     - 0.12
+     - 0.01
+     - 0.47
+     - 0.45
+   * - **Total**
+     - **31.76**
+     - **20.44**
+     - **21.47**
+     - **21.37**
+
+The SRAMs' Liberty power fell from 13.56 to 2.27 mW a slice with their
+clocks gated; the 7.5 mW that the specification states for a slice's five
+SRAMs stays. The top with its eight slices draws 186.28 mW in place of
+276.92 mW. The top's own power hardly moved: its largest share is still the
+repair buffers that carry the spine's buses.
+
 Not met, and why
 ================
 
