@@ -16,6 +16,7 @@ help:
 	@echo "make ci        the checks that run on every landing"
 	@echo "make handoff   every level's hand-off views in build/handoff, read back and compared (after make signoff)"
 	@echo "make signoff   every level rebuilt, signed off and checked"
+	@echo "make census    cells, hold delay chains and power of each level by class (after make signoff)"
 
 # run every unit bench
 units: unit-crc unit-slice unit-top column-release ref-test
