@@ -14,16 +14,18 @@ the Koherun-MPA specification. Neither is repeated here.
 
 Every figure from a run names that run, and nearly all of them stand in the
 tables below, so that a later release replaces them in one place. The runs and
-their records are listed in the project's run table. The release run is RL6,
-which rebuilt both levels from a clean checkout of commit ``b5fb774`` and
-signed them off; a figure that names RL6 comes from it, from the project's own
-checks on its layouts or from its hand-off. RL6's layouts are those of RL4 and
-RL5 byte for byte, and its slice is the layout of CL5, RL1 and RL2. Its top is
-not RL1's: the top's timing repair did not repeat between those builds, and
-the top's constraints changed after RL1 (Design review, case 12), so figures
-that name RL1, CL6, CL7, TS3 or an older run describe an earlier top layout of
-the same design and were not measured again on RL6's. They are kept where RL6
-gave no figure of its own, as the order of size to expect.
+their records are listed in the project's run table. The release run of
+release 1.1 is RL7, which rebuilt both levels from a clean checkout of commit
+``acfa456`` and signed both off under the release bars, but whose hand-off
+failed one read-back, so release 1.1 is not yet signed off (see Open items);
+a figure that names RL7 comes from it, from the project's own checks on its
+layouts or from its hand-off. RL7's layouts
+are those of run RC2 byte for byte, and a figure that names RC2 was measured
+on them. Release 1.1 changed the layout of both levels (runs AC1 and AR1), so
+figures that name RL6, RL1, CL6, CL7, TS3 or an older run describe release
+1.0's or an earlier layout of the same design and were not measured again on
+RL7's. They are kept where RL7 gave no figure of its own, as the order of size
+to expect.
 
 Outline and pins
 ================
@@ -208,36 +210,36 @@ budget.
      - Run
    * - VDD inside a slice
      - 0.5%
-     - 0.20% (1.39 mV)
-     - RL6
+     - 0.20% (1.41 mV)
+     - RL7
    * - VSS inside a slice
      - 0.5%
-     - 0.23% (1.64 mV)
-     - RL6
+     - 0.22% (1.52 mV)
+     - RL7
    * - VDD, bumps to the slices' pins
      - 2.0%
-     - 0.85% (5.96 mV)
-     - RL6
+     - 0.55% (3.83 mV)
+     - RL7
    * - VSS, bumps to the slices' pins
      - 2.0%
-     - 1.19% (8.36 mV)
-     - RL6
+     - 0.77% (5.38 mV)
+     - RL7
    * - Both levels, worst figures added
      - 2.5%
-     - VDD 1.05%, VSS 1.43%
-     - RL6
+     - VDD 0.75%, VSS 0.99%
+     - RL7
    * - AVDD, bumps to the PLL's pins
      - 2%
      - 0.03% (0.22 mV)
-     - RL6
+     - RL7
    * - AVSS
      - 2%
-     - 0.05% (0.34 mV)
-     - RL6
+     - 0.05% (0.33 mV)
+     - RL7
    * - Power on the sustained workload at TT
      -
-     - 276.9 mW, an estimate
-     - RL6
+     - 186.3 mW, an estimate
+     - RL7
 
 Clocks
 ======
@@ -291,14 +293,14 @@ budgets below.
      - Run
    * - Insertion from ``u_pll/clk_out`` to every flop and SRAM, both levels
      - 595 ps
-     - 504.7 to 587.7 ps
-     - 322.1 to 379.8 ps
-     - RL6, flat
+     - 510.2 to 588.7 ps
+     - 326.6 to 386.9 ps
+     - RL7, flat
    * - Skew over both levels
      - 100 ps
-     - 83.0 ps
-     - 57.7 ps
-     - RL6, flat
+     - 78.5 ps
+     - 60.2 ps
+     - RL7, flat
    * - Mean arrival at the core clock registers of both levels, midway
        between early and late, the reference of the port delays
      -
@@ -307,19 +309,19 @@ budgets below.
      - RL1, flat
    * - Port skew of the core clock, sign-off
      - 50 ps
-     - 39.7 ps
+     - 34.2 ps
      -
-     - RL6
+     - RL7
    * - Load and transition at ``u_pll/clk_out``
      - 10 fF, 20 ps
-     - 3.47 fF, 12.6 ps
-     - 3.93 fF, 8.5 ps
-     - RL6, PLL checks
+     - 2.92 fF, 11.0 ps
+     - 3.38 fF, 7.4 ps
+     - RL7, PLL checks
    * - Worst clock-tree pin of both levels, at TT
      - 60 ps
-     - 55.0 ps
+     - 54.9 ps
      -
-     - RL6, flat
+     - RL7, flat
 
 Shift mode
 ----------
@@ -490,30 +492,31 @@ each mode from the hand-off folder instead (see Rebuilding the views).
      - Mode
      - Value
      - Run
-   * - Worst setup slack, SS, at ``u_ingress_port.head_beat[127]``
+   * - Worst setup slack, SS, from ``evt_ready`` to ``u_event_merge.evt_data[8]``
      - func
-     - +17.5 ps
-     - RL6, flat
-   * - Worst hold slack, FF, on a scan hop in ``u_slice0``'s packer
+     - +30.5 ps
+     - RL7, flat
+   * - Worst hold slack, FF, on a scan hop between two entries of
+       ``g_column[1].u_egress_station``'s south FIFO
      - func
-     - +8.3 ps
-     - RL6, flat
+     - +5.8 ps
+     - RL7, flat
    * - Worst setup slack, SS, out of a lockup latch of chain 3
      - shift
-     - +3,818.3 ps
-     - RL6, flat
+     - +3,750.7 ps
+     - RL7, flat
    * - Worst hold slack, FF
      - shift
-     - +8.3 ps
-     - RL6, flat
+     - +5.8 ps
+     - RL7, flat
    * - Worst setup and hold slack of the top alone, sign-off
      - both
-     - +8.2 ps (SS), +10.1 ps (FF)
-     - RL6
+     - +10.9 ps (SS), +5.0 ps (FF)
+     - RL7
    * - Worst setup and hold slack of the slice alone, sign-off
      - both
-     - +28.4 ps (SS), +7.8 ps (FF)
-     - RL6
+     - +33.4 ps (SS), +5.5 ps (FF)
+     - RL7
 
 Connecting the neighbouring engines
 ===================================
@@ -546,19 +549,21 @@ Estimates
   estimate scaled, and the constraints derate the PLL's arcs by 10%. The PLL is
   an empty cell in the GDS. When the analog team's views arrive, put them in
   ``views/``, rebuild the top and run the PLL checks and flat timing again.
-* The power figure of RL6 comes from the sustained workload's activity at TT
-  and is an estimate.
+* The power figure of RL7 comes from the sustained workload's activity at TT
+  and is an estimate. Each SRAM is clocked only in the cycles that read or
+  write it, and counts its Liberty view's energy for those edges and the
+  1.5 mW that the specification states for it.
 
 Known weaknesses
 ----------------
 
-* Margins are thin in places (RL6). The top alone has +8.2 ps of setup at
-  SS, from ``in_data[127]`` to ``u_ingress_port.head_beat[127]``, an input
-  that the flow's hold repair loaded with six hold buffers, and +10.1 ps of
-  hold at FF on a scan hop in ``g_column[0].u_egress_station``. Read flat,
-  both levels hold at FF by 8.3 ps in each mode. Clock insertion at SS leaves
-  7.3 ps of its 595 ps, and the clock tree's worst slew at TT is 55.0 ps
-  against 60.
+* Margins are thin in places (RL7). Hold repair mends only the ends that
+  miss its margin, so many ends sit near it: the top alone holds at FF by
+  +5.0 ps and the slice alone by +5.5 ps, both on scan hops, and read flat
+  both levels hold by 5.8 ps in each mode. The top alone has +10.9 ps of
+  setup at SS, after the setup ECO on the routed layout. Clock insertion at SS
+  leaves 6.3 ps of its 595 ps, and the clock tree's worst slew at TT is
+  54.9 ps against 60.
 * ``scan_en`` is held constant in both timing modes, so neither the layout nor
   the sign-off command times it. ``make scan-enable-timing`` measures its
   arrival at every scan flop, scan multiplexer and clock gate against the
@@ -616,15 +621,24 @@ Open items
 The open items are those of the README, section What is closed and what is
 open.
 
-* Both levels exceed the planned cell counts (Design review, R14). RL6
-  places 548,084 cells over both levels (eight slices of 58,757 and the
-  top's 78,028) against about 216,000.
+* The hand-off's read-back of the top's functional constraints at SS gives
+  16.2 ps of setup where RL7's sign-off gave 10.9 ps, against 1 ps allowed.
+  The top's worst setup path ends at a slice's scan input, and the slice
+  view that the top's sign-off reads is written by the layout flow from its
+  own constraints, while the hand-off's slice model is written from the
+  stand-alone ones; they differ by 3.8 ps there. Time the slice's ports from
+  the hand-off's models, which the comparison judged, and expect the top's
+  setup at ``scan_in`` to read up to 5.3 ps better there than the sign-off
+  figure.
+* Both levels exceed the planned cell counts (Design review, R14). RL7
+  places 516,969 cells over both levels (eight slices of 55,997 and the
+  top's 68,993) against about 216,000. Release 1.1 asked for at most 55,000
+  and 68,000, and for a clock insertion not above release 1.0's 587.7 ps;
+  these three targets are missed and stand in ``signoff/pending`` (run AR1).
 * The sign-off command writes no record in a release run, so
-  ``runs/signoff.csv`` was not recorded by RL6 itself. Its figures were
-  recorded on layouts that RL6 rebuilt byte for byte: the slice's in CL7,
-  the top's exceptions, endpoints and slack in RL4, and the top's size,
-  areas, wire length and power in RC1. RL6 compared every one of them and
-  passed.
+  ``runs/signoff.csv`` was not recorded by RL7 itself. Its figures were
+  recorded by run RC2 on layouts that RL7 rebuilt byte for byte, and RL7
+  compared every one of them and passed.
 
 Rebuilding the views
 ====================
@@ -679,10 +693,7 @@ signoff/mpa_top_bumps.toml`` after any change of the top's outline or grid, and
 ``python3 views/gen_core_pll_views.py`` after any change of the PLL's figures,
 and commit what they write.
 
-The times below were taken from RL6's log and the times of its files. The
-layout steps ran with eight threads. CI ran beside RL6 from 03:08 to 03:21,
-during the slice's layout and sign-off, and the record runs RC1 from 05:00 to
-05:13, during the own checks; otherwise RL6 ran alone on the machine.
+The times below were taken from RL7's log and the times of its files. The layout steps ran with eight threads, and RL7 ran nearly alone on the machine.
 
 .. list-table:: Build times
    :header-rows: 1
@@ -692,35 +703,35 @@ during the slice's layout and sign-off, and the record runs RC1 from 05:00 to
      - Time
      - Run
    * - Synthesis of the slice, and of the top on the slice's views
-     - 24 s and 27 s
-     - RL6
+     - 23 s and 34 s
+     - RL7
    * - Slice floorplan and placement
-     - 35 s
-     - RL6
-   * - Slice clock tree, routing and GDS
-     - 72 s
-     - RL6
+     - 32 s
+     - RL7
+   * - Slice clock tree, routing, setup ECO and GDS
+     - 52 s
+     - RL7
    * - Slice views: LEF and three models, each written and finished
-     - 2 min 46 s
-     - RL6
+     - 2 min 25 s
+     - RL7
    * - Top floorplan and placement
-     - 50 s
-     - RL6
-   * - Top clock tree, routing, final files and GDS
-     - 2 min 29 s
-     - RL6
+     - 58 s
+     - RL7
+   * - Top clock tree, routing, setup ECO, final files and GDS
+     - 2 min 50 s
+     - RL7
    * - Sign-off command, slice, whole, release bars
      - 24 min (``-j 8``)
-     - RL6
+     - RL7
    * - Sign-off command, top, whole, release bars
-     - 70 min (``-j 8``), most of it in DRC (4,170 s)
-     - RL6
+     - 77 min (``-j 8``), most of it in DRC (4,643 s)
+     - RL7
    * - The project's own checks, three at a time
-     - 34 min
-     - RL6
-   * - ``make handoff``, with its read-back and model comparison
-     - 41 min
-     - RL6
+     - 26 min
+     - RL7
+   * - ``make handoff``, with its read-back and twelve model comparisons
+     - 34 min to the failing read-back; the rest, with ``-k``, 7 min
+     - RL7
 
 Spare cells
 ===========
@@ -742,9 +753,9 @@ point, within half a pitch, so a point inside a macro or a keep-out gets no
 group. The cells are fixed (``FIRM``), and they and their tie nets are
 ``dont_touch``, so that repair, the clock tree and resizing neither move, size
 nor remove them. The scan flop alone has no ``dont_touch``, because the tree
-builder stops on a register that has it. In RL1 the slice holds 44 groups
-(616 cells, 1.0% of its 58,757 placed cells) and the top 58 groups (812 cells,
-1.1% of its 73,707).
+builder stops on a register that has it. In RL7 the slice holds 44 groups
+(616 cells, 1.1% of its 55,997 placed cells) and the top 58 groups (812 cells,
+1.2% of its 68,993).
 
 The cells of group ``N`` are named ``spare_gN_KIND``, with ``KIND`` one of
 ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi22``, ``oai22``, ``inv0``,

@@ -2,6 +2,157 @@
 Koherun-MPA release notes
 =========================
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with the cells, delay cells and power that the
+layout spent on hold padding and on idle SRAM clocks taken out. Its sources
+are those of commit ``acfa456``. The RTL changed after 1.0's freeze in the
+three SRAM wrappers only, which now clock their macros through a clock gate
+(``bb8768a``); the census of 1.0's power gave the reason.
+
+Release 1.1 is not yet signed off. Its release run RL7 (``make signoff
+RELEASE=1`` from a clean clone of ``acfa456`` with an empty build folder, from
+13:57 to 16:47 UTC on 2026-12-26) rebuilt both levels, gave SIGNOFF PASS
+under the sign-off command's release bars for ``mpa_slice`` and then for
+``mpa_top``, and passed all 12 of the project's own checks on the same
+layouts. Its hand-off compared all twelve Liberty models, each mode at SS, TT
+and FF of both levels, with their level's own timing within 2%, and read 11
+of the 12 stand-alone SDC files back within 1 ps of the sign-off figures. The
+top's functional SS constraints read back 16.2 ps of setup against the
+sign-off's 10.9 ps: the top's worst setup path ends at a slice's scan input,
+where the slice view that the top's sign-off reads and the hand-off's slice
+model, written from different constraints, differ by 3.8 ps. Release 1.0
+stays the signed-off release until this is mended and the run is made again.
+The run records AC1 (census of 1.0), AR1 (the trials and the recorded
+layouts) and RL7 give every figure.
+
+What changed and why
+--------------------
+
+* Hold repair mends only the ends that miss its margin. In 1.0 it also padded
+  ends that met it: at the top's global route it reached its margin after
+  2,012 buffers and went on to 6,372, and at sign-off the hold chains of both
+  levels left more slack than their own delay (Design review, case 14).
+* Hold repair is the only step that may use the delay cells HB*xp67.
+  Placement's port buffers and setup repair had taken them as the smallest
+  buffer.
+* Timing on global routes is repaired by the project's own hook (slew, then
+  setup, then hold), and the slice's slew hook repairs hold once more after
+  its last slew repair, which in one trial had undone a hold repair.
+* Each SRAM is clocked through a clock gate in its wrapper, enabled by the
+  cycle's read or write, which the clock-tree hook places beside the SRAM's
+  clock pin, sizes to drive it and hangs on the register tree. The SRAMs'
+  clock pins took 61% of 1.0's power while each SRAM is selected in at most
+  17.5% of the cycles.
+* The slice's ingress bus takes a 20 ps hold budget, the least
+  clock-to-output of the spine's station registers that drive it.
+* Both levels end with a threshold-swap setup ECO on the routed layout (30 ps
+  in the slice, 15 ps at the top), since setup moved by up to 20 ps between
+  trial layouts once hold was no longer padded.
+* ``make handoff`` compares every Liberty model that it writes (Design
+  review, case 15), and ``make census`` counts cells by class, hold chains by
+  place and power by class.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``mpa_slice``, 1.1 (1.0)
+     - ``mpa_top``, 1.1 (1.0)
+     - Flat, both levels, 1.1 (1.0)
+   * - Sign-off, release bars
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 31 checks
+     -
+   * - Setup at SS, worst over modes
+     - +33.4 ps (+28.4)
+     - +10.9 ps (+8.2)
+     - +30.5 ps (+17.5)
+   * - Hold at FF, worst over modes
+     - +5.5 ps (+7.8)
+     - +5.0 ps (+10.1)
+     - +5.8 ps (+8.3)
+   * - Static IR drop
+     - VDD 0.20%, VSS 0.22% (0.20%, 0.23%)
+     - VDD 0.55%, VSS 0.77%, AVDD 0.03% (0.85%, 1.19%, 0.03%)
+     -
+   * - Clock insertion and skew at SS
+     -
+     -
+     - 588.7 ps, 78.5 ps (587.7, 83.0)
+   * - Placed cells
+     - 55,997 (58,757)
+     - 68,993 (78,028)
+     - 516,969 over both levels (548,084)
+   * - Hold delay cells (HB)
+     - 1,474 (5,548)
+     - 4,630 (13,445)
+     - 16,422 over both levels (57,829)
+   * - Cell area
+     - 10,545.3 um² (10,658.6)
+     - 13,613.8 um² (14,089.4)
+     -
+   * - Power at TT, sustained workload
+     - 20.4 mW (31.8)
+     - 186.3 mW with the slices (276.9)
+     -
+   * - Per-connection rate, ingress, first beat
+     - 15.92 B/cycle (15.89 with 20-byte FPDUs), 64 B/cycle, 21 cycles, as 1.0
+     -
+     -
+
+Limits
+------
+
+RL7 judged both levels against the same locked limits as release 1.0:
+1.0 GHz with 30 ps of setup and 10 ps of hold uncertainty and 5% OCV, the
+ports' budgets, a static drop of 0.5% in a slice and 2.0% at the top (AVDD
+2%), a clock-tree slew of 60 ps, the outlines and the cell counts of the
+limits files. Each SRAM's power includes the 1.5 mW that the specification
+states for it beside its Liberty view.
+
+Open items
+----------
+
+* The hand-off's read-back of the top's functional SS constraints fails by
+  5.3 ps (above), so release 1.1 is not signed off.
+* Two of release 1.1's cell targets are missed and stand in
+  ``signoff/pending``: the slice places 55,997 cells against 55,000 and the
+  top 68,993 of its own against 68,000 (run AR1, with the attempts). The
+  clock insertion target, not above 1.0's, is missed by 1.0 ps, with no
+  attempt made on it.
+* Both levels still exceed the planned cell counts (Design review, R14).
+* ``runs/signoff.csv`` holds figures recorded on the release's layouts by
+  run RC2, not by RL7 itself, since the sign-off command writes no record in
+  a release run; RL7 compared every one of them.
+
+Known weaknesses
+----------------
+
+* Hold margins are smaller than 1.0's: +5.5 ps in the slice and +5.0 ps at
+  the top alone, both on scan hops that hold repair left at its margin, and
+  +5.8 ps flat.
+* Clock insertion at SS is 588.7 ps, 1.0 ps over release 1.0's, since the
+  slice's insertion grew by 2.1 ps and the top's column delays added a
+  buffer on one station branch to follow it.
+* The top's cell count moves by some 3,000 cells with the slice's timing
+  model and the hold margin, so a change inside the slice can put it over
+  68,000 again.
+* The SRAM clock gates are a change of RTL after the freeze. The bench's
+  eleven runs, the equivalence and gate-level checks of the sign-off command
+  and its mutants passed on it, but no new bench case aims at the gates.
+* The SRAMs' and the PLL's timing views are estimates, and the SRAMs' power
+  rests on their Liberty views and the specification's 1.5 mW each.
+* The weaknesses of release 1.0 that this release did not touch still hold:
+  the models' reset and core-clock arcs, the shift mode's two hold-only
+  exceptions, the scan enable checked at SS only, the scan-shift simulation
+  without cell delays, and the top's surviving mutants.
+
 Release 1.0
 ===========
 

@@ -1274,6 +1274,18 @@ Runs
      - 55,997 / 68,993
      -
 
+   * - RL7
+     - 13:57 to 16:47
+     - both
+     - release run of release 1.1 (make signoff RELEASE=1, clean clone of acfa456): both levels SIGNOFF PASS under the release bars, 12 of 12 own checks, hand-off: 12 of 12 model comparisons, 11 of 12 read-backs (the top's func SS 5.3 ps off, fail); layouts equal RC2's
+     - +33.4 / +10.9
+     -
+     - +5.5 / +5.0
+     -
+     - 0
+     - 55,997 / 68,993
+     - 27,312 / 299,613
+
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
 timing report of the flow, which is computed on extracted parasitics, and the
@@ -1456,3 +1468,9 @@ Records
      - Hold repair only where it misses, delay cells for hold repair alone,
        SRAM clock gates, the slice's ingress hold budget and setup ECOs at
        both levels: release 1.1's settings. Two cell targets stay missed.
+   * - `RL7-release-run.rst <RL7-release-run.rst>`_
+     - RL7
+     - Release 1.1 at ``acfa456``: both levels pass under the release bars
+       and every own check passes, but one hand-off read-back fails, since
+       the top's sign-off and the hand-off read slice models written from
+       different constraints; release 1.1 is not yet signed off.
