@@ -23,6 +23,7 @@ KINDS = {
         ("mpa_slice_*.spef", "parasitics of the sign-off run's extraction at the named corner", "signoff-slice"),
         ("mpa_slice_*_*.sdc", "stand-alone constraints of the mode, port delays fixed to the register nearest the mean clock arrival at the corner", "handoff"),
         ("mpa_slice_*_*.lib", "timing model of the mode at the corner, written in a session of its own from the constraints without driving cells, with the delay of arcs from output pins (adder CON to SN) that the writer leaves out added; compared by make handoff with the level's own timing at the same corner, within 2% or 1 ps below 50 ps", "handoff"),
+        ("mpa_slice_??.lib", "sign-off view at the named corner for both modes: a timing model written as the models of each mode are, on the sign-off run's parasitics, from the flow's final constraints without driving cells (scan_en free); the top's sign-off run read it, and the top's constraints, models and read-backs in this hand-off use it", "signoff-views-slice"),
         ("mpa_slice_budgets.sdc", "partition budgets as SDC: clock, port delays, drivers and loads of the functional mode at the slow corner", "handoff"),
         ("budgets.rst", "partition budgets, the document", "flow/mpa_slice/budgets.rst"),
     ],
