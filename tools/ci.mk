@@ -126,4 +126,4 @@ ci-synth-top: ci-abstract-slice
 	$(call ci_step,synth-top,$(MAKE) --no-print-directory synth-top TOP_SLICE_VIEWS=$(SLICE_RESULTS) TOP_SLICE_WRITTEN=)
 
 ci-early-top: ci-synth-top
-	$(call ci_step,early-top,signoff run signoff/mpa_top.toml --early $(TOP_NETLIST) -D slice_views=$(SLICE_RESULTS) -j $(CI_EARLY_CORES) --out $(CI_OUT)/early-top)
+	$(call ci_step,early-top,signoff run signoff/mpa_top.toml --early $(TOP_NETLIST) -D slice_views=$(SLICE_RESULTS) -D slice_libs=$(SLICE_RESULTS) -j $(CI_EARLY_CORES) --out $(CI_OUT)/early-top)

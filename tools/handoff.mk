@@ -33,10 +33,13 @@ HANDOFF_CELLS_ss = $(call handoff_setting,WC_NLDM_LIB_FILES)
 HANDOFF_CELLS_tt = $(call handoff_setting,TC_NLDM_LIB_FILES)
 HANDOFF_CELLS_ff = $(call handoff_setting,BC_NLDM_LIB_FILES)
 
-# The slice reads the SRAMs' views; the top reads the slices' and the PLL's
-# hand-off views of the same mode and corner.
+# The slice reads the SRAMs' views. The top reads, at each corner, the
+# slice's sign-off view that its sign-off run read (one for both modes, see
+# below) and the PLL's view: its constraints, models and read-backs then time
+# the slices as its sign-off did. The slice's own models of each mode stay in
+# the hand-off for a user of the slice alone.
 handoff_libs = $(HANDOFF_CELLS_$(call handoff_corner,$2)) \
-  $(if $(filter mpa_top,$1),$(HANDOFF_SLICE)/mpa_slice_$2.lib $(HANDOFF_PLL)/core_pll_$(call handoff_corner,$2).lib,$(TOP_SRAM_LIBS))
+  $(if $(filter mpa_top,$1),$(HANDOFF_SLICE)/mpa_slice_$(call handoff_corner,$2).lib $(HANDOFF_PLL)/core_pll_$(call handoff_corner,$2).lib,$(TOP_SRAM_LIBS))
 
 # The constraints are resolved on the final layout in OpenROAD, read back
 # and the models compared in OpenSTA; the models are written by laypnr,
@@ -77,6 +80,39 @@ define handoff_model
 	$(call handoff_session,$1,$2,$(HANDOFF_STA) scripts/handoff_model_arcs.tcl,$(HANDOFF_WORK)/$1_$2_written_model.sdc,none,model_arcs_$1_$2,HANDOFF_ARCS_TABLE=$(HANDOFF_WORK)/model_arcs_$1_$2.txt)
 	python3 scripts/liberty_shift.py $(HANDOFF_WORK)/$1_$2_written.lib $(HANDOFF_WORK)/model_arcs_$1_$2.txt $3
 endef
+
+# The slice's sign-off views, which the top's sign-off run reads: one model
+# for each corner, written as the hand-off's models are (laypnr's writer with
+# the settings above, then the arcs that it leaves out), on the slice's
+# sign-off run's parasitics, once that run is shown to have read this layout,
+# and from the flow's final constraints without driving cells, in which
+# scan_en is free, so that one model serves both modes. The flow's own views
+# in $(SLICE_VIEWS), which the top's synthesis and layout read, come from the
+# flow's extraction. On RL7's slice they differed from models written on the
+# sign-off run's parasitics by up to 18 ps on the inputs' constraints (hold
+# on scan_in[0] 16.5 ps smaller), and on the two paths timed both ways the
+# flow's extraction made the data path 10 and 16 ps longer.
+SLICE_SIGNOFF_VIEWS := $(SLICE_WORK)/signoff_views
+SLICE_SIGNOFF_VIEW_LIBS := $(foreach corner,slow typical fast,$(SLICE_SIGNOFF_VIEWS)/mpa_slice_$(corner).lib)
+handoff_short_corner = $(subst slow,ss,$(subst typical,tt,$(subst fast,ff,$1)))
+
+signoff_view_stem = both_$(call handoff_short_corner,$1)
+signoff_view_files = HANDOFF_NETLIST=$(SLICE_VIEWS)/6_final.v \
+  HANDOFF_SPEF=$(SIGNOFF_RUNS)/mpa_slice/parasitics/$(call handoff_upper,$(call handoff_short_corner,$1)).spef
+SLICE_SIGNOFF_VIEW_SDC = $(SLICE_VIEWS)/mpa_slice_budgets.sdc
+
+$(SLICE_SIGNOFF_VIEW_LIBS): $(SLICE_SIGNOFF_VIEWS)/mpa_slice_%.lib: $(SIGNOFF_RUNS)/mpa_slice/report.json $(SLICE_VIEWS)/mpa_slice.lef \
+    $(HANDOFF_MODEL_SCRIPTS)
+	mkdir -p $(SLICE_SIGNOFF_VIEWS)
+	python3 scripts/handoff_manifest.py check-inputs $< $(call handoff_relative,$(HANDOFF_SLICE_DEF))
+	$(call handoff_session,mpa_slice,$(call signoff_view_stem,$*),$(HANDOFF_WRITER) scripts/handoff_liberty.tcl,$(SLICE_SIGNOFF_VIEW_SDC),$(@:.lib=_written.lib),signoff_view_mpa_slice_$*,\
+	  HANDOFF_WRITER_SETTINGS=$(HANDOFF_MODEL_SETTINGS) $(call signoff_view_files,$*))
+	$(call handoff_session,mpa_slice,$(call signoff_view_stem,$*),$(HANDOFF_STA) scripts/handoff_model_arcs.tcl,$(HANDOFF_WORK)/mpa_slice_$*_written_model.sdc,none,signoff_view_arcs_mpa_slice_$*,\
+	  HANDOFF_ARCS_TABLE=$(SLICE_SIGNOFF_VIEWS)/model_arcs_$*.txt $(call signoff_view_files,$*))
+	python3 scripts/liberty_shift.py $(@:.lib=_written.lib) $(SLICE_SIGNOFF_VIEWS)/model_arcs_$*.txt $@
+
+.PHONY: signoff-views-slice
+signoff-views-slice: $(SLICE_SIGNOFF_VIEW_LIBS)
 
 # A missing sign-off report stops the hand-off; make signoff writes it.
 $(SIGNOFF_RUNS)/%/report.json:
@@ -121,11 +157,21 @@ $(HANDOFF_SLICE)/mpa_slice_%.sdc: flow/mpa_slice/$$(call handoff_mode,$$*).sdc $
 $(HANDOFF_SLICE)/mpa_slice_%.lib: $(HANDOFF_SLICE)/mpa_slice_%.sdc $(HANDOFF_MODEL_SCRIPTS)
 	$(call handoff_model,mpa_slice,$*,$@)
 
+# slice: the sign-off view of each corner, once the top's sign-off run is
+# shown to have read it
+handoff_view_corner = $(subst ss,slow,$(subst tt,typical,$(subst ff,fast,$1)))
+HANDOFF_SLICE_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/mpa_slice_$(corner).lib)
+
+$(HANDOFF_SLICE_VIEWS): $(HANDOFF_SLICE)/mpa_slice_%.lib: $(SIGNOFF_RUNS)/mpa_top/report.json $(SLICE_SIGNOFF_VIEW_LIBS)
+	mkdir -p $(HANDOFF_SLICE)
+	python3 scripts/handoff_manifest.py check-inputs $< $(call handoff_relative,$(SLICE_SIGNOFF_VIEWS)/mpa_slice_$(call handoff_view_corner,$*).lib)
+	cp $(SLICE_SIGNOFF_VIEWS)/mpa_slice_$(call handoff_view_corner,$*).lib $@
+
 # slice: budgets as SDC, the clock and port lines of the functional mode at the slow corner
 $(HANDOFF_SLICE)/mpa_slice_budgets.sdc: $(HANDOFF_SLICE)/mpa_slice_func_ss.sdc
 	grep -E "^(current_design|create_clock|set_clock_uncertainty|set_propagated_clock|set_input_delay|set_output_delay|set_load|set_driving_cell)" $< > $@
 
-HANDOFF_SLICE_FILES := $(HANDOFF_SLICE_COPIES) $(HANDOFF_SLICE)/mpa_slice_physical.v $(HANDOFF_SLICE)/mpa_slice_budgets.sdc \
+HANDOFF_SLICE_FILES := $(HANDOFF_SLICE_COPIES) $(HANDOFF_SLICE)/mpa_slice_physical.v $(HANDOFF_SLICE)/mpa_slice_budgets.sdc $(HANDOFF_SLICE_VIEWS) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/mpa_slice_$(corner).spef) \
   $(foreach stem,$(HANDOFF_STEMS),$(HANDOFF_SLICE)/mpa_slice_$(stem).sdc $(HANDOFF_SLICE)/mpa_slice_$(stem).lib)
 
@@ -178,7 +224,7 @@ $(HANDOFF_TOP)/mpa_top_%.spef: $(SIGNOFF_RUNS)/mpa_top/report.json $(HANDOFF_TOP
 HANDOFF_TOP_LEFS = $(filter-out $(TOP_SLICE_LEF) views/core_pll.lef,$(TOP_LEFS)) $(HANDOFF_SLICE)/mpa_slice.lef $(HANDOFF_PLL)/core_pll.lef
 
 $(HANDOFF_TOP)/mpa_top_%.sdc: flow/mpa_top/$$(call handoff_mode,$$*).sdc $(HANDOFF_TOP)/mpa_top.def \
-    $(HANDOFF_TOP)/mpa_top_$$(call handoff_corner,$$*).spef $(HANDOFF_SLICE)/mpa_slice_%.lib $(HANDOFF_SLICE)/mpa_slice.lef \
+    $(HANDOFF_TOP)/mpa_top_$$(call handoff_corner,$$*).spef $(HANDOFF_SLICE)/mpa_slice_$$(call handoff_corner,$$*).lib $(HANDOFF_SLICE)/mpa_slice.lef \
     $(HANDOFF_PLL)/core_pll_$$(call handoff_corner,$$*).lib $(HANDOFF_PLL)/core_pll.lef scripts/handoff_sdc.tcl
 	$(call handoff_session,mpa_top,$*,$(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl,$<,$@,sdc_mpa_top_$*,\
 	  HANDOFF_LEFS="$(HANDOFF_TOP_LEFS)" HANDOFF_DEF=$(HANDOFF_TOP)/mpa_top.def HANDOFF_GATE_TEST_PINS="$(HANDOFF_GATE_TEST_PINS)")
@@ -286,5 +332,12 @@ handoff-signed-layouts:
 	python3 scripts/handoff_manifest.py check-inputs $(SIGNOFF_RUNS)/mpa_slice/report.json \
 	  $(call handoff_relative,$(HANDOFF_SLICE_DEF) $(SLICE_RESULTS)/6_final.gds) || status=1; \
 	python3 scripts/handoff_manifest.py check-inputs $(SIGNOFF_RUNS)/mpa_top/report.json \
-	  $(call handoff_relative,$(HANDOFF_TOP_DEF) $(TOP_FINAL)/mpa_top.gds $(TOP_SLICE_VIEWS)/6_final.gds) || status=1; \
+	  $(call handoff_relative,$(HANDOFF_TOP_DEF) $(TOP_FINAL)/mpa_top.gds $(TOP_SLICE_VIEWS)/6_final.gds \
+	  $(SLICE_SIGNOFF_VIEW_LIBS)) || status=1; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  view=$(SLICE_SIGNOFF_VIEWS)/mpa_slice_$$(echo $$corner | sed 's/ss/slow/; s/tt/typical/; s/ff/fast/').lib; \
+	  cmp -s $$view $(HANDOFF_SLICE)/mpa_slice_$$corner.lib \
+	    && echo "handoff: $(call handoff_relative,$(HANDOFF_SLICE))/mpa_slice_$$corner.lib is the view that the top's sign-off run read" \
+	    || { echo "handoff: $(call handoff_relative,$(HANDOFF_SLICE))/mpa_slice_$$corner.lib differs from $${view#$(CURDIR)/}"; status=1; }; \
+	done; \
 	exit $$status
