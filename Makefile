@@ -58,7 +58,10 @@ SIGNOFF_OPTIONS := $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECO
 signoff-slice: views-slice gds-slice
 	signoff run signoff/mpa_slice.toml -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/mpa_slice
 
+# The top's sign-off reads the slice's views written on the slice's sign-off
+# run's parasitics, so they are made once that run has ended.
 signoff-top: signoff-slice views-top pll-views
+	$(MAKE) --no-print-directory signoff-views-slice
 	signoff run signoff/mpa_top.toml -j 8 $(SIGNOFF_OPTIONS) --out build/signoff/mpa_top
 
 # The README's picture of the routed top, drawn from its final layout and

@@ -4,9 +4,12 @@ include = ["signoff/mpa_top.limits.toml", "signoff/mpa_top_bumps.toml"]
 design = "design.json"
 patience = 4
 
-# where the slice's views come from; CI points this at its placed slice
+# where the slice's views come from: its layout and abstract from the flow,
+# its timing from the views written on the slice's sign-off run's parasitics
+# (make signoff-views-slice); CI points both at its placed slice
 [vars]
 slice_views = "build/flow/mpa_slice/views"
+slice_libs = "build/flow/mpa_slice/signoff_views"
 
 [files]
 synth = "build/flow/synth/mpa_top/mpa_top.v"
@@ -48,7 +51,7 @@ model = ["rtl/models/core_pll_model.sv"]
 name = "mpa_slice"
 lef = "$slice_views/mpa_slice.lef"
 gds = "$slice_views/6_final.gds"
-lib = { slow = "$slice_views/mpa_slice_slow.lib", typical = "$slice_views/mpa_slice_typical.lib", fast = "$slice_views/mpa_slice_fast.lib" }
+lib = { slow = "$slice_libs/mpa_slice_slow.lib", typical = "$slice_libs/mpa_slice_typical.lib", fast = "$slice_libs/mpa_slice_fast.lib" }
 
 # The PLL's committed views against a fresh run of their generator (make pll-views)
 [[rebuilt]]
