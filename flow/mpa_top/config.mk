@@ -95,8 +95,11 @@ export SPARE_GROUP = NAND2x1:low NOR2x1:high AND2x2:low OR2x2:high AOI22x1:low O
   INVx2:low INVx2:high BUFx2:low BUFx2:high AO22x1:low SDFHx1:low
 export SPARE_LIST = $(RESULTS_DIR)/spare_cells.txt
 
-# hold margin for flat timing across the hierarchy
-export HOLD_SLACK_MARGIN = 6
+# Hold margin for flat timing across the hierarchy. Hold repair works on
+# estimated wires. With 6 ps and the SLVT trunk, a scan hop between two
+# station registers came out with 4.63 ps of hold at FF at sign-off (run
+# K2); with 7 ps the worst was 5.58 ps, on fewer placed cells (run K3).
+export HOLD_SLACK_MARGIN = 7
 
 # Setup repair aims 20 ps past the period, as in the slice. At 0 the event
 # port's register behind its scan multiplexer, where hold repair had put
@@ -107,11 +110,15 @@ export SETUP_SLACK_MARGIN = 20
 # hand, the tree builder builds the stations' trees below the taps, and each
 # column's stations are then delayed to the slices' insertion. Wires are
 # estimated on M5. The constraints are read again once the tree is built,
-# then timing is repaired.
+# then timing is repaired. The root and trunk buffers, which every register
+# of both levels shares, are SLVT: in run K2 that took the insertion at SS
+# from 588.7 to 544.9 ps and left each column's delay buffers as they were.
+# The slices' and stations' buffers below the taps stay LVT: made SLVT too
+# (run K1), they moved the columns' balance and cost 1,432 cells.
 export PLL_HALO_UM = 8.0
 export CLOCK_WIRE_LAYER = M5
-export CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_L
-export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
+export CLOCK_ROOT_CELL = BUFx12f_ASAP7_75t_SL
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_SLICE_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_SLICE_INSERTION_PS = 230
