@@ -19,16 +19,16 @@ mpa_top,bench_connection_bytes_per_cycle,15.92
 mpa_top,bench_cycles,2208
 mpa_top,bench_first_beat_latency_cycles,21
 mpa_top,bench_ingress_bytes_per_cycle,64
-mpa_top,cell_area_um2,13613.8
+mpa_top,cell_area_um2,13652.6
 mpa_top,core_area_um2,296882
 mpa_top,die_area_um2,299613
 mpa_top,excepted_endpoints,3317
 mpa_top,exceptions,23
-mpa_top,hold_slack_ns,0.005001
+mpa_top,hold_slack_ns,0.005577
 mpa_top,max_delays_ns,37
 mpa_top,period_ns,10
-mpa_top,power_mw,186.276
-mpa_top,setup_slack_ns,0.010874
+mpa_top,power_mw,186.277
+mpa_top,setup_slack_ns,0.021646
 mpa_top,synth_cells,43567
 mpa_top,timed_endpoints,109093
-mpa_top,wire_length_um,1.81807e+06
+mpa_top,wire_length_um,1.81647e+06
