@@ -447,3 +447,16 @@ Review of release 1.0
      - minor
      - Paths are quoted relative to the checkout.
      - reading of ``runs/``
+   * - 17
+     - The top was signed off on the slice's views from the layout flow,
+       whose extraction gave the slice's data paths 10 to 16 ps more delay
+       than the sign-off run's on the paths timed both ways. Those views
+       asked up to 16.5 ps less hold and up to 18.3 ps more setup at the
+       slice's inputs than models on the sign-off run's parasitics, and the
+       hand-off, which wrote its models on the latter, read the top's
+       functional constraints back 5.3 ps away from the sign-off figure.
+     - minor
+     - The top's sign-off and its hand-off read the slice's sign-off views,
+       written on the slice's sign-off run's parasitics the way the hand-off
+       writes its models; the top's layout keeps the flow's views.
+     - run HO4; ``make handoff`` (read-backs and ``handoff-signed-layouts``)

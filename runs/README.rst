@@ -1285,6 +1285,50 @@ Runs
      - 0
      - 55,997 / 68,993
      - 27,312 / 299,613
+   * - HO4
+     - 17:25 to 18:07
+     - both
+     - on RL7's build: the slice's sign-off views written on the sign-off run's parasitics (within 1.05 ps of the hand-off's models, where the flow's views were up to 18 ps off); the top recorded on them with RL7's layout
+     - +16.2 (top)
+     -
+     - +5.001 (top)
+     -
+     -
+     - 68,993 (top)
+     -
+   * - K1
+     - 17:40 to 17:44
+     - top
+     - routed from the clock tree: every hand-placed clock buffer SLVT; insertion 541.7 ps at SS; dropped (columns rebalanced, 1,432 more components)
+     - +16.4 (flow)
+     -
+     - +5.1 (flow)
+     -
+     -
+     -
+     -
+   * - K2
+     - 17:45 to 17:49
+     - top
+     - routed from the clock tree: root and trunk buffers SLVT; insertion 544.9 ps at SS; sign-off hold under 5 ps
+     - +34.4
+     -
+     - +4.629
+     -
+     -
+     - 68,416
+     -
+   * - K3, K4
+     - 18:29 to 18:32
+     - top
+     - K2 with hold margins of 7 and 6.5 ps; K3 kept (insertion 545.8 ps at SS) and recorded with --record on the record groups from 18:48 to 19:12
+     - +21.6 / +19.6
+     -
+     - +5.577 / +5.521
+     -
+     -
+     - 68,318 / 69,033
+     -
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -1472,5 +1516,15 @@ Records
      - RL7
      - Release 1.1 at ``acfa456``: both levels pass under the release bars
        and every own check passes, but one hand-off read-back fails, since
-       the top's sign-off and the hand-off read slice models written from
-       different constraints; release 1.1 is not yet signed off.
+       the top's sign-off and the hand-off read different slice models;
+       release 1.1 is not signed off by it.
+   * - `HO4-slice-signoff-views.rst <HO4-slice-signoff-views.rst>`_
+     - HO4
+     - The flow's slice views rest on the flow's extraction and were up to
+       18 ps off models on the sign-off run's; the top's sign-off and its
+       hand-off now read sign-off views of the slice.
+   * - `CK1-clock-trunk.rst <CK1-clock-trunk.rst>`_
+     - K1 to K4
+     - The top's root and trunk clock buffers in SLVT take the insertion
+       from 588.7 to 545.8 ps at SS; a hold margin of 7 ps keeps sign-off
+       hold over 5 ps.

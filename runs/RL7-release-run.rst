@@ -110,6 +110,14 @@ setup than the sign-off on the flow's. In release 1.0 the top's worst setup
 path ran from an input port to a top register and did not pass a slice's
 model, and the read-back passed.
 
+Correction (run HO4): the reading above of the gap's cause was wrong. The
+hand-off's functional and shift models of the slice agree on ``scan_in``,
+so the mode's constraints do not part the two models. They part on the
+parasitics: the flow writes its views on its own extraction, the hand-off
+its models on the sign-off run's, and the flow's extraction gives the
+slice's data paths more delay (16 ps more on the path from ``scan_in[0]``).
+``runs/HO4-slice-signoff-views.rst`` has the figures and the fix.
+
 Verdict
 =======
 
