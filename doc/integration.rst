@@ -15,17 +15,17 @@ the Koherun-MPA specification. Neither is repeated here.
 Every figure from a run names that run, and nearly all of them stand in the
 tables below, so that a later release replaces them in one place. The runs and
 their records are listed in the project's run table. The release run of
-release 1.1 is RL7, which rebuilt both levels from a clean checkout of commit
-``acfa456`` and signed both off under the release bars, but whose hand-off
-failed one read-back, so release 1.1 is not yet signed off (see Open items);
-a figure that names RL7 comes from it, from the project's own checks on its
-layouts or from its hand-off. RL7's layouts
-are those of run RC2 byte for byte, and a figure that names RC2 was measured
-on them. Release 1.1 changed the layout of both levels (runs AC1 and AR1), so
-figures that name RL6, RL1, CL6, CL7, TS3 or an older run describe release
-1.0's or an earlier layout of the same design and were not measured again on
-RL7's. They are kept where RL7 gave no figure of its own, as the order of size
-to expect.
+release 1.1 is RL8, which rebuilt both levels from a clean checkout of commit
+``3f81274``, signed both off under the release bars, passed every own check
+and every check of its hand-off; a figure that names RL8 comes from it, from
+the project's own checks on its layouts or from its hand-off. RL8's slice is
+that of runs RC2 and RL7 byte for byte, and its top that of run K3, so a
+figure that names RC2, RL7 or K3 was measured on the same slice, and one
+that names K3 on the same top. Release 1.1 changed the layout of both levels
+(runs AC1, AR1 and CK1), so figures that name RL6, RL1, CL6, CL7, TS3 or an
+older run describe release 1.0's or an earlier layout of the same design and
+were not measured again on RL8's. They are kept where RL8 gave no figure of
+its own, as the order of size to expect.
 
 Outline and pins
 ================
@@ -211,35 +211,35 @@ budget.
    * - VDD inside a slice
      - 0.5%
      - 0.20% (1.41 mV)
-     - RL7
+     - RL8
    * - VSS inside a slice
      - 0.5%
      - 0.22% (1.52 mV)
-     - RL7
+     - RL8
    * - VDD, bumps to the slices' pins
      - 2.0%
      - 0.55% (3.83 mV)
-     - RL7
+     - RL8
    * - VSS, bumps to the slices' pins
      - 2.0%
      - 0.77% (5.38 mV)
-     - RL7
+     - RL8
    * - Both levels, worst figures added
      - 2.5%
      - VDD 0.75%, VSS 0.99%
-     - RL7
+     - RL8
    * - AVDD, bumps to the PLL's pins
      - 2%
      - 0.03% (0.22 mV)
-     - RL7
+     - RL8
    * - AVSS
      - 2%
      - 0.05% (0.33 mV)
-     - RL7
+     - RL8
    * - Power on the sustained workload at TT
      -
      - 186.3 mW, an estimate
-     - RL7
+     - RL8
 
 Clocks
 ======
@@ -293,14 +293,14 @@ budgets below.
      - Run
    * - Insertion from ``u_pll/clk_out`` to every flop and SRAM, both levels
      - 595 ps
-     - 510.2 to 588.7 ps
-     - 326.6 to 386.9 ps
-     - RL7, flat
+     - 471.6 to 545.8 ps
+     - 313.7 to 371.1 ps
+     - RL8, flat
    * - Skew over both levels
      - 100 ps
-     - 78.5 ps
-     - 60.2 ps
-     - RL7, flat
+     - 74.2 ps
+     - 57.4 ps
+     - RL8, flat
    * - Mean arrival at the core clock registers of both levels, midway
        between early and late, the reference of the port delays
      -
@@ -309,19 +309,19 @@ budgets below.
      - RL1, flat
    * - Port skew of the core clock, sign-off
      - 50 ps
-     - 34.2 ps
+     - 29.8 ps
      -
-     - RL7
+     - RL8
    * - Load and transition at ``u_pll/clk_out``
      - 10 fF, 20 ps
-     - 2.92 fF, 11.0 ps
-     - 3.38 fF, 7.4 ps
-     - RL7, PLL checks
+     - 3.00 fF, 11.2 ps
+     - 3.50 fF, 7.5 ps
+     - RL8, PLL checks
    * - Worst clock-tree pin of both levels, at TT
      - 60 ps
      - 54.9 ps
      -
-     - RL7, flat
+     - RL8, flat
 
 Shift mode
 ----------
@@ -492,31 +492,32 @@ each mode from the hand-off folder instead (see Rebuilding the views).
      - Mode
      - Value
      - Run
-   * - Worst setup slack, SS, from ``evt_ready`` to ``u_event_merge.evt_data[8]``
+   * - Worst setup slack, SS, into ``u_event_merge.evt_data[28]``
      - func
-     - +30.5 ps
-     - RL7, flat
-   * - Worst hold slack, FF, on a scan hop between two entries of
-       ``g_column[1].u_egress_station``'s south FIFO
+     - +31.1 ps
+     - RL8, flat
+   * - Worst hold slack, FF, on a scan hop into
+       ``u_packer.held_data[81]`` of a slice
      - func
-     - +5.8 ps
-     - RL7, flat
-   * - Worst setup slack, SS, out of a lockup latch of chain 3
+     - +5.9 ps
+     - RL8, flat
+   * - Worst setup slack, SS
      - shift
-     - +3,750.7 ps
-     - RL7, flat
+     - +3,790.3 ps
+     - RL8, flat
    * - Worst hold slack, FF
      - shift
-     - +5.8 ps
-     - RL7, flat
-   * - Worst setup and hold slack of the top alone, sign-off
+     - +5.9 ps
+     - RL8, flat
+   * - Worst setup and hold slack of the top alone, sign-off, on the
+       slice's sign-off views
      - both
-     - +10.9 ps (SS), +5.0 ps (FF)
-     - RL7
+     - +21.6 ps (SS), +5.6 ps (FF)
+     - RL8
    * - Worst setup and hold slack of the slice alone, sign-off
      - both
      - +33.4 ps (SS), +5.5 ps (FF)
-     - RL7
+     - RL8
 
 Connecting the neighbouring engines
 ===================================
@@ -549,7 +550,7 @@ Estimates
   estimate scaled, and the constraints derate the PLL's arcs by 10%. The PLL is
   an empty cell in the GDS. When the analog team's views arrive, put them in
   ``views/``, rebuild the top and run the PLL checks and flat timing again.
-* The power figure of RL7 comes from the sustained workload's activity at TT
+* The power figure of RL8 comes from the sustained workload's activity at TT
   and is an estimate. Each SRAM is clocked only in the cycles that read or
   write it, and counts its Liberty view's energy for those edges and the
   1.5 mW that the specification states for it.
@@ -557,13 +558,21 @@ Estimates
 Known weaknesses
 ----------------
 
-* Margins are thin in places (RL7). Hold repair mends only the ends that
+* Margins are thin in places (RL8). Hold repair mends only the ends that
   miss its margin, so many ends sit near it: the top alone holds at FF by
-  +5.0 ps and the slice alone by +5.5 ps, both on scan hops, and read flat
-  both levels hold by 5.8 ps in each mode. The top alone has +10.9 ps of
-  setup at SS, after the setup ECO on the routed layout. Clock insertion at SS
-  leaves 6.3 ps of its 595 ps, and the clock tree's worst slew at TT is
-  54.9 ps against 60.
+  +5.6 ps and the slice alone by +5.5 ps, both on scan hops, and read flat
+  both levels hold by 5.9 ps in each mode. The clock tree's worst slew at TT
+  is 54.9 ps against 60.
+* The flat checks (flat timing, clock insertion, clock-tree slew) read both
+  levels' layout-flow extractions, which give the slice's data paths more
+  delay than the sign-off runs' extractions do. A trial session of flat
+  timing on the release's layouts with the sign-off runs' parasitics gave
+  hold +5.5 ps at FF and setup +31.9 ps at SS in mode ``func`` (run HO4).
+* The top is placed and routed on the layout flow's views of the slice, and
+  signed off and handed off on the slice's sign-off views, written on the
+  slice's sign-off parasitics. The two differ by up to 18 ps a table entry
+  at the slice's inputs (HO4). Time the slices from the sign-off views,
+  which are in the hand-off as ``mpa_slice_<corner>.lib``.
 * ``scan_en`` is held constant in both timing modes, so neither the layout nor
   the sign-off command times it. ``make scan-enable-timing`` measures its
   arrival at every scan flop, scan multiplexer and clock gate against the
@@ -594,8 +603,8 @@ Known weaknesses
   sign-off, which reads the slices as models, therefore under-states the
   reset paths into the slices; flat timing judges them. Time a changed reset
   path into a slice flat, with the slice's netlist and parasitics.
-* Every Liberty model, the slice views that the top's sign-off reads and
-  the hand-off's, is the model writer's with the delay of the adders'
+* Every Liberty model, the slice's views and the hand-off's models, is the
+  model writer's with the delay of the adders'
   CON-to-SN arcs added by the project's own step, since the writer leaves
   those arcs out (Design review, case 13; run MA1). Only the slice's
   ``evt_credit`` reaches one, so only its setup and hold tables moved (setup
@@ -621,24 +630,15 @@ Open items
 The open items are those of the README, section What is closed and what is
 open.
 
-* The hand-off's read-back of the top's functional constraints at SS gives
-  16.2 ps of setup where RL7's sign-off gave 10.9 ps, against 1 ps allowed.
-  The top's worst setup path ends at a slice's scan input, and the slice
-  view that the top's sign-off reads is written by the layout flow from its
-  own constraints, while the hand-off's slice model is written from the
-  stand-alone ones; they differ by 3.8 ps there. Time the slice's ports from
-  the hand-off's models, which the comparison judged, and expect the top's
-  setup at ``scan_in`` to read up to 5.3 ps better there than the sign-off
-  figure.
-* Both levels exceed the planned cell counts (Design review, R14). RL7
-  places 516,969 cells over both levels (eight slices of 55,997 and the
-  top's 68,993) against about 216,000. Release 1.1 asked for at most 55,000
-  and 68,000, and for a clock insertion not above release 1.0's 587.7 ps;
-  these three targets are missed and stand in ``signoff/pending`` (run AR1).
+* Both levels exceed the planned cell counts (Design review, R14). RL8
+  places 516,294 cells over both levels (eight slices of 55,997 and the
+  top's 68,318) against about 216,000. Release 1.1 asked for at most 55,000
+  and 68,000; these two targets are missed after three attempts or more
+  each and stand in ``signoff/pending`` (runs AR1 and CK1).
 * The sign-off command writes no record in a release run, so
-  ``runs/signoff.csv`` was not recorded by RL7 itself. Its figures were
-  recorded by run RC2 on layouts that RL7 rebuilt byte for byte, and RL7
-  compared every one of them and passed.
+  ``runs/signoff.csv`` was not recorded by RL8 itself. Its figures were
+  recorded by runs RC2 (the slice) and K3 (the top) on layouts that RL8
+  rebuilt byte for byte, and RL8 compared every one of them and passed.
 
 Rebuilding the views
 ====================
@@ -665,16 +665,23 @@ is synthesized and placed on the slice's routed views.
      - The top from synthesis on the slice's written views to its final DEF,
        netlist, SPEF, GDS merged with the slices', and its constraints
      - ``build/mpa_top/final``
+   * - ``make signoff-views-slice``
+     - The slice's sign-off views: Liberty at SS, TT and FF for both modes,
+       written and finished as the hand-off's models are, on the slice's
+       sign-off run's parasitics; the top's sign-off and hand-off read them
+     - ``build/flow/mpa_slice/signoff_views``
    * - ``make signoff``
-     - Every level rebuilt, the sign-off command on each, and the project's own
+     - Every level rebuilt, the sign-off command on each (the slice's sign-off
+       views written between the two), and the project's own
        checks (flat timing, clock insertion, SLVT share and clock-tree slew,
        PLL checks, scan shift, four-state reset simulation)
      - ``build/signoff``, ``build/flow/mpa_top/checks``
    * - ``make handoff``
      - The hand-off of every level in a folder of its own with a MANIFEST:
        layout, the top's LEF abstract, Liberty at SS, TT and FF for each mode,
-       netlists, SPEF at each corner, a stand-alone SDC for each mode and the
-       PLL's views. It ends with ``make handoff-check``
+       the slice's sign-off views at SS, TT and FF, on which the top's files
+       are made, netlists, SPEF at each corner, a stand-alone SDC for each
+       mode and the PLL's views. It ends with ``make handoff-check``
      - ``build/handoff/mpa_slice``, ``build/handoff/mpa_top``,
        ``build/handoff/core_pll``
    * - ``make handoff-check``
@@ -693,7 +700,10 @@ signoff/mpa_top_bumps.toml`` after any change of the top's outline or grid, and
 ``python3 views/gen_core_pll_views.py`` after any change of the PLL's figures,
 and commit what they write.
 
-The times below were taken from RL7's log and the times of its files. The layout steps ran with eight threads, and RL7 ran nearly alone on the machine.
+The times below were taken from RL8's log, the flow's stage logs and the
+times of its files. The layout steps ran with eight threads, and RL8 ran
+nearly alone on the machine (CI ran beside it, at a lower priority, from
+19:19 to 19:36).
 
 .. list-table:: Build times
    :header-rows: 1
@@ -703,35 +713,38 @@ The times below were taken from RL7's log and the times of its files. The layout
      - Time
      - Run
    * - Synthesis of the slice, and of the top on the slice's views
-     - 23 s and 34 s
-     - RL7
+     - 20 s and 17 s
+     - RL8
    * - Slice floorplan and placement
-     - 32 s
-     - RL7
+     - 22 s
+     - RL8
    * - Slice clock tree, routing, setup ECO and GDS
-     - 52 s
-     - RL7
+     - 42 s
+     - RL8
    * - Slice views: LEF and three models, each written and finished
-     - 2 min 25 s
-     - RL7
+     - 2 min 16 s
+     - RL8
    * - Top floorplan and placement
-     - 58 s
-     - RL7
+     - 32 s
+     - RL8
    * - Top clock tree, routing, setup ECO, final files and GDS
-     - 2 min 50 s
-     - RL7
+     - 2 min 35 s
+     - RL8
    * - Sign-off command, slice, whole, release bars
-     - 24 min (``-j 8``)
-     - RL7
+     - 22 min (``-j 8``)
+     - RL8
+   * - Slice sign-off views, three models on the sign-off parasitics
+     - 3 min
+     - RL8
    * - Sign-off command, top, whole, release bars
-     - 77 min (``-j 8``), most of it in DRC (4,643 s)
-     - RL7
+     - 69 min (``-j 8``), most of it in DRC (4,133 s)
+     - RL8
    * - The project's own checks, three at a time
-     - 26 min
-     - RL7
+     - 24 min
+     - RL8
    * - ``make handoff``, with its read-back and twelve model comparisons
-     - 34 min to the failing read-back; the rest, with ``-k``, 7 min
-     - RL7
+     - 49 min
+     - RL8
 
 Spare cells
 ===========
@@ -753,9 +766,9 @@ point, within half a pitch, so a point inside a macro or a keep-out gets no
 group. The cells are fixed (``FIRM``), and they and their tie nets are
 ``dont_touch``, so that repair, the clock tree and resizing neither move, size
 nor remove them. The scan flop alone has no ``dont_touch``, because the tree
-builder stops on a register that has it. In RL7 the slice holds 44 groups
+builder stops on a register that has it. In RL8 the slice holds 44 groups
 (616 cells, 1.1% of its 55,997 placed cells) and the top 58 groups (812 cells,
-1.2% of its 68,993).
+1.2% of its 68,318).
 
 The cells of group ``N`` are named ``spare_gN_KIND``, with ``KIND`` one of
 ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi22``, ``oai22``, ``inv0``,

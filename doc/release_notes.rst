@@ -6,26 +6,23 @@ Release 1.1
 ===========
 
 Release 1.1 is release 1.0 with the cells, delay cells and power that the
-layout spent on hold padding and on idle SRAM clocks taken out. Its sources
-are those of commit ``acfa456``. The RTL changed after 1.0's freeze in the
-three SRAM wrappers only, which now clock their macros through a clock gate
-(``bb8768a``); the census of 1.0's power gave the reason.
+layout spent on hold padding and on idle SRAM clocks taken out, and with a
+faster clock trunk at the top. Its sources are those of commit ``3f81274``.
+The RTL changed after 1.0's freeze in the three SRAM wrappers only, which now
+clock their macros through a clock gate (``bb8768a``); the census of 1.0's
+power gave the reason.
 
-Release 1.1 is not yet signed off. Its release run RL7 (``make signoff
-RELEASE=1`` from a clean clone of ``acfa456`` with an empty build folder, from
-13:57 to 16:47 UTC on 2026-12-26) rebuilt both levels, gave SIGNOFF PASS
-under the sign-off command's release bars for ``mpa_slice`` and then for
-``mpa_top``, and passed all 12 of the project's own checks on the same
-layouts. Its hand-off compared all twelve Liberty models, each mode at SS, TT
-and FF of both levels, with their level's own timing within 2%, and read 11
-of the 12 stand-alone SDC files back within 1 ps of the sign-off figures. The
-top's functional SS constraints read back 16.2 ps of setup against the
-sign-off's 10.9 ps: the top's worst setup path ends at a slice's scan input,
-where the slice view that the top's sign-off reads and the hand-off's slice
-model, written from different constraints, differ by 3.8 ps. Release 1.0
-stays the signed-off release until this is mended and the run is made again.
-The run records AC1 (census of 1.0), AR1 (the trials and the recorded
-layouts) and RL7 give every figure.
+Release 1.1 is signed off. Its release run RL8 (``make signoff RELEASE=1``
+from a clean clone of ``3f81274`` with an empty build folder, from 19:13 to 22:09
+UTC on 2026-12-26) rebuilt both levels, gave SIGNOFF PASS under the sign-off
+command's release bars for ``mpa_slice`` and then for ``mpa_top``, passed all
+12 of the project's own checks on the same layouts, and its hand-off read all
+twelve stand-alone SDC files back within 1 ps of the sign-off figures and
+found all twelve Liberty models, each mode at SS, TT and FF of both levels,
+within 2% of their level's own timing. An earlier release run, RL7 on
+``acfa456``, had failed one read-back; runs HO4 and CK1 give the fix and the
+clock trunk. The run records AC1 (census of 1.0), AR1 (the trials and the
+recorded layouts), HO4, CK1, RL7 and RL8 give every figure.
 
 What changed and why
 --------------------
@@ -50,6 +47,14 @@ What changed and why
 * Both levels end with a threshold-swap setup ECO on the routed layout (30 ps
   in the slice, 15 ps at the top), since setup moved by up to 20 ps between
   trial layouts once hold was no longer padded.
+* The top's root and trunk clock buffers, common to every register of both
+  levels, are SLVT, which took the insertion at SS from 588.7 to 545.8 ps;
+  the top's hold margin is 7 ps in place of 6, since with the faster trunk
+  6 ps left a scan hop at 4.63 ps of hold at sign-off (run CK1).
+* The top's sign-off and its hand-off read the slice's sign-off views,
+  written on the slice's sign-off run's parasitics. The layout flow's own
+  views rest on the flow's extraction and were up to 18 ps a table entry
+  off, which failed RL7's read-back (Design review, case 17; run HO4).
 * ``make handoff`` compares every Liberty model that it writes (Design
   review, case 15), and ``make census`` counts cells by class, hold chains by
   place and power by class.
@@ -71,12 +76,12 @@ Figures
      -
    * - Setup at SS, worst over modes
      - +33.4 ps (+28.4)
-     - +10.9 ps (+8.2)
-     - +30.5 ps (+17.5)
+     - +21.6 ps (+8.2)
+     - +31.1 ps (+17.5)
    * - Hold at FF, worst over modes
      - +5.5 ps (+7.8)
-     - +5.0 ps (+10.1)
-     - +5.8 ps (+8.3)
+     - +5.6 ps (+10.1)
+     - +5.9 ps (+8.3)
    * - Static IR drop
      - VDD 0.20%, VSS 0.22% (0.20%, 0.23%)
      - VDD 0.55%, VSS 0.77%, AVDD 0.03% (0.85%, 1.19%, 0.03%)
@@ -84,18 +89,18 @@ Figures
    * - Clock insertion and skew at SS
      -
      -
-     - 588.7 ps, 78.5 ps (587.7, 83.0)
+     - 545.8 ps, 74.2 ps (587.7, 83.0)
    * - Placed cells
      - 55,997 (58,757)
-     - 68,993 (78,028)
-     - 516,969 over both levels (548,084)
+     - 68,318 (78,028)
+     - 516,294 over both levels (548,084)
    * - Hold delay cells (HB)
      - 1,474 (5,548)
-     - 4,630 (13,445)
-     - 16,422 over both levels (57,829)
+     - 4,573 (13,445)
+     - 16,365 over both levels (57,829)
    * - Cell area
      - 10,545.3 um² (10,658.6)
-     - 13,613.8 um² (14,089.4)
+     - 13,652.6 um² (14,089.4)
      -
    * - Power at TT, sustained workload
      - 20.4 mW (31.8)
@@ -109,7 +114,7 @@ Figures
 Limits
 ------
 
-RL7 judged both levels against the same locked limits as release 1.0:
+RL8 judged both levels against the same locked limits as release 1.0:
 1.0 GHz with 30 ps of setup and 10 ps of hold uncertainty and 5% OCV, the
 ports' budgets, a static drop of 0.5% in a slice and 2.0% at the top (AVDD
 2%), a clock-tree slew of 60 ps, the outlines and the cell counts of the
@@ -119,30 +124,33 @@ states for it beside its Liberty view.
 Open items
 ----------
 
-* The hand-off's read-back of the top's functional SS constraints fails by
-  5.3 ps (above), so release 1.1 is not signed off.
 * Two of release 1.1's cell targets are missed and stand in
-  ``signoff/pending``: the slice places 55,997 cells against 55,000 and the
-  top 68,993 of its own against 68,000 (run AR1, with the attempts). The
-  clock insertion target, not above 1.0's, is missed by 1.0 ps, with no
-  attempt made on it.
+  ``signoff/pending``: the slice places 55,997 cells against 55,000 (run
+  AR1, attempts B, C and D4) and the top 68,318 of its own against 68,000
+  (runs AR1 and CK1, attempts A, B, E4 to E6 and K2 to K4).
 * Both levels still exceed the planned cell counts (Design review, R14).
 * ``runs/signoff.csv`` holds figures recorded on the release's layouts by
-  run RC2, not by RL7 itself, since the sign-off command writes no record in
-  a release run; RL7 compared every one of them.
+  runs RC2 (the slice) and K3 (the top), not by RL8 itself, since the
+  sign-off command writes no record in a release run; RL8 compared every one
+  of them.
 
 Known weaknesses
 ----------------
 
-* Hold margins are smaller than 1.0's: +5.5 ps in the slice and +5.0 ps at
-  the top alone, both on scan hops that hold repair left at its margin, and
-  +5.8 ps flat.
-* Clock insertion at SS is 588.7 ps, 1.0 ps over release 1.0's, since the
-  slice's insertion grew by 2.1 ps and the top's column delays added a
-  buffer on one station branch to follow it.
-* The top's cell count moves by some 3,000 cells with the slice's timing
-  model and the hold margin, so a change inside the slice can put it over
-  68,000 again.
+* Hold margins are smaller than 1.0's: +5.5 ps in the slice and +5.6 ps at
+  the top alone, on scan hops that hold repair left near its margin, and
+  +5.9 ps flat.
+* The flat checks (flat timing, clock insertion, clock-tree slew) read both
+  levels' layout-flow extractions, as in 1.0, so that their figures compare
+  with 1.0's. On the sign-off runs' extractions instead, a trial session on
+  K3's layout gave flat hold 5.5 ps at FF against 5.9 ps and setup 31.9 ps
+  at SS against 31.1 ps (run HO4).
+* The top is placed and routed on the flow's views of the slice and signed
+  off on the sign-off views, which ask more hold at some slice inputs; the
+  top's sign-off judges those paths on the sign-off views.
+* The top's cell count moves by hundreds to thousands of cells with the
+  slice's timing model and the hold margin, so a change inside the slice can
+  put it further over 68,000.
 * The SRAM clock gates are a change of RTL after the freeze. The bench's
   eleven runs, the equivalence and gate-level checks of the sign-off command
   and its mutants passed on it, but no new bench case aims at the gates.

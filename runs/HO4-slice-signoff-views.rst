@@ -85,11 +85,12 @@ the release's figures were recorded again on K3's layout, on the same
 views.
 
 The new check fails on a bad input: on RL7's build, whose top sign-off read
-the flow's views, ``make handoff-signed-layouts`` stopped with
+the flow's views, ``make handoff-signed-layouts`` stopped with (the build
+machine's folder left out of the report's path)
 
 .. code-block:: text
 
-   handoff: build/flow/mpa_slice/signoff_views/mpa_slice_slow.lib is not among the inputs of .../build/signoff/mpa_top/report.json
+   handoff: build/flow/mpa_slice/signoff_views/mpa_slice_slow.lib is not among the inputs of build/signoff/mpa_top/report.json
    handoff: build/handoff/mpa_slice/mpa_slice_ss.lib differs from build/flow/mpa_slice/signoff_views/mpa_slice_slow.lib
    make: *** [tools/handoff.mk:331: handoff-signed-layouts] Error 1
 
@@ -105,4 +106,9 @@ The flat checks (flat timing, clock insertion, clock-tree slew) read both
 levels' flow extractions, as in release 1.0, so their figures compare with
 1.0's; on the flow's extraction the slice's data paths are longer, which
 flatters hold inside the slices in those checks. The slice's own sign-off
-judges its hold on the sign-off run's extraction.
+judges its hold on the sign-off run's extraction. A trial session of the
+project's flat timing in mode ``func`` on K3's layouts (19:45 to 20:00, not
+a project target), with the top's SPEF from K3's sign-off record run and
+the slice's from RL7's sign-off run, on the same slice layout, gave setup
++31.9 ps at SS and hold +5.5 ps at FF, against +31.1 and +5.9 ps on the
+flow's extractions.

@@ -1329,6 +1329,17 @@ Runs
      -
      - 68,318 / 69,033
      -
+   * - RL8
+     - 19:13 to 22:09
+     - both
+     - release run of release 1.1 (make signoff RELEASE=1, clean clone of 3f81274): both levels SIGNOFF PASS under the release bars, 12 of 12 own checks, hand-off: 12 of 12 read-backs and 12 of 12 model comparisons; slice equals RL7's, top equals K3's
+     - +33.4 / +21.6
+     -
+     - +5.5 / +5.6
+     -
+     - 0
+     - 55,997 / 68,318
+     - 27,312 / 299,613
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -1528,3 +1539,7 @@ Records
      - The top's root and trunk clock buffers in SLVT take the insertion
        from 588.7 to 545.8 ps at SS; a hold margin of 7 ps keeps sign-off
        hold over 5 ps.
+   * - `RL8-release-run.rst <RL8-release-run.rst>`_
+     - RL8
+     - Release 1.1 signed off at ``3f81274``: both levels pass under the
+       release bars, and every own check and every hand-off check passes.
