@@ -80,7 +80,7 @@ Closed:
 - Release 1.1, signed off in RL8 at `3f81274`: both levels under the release
   bars, the 12 own checks and the hand-off's 12 read-backs and 12 model
   comparisons, in one `make signoff RELEASE=1` from a clean clone.
-- Release 1.0, signed off in RL6 at `b5fb774`, and still buildable.
+- Release 1.0, signed off in RL6 at `b5fb774`; how to rebuild it is given above.
 - Release 1.1's targets for setup, hold (at least +5 ps at each level alone
   and flat), clock insertion (545.8 ps against 1.0's 587.7 ps), skew, power
   and hold delay cells, on RL8's layouts.
