@@ -7,6 +7,7 @@ SLICE_RTL := \
   rtl/pkg/mpa_pkg.sv \
   rtl/slice/mpa_crc32c_pkg.sv \
   rtl/slice/mpa_slice_pkg.sv \
+  rtl/common/mpa_clock_gate.sv \
   rtl/common/mpa_sram_64x256.sv \
   rtl/common/mpa_sram_256x64.sv \
   rtl/common/mpa_sram_256x128.sv \
@@ -28,6 +29,7 @@ SLICE_RTL := \
   rtl/slice/mpa_register_port.sv \
   rtl/slice/mpa_slice.sv
 SLICE_MODELS := \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   rtl/models/fakeram7_64x256.sv \
   $(SLICE_UNIT_BUILD)/models/fakeram_256x64.v \
   $(SLICE_UNIT_BUILD)/models/fakeram_256x128.v
