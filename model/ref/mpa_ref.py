@@ -367,7 +367,8 @@ class SliceModel:
         drop = lambda code: ([], [Event(conn_id, code, seq)])
         if not c.valid:
             return drop(DROP_NOT_SETUP)
-        if (seq - c.phase) % 4 or len(data) % 4:
+        # a next sequence off the phase's words misaligns every segment
+        if (seq - c.phase) % 4 or len(data) % 4 or (c.next_seq - c.phase) % 4:
             return drop(DROP_MISALIGNED)
 
         # unwrap the segment against the next sequence

@@ -423,6 +423,30 @@ def test_trimmed_segment_that_is_dropped_has_no_trimmed_event():
     assert beats == [] and codes(events) == [(ref.DROP_NOT_DELINEABLE, header - 400)]
 
 
+def test_setup_off_the_phase_misaligns_every_segment():
+    stream = MpaStream(33, 4000, 96, seed=33)
+    stream.fill(6000, (600, 1000))
+    model = SliceModel()
+    model.setup(33, 4002, 96)
+    # whole FPDUs whose first marker names their start, and the range at N itself
+    for header, _, end in stream.fpdus[2:5]:
+        beats, events = model.segment(33, *stream.segment(header, end))
+        assert beats == [] and codes(events) == [(ref.DROP_MISALIGNED, header)]
+    assert codes(model.segment(33, 4002, b"\0" * 64)[1]) == [(ref.DROP_MISALIGNED, 4002)]
+    assert model.read(33) == (4002, 96, True)
+
+
+def test_teardown_keeps_next_sequence_and_phase():
+    stream = MpaStream(34, 2000, 40, seed=34)
+    stream.fill(3000, (100, 400))
+    model = SliceModel()
+    model.setup(34, 2000, 40)
+    end = stream.fpdus[3][2]
+    model.segment(34, *stream.segment(2000, end))
+    model.teardown(34)
+    assert model.read(34) == (end, 40, False)
+
+
 def main():
     names = [name for name in sorted(globals()) if name.startswith("test_")]
     for name in names:
