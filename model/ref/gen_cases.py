@@ -17,6 +17,8 @@ TEARDOWN = 0x02
 READ = 0x03
 SETUP_ASYNC = 0x04
 AHB_WAIT = 0x05
+TEARDOWN_FIELDS = 0x06
+READ_ALL = 0x07
 SEGMENT = 0x12
 SEGMENT_ZERO = 0x13
 STREAM_START = 0x14
@@ -950,7 +952,63 @@ def build_regs():
             position = last
         program.sync()
         program.read(conn)
+    for slice_index in (2, 7):
+        directed_teardown_keeps_context(program, 8 * 50 + slice_index)
+        directed_misaligned_setup(program, 8 * 51 + slice_index)
     return program
+
+
+def teardown_with_fields(program, conn, seq, phase):
+    """CONN_SEQ written with seq, then a tear-down whose phase field holds phase."""
+    program.model.teardown(conn)
+    program.add(TEARDOWN_FIELDS, arg=conn | phase << 11, word=seq & MASK32)
+
+
+def read_all(program, conn):
+    """A read op whose next sequence, phase and valid bit are all checked, valid or not."""
+    program.sync(20)
+    next_seq, phase, valid = program.model.read(conn)
+    program.add(READ_ALL, arg=conn, word=next_seq | phase << 32 | int(valid) << 41)
+
+
+def directed_teardown_keeps_context(program, conn):
+    """A tear-down changes the valid bit alone, whatever CONN_SEQ and its own phase field hold."""
+    stream = new_stream(program, conn)
+    stream.fill(6000, (300, 900))
+    ends = [fpdu[2] for fpdu in stream.fpdus]
+    program.setup(conn, stream.start, stream.phase)
+    assert program.send(stream, stream.start, ends[1])
+    assert program.send(stream, ends[1], ends[4])
+    program.sync()
+    n = next_seq(program, stream)
+    teardown_with_fields(program, conn, n ^ 0x5A5A5A5A, (stream.phase + 100) % 512)
+    read_all(program, conn)
+    assert program.send(stream, n, n + 256)
+
+    # the same with a plain tear-down, CONN_SEQ still at the set-up's value
+    program.setup(conn, n, stream.phase)
+    assert program.send(stream, n, ends[6])
+    program.sync()
+    program.teardown(conn)
+    read_all(program, conn)
+
+
+def directed_misaligned_setup(program, conn):
+    """A set-up two bytes after a header: every segment is dropped as DROP_MISALIGNED, also
+    whole FPDUs from the third on, whose first marker names their start."""
+    stream = new_stream(program, conn)
+    stream.fill(7000, (600, 1000))
+    program.setup(conn, stream.start + 2, stream.phase)
+    fpdus = stream.fpdus
+    ranges = [(header, end) for header, _, end in fpdus[2:4]]
+    ranges += [(stream.start + 2, stream.start + 66), (stream.start, fpdus[0][2]), (fpdus[1][0], fpdus[1][2])]
+    for first, last in ranges:
+        probe = copy.deepcopy(program.model)
+        _, events = probe.segment(conn, *stream.segment(first, last))
+        assert [e.code for e in events] == [ref.DROP_MISALIGNED], events
+        assert program.send(stream, first, last)
+    program.sync()
+    read_all(program, conn)
 
 
 # resets
