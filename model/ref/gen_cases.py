@@ -436,7 +436,105 @@ def build_ooo():
     finish_streams(program, [wrap])
     program.sync()
     program.read(wrap.conn)
+    for slice_index, offsets in ((3, (0, 320, 400, 508)), (6, (100, 380, 448))):
+        directed_marker_behind_full_buffer(program, slice_index, offsets)
+    directed_loss_behind_other_connection(program, 5)
     return program
+
+
+def stream_with_marker_at(program, conn, offset):
+    """A stream of 1,200 to 3,000-byte FPDUs whose third FPDU has its first marker offset bytes
+    after the range's start. At offset 0 the range starts at the marker ahead of the header, and
+    at offset 508 at the header just behind such a marker."""
+    rng = program.rng
+    base = new_stream(program, conn)
+    base.add_fpdu(rng.randint(1200, 3000))
+    for length in range(1200, 3000):
+        stream = copy.deepcopy(base)
+        stream.add_fpdu(length)
+        start = stream.end + (4 if offset == 508 else 0)
+        if (stream.phase - start) % 512 == offset:
+            break
+    else:
+        raise RuntimeError("no second FPDU puts the marker at %d" % offset)
+    stream.add_fpdu(rng.randint(1200, 3000))
+    stream.add_fpdu(rng.randint(1200, 3000))
+    return stream, start
+
+
+def directed_marker_behind_full_buffer(program, slice_index, offsets):
+    """Three 40-beat in-order segments of A fill the slice's ingress buffer, and right behind
+    them comes an out-of-order range of B that only its first marker can locate, with that
+    marker offset bytes into the range (in its first to eighth beat)."""
+    a = new_stream(program, 8 * 1 + slice_index)
+    a.fill(len(offsets) * 3 * 2560 + 2000, (100, 200))
+    program.setup(a.conn, a.start, a.phase)
+    for offset in offsets:
+        b, start = stream_with_marker_at(program, 8 * 2 + slice_index, offset)
+        program.setup(b.conn, b.start, b.phase)
+        assert program.send(b, b.start, b.fpdus[0][2])
+        program.sync()
+
+        # check that the model takes the range by its marker
+        end = start + offset + 200
+        probe = copy.deepcopy(program.model)
+        beats, events = probe.segment(b.conn, *b.segment(start, end))
+        assert beats and not events, events
+
+        # A back to back, then B in the next cycle
+        n = next_seq(program, a)
+        for index in range(3):
+            assert program.send(a, n + 2560 * index, n + 2560 * (index + 1))
+        assert program.send(b, start, end)
+        program.sync()
+        program.read(b.conn)
+    finish_streams(program, [a])
+    program.sync()
+    program.read(a.conn)
+
+
+def directed_loss_behind_other_connection(program, slice_index):
+    """Two connections of one slice send 1,456-byte segments of one FPDU each, interleaved.
+    Six times a segment of X is lost, and the segment after it arrives behind four of Y's
+    (92 beats), then extends its block, and the lost one is sent again."""
+    streams = []
+    for row in (3, 4):
+        stream = new_stream(program, 8 * row + slice_index)
+        for _ in range(40):
+            for size in (1456, 1452, 1460, 1448):
+                length = stream.fit_length(size)
+                if length is not None:
+                    break
+            stream.add_fpdu(length)
+        streams.append(stream)
+    x, y = streams
+    set_up_streams(program, streams)
+    x_bounds = [x.start] + [fpdu[2] for fpdu in x.fpdus]
+    y_bounds = [y.start] + [fpdu[2] for fpdu in y.fpdus]
+    x_next = 0
+    y_next = 0
+
+    def send(stream, bounds, index):
+        assert program.send(stream, bounds[index], bounds[index + 1])
+
+    for _ in range(6):
+        send(x, x_bounds, x_next)
+        send(y, y_bounds, y_next)
+        lost = x_next + 1
+        y_next += 1
+        for _ in range(4):
+            send(y, y_bounds, y_next)
+            y_next += 1
+        send(x, x_bounds, lost + 1)
+        send(y, y_bounds, y_next)
+        y_next += 1
+        send(x, x_bounds, lost + 2)
+        send(x, x_bounds, lost)
+        x_next = lost + 3
+    finish_streams(program, streams)
+    program.sync()
+    for stream in streams:
+        program.read(stream.conn)
 
 
 def directed_drops(program, conn):
