@@ -56,6 +56,7 @@ STEP_REF_STOP = 17
 # figures measured over a window
 FIGURE_INGRESS = 1
 FIGURE_CONNECTION = 2
+FIGURE_SHORT_SEGMENTS = 3
 
 # minimum reset lengths in picoseconds
 CORE_RESET_MIN_PS = 8000
@@ -334,7 +335,25 @@ def build_single():
         position = last
     program.sync()
     program.read(other.conn)
+    short_segment_rate(program, 8 * 33 + 1, 48, 11.9)
     return program
+
+
+def short_segment_rate(program, conn, size, minimum):
+    """In-order segments of size bytes back to back on one connection. Measured once the ingress
+    buffer has filled, each takes one decision of 4 cycles, so the window must reach minimum."""
+    stream = new_stream(program, conn)
+    stream.fill(480 * size + 3000, (100, 1500))
+    program.setup(conn, stream.start, stream.phase)
+    position = stream.start
+    for index in range(480):
+        if index == 160:
+            program.add(WINDOW_START, arg=FIGURE_SHORT_SEGMENTS)
+        assert program.send(stream, position, position + size)
+        position += size
+    program.add(WINDOW_END, arg=FIGURE_SHORT_SEGMENTS, word=round(100 * minimum))
+    program.sync()
+    program.read(conn)
 
 
 # first-beat latency into an idle slice
@@ -906,6 +925,7 @@ def build_small():
         position += 1416
     program.add(WINDOW_END, arg=FIGURE_CONNECTION)
     program.sync()
+    short_segment_rate(program, 8 * 117 + 4, 44, 10.9)
     return program
 
 
