@@ -23,6 +23,7 @@ SEGMENT = 0x12
 SEGMENT_ZERO = 0x13
 STREAM_START = 0x14
 STREAM_FPDU = 0x15
+STREAM_RAW = 0x16
 EXP_BEAT = 0x20
 EXP_EVENT = 0x30
 SYNC = 0x40
@@ -143,7 +144,12 @@ class Program:
             held = [stream, 0]
             self.announced[stream.conn] = held
         log = stream.log
-        while held[1] < len(log) and (held[1] == 0 or log[held[1] - 1][5] < end):
+        while held[1] < len(log) and (held[1] == 0 or log[held[1] - 1][-1] < end):
+            if log[held[1]][0] == "raw":
+                data = log[held[1]][1]
+                self.add(STREAM_RAW, arg=stream.conn | len(data) << 11, data=int.from_bytes(data, "little"))
+                held[1] += 1
+                continue
             length, field, crc, pointer_error, patch, _ = log[held[1]]
             offset, xor = (0, 0) if patch is None else (patch[0] - stream.start, patch[1])
             assert offset < 1 << 16
@@ -966,7 +972,37 @@ def build_errors():
             assert program.send(stream, end - 4, end)
         program.sync()
         program.read(stream.conn)
+    for slice_index in (1, 6):
+        directed_crc_example(program, 8 * 237 + slice_index)
     return program
+
+
+# An FPDU of 30 ULPDU bytes whose length field, 26 zero bytes and four more bytes have the CRC32c
+# of 32 zero bytes, 0x8A9136AA (RFC 3720, appendix B.4), sent as aa 36 91 8a. The last four
+# ULPDU bytes bring the CRC register back to zero after the length field.
+CRC_EXAMPLE_GOOD = bytes([0x00, 0x1E] + [0x00] * 26 + [0xE6, 0xE6, 0xF3, 0xCA] + [0xAA, 0x36, 0x91, 0x8A])
+CRC_EXAMPLE_BAD = CRC_EXAMPLE_GOOD[:32] + bytes([0x8A, 0x91, 0x36, 0xAA])
+
+
+def directed_crc_example(program, conn):
+    """The FPDU above and its copy with the field's bytes reversed: in order, each whole in one
+    segment, and as a complete tail fragment that the in-order fill folds."""
+    assert ref.crc32c(bytes(32)) == 0x8A9136AA
+    assert ref.crc_field(CRC_EXAMPLE_GOOD[:32]) == CRC_EXAMPLE_GOOD[32:]
+    stream = MpaStream(conn, 0x20000, 256, seed=conn)
+    for data in (CRC_EXAMPLE_GOOD, CRC_EXAMPLE_BAD, CRC_EXAMPLE_GOOD, CRC_EXAMPLE_BAD):
+        stream.add_raw_fpdu(data)
+    stream.fill(2000, (14, 300))
+    base = stream.start
+    program.setup(conn, base, stream.phase)
+    steps = [(base, base + 72)]
+    for header in (base + 72, base + 108):
+        steps += [(header, header + 8), (header + 16, header + 36), (header + 8, header + 16)]
+    for first, last in steps:
+        assert program.send(stream, first, last)
+    finish_streams(program, [stream])
+    program.sync()
+    program.read(conn)
 
 
 # egress and event back-pressure

@@ -71,6 +71,11 @@ def crc32c(data):
     return crc32c_register(0xFFFFFFFF, data) ^ 0xFFFFFFFF
 
 
+def crc_field(data):
+    """CRC field of an FPDU whose bytes up to the field are data, least significant byte first."""
+    return crc32c(data).to_bytes(4, "little")
+
+
 def _gf2_multiply(a, b):
     """Multiply two reflected CRC32c residues modulo the polynomial."""
     product = 0
@@ -251,7 +256,7 @@ class Walk:
         crc_at = fpdu.crc_position(phase)
         data = bytes(self.c.stream[position] for position in range(fpdu.header, crc_at))
         field = bytes(self.c.stream[position] for position in range(crc_at, crc_at + 4))
-        return crc32c(data) == int.from_bytes(field, "big")
+        return field == crc_field(data)
 
     def run(self):
         c = self.c

@@ -2,7 +2,7 @@
 
 import random
 
-from mpa_ref import MASK32, crc32c, is_marker, payload_byte, content_bytes
+from mpa_ref import MASK32, crc32c, crc_field, is_marker, payload_byte, content_bytes
 
 
 def marker_reserved(position):
@@ -91,8 +91,9 @@ class MpaStream:
                 pointer += pointer_error
             self._marker(pointer)
         crc_at = self.end
-        crc = crc32c(bytes(self.data[header - self.start:crc_at - self.start]))
-        self.data += crc.to_bytes(4, "big")
+        covered = bytes(self.data[header - self.start:crc_at - self.start])
+        crc = crc32c(covered)
+        self.data += crc_field(covered)
         patch = None
         if corrupt == "crc":
             patch = (crc_at + self.rng.randrange(4), 0x5A)
@@ -110,6 +111,17 @@ class MpaStream:
             self.data[patch[0] - self.start] ^= patch[1]
         self.fpdus.append((header, length, self.end))
         self.log.append((length, field, crc, pointer_error, patch, self.end))
+        return header
+
+    def add_raw_fpdu(self, data):
+        """Append one FPDU typed in whole, CRC field included, with no marker inside it."""
+        header = self.end
+        assert not any(is_marker(header + index, self.phase) for index in range(0, len(data), 4))
+        length = int.from_bytes(data[0:2], "big")
+        assert content_bytes(length) == len(data)
+        self.data += data
+        self.fpdus.append((header, length, self.end))
+        self.log.append(("raw", bytes(data), self.end))
         return header
 
     def payload_position(self, header, offset):

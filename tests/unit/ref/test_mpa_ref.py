@@ -25,6 +25,23 @@ def test_crc32c_vectors():
     assert ref.crc32c(bytes(range(32))) == 0x46DD794E
 
 
+def test_crc_field_least_significant_byte_first():
+    # RFC 3720, appendix B.4: 32 zero bytes give 0x8A9136AA, sent as aa 36 91 8a
+    assert ref.crc_field(bytes(32)) == bytes([0xAA, 0x36, 0x91, 0x8A])
+    stream = MpaStream(35, 0, 100)
+    stream.add_fpdu(30)
+    assert stream.data[32:36] == ref.crc32c(bytes(stream.data[0:32])).to_bytes(4, "little")
+    model = SliceModel()
+    model.setup(35, 0, 100)
+    beats, _ = model.segment(35, *stream.segment(0, 36))
+    assert beats[-1].status == ref.STATUS_GOOD
+    # the same field read big-endian is a bad CRC
+    reversed_field = bytes(stream.data[0:32]) + bytes(reversed(stream.data[32:36]))
+    model.setup(35, 0, 100)
+    beats, _ = model.segment(35, 0, reversed_field)
+    assert beats[-1].status == ref.STATUS_BAD
+
+
 def test_crc32c_fold():
     rng = random.Random(5)
     for _ in range(20):

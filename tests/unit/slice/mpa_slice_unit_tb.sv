@@ -189,10 +189,12 @@ module mpa_slice_unit_tb;
         crc = crc ^ 32'h0000_0100;
       end
       fpdu_bad[f] = (f == corrupt);
-      put(8'(crc >> 24));
-      put(8'(crc >> 16));
-      put(8'(crc >> 8));
+
+      // send the CRC field least significant byte first
       put(8'(crc));
+      put(8'(crc >> 8));
+      put(8'(crc >> 16));
+      put(8'(crc >> 24));
       fpdu_end[f] = stream_length;
       fpdu_ulpdu_first[f] = ulpdu_at[f][0];
       fpdu_ulpdu_last[f] = ulpdu_at[f][length - 1];
