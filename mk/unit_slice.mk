@@ -3,10 +3,13 @@
 SLICE_UNIT_BUILD := build/slice
 SLICE_UNIT_DIR := tests/unit/slice
 SLICE_MACROS := $(FLOW_HOME)/platforms/asap7/verilog
+SLICE_CELL_MODEL := $(SLICE_MACROS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SLICE_CELL_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
 SLICE_RTL := \
   rtl/pkg/mpa_pkg.sv \
   rtl/slice/mpa_crc32c_pkg.sv \
   rtl/slice/mpa_slice_pkg.sv \
+  rtl/common/mpa_clock_gate.sv \
   rtl/common/mpa_sram_64x256.sv \
   rtl/common/mpa_sram_256x64.sv \
   rtl/common/mpa_sram_256x128.sv \
@@ -28,6 +31,7 @@ SLICE_RTL := \
   rtl/slice/mpa_register_port.sv \
   rtl/slice/mpa_slice.sv
 SLICE_MODELS := \
+  $(SLICE_CELL_MODEL) \
   rtl/models/fakeram7_64x256.sv \
   $(SLICE_UNIT_BUILD)/models/fakeram_256x64.v \
   $(SLICE_UNIT_BUILD)/models/fakeram_256x128.v
@@ -74,9 +78,9 @@ unit-slice-widths: $(SLICE_RTL) $(SLICE_MODELS) $(SLICE_UNIT_DIR)/mpa_slice_unit
 # lint every unit, and read the slice into synthesis's front end
 lint-slice: $(SLICE_RTL)
 	@echo "lint-slice: verilator"
-	verilator --lint-only -Wall -Wno-SPECIFYIGN $(SLICE_UNIT_DIR)/mpa_slice_lint.vlt --top-module mpa_slice \
-	  $(SLICE_RTL) rtl/models/fakeram7_64x256.sv $(SLICE_MACROS)/fakeram_256x64.v $(SLICE_MACROS)/fakeram_256x128.v
+	verilator --lint-only -Wall --timescale 1ns/1ps -Wno-SPECIFYIGN $(SLICE_UNIT_DIR)/mpa_slice_lint.vlt --top-module mpa_slice \
+	  $(SLICE_RTL) $(SLICE_CELL_MODEL) rtl/models/fakeram7_64x256.sv $(SLICE_MACROS)/fakeram_256x64.v $(SLICE_MACROS)/fakeram_256x128.v
 	@echo "lint-slice: yosys"
 	@mkdir -p $(SLICE_UNIT_BUILD)
-	yosys -q -l $(SLICE_UNIT_BUILD)/yosys_read.log -p "read_slang $(SLICE_RTL) rtl/models/fakeram7_64x256.sv \
+	yosys -q -l $(SLICE_UNIT_BUILD)/yosys_read.log -p "read_liberty -lib $(SLICE_CELL_LIBERTY); read_slang $(SLICE_RTL) rtl/models/fakeram7_64x256.sv \
 	  $(SLICE_MACROS)/fakeram_256x64.v $(SLICE_MACROS)/fakeram_256x128.v --top mpa_slice; hierarchy -check"
