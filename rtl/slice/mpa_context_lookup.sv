@@ -40,6 +40,7 @@ module mpa_context_lookup
   // marker words
   output logic                     fetch_request,
   output logic [5:0]               fetch_row,
+  output logic [2:0]               fetch_step,
   input  logic                     fetch_done,
   input  logic [DATA_BITS-1:0]     fetch_data,
 
@@ -282,6 +283,7 @@ module mpa_context_lookup
                      + {5'd0, late.token.words, 2'b00}),
     .fetch_request  (fetch_request),
     .fetch_row      (fetch_row),
+    .fetch_step     (fetch_step),
     .fetch_done     (fetch_done),
     .fetch_data     (fetch_data),
     .hole_read      (marker_read),

@@ -33,6 +33,7 @@ module mpa_ingress_buffer
   // single-row fetch for the marker locator
   input  logic                 fetch_request,
   input  logic [5:0]           fetch_row,
+  input  logic [2:0]           fetch_step,
   output logic                 fetch_done,
   output logic [DATA_BITS-1:0] fetch_data
 );
@@ -75,6 +76,8 @@ module mpa_ingress_buffer
   logic       bypass;
   logic [6:0] stored_only;
   logic [5:0] fetch_offset;
+  logic [6:0] fetch_distance;
+  logic [5:0] fetch_address;
   logic [5:0] read_address;
   logic       prefetch_return;
   logic       prefetch_stage;
@@ -82,14 +85,19 @@ module mpa_ingress_buffer
   logic       fetch_return;
 
   assign stored_only = unread_rows - {4'd0, head_rows} - {5'd0, inflight};
+
+  // Count the marker's distance from the front in 7 bits. The segment's first row is
+  // stored, but the marker's row may lie up to 7 rows further and not be written yet.
   assign fetch_offset = fetch_row - front_index;
-  assign fetch_ready = {1'b0, fetch_offset} < unread_rows;
+  assign fetch_distance = {1'b0, fetch_offset} + {4'd0, fetch_step};
+  assign fetch_address = fetch_row + 6'(fetch_step);
+  assign fetch_ready = fetch_distance < unread_rows;
   assign fetch_issue = fetch_pending && fetch_ready && !beat_valid;
   assign prefetch_issue = !beat_valid && !fetch_issue && (stored_only != 7'd0)
                           && ({1'b0, head_rows} + {2'b0, inflight} < 4'(HEAD_ROWS));
   assign bypass = beat_valid && (inflight == 2'd0) && (unread_rows == {4'd0, head_rows})
                   && (head_rows < 3'(HEAD_ROWS));
-  assign read_address = fetch_issue ? fetch_row : front_index + 6'(head_rows) + 6'(inflight);
+  assign read_address = fetch_issue ? fetch_address : front_index + 6'(head_rows) + 6'(inflight);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

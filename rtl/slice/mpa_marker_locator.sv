@@ -18,6 +18,7 @@ module mpa_marker_locator
   // marker word from the ingress buffer
   output logic                 fetch_request,
   output logic [5:0]           fetch_row,
+  output logic [2:0]           fetch_step,
   input  logic                 fetch_done,
   input  logic [DATA_BITS-1:0] fetch_data,
 
@@ -51,7 +52,8 @@ module mpa_marker_locator
   assign marker_pointer = fetch_data[{marker_offset[5:2], 5'b10000} +: 16];
 
   assign fetch_request = (phase == IDLE) && start;
-  assign fetch_row = base_row + 6'(offset[8:6]);
+  assign fetch_row = base_row;
+  assign fetch_step = offset[8:6];
   assign hole_read = (phase == READ);
 
   // range end from the fresh hole list

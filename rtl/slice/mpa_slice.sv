@@ -62,6 +62,7 @@ module mpa_slice
   logic                 row_pop;
   logic                 fetch_request;
   logic [5:0]           fetch_row;
+  logic [2:0]           fetch_step;
   logic                 fetch_done;
   logic [DATA_BITS-1:0] fetch_data;
 
@@ -85,6 +86,7 @@ module mpa_slice
     .row_pop       (row_pop),
     .fetch_request (fetch_request),
     .fetch_row     (fetch_row),
+    .fetch_step    (fetch_step),
     .fetch_done    (fetch_done),
     .fetch_data    (fetch_data)
   );
@@ -177,6 +179,7 @@ module mpa_slice
     .commit_pending (commit_pending),
     .fetch_request  (fetch_request),
     .fetch_row      (fetch_row),
+    .fetch_step     (fetch_step),
     .fetch_done     (fetch_done),
     .fetch_data     (fetch_data),
     .clear_done     (clear_done)
