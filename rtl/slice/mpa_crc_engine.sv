@@ -75,12 +75,10 @@ module mpa_crc_engine
     end
   end
 
-  // CRC field, big-endian
-  logic [31:0] field_word;
+  // CRC field, least significant byte first
   logic [31:0] crc_field;
 
-  assign field_word = in.words[in.crc_index];
-  assign crc_field = {field_word[7:0], field_word[15:8], field_word[23:16], field_word[31:24]};
+  assign crc_field = in.words[in.crc_index];
 
   // strip the marker
   logic [WORDS-1:0][31:0] stripped;
