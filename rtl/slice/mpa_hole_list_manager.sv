@@ -79,7 +79,8 @@ module mpa_hole_list_manager
       end1 <= rows.holes.blocks.end1 - next[16:0];
       start2 <= rows.holes.blocks.start2 - next[16:0];
       end2 <= rows.holes.blocks.end2 - next[16:0];
-      misaligned <= (segment.seq[1:0] != rows.context_row.phase[1:0]) || (segment.length[1:0] != 2'd0);
+      misaligned <= (segment.seq[1:0] != rows.context_row.phase[1:0]) || (segment.length[1:0] != 2'd0)
+                    || (next[1:0] != rows.context_row.phase[1:0]);
       marker_from_next <= rows.context_row.phase - next[8:0];
       marker_from_start <= rows.context_row.phase - segment.seq[8:0];
       words_marked <= ({rows.context_row.remaining, 2'b00} > 13'(first_marker));
