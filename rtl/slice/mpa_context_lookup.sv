@@ -58,6 +58,7 @@ module mpa_context_lookup
     MARKER,
     REGISTER_READ,
     REGISTER_ROWS,
+    REGISTER_WRITE,
     REGISTER_DONE
   } phase_t;
 
@@ -117,15 +118,15 @@ module mpa_context_lookup
 
   assign issue_register = (phase == IDLE) && request_valid && !register_hazard && !commit_write;
   assign issue_segment = (phase == IDLE) && !request_valid && desc_valid && !queue_full && !commit_write;
-  assign register_write = issue_register && (request_op == REG_OP_SETUP || request_op == REG_OP_TEARDOWN);
+  assign register_write = issue_register && (request_op == REG_OP_SETUP);
   assign marker_grant = marker_read && !commit_write && (phase == MARKER);
 
-  // rows written by a set-up or tear-down
+  // row written by a set-up
   context_row_t setup_context;
 
   always_comb begin
     setup_context = '0;
-    setup_context.valid = (request_op == REG_OP_SETUP);
+    setup_context.valid = 1'b1;
     setup_context.next_seq = request_data[31:0];
     setup_context.phase = request_data[40:32];
   end
@@ -146,6 +147,15 @@ module mpa_context_lookup
   logic [7:0]   pending_address;
   pending_row_t pending_write_data;
   pending_row_t pending_read_data;
+
+  // A tear-down reads the row and writes it back with only the valid bit cleared,
+  // so that a later read still returns the connection's sequence and phase.
+  context_row_t teardown_context;
+
+  always_comb begin
+    teardown_context = context_read_data;
+    teardown_context.valid = 1'b0;
+  end
 
   always_comb begin
     context_read = 1'b0;
@@ -181,7 +191,7 @@ module mpa_context_lookup
       context_address = request_conn;
       holes_address = request_conn;
       pending_address = request_conn;
-      context_read = (request_op == REG_OP_READ);
+      context_read = (request_op == REG_OP_READ) || (request_op == REG_OP_TEARDOWN);
       context_write = register_write;
       context_write_data = setup_context;
       holes_write = (request_op == REG_OP_SETUP);
@@ -193,6 +203,10 @@ module mpa_context_lookup
     end else if (marker_grant) begin
       holes_read = 1'b1;
       holes_address = segment.conn[10:3];
+    end else if (phase == REGISTER_WRITE) begin
+      context_write = 1'b1;
+      context_address = request_conn;
+      context_write_data = teardown_context;
     end
   end
 
@@ -348,7 +362,7 @@ module mpa_context_lookup
         end
         IDLE: begin
           if (issue_register) begin
-            phase <= (request_op == REG_OP_READ) ? REGISTER_READ : REGISTER_DONE;
+            phase <= (request_op == REG_OP_READ || request_op == REG_OP_TEARDOWN) ? REGISTER_READ : REGISTER_DONE;
             if (projected_conn[10:3] == request_conn) begin
               projected_valid <= 1'b0;
             end
@@ -388,7 +402,12 @@ module mpa_context_lookup
           phase <= REGISTER_ROWS;
         end
         REGISTER_ROWS: begin
-          phase <= REGISTER_DONE;
+          phase <= (request_op == REG_OP_TEARDOWN) ? REGISTER_WRITE : REGISTER_DONE;
+        end
+        REGISTER_WRITE: begin
+          if (!commit_write) begin
+            phase <= REGISTER_DONE;
+          end
         end
         default: begin
           phase <= IDLE;
