@@ -110,6 +110,8 @@ module mpa_context_lookup
   end
 
   // requests this cycle
+  logic segment_ready;
+  logic forward_ready;
   logic issue_segment;
   logic issue_register;
   logic register_write;
@@ -117,7 +119,12 @@ module mpa_context_lookup
   logic marker_grant;
 
   assign issue_register = (phase == IDLE) && request_valid && !register_hazard && !commit_write;
-  assign issue_segment = (phase == IDLE) && !request_valid && desc_valid && !queue_full && !commit_write;
+  assign segment_ready = (phase == IDLE) && !request_valid && desc_valid && !queue_full;
+
+  // A segment that is classified from the projected state reads no SRAM, so it need
+  // not wait for a write-back.
+  assign forward_ready = projected_valid && (projected_conn == desc_conn);
+  assign issue_segment = segment_ready && (!commit_write || forward_ready);
   assign register_write = issue_register && (request_op == REG_OP_SETUP);
   assign marker_grant = marker_read && !commit_write && (phase == MARKER);
 
@@ -196,7 +203,7 @@ module mpa_context_lookup
       context_write_data = setup_context;
       holes_write = (request_op == REG_OP_SETUP);
       pending_write = (request_op == REG_OP_SETUP);
-    end else if (issue_segment) begin
+    end else if (segment_ready) begin
       context_read = 1'b1;
       holes_read = 1'b1;
       pending_read = 1'b1;
