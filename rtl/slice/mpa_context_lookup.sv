@@ -40,6 +40,7 @@ module mpa_context_lookup
   // marker words
   output logic                     fetch_request,
   output logic [5:0]               fetch_row,
+  output logic [2:0]               fetch_step,
   input  logic                     fetch_done,
   input  logic [DATA_BITS-1:0]     fetch_data,
 
@@ -57,6 +58,7 @@ module mpa_context_lookup
     MARKER,
     REGISTER_READ,
     REGISTER_ROWS,
+    REGISTER_WRITE,
     REGISTER_DONE
   } phase_t;
 
@@ -108,6 +110,8 @@ module mpa_context_lookup
   end
 
   // requests this cycle
+  logic segment_ready;
+  logic forward_ready;
   logic issue_segment;
   logic issue_register;
   logic register_write;
@@ -115,16 +119,21 @@ module mpa_context_lookup
   logic marker_grant;
 
   assign issue_register = (phase == IDLE) && request_valid && !register_hazard && !commit_write;
-  assign issue_segment = (phase == IDLE) && !request_valid && desc_valid && !queue_full && !commit_write;
-  assign register_write = issue_register && (request_op == REG_OP_SETUP || request_op == REG_OP_TEARDOWN);
+  assign segment_ready = (phase == IDLE) && !request_valid && desc_valid && !queue_full;
+
+  // A segment that is classified from the projected state reads no SRAM, so it need
+  // not wait for a write-back.
+  assign forward_ready = projected_valid && (projected_conn == desc_conn);
+  assign issue_segment = segment_ready && (!commit_write || forward_ready);
+  assign register_write = issue_register && (request_op == REG_OP_SETUP);
   assign marker_grant = marker_read && !commit_write && (phase == MARKER);
 
-  // rows written by a set-up or tear-down
+  // row written by a set-up
   context_row_t setup_context;
 
   always_comb begin
     setup_context = '0;
-    setup_context.valid = (request_op == REG_OP_SETUP);
+    setup_context.valid = 1'b1;
     setup_context.next_seq = request_data[31:0];
     setup_context.phase = request_data[40:32];
   end
@@ -145,6 +154,15 @@ module mpa_context_lookup
   logic [7:0]   pending_address;
   pending_row_t pending_write_data;
   pending_row_t pending_read_data;
+
+  // A tear-down reads the row and writes it back with only the valid bit cleared,
+  // so that a later read still returns the connection's sequence and phase.
+  context_row_t teardown_context;
+
+  always_comb begin
+    teardown_context = context_read_data;
+    teardown_context.valid = 1'b0;
+  end
 
   always_comb begin
     context_read = 1'b0;
@@ -180,18 +198,22 @@ module mpa_context_lookup
       context_address = request_conn;
       holes_address = request_conn;
       pending_address = request_conn;
-      context_read = (request_op == REG_OP_READ);
+      context_read = (request_op == REG_OP_READ) || (request_op == REG_OP_TEARDOWN);
       context_write = register_write;
       context_write_data = setup_context;
       holes_write = (request_op == REG_OP_SETUP);
       pending_write = (request_op == REG_OP_SETUP);
-    end else if (issue_segment) begin
+    end else if (segment_ready) begin
       context_read = 1'b1;
       holes_read = 1'b1;
       pending_read = 1'b1;
     end else if (marker_grant) begin
       holes_read = 1'b1;
       holes_address = segment.conn[10:3];
+    end else if (phase == REGISTER_WRITE) begin
+      context_write = 1'b1;
+      context_address = request_conn;
+      context_write_data = teardown_context;
     end
   end
 
@@ -282,6 +304,7 @@ module mpa_context_lookup
                      + {5'd0, late.token.words, 2'b00}),
     .fetch_request  (fetch_request),
     .fetch_row      (fetch_row),
+    .fetch_step     (fetch_step),
     .fetch_done     (fetch_done),
     .fetch_data     (fetch_data),
     .hole_read      (marker_read),
@@ -346,7 +369,7 @@ module mpa_context_lookup
         end
         IDLE: begin
           if (issue_register) begin
-            phase <= (request_op == REG_OP_READ) ? REGISTER_READ : REGISTER_DONE;
+            phase <= (request_op == REG_OP_READ || request_op == REG_OP_TEARDOWN) ? REGISTER_READ : REGISTER_DONE;
             if (projected_conn[10:3] == request_conn) begin
               projected_valid <= 1'b0;
             end
@@ -386,7 +409,12 @@ module mpa_context_lookup
           phase <= REGISTER_ROWS;
         end
         REGISTER_ROWS: begin
-          phase <= REGISTER_DONE;
+          phase <= (request_op == REG_OP_TEARDOWN) ? REGISTER_WRITE : REGISTER_DONE;
+        end
+        REGISTER_WRITE: begin
+          if (!commit_write) begin
+            phase <= REGISTER_DONE;
+          end
         end
         default: begin
           phase <= IDLE;
