@@ -461,8 +461,6 @@ def build_ooo():
     finish_streams(program, [wrap])
     program.sync()
     program.read(wrap.conn)
-    for slice_index, offsets in ((3, (0, 320, 400, 508)), (6, (100, 380, 448))):
-        directed_marker_behind_full_buffer(program, slice_index, offsets)
     directed_loss_behind_other_connection(program, 5)
     return program
 
@@ -519,13 +517,13 @@ def directed_marker_behind_full_buffer(program, slice_index, offsets):
 
 
 def directed_loss_behind_other_connection(program, slice_index):
-    """Two connections of one slice send 1,456-byte segments of one FPDU each, interleaved.
-    Six times a segment of X is lost, and the segment after it arrives behind four of Y's
-    (92 beats), then extends its block, and the lost one is sent again."""
+    """Two connections of one slice send 1,456-byte segments of one FPDU each. Six times a
+    segment of X is lost, and the segment after it arrives behind four of Y's (92 beats), the
+    next one extends its block, and the lost one is sent again."""
     streams = []
     for row in (3, 4):
         stream = new_stream(program, 8 * row + slice_index)
-        for _ in range(40):
+        for _ in range(24):
             for size in (1456, 1452, 1460, 1448):
                 length = stream.fit_length(size)
                 if length is not None:
@@ -544,15 +542,11 @@ def directed_loss_behind_other_connection(program, slice_index):
 
     for _ in range(6):
         send(x, x_bounds, x_next)
-        send(y, y_bounds, y_next)
         lost = x_next + 1
-        y_next += 1
         for _ in range(4):
             send(y, y_bounds, y_next)
             y_next += 1
         send(x, x_bounds, lost + 1)
-        send(y, y_bounds, y_next)
-        y_next += 1
         send(x, x_bounds, lost + 2)
         send(x, x_bounds, lost)
         x_next = lost + 3
@@ -867,6 +861,8 @@ def build_markers():
             program.send(stream, position, last)
             position = last
     program.sync()
+    for slice_index, offsets in ((3, (0, 320, 400, 508)), (6, (100, 380, 448))):
+        directed_marker_behind_full_buffer(program, slice_index, offsets)
     return program
 
 
