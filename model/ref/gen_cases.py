@@ -342,6 +342,7 @@ def build_single():
     program.sync()
     program.read(other.conn)
     short_segment_rate(program, 8 * 33 + 1, 48, 11.9)
+    short_segment_rate(program, 8 * 34 + 2, 32, 7.9)
     return program
 
 
