@@ -350,11 +350,13 @@ def short_segment_rate(program, conn, size, minimum):
     """In-order segments of size bytes back to back on one connection. Measured once the ingress
     buffer has filled, each takes one decision of 4 cycles, so the window must reach minimum."""
     stream = new_stream(program, conn)
-    stream.fill(480 * size + 3000, (100, 1500))
+    stream.fill(360 * size + 3000, (100, 1500))
     program.setup(conn, stream.start, stream.phase)
     position = stream.start
-    for index in range(480):
-        if index == 160:
+
+    # the buffer is full after about 80 segments
+    for index in range(360):
+        if index == 120:
             program.add(WINDOW_START, arg=FIGURE_SHORT_SEGMENTS)
         assert program.send(stream, position, position + size)
         position += size
