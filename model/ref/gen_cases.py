@@ -468,57 +468,6 @@ def build_ooo():
     return program
 
 
-def stream_with_marker_at(program, conn, offset):
-    """A stream of 1,200 to 3,000-byte FPDUs whose third FPDU has its first marker offset bytes
-    after the range's start. At offset 0 the range starts at the marker ahead of the header, and
-    at offset 508 at the header just behind such a marker."""
-    rng = program.rng
-    base = new_stream(program, conn)
-    base.add_fpdu(rng.randint(1200, 3000))
-    for length in range(1200, 3000):
-        stream = copy.deepcopy(base)
-        stream.add_fpdu(length)
-        start = stream.end + (4 if offset == 508 else 0)
-        if (stream.phase - start) % 512 == offset:
-            break
-    else:
-        raise RuntimeError("no second FPDU puts the marker at %d" % offset)
-    stream.add_fpdu(rng.randint(1200, 3000))
-    stream.add_fpdu(rng.randint(1200, 3000))
-    return stream, start
-
-
-def directed_marker_behind_full_buffer(program, slice_index, offsets):
-    """Three 40-beat in-order segments of A fill the slice's ingress buffer, and right behind
-    them comes an out-of-order range of B that only its first marker can locate, with that
-    marker offset bytes into the range (in its first to eighth beat)."""
-    a = new_stream(program, 8 * 1 + slice_index)
-    a.fill(len(offsets) * 3 * 2560 + 2000, (100, 200))
-    program.setup(a.conn, a.start, a.phase)
-    for offset in offsets:
-        b, start = stream_with_marker_at(program, 8 * 2 + slice_index, offset)
-        program.setup(b.conn, b.start, b.phase)
-        assert program.send(b, b.start, b.fpdus[0][2])
-        program.sync()
-
-        # check that the model takes the range by its marker
-        end = start + offset + 200
-        probe = copy.deepcopy(program.model)
-        beats, events = probe.segment(b.conn, *b.segment(start, end))
-        assert beats and not events, events
-
-        # A back to back, then B in the next cycle
-        n = next_seq(program, a)
-        for index in range(3):
-            assert program.send(a, n + 2560 * index, n + 2560 * (index + 1))
-        assert program.send(b, start, end)
-        program.sync()
-        program.read(b.conn)
-    finish_streams(program, [a])
-    program.sync()
-    program.read(a.conn)
-
-
 def directed_loss_behind_other_connection(program, slice_index):
     """Two connections of one slice send 1,456-byte segments of one FPDU each. Six times a
     segment of X is lost, and the segment after it arrives behind four of Y's (92 beats), the
@@ -869,6 +818,57 @@ def build_markers():
     return program
 
 
+def stream_with_marker_at(program, conn, offset):
+    """A stream of 1,200 to 3,000-byte FPDUs whose third FPDU has its first marker offset bytes
+    after the range's start. At offset 0 the range starts at the marker ahead of the header, and
+    at offset 508 at the header just behind such a marker."""
+    rng = program.rng
+    base = new_stream(program, conn)
+    base.add_fpdu(rng.randint(1200, 3000))
+    for length in range(1200, 3000):
+        stream = copy.deepcopy(base)
+        stream.add_fpdu(length)
+        start = stream.end + (4 if offset == 508 else 0)
+        if (stream.phase - start) % 512 == offset:
+            break
+    else:
+        raise RuntimeError("no second FPDU puts the marker at %d" % offset)
+    stream.add_fpdu(rng.randint(1200, 3000))
+    stream.add_fpdu(rng.randint(1200, 3000))
+    return stream, start
+
+
+def directed_marker_behind_full_buffer(program, slice_index, offsets):
+    """Three 40-beat in-order segments of A fill the slice's ingress buffer, and right behind
+    them comes an out-of-order range of B that only its first marker can locate, with that
+    marker offset bytes into the range (in its first to eighth beat)."""
+    a = new_stream(program, 8 * 1 + slice_index)
+    a.fill(len(offsets) * 3 * 2560 + 2000, (100, 200))
+    program.setup(a.conn, a.start, a.phase)
+    for offset in offsets:
+        b, start = stream_with_marker_at(program, 8 * 2 + slice_index, offset)
+        program.setup(b.conn, b.start, b.phase)
+        assert program.send(b, b.start, b.fpdus[0][2])
+        program.sync()
+
+        # check that the model takes the range by its marker
+        end = start + offset + 200
+        probe = copy.deepcopy(program.model)
+        beats, events = probe.segment(b.conn, *b.segment(start, end))
+        assert beats and not events, events
+
+        # A back to back, then B in the next cycle
+        n = next_seq(program, a)
+        for index in range(3):
+            assert program.send(a, n + 2560 * index, n + 2560 * (index + 1))
+        assert program.send(b, start, end)
+        program.sync()
+        program.read(b.conn)
+    finish_streams(program, [a])
+    program.sync()
+    program.read(a.conn)
+
+
 # small FPDUs at full rate, folds back to back
 def build_small():
     program = Program("small", 106, 400)
@@ -977,8 +977,8 @@ def build_errors():
 
 
 # An FPDU of 30 ULPDU bytes whose length field, 26 zero bytes and four more bytes have the CRC32c
-# of 32 zero bytes, 0x8A9136AA (RFC 3720, appendix B.4), sent as aa 36 91 8a. The last four
-# ULPDU bytes bring the CRC register back to zero after the length field.
+# of 32 zero bytes, 0x8A9136AA, sent as aa 36 91 8a (the iSCSI specification, appendix B.4, CRC
+# examples). The last four ULPDU bytes bring the CRC register back to zero after the length field.
 CRC_EXAMPLE_GOOD = bytes([0x00, 0x1E] + [0x00] * 26 + [0xE6, 0xE6, 0xF3, 0xCA] + [0xAA, 0x36, 0x91, 0x8A])
 CRC_EXAMPLE_BAD = CRC_EXAMPLE_GOOD[:32] + bytes([0x8A, 0x91, 0x36, 0xAA])
 

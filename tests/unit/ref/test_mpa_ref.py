@@ -26,7 +26,8 @@ def test_crc32c_vectors():
 
 
 def test_crc_field_least_significant_byte_first():
-    # RFC 3720, appendix B.4: 32 zero bytes give 0x8A9136AA, sent as aa 36 91 8a
+    # the iSCSI specification's CRC examples (appendix B.4): 32 zero bytes give 0x8A9136AA,
+    # sent as aa 36 91 8a
     assert ref.crc_field(bytes(32)) == bytes([0xAA, 0x36, 0x91, 0x8A])
     stream = MpaStream(35, 0, 100)
     stream.add_fpdu(30)
