@@ -28,28 +28,41 @@ module mpa_ingress_port
   logic [BEAT_BITS-1:0] skid_beat;
   logic                 ready_q;
 
+  logic                 discarding;
+  logic                 in_drop;
+  logic                 head_drop;
+  logic                 skid_drop;
+
   logic [6:0]           credit_count [SLICES];
   logic [SLICES-1:0]    credit_available;
   logic [SLICES-1:0]    first_credit_seen;
 
   logic                  push;
-  logic                  pop;
+  logic                  send;
+  logic                  advance;
   logic                  skid_valid_next;
   logic [SLICE_BITS-1:0] head_slice;
   logic [SLICES-1:0]     head_target;
 
   assign head_target = SLICES'(1) << head_slice;
 
-  // send the head when its slice holds a credit
   assign push = in_valid && ready_q;
-  assign pop = head_valid && credit_available[head_slice];
+
+  // Take and drop every beat from a core reset up to the next first beat,
+  // because the slices count their buffer rows from first beats' lengths.
+  // Each beat carries its mark from the input, off the ready path.
+  assign in_drop = discarding && !in_desc[IN_FIRST_BIT];
+
+  // send the head when its slice holds a credit, drop a marked head at once
+  assign send = head_valid && !head_drop && credit_available[head_slice];
+  assign advance = head_valid && (head_drop || credit_available[head_slice]);
 
   // head and skid registers
   always_comb begin
     skid_valid_next = skid_valid;
-    if (head_valid && !pop && push) begin
+    if (head_valid && !advance && push) begin
       skid_valid_next = 1'b1;
-    end else if (pop) begin
+    end else if (advance) begin
       skid_valid_next = skid_valid && push;
     end
   end
@@ -58,17 +71,29 @@ module mpa_ingress_port
   // select is never unknown after reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      discarding <= 1'b1;
       head_valid <= 1'b0;
       head_slice <= '0;
+      head_drop <= 1'b0;
       skid_valid <= 1'b0;
+      skid_drop <= 1'b0;
       ready_q <= 1'b0;
     end else begin
-      if (pop || !head_valid) begin
+      // stop discarding at a first beat
+      if (push) begin
+        discarding <= in_drop;
+      end
+
+      if (advance || !head_valid) begin
         head_valid <= skid_valid || push;
         head_slice <= skid_valid ? skid_beat[DATA_BITS + IN_CONN_LSB +: SLICE_BITS]
                                  : in_desc[IN_CONN_LSB +: SLICE_BITS];
+        head_drop <= skid_valid ? skid_drop : in_drop;
       end
       skid_valid <= skid_valid_next;
+      if (push && head_valid && !advance) begin
+        skid_drop <= in_drop;
+      end
 
       // accept nothing until every slice has finished its clear
       ready_q <= !skid_valid_next && (&first_credit_seen);
@@ -81,14 +106,14 @@ module mpa_ingress_port
 
   mpa_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      ((pop || !head_valid) && (skid_valid || push)),
+    .enable      ((advance || !head_valid) && (skid_valid || push)),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   mpa_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (push && head_valid && !pop),
+    .enable      (push && head_valid && !advance),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
@@ -108,7 +133,7 @@ module mpa_ingress_port
     logic taken;
     logic [6:0] count_next;
 
-    assign taken = pop && head_target[slice];
+    assign taken = send && head_target[slice];
 
     always_comb begin
       count_next = credit_count[slice];
@@ -143,7 +168,7 @@ module mpa_ingress_port
     end
   end
 
-  assign bus_valid = pop ? head_target : '0;
+  assign bus_valid = send ? head_target : '0;
   assign bus_beat = head_beat;
 
 endmodule
