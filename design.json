@@ -8,7 +8,6 @@
     "rtl/common/mpa_sync_2ff.sv",
     "rtl/common/mpa_reset_sync.sv",
     "rtl/common/mpa_reset_select.sv",
-    "rtl/common/mpa_reset_and.sv",
     "rtl/common/mpa_lock_gate.sv",
     "rtl/common/mpa_reset_stage.sv",
     "rtl/common/mpa_sram_64x256.sv",

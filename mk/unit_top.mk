@@ -10,7 +10,6 @@ TOP_RTL := \
   rtl/common/mpa_reset_sync.sv \
   rtl/common/mpa_reset_stage.sv \
   rtl/common/mpa_reset_select.sv \
-  rtl/common/mpa_reset_and.sv \
   rtl/common/mpa_lock_gate.sv \
   rtl/common/mpa_clock_gate.sv \
   $(sort $(wildcard rtl/top/*.sv))
@@ -59,7 +58,6 @@ COLUMN_RELEASE_SOURCES := \
   rtl/common/mpa_reset_sync.sv \
   rtl/common/mpa_reset_stage.sv \
   rtl/common/mpa_reset_select.sv \
-  rtl/common/mpa_reset_and.sv \
   rtl/common/mpa_lock_gate.sv \
   rtl/top/mpa_pll_ctrl.sv \
   rtl/top/mpa_reset_gen.sv \

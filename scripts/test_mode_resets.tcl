@@ -27,14 +27,10 @@ set kept_gates {
   u_reset_gen.u_core_sync.u_select.u_cell           OA21x2_ASAP7_75t_R
   u_reset_gen.u_fabric_sync.u_select.u_cell         OA21x2_ASAP7_75t_R
   u_reset_gen.u_ref_sync.u_select.u_cell            OA21x2_ASAP7_75t_R
-  u_reset_gen.u_core_crossing_sync.u_select.u_cell  OA21x2_ASAP7_75t_R
-  u_reset_gen.u_ref_crossing_sync.u_select.u_cell   OA21x2_ASAP7_75t_R
   g_column_reset[0].u_stage.u_select.u_cell         OA21x2_ASAP7_75t_R
   g_column_reset[1].u_stage.u_select.u_cell         OA21x2_ASAP7_75t_R
   g_column_reset[2].u_stage.u_select.u_cell         OA21x2_ASAP7_75t_R
   g_column_reset[3].u_stage.u_select.u_cell         OA21x2_ASAP7_75t_R
-  u_reset_gen.u_core_crossing_and.u_cell            AND2x2_ASAP7_75t_R
-  u_reset_gen.u_ref_crossing_and.u_cell             AND2x2_ASAP7_75t_R
 }
 
 # list each cell type's instances once

@@ -89,13 +89,19 @@ reason = "HTRANS bit 1 alone tells a transfer (NONSEQ or SEQ) from IDLE or BUSY,
 scheme = "other"
 modes = ["shift"]
 from = ["core_rst_n", "fabric_rst_n", "ref_rst_n"]
-reason = "In shift mode every reset passes from its port to the registers' clears through the kept OA21x2 reset selections (and the crossing resets through kept AND2x2 gates), where test_mode holds the term of the synchroniser high, so the clears follow the ports alone. The ports are held high while the chains only shift, so no reset is released during a shift, and they are changed only with the scan clocks stopped."
+reason = "In shift mode every reset passes from its port to the registers' clears through the kept OA21x2 reset selections, where test_mode holds the term of the synchroniser high, so the clears follow the ports alone. The fabric reset reaches the core and reference domains only at the first stages of the crossings' fabric reset synchronisers, whose scan multiplexers take the chain. The ports are held high while the chains only shift, so no reset is released during a shift, and they are changed only with the scan clocks stopped."
 
 # crossings in every mode
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ingress_port.slices_ready", "u_pll_ctrl.busy", "u_pll_ctrl.lock_qualified", "u_reg_block.u_core_dest.acknowledge", "u_reg_block.u_core_dest.armed", "u_reg_block.u_core_source.request", "u_reg_block.u_ref_dest.acknowledge", "u_reg_block.u_ref_dest.armed", "u_reg_block.u_ref_source.request"]
 reason = "status bits and the handshake levels each enter a two-flop synchroniser of the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fabric_rst_n"]
+to = ["u_reset_gen.u_core_crossing_sync.*", "u_reset_gen.u_ref_crossing_sync.*"]
+reason = "the fabric reset port is read as a level through a two-flop synchroniser in the core and in the reference domain, which clears the answering side of each register crossing on that domain's clock edges"
 
 [[crossing]]
 scheme = "reset"
@@ -119,11 +125,18 @@ reason = "Each column's reset is the kept OA21x2 of its reset stage, the raw cor
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n", "ref_rst_n", "u_pll.lock", "u_pll_ctrl.applied_bypass", "u_pll_ctrl.core_enable"]
 to = ["u_reset_gen.*"]
-reason = "the raw resets and the core reset request enter the reset synchronisers, which assert at once and release on the second edge"
+reason = "the raw resets and the core reset request enter the reset synchronisers, which assert at once and release on the second edge, and clear the two-flop synchronisers of the fabric reset, whose first stages take the fabric reset port"
 
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["core_rst_n", "fabric_rst_n", "ref_rst_n", "u_pll.lock", "u_pll_ctrl.applied_bypass", "u_pll_ctrl.core_enable"]
+from = ["core_rst_n", "ref_rst_n", "u_pll.lock", "u_pll_ctrl.applied_bypass", "u_pll_ctrl.core_enable"]
 to = ["u_reg_block.*", "u_pll_ctrl.*"]
-reason = "Each domain's reset is the kept OA21x2 of its reset synchroniser, the raw reset request AND (the second stage OR test_mode). Outside test mode the raw request asserts it at once, and only the second stage releases it, two edges after the request rose, so each edge of the gate follows one input and cannot glitch. The core request is a kept OA21x2, core_rst_n AND (the lock gate OR test_mode), behind the kept OA21x2 lock gate, (raw lock OR applied bypass) AND core enable, whose inputs come from the PLL and straight from the controller's registers. The controller changes the bypass only while the core enable is low, so no change of the bypass can pulse the request low while the core runs. A short high pulse while the core is held in reset (the raw lock falling as the enable rises, or at a crossing's kept AND2x2 of two raw resets, one rising as the other falls) reaches only the clears of synchronisers and stages whose last register is low, and their gates hold the resets low."
+reason = "Each domain's reset is the kept OA21x2 of its reset synchroniser, the raw reset request AND (the second stage OR test_mode). Outside test mode the raw request asserts it at once, and only the second stage releases it, two edges after the request rose, so each edge of the gate follows one input and cannot glitch. The core request is a kept OA21x2, core_rst_n AND (the lock gate OR test_mode), behind the kept OA21x2 lock gate, (raw lock OR applied bypass) AND core enable, whose inputs come from the PLL and straight from the controller's registers. The controller changes the bypass only while the core enable is low, so no change of the bypass can pulse the request low while the core runs. A short high pulse while the core is held in reset (the raw lock falling as the enable rises) reaches only the clears of synchronisers and stages whose last register is low, and their gates hold the resets low. The answering side of each register crossing is on the reset of its own domain, as is the responder that it enables, so such a reset clears both together."
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["fabric_rst_n"]
+to = ["u_reg_block.u_ahb.*", "u_reg_block.u_core_source.*", "u_reg_block.u_ref_source.*", "u_reg_block.u_status_sync.*"]
+reason = "The fabric reset reaches the clears of the fabric domain's registers alone, through the kept OA21x2 of its reset synchroniser, fabric_rst_n AND (the second stage OR test_mode), which the port asserts at once and the second stage releases two fabric edges after the port rose, so each edge of the gate follows one input and cannot glitch. The answering sides of the register crossings take it only through two-flop synchronisers of their own clocks and clear on those clocks' edges, and the responders behind them are not on it."

@@ -34,10 +34,9 @@ export DIE_AREA = 0 0 951.696 314.82
 export CORE_AREA = 1.08 1.08 950.616 313.74
 
 # The reset and lock gates that the RTL instantiates are kept from the start:
-# five synchronisers, four column stages, the core request and the two
-# crossing resets.
+# three synchronisers, four column stages, the core request and the lock gate.
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/kept_cells.tcl
-export KEPT_RESET_CELLS = 13
+export KEPT_RESET_CELLS = 9
 
 # pins, partitions and PLL, grid
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl

@@ -87,7 +87,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # synchroniser of its domain, whose release is timed to its clock. The
 # assertion has to reach every register within half of the port's minimum
 # reset length (8 ns for the core reset, 40 ns for the other two), so that
-# bounds its paths; they have no hold check.
+# bounds its paths; they have no hold check. The fabric reset also enters a
+# two-flop synchroniser in the core and in the reference domain, which clears
+# the answering sides of the register crossings. Within the same bound it is
+# low there for at least 20 ns, two reference periods.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
 set_input_delay {*}$ref_outside 0 [get_ports ref_rst_n]

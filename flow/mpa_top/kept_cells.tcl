@@ -3,11 +3,11 @@
 # Keep the gates of the raw reset and lock paths that the RTL instantiates.
 # Repair may buffer their nets, but must neither resize nor remove the cells,
 # because the reset crossings are reasoned on their exact function.
-set kept_patterns {*select.u_cell *u_lock_gate.u_cell *_and.u_cell}
+set kept_patterns {*select.u_cell *u_lock_gate.u_cell}
 set kept_cells {}
 foreach pattern $kept_patterns {
   foreach cell [get_cells -quiet $pattern] {
-    if {[regexp {^(OA21x2|AND2x2)_ASAP7_75t_R$} [get_property $cell ref_name]]} {
+    if {[get_property $cell ref_name] eq "OA21x2_ASAP7_75t_R"} {
       lappend kept_cells $cell
     }
   }

@@ -66,13 +66,6 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 set_input_delay {*}$ref_outside -max $shift_budget [get_ports ref_rst_n]
 set_input_delay {*}$ref_outside -min 0 [get_ports ref_rst_n]
 
-# The fabric reset also clears the core side of the register crossings
-# (u_reset_gen.u_core_crossing_sync and u_reg_block.u_core_dest). The reset
-# ports are held inactive while the chains shift and change only with the
-# shift clocks stopped, so a release never meets a core clock edge in this
-# mode. The removal check is cut and the recovery check stays.
-set_false_path -hold -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
-
 # With scan_en at 1 the crossing's core-side payload flops take SI, not D.
 # The kit's scan flop views still check hold on D, here against the fabric
 # clock's payload registers, so that check is cut. Their SI, the chain, is

@@ -6,6 +6,7 @@ module mpa_cross_dest #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     sync_rst_n,
 
   // other domain
   input  logic                     request,
@@ -24,6 +25,7 @@ module mpa_cross_dest #(
 
   logic request_sync;
   logic waiting;
+  logic take;
 
   // Start from a request that is still up: after a reset, a request is taken
   // only once the other side has been seen idle, so a stale one is never served.
@@ -37,8 +39,18 @@ module mpa_cross_dest #(
     .q     (request_sync)
   );
 
+  assign take = armed && request_sync && !acknowledge && !waiting && !issue && responder_ready;
+
+  // The other domain's reset clears the handshake synchronously. The responder
+  // is not on that reset, so an enable that it takes from issue must not
+  // change between edges.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      armed <= 1'b0;
+      issue <= 1'b0;
+      waiting <= 1'b0;
+      acknowledge <= 1'b0;
+    end else if (!sync_rst_n) begin
       armed <= 1'b0;
       issue <= 1'b0;
       waiting <= 1'b0;
@@ -49,7 +61,7 @@ module mpa_cross_dest #(
       end
 
       // pass a new request on
-      issue <= armed && request_sync && !acknowledge && !waiting && !issue && responder_ready;
+      issue <= take;
       if (issue) begin
         waiting <= 1'b1;
       end else if (response) begin
@@ -67,7 +79,7 @@ module mpa_cross_dest #(
 
   // request fields are steady two edges before the request is seen
   always_ff @(posedge clk) begin
-    if (armed && request_sync && !acknowledge && !waiting && !issue && responder_ready) begin
+    if (take && sync_rst_n) begin
       issue_payload <= request_payload;
     end
     if (waiting && response) begin

@@ -10,6 +10,7 @@ module mpa_reg_block
   input  logic              core_crossing_reset_n,
   input  logic              ref_clk,
   input  logic              ref_rst_n,
+  input  logic              ref_reset_n,
   input  logic              ref_crossing_reset_n,
 
   // AHB-Lite
@@ -158,7 +159,8 @@ module mpa_reg_block
     .RESPONSE_BITS (33)
   ) u_core_dest (
     .clk                 (core_clk),
-    .rst_n               (core_crossing_reset_n),
+    .rst_n               (core_reset_n),
+    .sync_rst_n          (core_crossing_reset_n),
     .request             (core_request),
     .request_payload     (core_request_payload),
     .acknowledge         (core_acknowledge),
@@ -214,7 +216,8 @@ module mpa_reg_block
     .RESPONSE_BITS (16)
   ) u_ref_dest (
     .clk                 (ref_clk),
-    .rst_n               (ref_crossing_reset_n),
+    .rst_n               (ref_reset_n),
+    .sync_rst_n          (ref_crossing_reset_n),
     .request             (ref_request),
     .request_payload     (ref_request_payload),
     .acknowledge         (ref_acknowledge),

@@ -22,14 +22,12 @@ module mpa_reset_gen (
   output logic fabric_reset_n,
   output logic ref_reset_n,
 
-  // resets of the register crossings' answering sides
+  // fabric reset in the register crossings' answering domains
   output logic core_crossing_reset_n,
   output logic ref_crossing_reset_n
 );
 
   logic clock_ready;
-  logic core_crossing_request_n;
-  logic ref_crossing_request_n;
 
   // Hold the core in reset from the port, from the controller, and at once when
   // the raw lock falls, since the lock synchroniser may itself have lost its clock.
@@ -71,31 +69,28 @@ module mpa_reset_gen (
     .rst_out_n (ref_reset_n)
   );
 
-  // a crossing resets when either of its domains does
-  mpa_reset_and u_core_crossing_and (
-    .first_rst_n  (core_request_n),
-    .second_rst_n (fabric_rst_n),
-    .rst_out_n    (core_crossing_request_n)
+  // Bring the fabric reset to the answering sides of the register crossings as
+  // a level on their own clocks. They clear on an edge, so the responders that
+  // they enable, which the fabric reset does not reach, never see an enable
+  // change between edges.
+  mpa_sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_core_crossing_sync (
+    .clk   (core_clk),
+    .rst_n (core_reset_n),
+    .d     (fabric_rst_n),
+    .q     (core_crossing_reset_n)
   );
 
-  mpa_reset_and u_ref_crossing_and (
-    .first_rst_n  (ref_rst_n),
-    .second_rst_n (fabric_rst_n),
-    .rst_out_n    (ref_crossing_request_n)
-  );
-
-  mpa_reset_sync u_core_crossing_sync (
-    .clk       (core_clk),
-    .rst_in_n  (core_crossing_request_n),
-    .test_mode (test_mode),
-    .rst_out_n (core_crossing_reset_n)
-  );
-
-  mpa_reset_sync u_ref_crossing_sync (
-    .clk       (ref_clk),
-    .rst_in_n  (ref_crossing_request_n),
-    .test_mode (test_mode),
-    .rst_out_n (ref_crossing_reset_n)
+  mpa_sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_ref_crossing_sync (
+    .clk   (ref_clk),
+    .rst_n (ref_reset_n),
+    .d     (fabric_rst_n),
+    .q     (ref_crossing_reset_n)
   );
 
 endmodule

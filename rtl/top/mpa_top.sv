@@ -266,6 +266,7 @@ module mpa_top
     .core_crossing_reset_n (core_crossing_reset_n),
     .ref_clk               (ref_clk),
     .ref_rst_n             (ref_rst_n),
+    .ref_reset_n           (ref_reset_n),
     .ref_crossing_reset_n  (ref_crossing_reset_n),
     .ahb_hsel              (ahb_hsel),
     .ahb_haddr             (ahb_haddr),
