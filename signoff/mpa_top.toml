@@ -94,8 +94,8 @@ reason = "In shift mode every reset passes from its port to the registers' clear
 # crossings in every mode
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress_port.slices_ready", "u_pll_ctrl.busy", "u_pll_ctrl.lock_qualified", "u_reg_block.u_core_dest.acknowledge", "u_reg_block.u_core_dest.armed", "u_reg_block.u_core_source.request", "u_reg_block.u_ref_dest.acknowledge", "u_reg_block.u_ref_dest.armed", "u_reg_block.u_ref_source.request"]
-reason = "status bits and the handshake levels each enter a two-flop synchroniser of the receiving domain"
+from = ["u_ingress_port.slices_ready", "u_pll_ctrl.busy", "u_pll_ctrl.core_hold", "u_pll_ctrl.lock_qualified", "u_reg_block.u_core_dest.acknowledge", "u_reg_block.u_core_dest.armed", "u_reg_block.u_core_source.request", "u_reg_block.u_ref_dest.acknowledge", "u_reg_block.u_ref_dest.armed", "u_reg_block.u_ref_source.request"]
+reason = "status bits, the controller's hold request and the handshake levels each enter a two-flop synchroniser of the receiving domain"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -125,7 +125,7 @@ reason = "Each column's reset is the kept OA21x2 of its reset stage, the raw cor
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n", "ref_rst_n", "u_pll.lock", "u_pll_ctrl.applied_bypass", "u_pll_ctrl.core_enable"]
 to = ["u_reset_gen.*"]
-reason = "the raw resets and the core reset request enter the reset synchronisers, which assert at once and release on the second edge, and clear the two-flop synchronisers of the fabric reset, whose first stages take the fabric reset port"
+reason = "the raw resets and the core reset request enter the reset synchronisers, which assert at once and release on the second edge, and clear the two-flop synchronisers of the hold request and of the fabric reset, whose first stages take their own foreign signals"
 
 [[crossing]]
 scheme = "other"

@@ -147,10 +147,12 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks fabric_clk]
 
 # reference to core: the controller's clock-enable and bypass flags reach the
 # core reset's asynchronous input, whose release the core's synchroniser times
-# (two core periods into the columns' reset gates, below)
+# (two core periods into the columns' reset gates, below), and its hold
+# request enters a two-flop synchroniser
 set_max_delay -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk] 1000
 
-# reference to core: no hold check on the asynchronous reset input
+# reference to core: no hold check on the asynchronous reset input, nor
+# across the synchroniser
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 
 # Each column's reset is the kept OR-AND gate of its reset stage: the raw core
@@ -162,7 +164,7 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 # stage register low and passes no edge: the columns and their slices are
 # released by the stage registers, on core paths. The request's assertion
 # from the reference domain needs no tighter bound: the controller lowers the
-# core enable five reference periods before it powers the PLL down, and the
+# core enable one reference period before it powers the PLL down, and the
 # raw lock's synchroniser first samples a fall up to one reference period
 # later. So two core periods bound both edges from the reference clock into
 # the columns' gates, and the release from the core reset port, whose

@@ -8,6 +8,7 @@ module mpa_egress_port
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
+  input  logic                           hold,
 
   // last station
   input  logic                           west_valid,
@@ -59,7 +60,10 @@ module mpa_egress_port
       output_valid <= 1'b0;
       west_credit <= 1'b0;
     end else begin
-      if (load) begin
+      // withdraw the beat in a hold, as the reset that follows would
+      if (hold) begin
+        output_valid <= 1'b0;
+      end else if (load) begin
         output_valid <= skid_not_empty || west_valid;
       end
       west_credit <= drain;

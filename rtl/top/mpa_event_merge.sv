@@ -6,6 +6,7 @@ module mpa_event_merge
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
+  input  logic                  hold,
 
   // slices
   input  logic [SLICES-1:0]     slice_evt_valid,
@@ -68,7 +69,9 @@ module mpa_event_merge
       evt_valid <= 1'b0;
       slice_evt_credit <= '0;
     end else begin
-      if (load) begin
+      if (hold) begin
+        evt_valid <= 1'b0;
+      end else if (load) begin
         evt_valid <= take;
       end
       slice_evt_credit <= take ? grant : '0;

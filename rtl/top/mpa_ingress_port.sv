@@ -6,6 +6,7 @@ module mpa_ingress_port
   input  logic                           clk,
   input  logic                           rst_n,
   input  logic                           scan_en,
+  input  logic                           hold,
 
   input  logic                           in_valid,
   output logic                           in_ready,
@@ -95,8 +96,8 @@ module mpa_ingress_port
         skid_drop <= in_drop;
       end
 
-      // accept nothing until every slice has finished its clear
-      ready_q <= !skid_valid_next && (&first_credit_seen);
+      // accept nothing until every slice has finished its clear, nor in a hold
+      ready_q <= !skid_valid_next && (&first_credit_seen) && !hold;
     end
   end
 

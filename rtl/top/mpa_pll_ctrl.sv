@@ -23,6 +23,7 @@ module mpa_pll_ctrl (
   // status and core reset control
   output logic        lock_qualified,
   output logic        busy,
+  output logic        core_hold,
   output logic        core_enable,
   output logic        applied_bypass
 );
@@ -30,6 +31,7 @@ module mpa_pll_ctrl (
   localparam logic [7:0] RESET_DIVIDER = 8'd10;
   localparam logic [4:0] QUALIFY_CYCLES = 5'd16;
   localparam logic [2:0] SETTLE_CYCLES = 3'd4;
+  localparam logic [2:0] HOLD_RESET_CYCLE = 3'd3;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -107,6 +109,7 @@ module mpa_pll_ctrl (
       applied_bypass <= 1'b0;
       applied_pwrdn <= 1'b1;
       busy <= 1'b1;
+      core_hold <= 1'b0;
       core_enable <= 1'b0;
     end else begin
       case (state)
@@ -115,17 +118,25 @@ module mpa_pll_ctrl (
             state <= STATE_HOLD;
             settle_count <= '0;
             busy <= 1'b1;
-            core_enable <= 1'b0;
+            core_hold <= 1'b1;
           end else begin
             core_enable <= lock_qualified;
           end
         end
+        // Stop the core's ports first, on its own clock through its
+        // synchroniser of core_hold, and reset the core three reference
+        // cycles later, one before power-down. The core clock is never slower
+        // than the reference, so three of its edges pass in between.
         STATE_HOLD: begin
           settle_count <= settle_count + 1'b1;
+          if (settle_count == HOLD_RESET_CYCLE) begin
+            core_enable <= 1'b0;
+          end
           if (settle_count == SETTLE_CYCLES) begin
             state <= STATE_DOWN;
             settle_count <= '0;
             applied_pwrdn <= 1'b1;
+            core_hold <= 1'b0;
           end
         end
         STATE_DOWN: begin

@@ -15,12 +15,16 @@ module mpa_reset_gen (
   input  logic pll_lock,
   input  logic applied_bypass,
   input  logic core_enable,
+  input  logic core_hold,
 
   // domain resets
   output logic core_request_n,
   output logic core_reset_n,
   output logic fabric_reset_n,
   output logic ref_reset_n,
+
+  // core ports held ahead of a PLL change
+  output logic port_hold,
 
   // fabric reset in the register crossings' answering domains
   output logic core_crossing_reset_n,
@@ -67,6 +71,18 @@ module mpa_reset_gen (
     .rst_in_n  (ref_rst_n),
     .test_mode (test_mode),
     .rst_out_n (ref_reset_n)
+  );
+
+  // Hold the core's ports from the controller's request, on core clock edges.
+  // The hold sets with the core reset, so the ports cannot rise as it asserts.
+  mpa_sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_hold_sync (
+    .clk   (core_clk),
+    .rst_n (core_reset_n),
+    .d     (core_hold),
+    .q     (port_hold)
   );
 
   // Bring the fabric reset to the answering sides of the register crossings as

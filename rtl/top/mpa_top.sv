@@ -55,6 +55,7 @@ module mpa_top
   logic [7:0] pll_div;
   logic       pll_bypass;
   logic       pll_pwrdn;
+  logic       core_hold;
   logic       core_enable;
   logic       applied_bypass;
   logic       lock_qualified;
@@ -64,6 +65,7 @@ module mpa_top
   logic [COLUMNS-1:0] column_reset_n;
   logic       fabric_reset_n;
   logic       ref_reset_n;
+  logic       port_hold;
   logic       core_crossing_reset_n;
   logic       ref_crossing_reset_n;
 
@@ -133,6 +135,7 @@ module mpa_top
     .pll_pwrdn      (pll_pwrdn),
     .lock_qualified (lock_qualified),
     .busy           (pll_busy),
+    .core_hold      (core_hold),
     .core_enable    (core_enable),
     .applied_bypass (applied_bypass)
   );
@@ -148,10 +151,12 @@ module mpa_top
     .pll_lock              (pll_lock),
     .applied_bypass        (applied_bypass),
     .core_enable           (core_enable),
+    .core_hold             (core_hold),
     .core_request_n        (core_request_n),
     .core_reset_n          (core_reset_n),
     .fabric_reset_n        (fabric_reset_n),
     .ref_reset_n           (ref_reset_n),
+    .port_hold             (port_hold),
     .core_crossing_reset_n (core_crossing_reset_n),
     .ref_crossing_reset_n  (ref_crossing_reset_n)
   );
@@ -173,6 +178,7 @@ module mpa_top
     .clk           (core_clk),
     .rst_n         (column_reset_n[0]),
     .scan_en       (scan_en),
+    .hold          (port_hold),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
     .in_data       (in_data),
@@ -237,6 +243,7 @@ module mpa_top
     .clk         (core_clk),
     .rst_n       (column_reset_n[COLUMNS-1]),
     .scan_en     (scan_en),
+    .hold        (port_hold),
     .west_valid  (egress_valid[COLUMNS]),
     .west_beat   (egress_beat[COLUMNS]),
     .west_credit (egress_credit[COLUMNS]),
@@ -250,6 +257,7 @@ module mpa_top
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
+    .hold             (port_hold),
     .slice_evt_valid  (slice_evt_valid),
     .slice_evt_data   (slice_evt_data),
     .slice_evt_credit (slice_evt_credit),
