@@ -61,9 +61,9 @@ link_design $level
 # Keep the reset and lock gates that the RTL instantiates, cell for cell, so
 # that no step folds them into other logic or resizes them.
 set kept_cells {}
-foreach pattern {*select.u_cell *u_lock_gate.u_cell *_and.u_cell} {
+foreach pattern {*select.u_cell *u_lock_gate.u_cell} {
   foreach cell [get_cells -hierarchical -quiet $pattern] {
-    if {[regexp {^(OA21x2|AND2x2)_ASAP7_75t_R$} [get_property $cell ref_name]]} {
+    if {[get_property $cell ref_name] eq "OA21x2_ASAP7_75t_R"} {
       lappend kept_cells $cell
     }
   }
