@@ -273,11 +273,13 @@ After the RTL freeze
        beat for a credit while the stream goes on, and spends a credit in the
        cycle that it reaches the slice, so three credits give a beat in every
        cycle.
-     - +test=small (15.89 bytes per cycle against 15.92 for +test=single, run
-       F3), the reference model's unit test of 20-byte FPDUs cut at every
-       word, +test=ooo and +test=markers (they fail without the stop for a
-       group that gives two beats, run F2), +test=small (it fails when a beat
-       sent with a late credit stays held, run F3)
+     - +test=small (15.89 bytes per cycle over its window, run F3),
+       +test=single (15.91 bytes per cycle, 89 cycles between the first beats
+       of 1,416-byte segments), the reference model's unit test of 20-byte
+       FPDUs cut at every word, +test=ooo and +test=markers (they fail
+       without the stop for a group that gives two beats, run F2),
+       +test=small (it fails when a beat sent with a late credit stays held,
+       run F3)
 
 Implementation
 ==============

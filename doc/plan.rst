@@ -589,7 +589,8 @@ after the read and the segment is retried.
 After an in-order segment is taken, and unless it merges with block 1, the
 lookup keeps the resulting context, block list and entry 1 as the projected
 state. The next segment of the same connection is classified from it at full
-rate and marked to resume. The delineator and the CRC engine continue from their
+rate, since it reads no SRAM and so does not wait for a write-back, and is
+marked to resume. The delineator and the CRC engine continue from their
 own state at the end of the previous range, because the delineation, the running
 CRC and entry 0 are known only there. Any other outcome clears the projected
 state: a drop, an out-of-order segment taken, a merge, a register request for
@@ -778,10 +779,19 @@ input exactly and have none.
 A group can end one FPDU and begin the next, so FPDUs of any length down to the
 smallest of 20 bytes pass the stream stages at ``DATAPATH_BYTES`` per cycle. A
 range ends with its group, which leaves the rest of that group's cycle unused,
-and a range whose last group also begins an FPDU takes one more cycle, for the
-partial beat of the new FPDU. A connection's in-order decisions take 4 cycles
-each, so segments shorter than ``4 x DATAPATH_BYTES`` (64 bytes at 16) are
-limited by the decision rather than by the stream.
+and a range whose last group spans two buffer rows takes one more cycle, to
+free the second row. At 16 bytes that happens only to a range that does not
+start at a row boundary, that is a trimmed one. A range whose last group also
+begins an FPDU takes one more cycle, for the partial beat of the new FPDU. A
+connection's in-order decisions take 4 cycles each, also while a write-back is
+in progress, so segments shorter than ``4 x DATAPATH_BYTES`` (64 bytes at 16)
+are limited by the decision rather than by the stream.
+
+The per-connection rate is the bytes of ``n`` segments over the cycles between
+the first beats of the first and of the ``n + 1``\ th segment, with no stall, in
+steady state. A 1,416-byte segment of one FPDU is 354 words, so at 16 bytes it
+takes 89 cycles (15.91 bytes per cycle). At 12 bytes it takes 119, since its
+last group spans two rows (11.90 bytes per cycle).
 
 Every FPDU gives at least one beat, so a connection of 20-byte FPDUs at 16
 bytes per cycle needs 0.8 beats per cycle. The egress credits let a slice send
@@ -1423,7 +1433,9 @@ connection. Each run is selected with ``+test=NAME``.
    * - single
      - One connection with one-FPDU segments of 1,416 bytes back to back, then
        of 64 bytes, then a second connection cut at random into 1,460-byte and
-       64-byte segments. Prints the per-connection rate.
+       64-byte segments. Prints the bytes per cycle of 40 segments of 1,416
+       bytes, from the first to the last beat taken, and with ``+trace`` the
+       time at which each segment starts.
    * - latency
      - In-order segments of 1, 5, 23 and 64 beats into idle slices of four
        columns. Checks the 22-cycle limit on the first output beat.
@@ -1638,9 +1650,10 @@ rest on the SRAMs' typical-only Liberty are marked as estimates.
      - 8 + ``S`` with ``S`` = 8 + ceil(17 / 4) = 13 at 16 bytes, one read of
        each state SRAM on the way
      - estimate, typical SRAM views
-   * - Smallest-FPDU rate per slice
-     - 10 bytes per cycle
-     - a 20-byte FPDU is 5 words, two groups of 4 at 16 bytes
+   * - Per-connection rate, 1,416-byte segments of one FPDU
+     - 15.91 bytes per cycle
+     - 354 words in 89 groups of 4 at 16 bytes, since a range ends with its
+       group
      - derived
    * - SRAM inputs needing hold delay
      - 878 per slice

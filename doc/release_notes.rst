@@ -107,7 +107,7 @@ Figures
      - 186.3 mW with the slices (276.9)
      -
    * - Per-connection rate, ingress, first beat
-     - 15.92 B/cycle (15.89 with 20-byte FPDUs), 64 B/cycle, 21 cycles, as 1.0
+     - 15.91 B/cycle (15.89 with 20-byte FPDUs), 64 B/cycle, 21 cycles, as 1.0
      -
      -
 
@@ -231,7 +231,7 @@ project's checks on both levels read together.
      - 31.8 mW
      - 276.9 mW with the slices
    * - Per-connection rate, ingress, first beat
-     - 15.92 B/cycle (15.89 with 20-byte FPDUs), 64 B/cycle, 21 cycles
+     - 15.91 B/cycle (15.89 with 20-byte FPDUs), 64 B/cycle, 21 cycles
      -
 
 What changed since the first freeze

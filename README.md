@@ -58,7 +58,7 @@ top. The last column gives release 1.0's figure from RL6.
 | Insertion from the PLL pin | at most 595 ps; 1.1: not above 1.0's | 545.8 ps (SS), 371.1 ps (FF) | 587.7 ps, 379.8 ps |
 | Skew across both levels | at most 100 ps | 74.2 ps (SS), 57.4 ps (FF) | 83.0 ps, 57.7 ps |
 | Clock-tree slew, every tree pin of both levels | 60 ps at TT | 54.9 ps over 187,351 pins | 55.0 ps over 187,463 pins |
-| Per connection | 16 bytes per cycle | 15.92 (1,416-byte segments), 15.89 with 20-byte FPDUs, benches `single` and `small` | the same |
+| Per connection | 16 bytes per cycle | 15.91 (1,416-byte segments of one FPDU, 89 cycles each between the first beats of consecutive segments, bench `single`), 15.89 with 20-byte FPDUs (bench `small`, its window from the first to the last beat taken) | the same |
 | Sustained ingress | 64 bytes per cycle | 64.0, bench `workload` | 64.0 |
 | In-order first beat | at most 22 cycles | 21, bench `latency` | 21 |
 | Marker decision | within two cycles of the hole-list read | edge k+2, asserted in every run | the same |
