@@ -251,8 +251,9 @@ and the first beat also carries the segment's length.
      - Segment length in bytes, 1 to 4096, on the first beat only
 
 Byte ``i`` of ``in_data`` is the stream byte at sequence ``seq + i``. Bytes at
-and above ``count_m1 + 1`` are ignored. Multi-byte protocol fields in the stream
-(ULPDU_Length, FPDUPTR, CRC) are big-endian.
+and above ``count_m1 + 1`` are ignored. ULPDU_Length and FPDUPTR are
+big-endian. The CRC field is least significant byte first, as RFC 5044 and
+RFC 3720 (section 12.1) give it.
 
 The TCP receive engine must keep these rules:
 
@@ -320,7 +321,9 @@ A portion that ends inside the ULPDU ends with a beat that has ``last`` 0.
 
 Only the beat with ``last`` set carries a status other than 0. Status 1 or 2 is
 the CRC verdict, given when the FPDU's last ULPDU byte and its CRC field came in
-the same segment, in order or with the FPDU's header. Status 3 means that the
+the same segment, in order, with the FPDU's header, or in a range that
+continues the trailing partial of its block (Koherun-MPA specification,
+section Classification, rule 6a). Status 3 means that the
 verdict was not known yet, which includes every FPDU completed from an
 out-of-order tail. Exactly one FPDU_GOOD or FPDU_BAD event with the same
 connection and the low 17 bits of the same ``fpdu_seq`` follows on ``evt_*``,
@@ -386,7 +389,8 @@ Events
    * - 9
      - DROP_MISALIGNED
      - Start sequence of a segment whose start or length is not a multiple of
-       4 from the marker phase
+       4 from the marker phase, or of any segment of a connection whose next
+       sequence is not
    * - 10
      - TRIMMED
      - ``q``, where the bytes from ``q`` to the segment's end were not taken
@@ -404,14 +408,15 @@ low 17 bits name a sequence number in it without ambiguity. A dropped segment
 gives no beats and no event but its drop event, whose info is the segment's
 start. A segment that is taken raises its events in this order: the verdicts of
 earlier status-3 FPDUs whose CRC field it carries, in stream order, a
-connection error, the verdict of a fold, and TRIMMED. TRIMMED comes after the
-segment's beats and never after a connection error.
+connection error, the verdict of a fold, and TRIMMED. TRIMMED is the last
+event of its segment and never follows a connection error.
 
 After a connection error the connection's output stops before the failing
-marker or header. The bytes before it still leave, and a last beat that was
-waiting for its CRC field leaves with status 3, with no verdict to follow. The
-connection's later segments are dropped as DROP_NOT_SETUP until it is set up
-again.
+marker or header, or at the start of the block when the error comes where a
+range meets a block received earlier. The bytes before the stop still leave,
+and a last beat that was waiting for its CRC field leaves with status 3, with
+no verdict to follow. The connection's later segments are dropped as
+DROP_NOT_SETUP until it is set up again.
 
 ``evt_valid`` and ``evt_data`` are driven from registers. The event port sends
 at most one event per cycle.
@@ -571,7 +576,8 @@ CONN_CMD
          write, at an FPDU header. The hole list and pending row are cleared.
      * - 2
        - tear down
-       - Context not valid. The other fields of the write are ignored.
+       - Context not valid. The next sequence and marker phase stay as they
+         were, and the other fields of the write are ignored.
      * - 3
        - read
        - CONN_DATA and CONN_INFO take the connection's next sequence, marker
@@ -579,6 +585,8 @@ CONN_CMD
 
 CONN_DATA and CONN_INFO
   Hold the result of the last read operation. They reset to 0 with the core.
+  After a connection error a read returns valid 0 and the phase, and CONN_DATA
+  is not defined.
 
 Core registers (CONN_SEQ to CONN_INFO) end with ERROR while STATUS bit 0 is 0.
 
@@ -587,9 +595,9 @@ Setting up a connection
 
 1. Wait for STATUS bit 0.
 2. Write CONN_SEQ with the sequence number of the first byte that you will send
-   on the connection, which must be the first byte of an FPDU header and a
-   multiple of 4 from the marker phase. Otherwise every segment of the
-   connection is dropped as DROP_MISALIGNED.
+   on the connection, which must be the first byte of an FPDU header, or of the
+   marker just ahead of it, and a multiple of 4 from the marker phase.
+   Otherwise every segment of the connection is dropped as DROP_MISALIGNED.
 3. Write CONN_CMD with the connection, its marker phase and op 1. The write ends
    when all three of the connection's rows are written.
 4. Send the connection's segments only after the write has ended.

@@ -201,7 +201,9 @@ Segment processing
 
 All sequence arithmetic is modulo 2\ :sup:`32`. Every comparison is made
 relative to the connection's next sequence ``N``, so ``x`` is before ``y`` when
-``(x - N) mod 2^32`` is less than ``(y - N) mod 2^32``.
+``x - N`` is less than ``y - N``. ``x - N`` and ``y - N`` are taken as signed
+32-bit numbers, as in TCP, so a byte up to 2\ :sup:`31` before ``N`` lies
+before it.
 
 Stream format
 -------------
@@ -221,7 +223,9 @@ The block follows the MPA framing of RFC 5044.
   lie between 14 and 4,088.
 * The CRC is CRC32c (polynomial 0x1EDC6F41, reflected, initial value
   0xFFFFFFFF, final XOR 0xFFFFFFFF) over every byte from ``H`` up to the CRC
-  field, markers included. It is compared with the CRC field read big-endian.
+  field, markers included. The CRC field holds it least significant byte
+  first, as RFC 5044 and RFC 3720 (section 12.1) give it, and is read in that
+  order.
 
 The smallest FPDU is therefore 20 bytes (2 + 14 + 0 + 4) and the largest is
 4,096 bytes before markers.
@@ -331,14 +335,14 @@ from its first descriptor and the connection's tables, before any of its beats
 leaves and before any table changes. The rules are applied in this order.
 
 1. If the context is not valid, the segment is dropped as DROP_NOT_SETUP.
-2. If ``s - phase`` or ``seg_len`` is not a multiple of 4, the segment is
-   dropped as DROP_MISALIGNED.
+2. If ``s - phase``, ``N - phase`` or ``seg_len`` is not a multiple of 4, the
+   segment is dropped as DROP_MISALIGNED.
 3. The segment is trimmed. ``p`` is the first byte of ``[s,e)`` that is at or
    after ``N`` and lies in no block. If there is none, the segment is dropped as
    DROP_DUPLICATE. ``q`` is the lesser of ``e`` and the start of the first block
    after ``p``. Only ``[p,q)`` is processed.
 4. If ``q - N`` exceeds 65,536, the segment is dropped as DROP_WINDOW. A segment
-   whose end lies beyond the window is dropped whole.
+   whose range ``[p,q)`` reaches beyond the window is dropped whole.
 5. If ``p = N``, the range is in order and is taken. It continues the
    delineation state at ``N``.
 6. If ``p`` lies beyond ``N``, the range is out of order and is taken only when
@@ -369,12 +373,12 @@ needs entry 1 unless it ends at the start of the next block. A tail range (case
 b, or case a continuing an unfinished tail) needs entry 1 for the tail, and a
 second entry if it runs past ``F0`` without ending at the start of a block,
 which is never free. A range that extends the block whose partial entry 1 holds
-takes that entry over. Two entries needed, or one while entry 1 holds the
-partial of another block, drop the segment. If a range that was taken then ends
-at an FPDU boundary, entry 1 stays empty. For example, with ``N`` inside an
-FPDU, a segment that starts inside that FPDU, ends at the end of a later FPDU
-and touches no block is dropped as DROP_PENDING_FULL. A case b range is dropped
-the same way whenever block 1 starts with a tail.
+takes that entry over. Two entries needed, or one while entry 1 holds a
+complete tail or the partial of another block, drop the segment. If a range
+that was taken then ends at an FPDU boundary, entry 1 stays empty. For example,
+with ``N`` inside an FPDU, a segment that starts inside that FPDU, ends at the
+end of a later FPDU and touches no block is dropped as DROP_PENDING_FULL. A
+case b range is dropped the same way whenever block 1 starts with a tail.
 
 A tail fragment that ends before ``F0`` stays in entry 1 as an unfinished tail
 and is also block 1's end state, and a later range at ``b1`` continues it from
@@ -395,8 +399,9 @@ of a range that starts at a header, FPDUPTR must be 0. Every header's
 ULPDU_Length must lie between 14 and 4,088. Either failure can come long after
 the range's first beats have left, so it is not a drop but a connection error.
 
-* Output stops before the failing marker or header. The bytes before it are
-  sent, in a partial beat with ``last`` 0 and status 0 where needed. A last beat
+* Output stops before the failing marker or header. At a merge or join,
+  output stops at the block's start. The bytes before the stop are sent, in a
+  partial beat with ``last`` 0 and status 0 where needed. A last beat
   that was waiting for its CRC field is sent with status 3, and no verdict
   follows for it or for any later FPDU of the connection.
 * CONN_ERROR_MARKER with the marker's sequence, or CONN_ERROR_LENGTH with the
@@ -440,8 +445,9 @@ and status 0.
 
 The beat that carries an FPDU's last ULPDU byte has ``last`` set. Its status is
 1 (CRC good) or 2 (CRC bad) when that byte and the CRC field lie in the same
-range and the CRC ran from the header, that is in order or with the header in
-the range. Otherwise its status is 3, which includes every tail fragment. Then
+range and the CRC ran from the header, that is in order, with the header in
+the range, or in a range that continues the trailing partial of its block.
+Otherwise its status is 3, which includes every tail fragment. Then
 exactly one FPDU_GOOD or FPDU_BAD event follows, when the CRC field is processed
 in a later range or at the fold. Every other beat has status 0.
 
@@ -455,10 +461,11 @@ Connection set-up
 
 A set-up request writes all three rows in one cycle: the context (valid, ``N``
 from the initial sequence, the marker phase, at a header) and empty hole-list
-and pending rows. A tear-down request writes the context with valid 0. A read
-request reads the context and returns ``N``, the phase and the valid bit. A
-set-up whose ``N`` is not aligned to its phase makes every segment
-DROP_MISALIGNED. Operation 0 answers with zero and changes nothing.
+and pending rows. A tear-down request clears the context's valid bit alone and
+leaves ``N`` and the phase as they were. A read request reads the context and
+returns ``N``, the phase and the valid bit. A set-up whose ``N`` is not aligned
+to its phase makes every segment DROP_MISALIGNED (rule 2). Operation 0 answers
+with zero and changes nothing.
 
 Requests reach the slice over the register ring, one at a time in the whole
 chip. The ring runs from the register block at the centre of the spine through
@@ -883,7 +890,9 @@ registered at edge ``k + 2``.
 
 The marker locator makes this decision for an out-of-order range of case d.
 After the late phase it fetches the stored row that holds the range's first
-marker from the ingress buffer, which takes at least three cycles, then reads
+marker from the ingress buffer, which takes at least three cycles. That row
+lies up to seven rows after the segment's first row, and the fetch waits
+until it has been written. The locator then reads
 the hole list again at edge ``k`` and registers the verdict at edge ``k + 2``.
 The lookup uses a connection's rows only while none of its segments is in
 flight, so the hole list that it reads is the one that the segment ahead left.
