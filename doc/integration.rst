@@ -371,6 +371,13 @@ register that it reaches (4 ns for ``core_rst_n``, 20 ns for ``fabric_rst_n``
 and ``ref_rst_n``, half of each minimum length). The chip's reset tree up to
 the pins is yours to time.
 
+A core reset from ``core_rst_n``, a loss of lock or the reference reset drops
+``in_ready``, ``out_valid`` and ``evt_valid`` at once, at any phase of the core
+clock (interface specification, section What each port does). Reset the TCP
+receive engine, the placement engine and the receive queue manager with the
+block in those cases, or synchronise these three signals at their inputs.
+During a PLL_CTRL change the three fall on a core clock edge.
+
 Power-up
 --------
 
@@ -579,13 +586,12 @@ Known weaknesses
   10 ns shift clock, at SS only. Its hold and the fast corner are not checked.
   Change ``scan_en`` midway between shift clock edges, or with the shift clock
   stopped, so that its tree has half a period on either side.
-* The shift-mode constraints cut two checks that the test procedure covers
-  instead: the removal of ``fabric_rst_n`` into the core clock's registers,
-  and the hold from the fabric clock into D of the 36 core-side payload scan
-  flops ``u_reg_block.u_core_dest.issue_payload``, which take their scan input
-  while ``scan_en`` is 1. Both rest on the rule that a reset port changes only
-  while the shift clocks are stopped (interface specification, section Test and
-  scan), and no testbench checks your side of that rule.
+* The shift-mode constraints cut one check that the test procedure covers
+  instead: the hold from the fabric clock into D of the 36 core-side payload
+  scan flops ``u_reg_block.u_core_dest.issue_payload``, which take their scan
+  input while ``scan_en`` is 1. It rests on the rule that a reset port changes
+  only while the shift clocks are stopped (interface specification, section
+  Test and scan), and no testbench checks your side of that rule.
 * The scan shift simulation of all 68 chains runs on the routed netlists
   without cell delays.
 * The top's Liberty models have no arcs for the ports of the core clock in

@@ -542,8 +542,10 @@ PLL_CTRL and PLL_STATUS
   reference domain, and reads back the requested setting. A write that changes
   it starts the PLL controller's sequence, which resets the core, and the write
   itself ends as soon as the value is held in the reference domain. A write
-  while the controller is busy replaces the requested value, which the
-  controller applies when its running sequence ends.
+  while the controller is busy replaces the requested value. The running
+  sequence applies it if it arrives before the end of the sequence's Down
+  step, and a further sequence applies it when the running one ends
+  otherwise (Koherun-MPA specification, section PLL controller).
   PLL_STATUS shows raw lock through a synchroniser, qualified lock (16 reference
   cycles of stable lock), busy and the divider on the PLL's pins. Both answer
   while the core is in reset. They end with ERROR while ``ref_rst_n`` is low, as
@@ -656,7 +658,10 @@ What each port does
    * - ``in_*``
      - ``in_ready`` is 0 during the core reset and the SRAM clear, and until
        the first credits arrive. ``in_valid`` is ignored then. The first beat
-       is taken in the first cycle in which ``in_ready`` is 1.
+       is taken in the first cycle in which ``in_ready`` is 1. Beats from the
+       end of a core reset, whatever caused it, up to a beat with ``first``
+       set are discarded, so the rest of a segment that the reset cut short
+       gives no output.
    * - ``out_*``
      - ``out_valid`` is 0 during the core reset. ``out_ready`` is ignored. A
        beat that was offered when the reset came is withdrawn, so a segment's
@@ -676,7 +681,9 @@ What each port does
    * - ``ahb_*``, core reset
      - A transfer to a core register ends with ERROR during the core reset and
        the SRAM clear. One that is waiting when the core reset comes ends with
-       ERROR. ID, STATUS and the PLL registers answer as usual.
+       ERROR, unless its answer left the core before the reset. It then ends
+       OKAY, up to three fabric cycles after the reset. ID, STATUS and the PLL
+       registers answer as usual.
    * - ``ahb_*``, reference reset
      - A transfer to PLL_CTRL or PLL_STATUS ends with ERROR while
        ``ref_rst_n``, seen through a synchroniser, is low. One that is waiting
@@ -684,13 +691,21 @@ What each port does
        about two reference cycles for the answering side of the crossing. The
        core is reset as well.
 
+When the core reset comes from ``core_rst_n``, a loss of lock or the reference
+reset, ``in_ready``, ``out_valid`` and ``evt_valid`` fall at once, at any phase
+of the core clock. The TCP receive engine, the placement engine and the
+receive queue manager must then be reset with the block, or synchronise these
+three inputs. During a PLL_CTRL change the three fall on a core clock edge,
+ahead of the core reset, while the old core clock still runs.
+
 A core reset ends every connection. Connection state, beats and events in flight
 and pending verdicts are lost, and every connection must be set up again. A
 fabric reset leaves traffic and connection state alone. A CONN_CMD operation
 that had already reached the register ring when the fabric reset came is still
 carried out, and the next CONN_CMD write waits until it has been answered. A
 PLL_CTRL write that the fabric reset cuts short is either applied whole or not
-at all.
+at all. Both hold whenever the fabric reset comes, and no access to a core
+register waits for ever after it.
 
 
 Where requests meet
@@ -734,7 +749,10 @@ Where requests meet
    * - Access to a core register during the core reset or the SRAM clear
      - Ends with ERROR and has no effect.
    * - PLL_CTRL write during a running sequence
-     - The latest value is applied when the running sequence ends.
+     - A value written before the end of the Down step is applied by the
+       running sequence, and a later one by a further sequence when the
+       running one ends. Either way the last value written is the one that
+       stays applied.
    * - PLL_CTRL change during traffic
      - The core is reset. Traffic, connections and pending verdicts are lost.
    * - AHB access in each reset

@@ -1054,15 +1054,19 @@ released through a two-flop synchroniser in its own domain.
        reset too.
    * - ``fabric_rst_n``
      - 40 ns (4 ``ref_clk`` cycles)
-     - AHB-Lite slave, its synchronisers of the other domains' state, and both
-       sides of both register crossings
+     - AHB-Lite slave, its synchronisers of the other domains' state, the
+       requesting side of both register crossings and, through a synchroniser
+       in each answering domain, their answering sides
    * - ``core_rst_n``
      - 8 ns (4 ``fabric_clk`` cycles)
      - Slices, spine, ports, event merge, core registers, register ring and the
        answering side of the fabric-to-core crossing
 
 Every reset is asserted asynchronously at every flop that it reaches, the
-synchronisers that carry it into other domains included, and the crossings
+synchronisers that carry it into other domains included. The one exception is
+the fabric reset at the answering sides of the register crossings, which it
+reaches as a level through a two-flop synchroniser on each side's own clock
+and clears on that clock's edges (see `Register crossings`_). The crossings
 ignore a request left over from before a reset of either side. No pipeline or
 handshake therefore needs a reset to last a number of cycles. The minimum
 lengths leave a wide margin over the flops' minimum reset pulse and the spread
@@ -1076,8 +1080,8 @@ The core reset is asserted asynchronously by any of these:
 * ``core_rst_n`` low,
 * the PLL's raw lock low while the PLL is not bypassed, so that a stopped
   ``ref_clk`` cannot hide a loss of lock,
-* the PLL controller, from the Hold step of every change of bypass,
-  power-down or divider until the new clock is qualified.
+* the PLL controller, from the last cycle of the Hold step of every change of
+  bypass, power-down or divider until the new clock is qualified.
 
 It is released through the two-flop synchroniser at the centre of the spine
 once all of these have ended, and then through one register in each column,
@@ -1086,24 +1090,33 @@ port takes the release of column 0 and the egress port that of column 3. The
 assertion stays asynchronous all the way. In test mode only ``core_rst_n``
 resets the core.
 
+A PLL_CTRL change stops the core's ports before it resets the core, because
+the old clock still runs in the Hold step and the neighbouring engines sample
+the ports on it. The controller raises a hold request at the start of the
+step, which passes a two-flop synchroniser on the core clock and drops
+``in_ready``, ``out_valid`` and ``evt_valid`` on a core clock edge. The
+withdrawn beat and event are lost with the reset that follows. The other
+causes of a core reset drop the three at once, at any phase of the core clock.
+
 Every gate on a raw reset or lock path is a kit cell behind a wrapper, kept
 through synthesis and the router's repair: an OR-AND gate for the test-mode
 selection of each synchroniser and column register, for the core reset request
-and for the lock term, and an AND gate for each crossing reset. Each gate reads
-every input once and ``test_mode`` is static, so an edge at a selection gate's
-output follows a single input. A reset therefore asserts through one gate with
-its raw request and is released only by its synchroniser or column register.
-The two raw resets at a crossing's AND gate are independent, and if one rises
-as the other falls the gate can pass a short high pulse. That pulse reaches
-only the synchroniser's clear, and its selection gate holds the output low
-while the second stage is low.
+and for the lock term. Each gate reads every input once and ``test_mode`` is
+static, so an edge at a selection gate's output follows a single input. A
+reset therefore asserts through one gate with its raw request and is released
+only by its synchroniser or column register.
 
 Register crossings
 ~~~~~~~~~~~~~~~~~~
 
 Both register crossings are four-phase handshakes of levels, and each payload is
 held steady while its level crosses. The answering side resets with either of
-its two domains. Each side's synchroniser of the other side's level resets to 1,
+its two domains. Its own domain's reset clears it at once, together with the
+responder behind it (the core registers or the PLL controller). The fabric
+reset reaches it through a two-flop synchroniser on its own clock and clears
+it on a clock edge, so the one-cycle issue pulse that enables the responder's
+registers never changes between edges, whatever the phase of the fabric
+reset. Each side's synchroniser of the other side's level resets to 1,
 and the answering side serves a request only after it has seen the request low
 since its own reset. A request left high by a reset of one side is therefore
 never served, whatever the reset lengths. The AHB-Lite slave starts a request
@@ -1116,15 +1129,23 @@ Each reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset alone clears every connection. Beats and events in flight are lost,
-so a segment's output can end without its last beat. Register requests that are
-pending end with ERROR, and core registers answer ERROR until the SRAM clear is
-done. The fabric registers and the PLL go on as before.
+so a segment's output can end without its last beat. After the reset the block
+discards beats up to a beat with ``first`` set, whatever caused the reset,
+because each slice counts its buffer rows from the lengths that first beats
+carry, and a beat taken after the reset in mid-segment would make a row that
+no length counts. A register access that is waiting ends with ERROR unless its
+answer had left the core, and core registers answer ERROR until the SRAM clear
+is done (interface specification, section Resets). The fabric registers and
+the PLL go on as before.
 
 A fabric reset alone ends the AHB access in progress without an answer and
 resets both crossings, so their other sides forget any request that has not yet
-reached the ring or the PLL controller. A request already on the ring completes
-in the slice, and the ring stays busy until its response returns, so the next
-request waits for it. Traffic and connection state are not touched.
+reached the ring or the PLL controller. A request is therefore passed on whole
+or not at all, so a PLL_CTRL write is applied whole or not at all, and no core
+register access is left waiting for a request that was never sent. A request
+already on the ring completes in the slice, and the ring stays busy until its
+response returns, so the next request waits for it. Traffic and connection
+state are not touched.
 
 A reference reset alone returns PLL_CTRL to its reset value and powers the PLL
 down, which drops lock and so resets the core, with every connection. When it
@@ -1173,7 +1194,8 @@ PLL_STATUS show it as busy from the start of the sequence to its end.
      - Action
      - Length
    * - Hold
-     - Request the core reset, with the old clock still running
+     - Hold the core's ports, and request the core reset in the last cycle,
+       with the old clock still running
      - 5 reference cycles
    * - Down
      - Set ``pwrdn``, and at its end drive the requested divider and bypass
@@ -1204,8 +1226,9 @@ while the PLL is locked. If power-down is requested without bypass, the
 sequence ends after the Load step with the core held in reset, because there is
 no clock to qualify.
 
-A write to PLL_CTRL while the sequence runs updates the requested setting. The
-controller applies it by a further sequence when the running one ends.
+A write to PLL_CTRL while the sequence runs updates the requested setting. A
+write that arrives before the end of the Down step is applied in the running
+sequence, and a later one by a further sequence when the running one ends.
 
 If raw lock falls while the PLL is not bypassed, the core reset is asserted at
 once by the reset block, outside the controller, so a stopped ``ref_clk`` cannot
