@@ -8,8 +8,9 @@ finding is a case that fails under the plan as it was, and each fix is now part
 of the specification. The second table comes from a second reading of the plan
 and the requirements, the third from a measurement of the testbench after the
 RTL freeze, whose fix is a change of function on the frozen RTL, the fourth
-from a reading of the implementation, and the fifth from a reading of release
-1.0 with a clean-clone release run beside it.
+from a reading of the implementation, the fifth from a reading of release
+1.0 with a clean-clone release run beside it, and the sixth from cases run in
+simulation on the RTL of release 1.1 at ``DATAPATH_BYTES`` 16 and 12.
 
 The changed stream plan of case 7 was reviewed in the same way as the first
 plan, from the requirements and the changed plan alone, with concrete cases
@@ -372,8 +373,8 @@ Implementation
        release at the earliest, so a release that reaches the gate within two
        core periods passes no edge. The functional constraints bound the
        request into each column's gate by two core periods: both edges from
-       ``ref_clk`` (the controller lowers the core enable five reference
-       periods before it powers the PLL down) and the release from
+       ``ref_clk`` (the controller lowers the core enable a reference period
+       before it powers the PLL down) and the release from
        ``core_rst_n``. Every other path from ``ref_clk`` to ``core_clk``
        keeps one core period.
      - ``make column-release``: assertions on the controller, the reset
@@ -462,3 +463,131 @@ Review of release 1.0
        written on the slice's sign-off run's parasitics the way the hand-off
        writes its models; the top's layout keeps the flow's views.
      - run HO4; ``make handoff`` (read-backs and ``handoff-signed-layouts``)
+
+Cases run on release 1.1
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - An out-of-order segment of one connection starts at a header and has
+       its first marker in its sixth to eighth beat. It arrives just after
+       three 40-beat segments of another connection of the same slice, so the
+       marker's row lies 64 or more rows past the oldest unread row and has
+       not been written. The 6-bit distance to it wraps, and the marker
+       locator reads the oldest unread row, which belongs to the other
+       segment. The range is dropped as DROP_NOT_DELINEABLE, or taken with
+       wrong data when the stale row holds the value that the check expects.
+       In a plain loss on two interleaved connections of one slice, 1 to 4 of
+       6 losses were dropped this way.
+     - serious
+     - The distance is counted in 7 bits, as the segment's first row from the
+       oldest unread row plus the marker's row step, so the fetch waits
+       until the marker's row has been written.
+     - the testbench's ooo run (markers in the first to eighth beat of a
+       range behind three 40-beat segments of another connection, and six
+       losses behind four segments of another connection)
+   * - 19
+     - The CRC field was read big-endian. RFC 5044 uses the CRC32c of RFC 3720
+       (section 12.1), whose field is sent least significant byte first
+       (RFC 3720, appendix B.4, gives the CRC of 32 zero bytes, 0x8A9136AA,
+       as the bytes aa 36 91 8a). A stream that follows the standard got
+       status 2 on every good FPDU and FPDU_BAD from every fold.
+     - serious
+     - The field is read least significant byte first wherever it is read,
+       the residue of a complete tail included, in the RTL, the reference
+       model and the generated cases. ULPDU_Length and FPDUPTR stay
+       big-endian.
+     - every testbench run, whose generated cases carry the field least
+       significant byte first, with good and bad FPDUs in order, split over
+       segments and folded
+   * - 20
+     - ``core_rst_n`` falls for 8 to 28 ns in the middle of a segment while
+       the TCP receive engine keeps offering the same beat, as a PLL_CTRL
+       change, a loss of lock or the reference reset would have it, since
+       none of them resets that engine. After the reset the block took the
+       beat and the rest of the segment. Each made a buffer row that no
+       descriptor counted, so every later segment of the slice was read from
+       the wrong rows until the next core reset, and the first segment after
+       a new set-up ended in CONN_ERROR_LENGTH.
+     - serious
+     - From the end of a core reset, whatever caused it, beats are discarded
+       up to a beat with ``first`` set.
+     - the testbench's resets run (core resets of 8 to 28 ns after 2 to 20
+       beats of a 24-beat segment, then a new set-up beside another
+       connection of the slice)
+   * - 21
+     - ``fabric_rst_n`` cleared the answering side of each register crossing
+       at any phase of its own clock, while its one-cycle issue pulse
+       enabled registers on that domain's reset. A fall in the reference
+       cycle in which a PLL_CTRL write from divider 10 to 20 was issued could
+       leave the staged divider a mix of the two (0, 30 or another value),
+       which the controller then applied and qualified. On the core side it
+       could leave the command busy with no request sent, so the next access
+       to any core register waited with ``ahb_hreadyout`` low for good and
+       held the AHB-Lite bus. A zero-delay simulation cannot show it.
+     - serious
+     - Each answering side is cleared at once by its own domain's reset,
+       together with the responder that it enables, and by the fabric reset
+       only through a two-flop synchroniser on its own clock, on an edge.
+       The crossing-reset AND gates of case 8 are gone, and the sign-off
+       configuration names the fabric reset's synchronisers as a crossing of
+       their own.
+     - the crossings check of the top's sign-off; a zero-delay
+       simulation cannot show the fault
+   * - 22
+     - A tear-down wrote the context as a set-up does, with the next
+       sequence from CONN_SEQ and the phase from the write, so a read after
+       it returned those values in place of the connection's own.
+     - minor
+     - A tear-down clears the valid bit alone.
+     - the testbench's regs run (a tear-down after CONN_SEQ and the
+       write's phase field are given other values, then a read of all three
+       fields)
+   * - 23
+     - A set-up whose next sequence lay two bytes off the marker phase still
+       took a segment that started at a later FPDU's header, by rule 6d, and
+       sent its beats, where every segment must be dropped as
+       DROP_MISALIGNED.
+     - minor
+     - Rule 2 checks the alignment of the next sequence as well as the
+       segment's start and length.
+     - the testbench's regs run (a set-up two bytes off the phase, then
+       segments that start on the phase)
+   * - 24
+     - One connection of 48-byte in-order segments ran at 11.07 bytes per
+       cycle against 12, because a segment classified from the projected
+       state waited for a write-back that it does not need, and took 5
+       cycles about a third of the time. 44-byte segments ran at 10.1 against
+       11, and 32-byte segments at 12 bytes at 7.38 against 8.
+     - minor
+     - A segment classified from the projected state reads no SRAM and
+       starts during a write-back, so in-order decisions take 4 cycles for
+       every segment length from 4 to 64 bytes at both widths.
+     - the testbench's single run (48-byte segments) and small run
+       (44-byte segments), each with its rate bound
+   * - 25
+     - A PLL_CTRL change cleared the PLL controller's core enable on a
+       reference clock edge at the start of the Hold step, while the old core
+       clock ran on. ``in_ready``, ``out_valid`` and ``evt_valid`` then fell
+       at any phase of the core clock, with only the reset exceptions'
+       maximum delays bounding them. A fall inside a neighbour's capture
+       window can split its flops on one handshake, so that the TCP receive
+       engine counts a beat as taken or the placement engine takes part of a
+       withdrawn beat.
+     - serious
+     - The controller raises a hold request at the start of the Hold step,
+       which passes a two-flop synchroniser on the core clock and drops the
+       three outputs on a core clock edge, and requests the core reset only
+       in the step's last cycle. The other causes of a core reset still drop
+       them at once, which the interface specification now states.
+     - the testbench's pll run (PLL_CTRL changes with beats and events
+       waiting at stalled ports, each fall checked against the PLL's clock
+       edge)

@@ -2,6 +2,69 @@
 Koherun-MPA release notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with eight faults of its function fixed, each with
+a test in the testbench that fails on release 1.1, and with the documents
+corrected where they left you to guess or described what the design does not
+do. The design review gives each fault's failing case (cases 18 to 25).
+
+What changed and why
+--------------------
+
+* The CRC field is read least significant byte first, as RFC 5044 and
+  RFC 3720 (section 12.1) give it, also for the residue of a complete tail.
+  Release 1.1 read it big-endian, so a stream that follows the standard gave
+  status 2 on every good FPDU. A stream with big-endian CRC fields now fails
+  its CRC. ULPDU_Length and FPDUPTR stay big-endian (case 19).
+* The marker locator waits until the row of an out-of-order range's first
+  marker has been written. With 64 or more unread rows ahead of it, the
+  distance wrapped and the fetch read another segment's row, so a
+  delineable range could be dropped or taken on a stale value (case 18).
+* From the end of a core reset, whatever caused it, the block discards beats
+  up to a beat with ``first`` set. A segment cut by a core reset left rows
+  that no descriptor counted, and every later segment of its slice was read
+  from the wrong rows (case 20).
+* A fabric reset at any time leaves a PLL_CTRL write applied whole or not at
+  all, and no core register access waits for ever after it. It could tear
+  the staged divider or leave the core crossing busy with no request sent
+  (case 21).
+* A tear-down changes the context's valid bit alone and keeps the next
+  sequence and the marker phase (case 22).
+* A set-up whose next sequence is not a multiple of 4 from its marker phase
+  makes every segment DROP_MISALIGNED (case 23).
+* In-order decisions take 4 cycles also while a write-back is in progress,
+  which short segments of one connection need to reach their rate
+  (case 24).
+* During a PLL_CTRL change ``in_ready``, ``out_valid`` and ``evt_valid``
+  fall on a core clock edge, since the old core clock still runs then
+  (case 25).
+
+Documents
+---------
+
+* The per-connection rate is defined as the bytes of a run of segments over
+  the cycles between the first beats of the first and of the next segment
+  after the run. One connection of 1,416-byte segments of one FPDU takes 89
+  cycles a segment, 15.91 bytes per cycle.
+* The specification states that sequence numbers compare as signed
+  differences from the next sequence, as in TCP, that a segment whose range
+  reaches beyond the window is dropped whole, that a complete tail in entry
+  1 also drops a range that needs that entry, that a range whose last group
+  spans two buffer rows takes a cycle more, that a range continuing a
+  trailing partial gives status 1 or 2, and that output stops at the block's
+  start when a merge or join fails.
+* The interface specification states when a core register access that is
+  waiting at a core reset ends OKAY, that ``in_ready``, ``out_valid`` and
+  ``evt_valid`` fall at once on a core reset from ``core_rst_n``, a loss of
+  lock or the reference reset, what a read returns after a connection error,
+  that a set-up may start at the marker just ahead of a header, and that
+  TRIMMED is the last event of its segment.
+* Both specifications state that a PLL_CTRL write that arrives before the end
+  of the Down step is applied in the running sequence, and a later one by a
+  further sequence.
+
 Release 1.1
 ===========
 
