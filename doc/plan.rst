@@ -1467,7 +1467,8 @@ connection. Each run is selected with ``+test=NAME``.
        of 64 bytes, then a second connection cut at random into 1,460-byte and
        64-byte segments. Prints the bytes per cycle of 40 segments of 1,416
        bytes, from the first to the last beat taken, and with ``+trace`` the
-       time at which each segment starts.
+       time at which each segment starts. Then 48-byte in-order segments back
+       to back, whose rate must show one 4-cycle decision each.
    * - latency
      - In-order segments of 1, 5, 23 and 64 beats into idle slices of four
        columns. Checks the 22-cycle limit on the first output beat.
@@ -1476,7 +1477,9 @@ connection. Each run is selected with ``+test=NAME``.
        connections, every drop code and TRIMMED, two blocks joined by the
        range between them, trailing partials completed back to back and after
        a pause, a tail folded by the in-order fill, the review's cases 1 to 3
-       and R6, and a connection across the wrap of the sequence space.
+       and R6, a connection across the wrap of the sequence space, and ranges
+       located by a marker in their first to eighth beat that arrive behind
+       a full ingress buffer of another connection.
    * - markers
      - Many marker phases, back-to-back out-of-order segments of one
        connection, a bad third marker in a long in-order segment (case 5), a
@@ -1486,9 +1489,9 @@ connection. Each run is selected with ``+test=NAME``.
    * - small
      - 20-byte FPDUs at full rate on 16 connections, tails on eight
        connections of one slice followed by their fills back to back (eight
-       folds), small FPDUs out of order on every slice, and last one
-       connection with 1,416-byte segments of 20-byte FPDUs back to back.
-       Prints the per-connection rate as single does.
+       folds), small FPDUs out of order on every slice, one connection with
+       1,416-byte segments of 20-byte FPDUs back to back, whose rate it prints
+       as single does, and 44-byte in-order segments at one decision each.
    * - errors
      - Corrupted CRC fields, pads, payloads and marker reserved bytes, in order
        (status 2), split over segments (FPDU_BAD event) and out of order
@@ -1498,19 +1501,23 @@ connection. Each run is selected with ``+test=NAME``.
        ``evt_ready``.
    * - regs
      - Register read-back, other sizes and unmapped offsets, set-up, read and
-       tear-down on every slice, and a set-up while the connection's old
-       segments still stream.
+       tear-down on every slice, a set-up while the connection's old
+       segments still stream, a tear-down after CONN_SEQ and its own phase
+       field hold other values, and a set-up off the marker phase.
    * - resets
      - Each reset alone in mid-traffic at its minimum length, all three
        together, a set-up during the SRAM clear, core and fabric resets in
-       each cycle of a register transfer, random start states, and an access
-       in the first cycle after each reset.
+       each cycle of a register transfer, random start states, an access
+       in the first cycle after each reset, and core resets in the middle of
+       a segment whose beat is held through the reset.
    * - pll
      - Divider changes, power-down and relock and bypass on and off during
        traffic, ``ref_clk`` stopped in mid-segment (the core is held in reset
        at once, ``in_ready`` stays low until the reference returns and lock
-       qualifies again), and ``test_mode`` on and off with all resets held low
-       across each change.
+       qualifies again), ``test_mode`` on and off with all resets held low
+       across each change, and divider changes with beats and events waiting
+       at stalled ports, where ``in_ready``, ``out_valid`` and ``evt_valid``
+       must fall on an edge of the PLL's clock.
 
 The testbench cannot see the marker decision's cycle, which an assertion in the
 marker locator checks, or the length of a fold's stall. It does not drive

@@ -5,10 +5,10 @@ Koherun-MPA release notes
 Release 1.2
 ===========
 
-Release 1.2 is release 1.1 with eight faults of its function fixed, each with
-a test in the testbench that fails on release 1.1, and with the documents
-corrected where they left you to guess or described what the design does not
-do. The design review gives each fault's failing case (cases 18 to 25).
+Release 1.2 is release 1.1 with eight faults of its function fixed and with
+the documents corrected where they left you to guess or described what the
+design does not do. The design review gives each fault's failing case and the
+test that covers it (cases 18 to 25).
 
 What changed and why
 --------------------
