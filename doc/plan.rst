@@ -201,7 +201,9 @@ Segment processing
 
 All sequence arithmetic is modulo 2\ :sup:`32`. Every comparison is made
 relative to the connection's next sequence ``N``, so ``x`` is before ``y`` when
-``(x - N) mod 2^32`` is less than ``(y - N) mod 2^32``.
+``x - N`` is less than ``y - N``. ``x - N`` and ``y - N`` are taken as signed
+32-bit numbers, as in TCP, so a byte up to 2\ :sup:`31` before ``N`` lies
+before it.
 
 Stream format
 -------------
@@ -221,7 +223,9 @@ The block follows the MPA framing of RFC 5044.
   lie between 14 and 4,088.
 * The CRC is CRC32c (polynomial 0x1EDC6F41, reflected, initial value
   0xFFFFFFFF, final XOR 0xFFFFFFFF) over every byte from ``H`` up to the CRC
-  field, markers included. It is compared with the CRC field read big-endian.
+  field, markers included. The CRC field holds it least significant byte
+  first, as RFC 5044 and RFC 3720 (section 12.1) give it, and is read in that
+  order.
 
 The smallest FPDU is therefore 20 bytes (2 + 14 + 0 + 4) and the largest is
 4,096 bytes before markers.
@@ -331,14 +335,14 @@ from its first descriptor and the connection's tables, before any of its beats
 leaves and before any table changes. The rules are applied in this order.
 
 1. If the context is not valid, the segment is dropped as DROP_NOT_SETUP.
-2. If ``s - phase`` or ``seg_len`` is not a multiple of 4, the segment is
-   dropped as DROP_MISALIGNED.
+2. If ``s - phase``, ``N - phase`` or ``seg_len`` is not a multiple of 4, the
+   segment is dropped as DROP_MISALIGNED.
 3. The segment is trimmed. ``p`` is the first byte of ``[s,e)`` that is at or
    after ``N`` and lies in no block. If there is none, the segment is dropped as
    DROP_DUPLICATE. ``q`` is the lesser of ``e`` and the start of the first block
    after ``p``. Only ``[p,q)`` is processed.
 4. If ``q - N`` exceeds 65,536, the segment is dropped as DROP_WINDOW. A segment
-   whose end lies beyond the window is dropped whole.
+   whose range ``[p,q)`` reaches beyond the window is dropped whole.
 5. If ``p = N``, the range is in order and is taken. It continues the
    delineation state at ``N``.
 6. If ``p`` lies beyond ``N``, the range is out of order and is taken only when
@@ -369,12 +373,12 @@ needs entry 1 unless it ends at the start of the next block. A tail range (case
 b, or case a continuing an unfinished tail) needs entry 1 for the tail, and a
 second entry if it runs past ``F0`` without ending at the start of a block,
 which is never free. A range that extends the block whose partial entry 1 holds
-takes that entry over. Two entries needed, or one while entry 1 holds the
-partial of another block, drop the segment. If a range that was taken then ends
-at an FPDU boundary, entry 1 stays empty. For example, with ``N`` inside an
-FPDU, a segment that starts inside that FPDU, ends at the end of a later FPDU
-and touches no block is dropped as DROP_PENDING_FULL. A case b range is dropped
-the same way whenever block 1 starts with a tail.
+takes that entry over. Two entries needed, or one while entry 1 holds a
+complete tail or the partial of another block, drop the segment. If a range
+that was taken then ends at an FPDU boundary, entry 1 stays empty. For example,
+with ``N`` inside an FPDU, a segment that starts inside that FPDU, ends at the
+end of a later FPDU and touches no block is dropped as DROP_PENDING_FULL. A
+case b range is dropped the same way whenever block 1 starts with a tail.
 
 A tail fragment that ends before ``F0`` stays in entry 1 as an unfinished tail
 and is also block 1's end state, and a later range at ``b1`` continues it from
@@ -395,8 +399,9 @@ of a range that starts at a header, FPDUPTR must be 0. Every header's
 ULPDU_Length must lie between 14 and 4,088. Either failure can come long after
 the range's first beats have left, so it is not a drop but a connection error.
 
-* Output stops before the failing marker or header. The bytes before it are
-  sent, in a partial beat with ``last`` 0 and status 0 where needed. A last beat
+* Output stops before the failing marker or header. At a merge or join,
+  output stops at the block's start. The bytes before the stop are sent, in a
+  partial beat with ``last`` 0 and status 0 where needed. A last beat
   that was waiting for its CRC field is sent with status 3, and no verdict
   follows for it or for any later FPDU of the connection.
 * CONN_ERROR_MARKER with the marker's sequence, or CONN_ERROR_LENGTH with the
@@ -440,8 +445,9 @@ and status 0.
 
 The beat that carries an FPDU's last ULPDU byte has ``last`` set. Its status is
 1 (CRC good) or 2 (CRC bad) when that byte and the CRC field lie in the same
-range and the CRC ran from the header, that is in order or with the header in
-the range. Otherwise its status is 3, which includes every tail fragment. Then
+range and the CRC ran from the header, that is in order, with the header in
+the range, or in a range that continues the trailing partial of its block.
+Otherwise its status is 3, which includes every tail fragment. Then
 exactly one FPDU_GOOD or FPDU_BAD event follows, when the CRC field is processed
 in a later range or at the fold. Every other beat has status 0.
 
@@ -455,10 +461,11 @@ Connection set-up
 
 A set-up request writes all three rows in one cycle: the context (valid, ``N``
 from the initial sequence, the marker phase, at a header) and empty hole-list
-and pending rows. A tear-down request writes the context with valid 0. A read
-request reads the context and returns ``N``, the phase and the valid bit. A
-set-up whose ``N`` is not aligned to its phase makes every segment
-DROP_MISALIGNED. Operation 0 answers with zero and changes nothing.
+and pending rows. A tear-down request clears the context's valid bit alone and
+leaves ``N`` and the phase as they were. A read request reads the context and
+returns ``N``, the phase and the valid bit. A set-up whose ``N`` is not aligned
+to its phase makes every segment DROP_MISALIGNED (rule 2). Operation 0 answers
+with zero and changes nothing.
 
 Requests reach the slice over the register ring, one at a time in the whole
 chip. The ring runs from the register block at the centre of the spine through
@@ -589,7 +596,8 @@ after the read and the segment is retried.
 After an in-order segment is taken, and unless it merges with block 1, the
 lookup keeps the resulting context, block list and entry 1 as the projected
 state. The next segment of the same connection is classified from it at full
-rate and marked to resume. The delineator and the CRC engine continue from their
+rate, since it reads no SRAM and so does not wait for a write-back, and is
+marked to resume. The delineator and the CRC engine continue from their
 own state at the end of the previous range, because the delineation, the running
 CRC and entry 0 are known only there. Any other outcome clears the projected
 state: a drop, an out-of-order segment taken, a merge, a register request for
@@ -778,10 +786,19 @@ input exactly and have none.
 A group can end one FPDU and begin the next, so FPDUs of any length down to the
 smallest of 20 bytes pass the stream stages at ``DATAPATH_BYTES`` per cycle. A
 range ends with its group, which leaves the rest of that group's cycle unused,
-and a range whose last group also begins an FPDU takes one more cycle, for the
-partial beat of the new FPDU. A connection's in-order decisions take 4 cycles
-each, so segments shorter than ``4 x DATAPATH_BYTES`` (64 bytes at 16) are
-limited by the decision rather than by the stream.
+and a range whose last group spans two buffer rows takes one more cycle, to
+free the second row. At 16 bytes that happens only to a range that does not
+start at a row boundary, that is a trimmed one. A range whose last group also
+begins an FPDU takes one more cycle, for the partial beat of the new FPDU. A
+connection's in-order decisions take 4 cycles each, also while a write-back is
+in progress, so segments shorter than ``4 x DATAPATH_BYTES`` (64 bytes at 16)
+are limited by the decision rather than by the stream.
+
+The per-connection rate is the bytes of ``n`` segments over the cycles between
+the first beats of the first and of the ``n + 1``\ th segment, with no stall, in
+steady state. A 1,416-byte segment of one FPDU is 354 words, so at 16 bytes it
+takes 89 cycles (15.91 bytes per cycle). At 12 bytes it takes 119, since its
+last group spans two rows (11.90 bytes per cycle).
 
 Every FPDU gives at least one beat, so a connection of 20-byte FPDUs at 16
 bytes per cycle needs 0.8 beats per cycle. The egress credits let a slice send
@@ -873,7 +890,9 @@ registered at edge ``k + 2``.
 
 The marker locator makes this decision for an out-of-order range of case d.
 After the late phase it fetches the stored row that holds the range's first
-marker from the ingress buffer, which takes at least three cycles, then reads
+marker from the ingress buffer, which takes at least three cycles. That row
+lies up to seven rows after the segment's first row, and the fetch waits
+until it has been written. The locator then reads
 the hole list again at edge ``k`` and registers the verdict at edge ``k + 2``.
 The lookup uses a connection's rows only while none of its segments is in
 flight, so the hole list that it reads is the one that the segment ahead left.
@@ -1035,15 +1054,19 @@ released through a two-flop synchroniser in its own domain.
        reset too.
    * - ``fabric_rst_n``
      - 40 ns (4 ``ref_clk`` cycles)
-     - AHB-Lite slave, its synchronisers of the other domains' state, and both
-       sides of both register crossings
+     - AHB-Lite slave, its synchronisers of the other domains' state, the
+       requesting side of both register crossings and, through a synchroniser
+       in each answering domain, their answering sides
    * - ``core_rst_n``
      - 8 ns (4 ``fabric_clk`` cycles)
      - Slices, spine, ports, event merge, core registers, register ring and the
        answering side of the fabric-to-core crossing
 
 Every reset is asserted asynchronously at every flop that it reaches, the
-synchronisers that carry it into other domains included, and the crossings
+synchronisers that carry it into other domains included. The one exception is
+the fabric reset at the answering sides of the register crossings, which it
+reaches as a level through a two-flop synchroniser on each side's own clock
+and clears on that clock's edges (see `Register crossings`_). The crossings
 ignore a request left over from before a reset of either side. No pipeline or
 handshake therefore needs a reset to last a number of cycles. The minimum
 lengths leave a wide margin over the flops' minimum reset pulse and the spread
@@ -1057,8 +1080,8 @@ The core reset is asserted asynchronously by any of these:
 * ``core_rst_n`` low,
 * the PLL's raw lock low while the PLL is not bypassed, so that a stopped
   ``ref_clk`` cannot hide a loss of lock,
-* the PLL controller, from the Hold step of every change of bypass,
-  power-down or divider until the new clock is qualified.
+* the PLL controller, from the last cycle of the Hold step of every change of
+  bypass, power-down or divider until the new clock is qualified.
 
 It is released through the two-flop synchroniser at the centre of the spine
 once all of these have ended, and then through one register in each column,
@@ -1067,24 +1090,33 @@ port takes the release of column 0 and the egress port that of column 3. The
 assertion stays asynchronous all the way. In test mode only ``core_rst_n``
 resets the core.
 
+A PLL_CTRL change stops the core's ports before it resets the core, because
+the old clock still runs in the Hold step and the neighbouring engines sample
+the ports on it. The controller raises a hold request at the start of the
+step, which passes a two-flop synchroniser on the core clock and drops
+``in_ready``, ``out_valid`` and ``evt_valid`` on a core clock edge. The
+withdrawn beat and event are lost with the reset that follows. The other
+causes of a core reset drop the three at once, at any phase of the core clock.
+
 Every gate on a raw reset or lock path is a kit cell behind a wrapper, kept
 through synthesis and the router's repair: an OR-AND gate for the test-mode
 selection of each synchroniser and column register, for the core reset request
-and for the lock term, and an AND gate for each crossing reset. Each gate reads
-every input once and ``test_mode`` is static, so an edge at a selection gate's
-output follows a single input. A reset therefore asserts through one gate with
-its raw request and is released only by its synchroniser or column register.
-The two raw resets at a crossing's AND gate are independent, and if one rises
-as the other falls the gate can pass a short high pulse. That pulse reaches
-only the synchroniser's clear, and its selection gate holds the output low
-while the second stage is low.
+and for the lock term. Each gate reads every input once and ``test_mode`` is
+static, so an edge at a selection gate's output follows a single input. A
+reset therefore asserts through one gate with its raw request and is released
+only by its synchroniser or column register.
 
 Register crossings
 ~~~~~~~~~~~~~~~~~~
 
 Both register crossings are four-phase handshakes of levels, and each payload is
 held steady while its level crosses. The answering side resets with either of
-its two domains. Each side's synchroniser of the other side's level resets to 1,
+its two domains. Its own domain's reset clears it at once, together with the
+responder behind it (the core registers or the PLL controller). The fabric
+reset reaches it through a two-flop synchroniser on its own clock and clears
+it on a clock edge, so the one-cycle issue pulse that enables the responder's
+registers never changes between edges, whatever the phase of the fabric
+reset. Each side's synchroniser of the other side's level resets to 1,
 and the answering side serves a request only after it has seen the request low
 since its own reset. A request left high by a reset of one side is therefore
 never served, whatever the reset lengths. The AHB-Lite slave starts a request
@@ -1097,15 +1129,23 @@ Each reset alone
 ~~~~~~~~~~~~~~~~
 
 A core reset alone clears every connection. Beats and events in flight are lost,
-so a segment's output can end without its last beat. Register requests that are
-pending end with ERROR, and core registers answer ERROR until the SRAM clear is
-done. The fabric registers and the PLL go on as before.
+so a segment's output can end without its last beat. After the reset the block
+discards beats up to a beat with ``first`` set, whatever caused the reset,
+because each slice counts its buffer rows from the lengths that first beats
+carry, and a beat taken after the reset in mid-segment would make a row that
+no length counts. A register access that is waiting ends with ERROR unless its
+answer had left the core, and core registers answer ERROR until the SRAM clear
+is done (interface specification, section Resets). The fabric registers and
+the PLL go on as before.
 
 A fabric reset alone ends the AHB access in progress without an answer and
 resets both crossings, so their other sides forget any request that has not yet
-reached the ring or the PLL controller. A request already on the ring completes
-in the slice, and the ring stays busy until its response returns, so the next
-request waits for it. Traffic and connection state are not touched.
+reached the ring or the PLL controller. A request is therefore passed on whole
+or not at all, so a PLL_CTRL write is applied whole or not at all, and no core
+register access is left waiting for a request that was never sent. A request
+already on the ring completes in the slice, and the ring stays busy until its
+response returns, so the next request waits for it. Traffic and connection
+state are not touched.
 
 A reference reset alone returns PLL_CTRL to its reset value and powers the PLL
 down, which drops lock and so resets the core, with every connection. When it
@@ -1154,7 +1194,8 @@ PLL_STATUS show it as busy from the start of the sequence to its end.
      - Action
      - Length
    * - Hold
-     - Request the core reset, with the old clock still running
+     - Hold the core's ports, and request the core reset in the last cycle,
+       with the old clock still running
      - 5 reference cycles
    * - Down
      - Set ``pwrdn``, and at its end drive the requested divider and bypass
@@ -1185,8 +1226,9 @@ while the PLL is locked. If power-down is requested without bypass, the
 sequence ends after the Load step with the core held in reset, because there is
 no clock to qualify.
 
-A write to PLL_CTRL while the sequence runs updates the requested setting. The
-controller applies it by a further sequence when the running one ends.
+A write to PLL_CTRL while the sequence runs updates the requested setting. A
+write that arrives before the end of the Down step is applied in the running
+sequence, and a later one by a further sequence when the running one ends.
 
 If raw lock falls while the PLL is not bypassed, the core reset is asserted at
 once by the reset block, outside the controller, so a stopped ``ref_clk`` cannot
@@ -1423,7 +1465,10 @@ connection. Each run is selected with ``+test=NAME``.
    * - single
      - One connection with one-FPDU segments of 1,416 bytes back to back, then
        of 64 bytes, then a second connection cut at random into 1,460-byte and
-       64-byte segments. Prints the per-connection rate.
+       64-byte segments. Prints the bytes per cycle of 40 segments of 1,416
+       bytes, from the first to the last beat taken, and with ``+trace`` the
+       time at which each segment starts. Then 48-byte in-order segments back
+       to back, whose rate must show one 4-cycle decision each.
    * - latency
      - In-order segments of 1, 5, 23 and 64 beats into idle slices of four
        columns. Checks the 22-cycle limit on the first output beat.
@@ -1432,7 +1477,9 @@ connection. Each run is selected with ``+test=NAME``.
        connections, every drop code and TRIMMED, two blocks joined by the
        range between them, trailing partials completed back to back and after
        a pause, a tail folded by the in-order fill, the review's cases 1 to 3
-       and R6, and a connection across the wrap of the sequence space.
+       and R6, a connection across the wrap of the sequence space, and ranges
+       located by a marker in their first to eighth beat that arrive behind
+       a full ingress buffer of another connection.
    * - markers
      - Many marker phases, back-to-back out-of-order segments of one
        connection, a bad third marker in a long in-order segment (case 5), a
@@ -1442,9 +1489,9 @@ connection. Each run is selected with ``+test=NAME``.
    * - small
      - 20-byte FPDUs at full rate on 16 connections, tails on eight
        connections of one slice followed by their fills back to back (eight
-       folds), small FPDUs out of order on every slice, and last one
-       connection with 1,416-byte segments of 20-byte FPDUs back to back.
-       Prints the per-connection rate as single does.
+       folds), small FPDUs out of order on every slice, one connection with
+       1,416-byte segments of 20-byte FPDUs back to back, whose rate it prints
+       as single does, and 44-byte in-order segments at one decision each.
    * - errors
      - Corrupted CRC fields, pads, payloads and marker reserved bytes, in order
        (status 2), split over segments (FPDU_BAD event) and out of order
@@ -1454,19 +1501,23 @@ connection. Each run is selected with ``+test=NAME``.
        ``evt_ready``.
    * - regs
      - Register read-back, other sizes and unmapped offsets, set-up, read and
-       tear-down on every slice, and a set-up while the connection's old
-       segments still stream.
+       tear-down on every slice, a set-up while the connection's old
+       segments still stream, a tear-down after CONN_SEQ and its own phase
+       field hold other values, and a set-up off the marker phase.
    * - resets
      - Each reset alone in mid-traffic at its minimum length, all three
        together, a set-up during the SRAM clear, core and fabric resets in
-       each cycle of a register transfer, random start states, and an access
-       in the first cycle after each reset.
+       each cycle of a register transfer, random start states, an access
+       in the first cycle after each reset, and core resets in the middle of
+       a segment whose beat is held through the reset.
    * - pll
      - Divider changes, power-down and relock and bypass on and off during
        traffic, ``ref_clk`` stopped in mid-segment (the core is held in reset
        at once, ``in_ready`` stays low until the reference returns and lock
-       qualifies again), and ``test_mode`` on and off with all resets held low
-       across each change.
+       qualifies again), ``test_mode`` on and off with all resets held low
+       across each change, and divider changes with beats and events waiting
+       at stalled ports, where ``in_ready``, ``out_valid`` and ``evt_valid``
+       must fall on an edge of the PLL's clock.
 
 The testbench cannot see the marker decision's cycle, which an assertion in the
 marker locator checks, or the length of a fold's stall. It does not drive
@@ -1638,9 +1689,10 @@ rest on the SRAMs' typical-only Liberty are marked as estimates.
      - 8 + ``S`` with ``S`` = 8 + ceil(17 / 4) = 13 at 16 bytes, one read of
        each state SRAM on the way
      - estimate, typical SRAM views
-   * - Smallest-FPDU rate per slice
-     - 10 bytes per cycle
-     - a 20-byte FPDU is 5 words, two groups of 4 at 16 bytes
+   * - Per-connection rate, 1,416-byte segments of one FPDU
+     - 15.91 bytes per cycle
+     - 354 words in 89 groups of 4 at 16 bytes, since a range ends with its
+       group
      - derived
    * - SRAM inputs needing hold delay
      - 878 per slice
