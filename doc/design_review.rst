@@ -302,14 +302,12 @@ Implementation
        build the same function in a form where a raw reset or lock edge
        reaches the clears as a glitch, and the written reasons no longer hold.
      - serious
-     - Each of these gates is a kit cell behind a wrapper (OA21x2 for the
-       selections and the lock gate, AND2x2 for the crossing resets), kept
-       from synthesis through the router's repair. Each reads every input
-       once and test_mode is static, so an edge at a selection gate follows
-       one input. A pulse at a crossing's AND gate reaches only a
-       synchroniser's clear. The request gate reads the controller's bypass
-       register directly.
-     - test-mode reset proof with its check of the 13 kept cells by name and
+     - Each of these gates is a kit OA21x2 behind a wrapper, kept from
+       synthesis through the router's repair. Each reads every input once and
+       test_mode is static, so an edge at a selection gate follows one input.
+       The request gate reads the controller's bypass register directly. The
+       crossing resets no longer have gates of their own (case 21).
+     - test-mode reset proof with its check of the 9 kept cells by name and
        type on the synthesized and final netlists, the crossings check,
        +test=resets, +test=pll and the four-state reset run (run RK1)
    * - 9
@@ -324,11 +322,10 @@ Implementation
      - serious
      - The three shift clocks are timed as one synchronous clock of one shift
        period, in phase, as the interface asks, and the four exceptions are
-       gone. Two hold-only exceptions remain, each for a named non-scan path:
-       the fabric reset's removal into the core-side crossing clears (the
-       reset ports change only with the shift clocks stopped) and the D pins
-       of the 36 scan flops of the core crossing's payload, which do not
-       sample D while ``scan_en`` is 1. The flat checks read the kit's
+       gone. One hold-only exception remains, for a named non-scan path: the
+       D pins of the 36 scan flops of the core crossing's payload, which do
+       not sample D while ``scan_en`` is 1. The fabric reset no longer reaches
+       a core-clock clear (case 21). The flat checks read the kit's
        sequential libraries with the clock gate's enable condition on its
        output edge removed, and fail on any unconstrained endpoint.
      - sign-off timing in mode ``shift`` at SS and FF, flat timing of every
