@@ -1052,7 +1052,55 @@ def build_resets():
         program.sync()
     finish_streams(program, streams)
     program.sync()
+    core_resets_in_segments(program)
     return program
+
+
+# Core reset in mid-segment. The testbench takes `taken` beats of a 24-beat in-order segment,
+# then offers the next beat and resets the core together, holds that beat through the reset and
+# sends the rest of the segment once in_ready rises. Those beats have no first beat before them,
+# so the block discards them and the model sees nothing of them.
+STEP_CORE_RESET_IN_SEGMENT = 30
+SEGMENT_BEATS = 24
+
+
+def core_reset_in_segment(program, slice_index, taken, reset_ps):
+    conn = 8 * 243 + slice_index
+    other = 8 * 244 + slice_index
+
+    # the interrupted segment; the outputs of its first beats may leave before the reset
+    stream = new_stream(program, conn)
+    stream.fill(SEGMENT_BEATS * 64 + 1500, (14, 1500))
+    program.setup(conn, stream.start, stream.phase)
+    first = stream.start
+    last = first + SEGMENT_BEATS * 64
+    seq, data = stream.segment(first, last)
+    beats, events = program.model.segment(conn, seq, data)
+    program.announce(stream, last)
+    program.expect(beats, events)
+    program.step(STEP_CORE_RESET_IN_SEGMENT,
+                 conn | (first - stream.start) << 11 | len(data) << 30 | taken << 43 | reset_ps << 48)
+    program.model.reset()
+
+    # the same connection with a new initial sequence, beside another of its slice
+    streams = [new_stream(program, conn), new_stream(program, other)]
+    for stream in streams:
+        stream.fill(3000, (14, 1500))
+    set_up_streams(program, streams)
+    for _ in range(3):
+        for stream in streams:
+            n = next_seq(program, stream)
+            if n < stream.end:
+                assert program.send(stream, n, min(stream.end, n + 4 * program.rng.randint(64, 375)))
+    finish_streams(program, streams)
+    program.sync()
+    for stream in streams:
+        program.read(stream.conn)
+
+
+def core_resets_in_segments(program):
+    for slice_index, taken, reset_ps in ((1, 2, 8000), (4, 9, 28000), (6, 15, 17000), (3, 20, 12000)):
+        core_reset_in_segment(program, slice_index, taken, reset_ps)
 
 
 # PLL divider change, loss of lock and relock, bypass, test mode
