@@ -1131,7 +1131,43 @@ def build_pll():
         if not slow:
             finish_streams(program, streams)
         program.sync()
+    pll_changes_in_traffic(program, streams)
     return program
+
+
+# PLL_CTRL change during traffic. With the egress and event ports stalled, every slice holds
+# beats and a drop event when the testbench writes the new divider, so in_ready, out_valid and
+# evt_valid are all 1 as the controller starts its sequence.
+STEP_PLL_CHANGE_IN_TRAFFIC = 31
+
+
+def pll_change_in_traffic(program, streams, divider, first):
+    program.step(STEP_BACKPRESSURE, 3 | 0 << 8)
+    used = {stream.conn for stream in streams}
+    for stream in streams:
+        # a segment of a connection that is not set up, for its drop event
+        row = next(row for row in range(first, 255) if 8 * row + stream.conn % 8 not in used)
+        unset = new_stream(program, 8 * row + stream.conn % 8)
+        unset.fill(600, (14, 300))
+        assert program.send(unset, unset.start, unset.start + 128)
+        n = next_seq(program, stream)
+        stream.fill(n - stream.start + 1200, (14, 600))
+        assert program.send(stream, n, n + 4 * program.rng.randint(32, 150))
+    program.step(STEP_PLL_CHANGE_IN_TRAFFIC, divider)
+    program.add(FLUSH)
+    program.model.reset()
+    program.step(STEP_WAIT_READY)
+    streams = fresh_streams(program, 8, first, conns=[s.conn for s in streams])
+    set_up_streams(program, streams)
+    mixed_traffic(program, streams, 8, out_of_order=0.3, longest=600)
+    finish_streams(program, streams)
+    program.sync()
+    return streams
+
+
+def pll_changes_in_traffic(program, streams):
+    for divider, first in ((16, 230), (10, 240)):
+        streams = pll_change_in_traffic(program, streams, divider, first)
 
 
 BUILDERS = [build_workload, build_single, build_latency, build_ooo, build_markers, build_small,
