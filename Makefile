@@ -19,7 +19,7 @@ help:
 	@echo "make census    cells, hold delay chains and power of each level by class (after make signoff)"
 
 # run every unit bench
-units: unit-crc unit-slice unit-top column-release ref-test
+units: unit-crc unit-slice unit-top column-release reg-crossing ref-test
 
 # Run the checks of every landing, up to three steps at a time: the two
 # sign-off runs side by side, and the layout steps beside them. The last

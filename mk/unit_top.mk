@@ -95,3 +95,40 @@ column-release-faults: $(COLUMN_RELEASE_SOURCES)
 	  if grep -q "^COLUMN RELEASE FAIL" $$dir/run.log; then echo "column-release-faults: $$fault caught"; \
 	  else echo "column-release-faults: $$fault NOT caught"; status=1; fi; \
 	done; exit $$status
+
+# Register crossings under the fabric reset: the top with the loopback
+# partition, fabric resets at every phase of the answering sides' transfers.
+# Each fault build must fail; a fault that passes fails the target.
+REG_CROSSING_BUILD := $(TOP_UNIT_BUILD)/reg_crossing
+REG_CROSSING_SOURCES := \
+  $(TOP_RTL) \
+  rtl/models/core_pll_model.sv \
+  $(TOP_UNIT_DIR)/mpa_slice_loopback.sv \
+  $(TOP_UNIT_DIR)/mpa_reg_crossing_tb.sv
+REG_CROSSING_FAULTS := FAULT_TORN_WRITE FAULT_LOST_REQUEST
+
+.PHONY: reg-crossing reg-crossing-faults
+reg-crossing: $(REG_CROSSING_SOURCES)
+	@echo "reg-crossing: building the bench"
+	@mkdir -p $(REG_CROSSING_BUILD)
+	@verilator --binary --timing --assert --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps --top-module mpa_reg_crossing_tb --Mdir $(REG_CROSSING_BUILD)/obj \
+	  $(REG_CROSSING_SOURCES) $(TOP_CELL_MODELS) > $(REG_CROSSING_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(REG_CROSSING_BUILD)/build.log; exit 1; }
+	@$(REG_CROSSING_BUILD)/obj/Vmpa_reg_crossing_tb > $(REG_CROSSING_BUILD)/run.log 2>&1; \
+	grep "^trial\|^register crossings\|^FAIL\|^REG CROSSING" $(REG_CROSSING_BUILD)/run.log | head -60; \
+	grep -q "^REG CROSSING PASS" $(REG_CROSSING_BUILD)/run.log
+
+reg-crossing-faults: $(REG_CROSSING_SOURCES)
+	@status=0; for fault in $(REG_CROSSING_FAULTS); do \
+	  dir=$(REG_CROSSING_BUILD)_$$fault; \
+	  echo "reg-crossing-faults: $$fault"; \
+	  mkdir -p $$dir; \
+	  verilator --binary --timing --assert --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+	    --timescale 1ns/1ps --top-module mpa_reg_crossing_tb --Mdir $$dir -D$$fault \
+	    $(REG_CROSSING_SOURCES) $(TOP_CELL_MODELS) > $$dir/build.log 2>&1 || { tail -20 $$dir/build.log; exit 1; }; \
+	  $$dir/Vmpa_reg_crossing_tb > $$dir/run.log 2>&1; \
+	  grep -m2 "^FAIL" $$dir/run.log; \
+	  if grep -q "^REG CROSSING FAIL" $$dir/run.log; then echo "reg-crossing-faults: $$fault caught"; \
+	  else echo "reg-crossing-faults: $$fault NOT caught"; status=1; fi; \
+	done; exit $$status
