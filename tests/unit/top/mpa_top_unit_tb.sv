@@ -232,6 +232,11 @@ module mpa_top_unit_tb;
   logic                 offer_valid = 1'b0;
   logic [BEAT_BITS-1:0] offer_beat;
 
+  // the port drops the beats that it takes after a core reset up to a first beat
+  bit                   discarding = 1'b1;
+
+  always @(negedge dut.core_reset_n) discarding = 1'b1;
+
   always @(negedge core_clk) begin
     int slice;
     logic [BEAT_BITS-1:0] beat;
@@ -246,6 +251,11 @@ module mpa_top_unit_tb;
     end
     in_valid <= offer_valid;
     {in_desc, in_data} <= offer_beat;
+    if (offer_valid && in_ready && offer_beat[DATA_BITS + IN_FIRST_BIT]) discarding = 1'b0;
+    if (offer_valid && in_ready && discarding) begin
+      beats_sent++;
+      offer_valid = 1'b0;
+    end
     if (offer_valid && in_ready) begin
       slice = int'(offer_beat[DATA_BITS + IN_CONN_LSB +: 3]);
       expected_beats[slice].push_back(offer_beat);
