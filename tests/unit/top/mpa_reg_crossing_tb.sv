@@ -374,9 +374,11 @@ module mpa_reg_crossing_tb;
     for (int side = 0; side < 2; side++) begin
       for (int anchor = 0; anchor < 3; anchor++) begin
         if (falls_in[side][anchor] == 0) begin
-          fail($sformatf("the run exercised too little: no fall with %s at 1 on the %s side",
-                         anchor == ANCHOR_ISSUE ? "issue" : (anchor == ANCHOR_WAITING ? "waiting" : "acknowledge"),
-                         side == SIDE_REF ? "reference" : "core"));
+          string state;
+          string domain;
+          state = anchor == ANCHOR_ISSUE ? "issue" : (anchor == ANCHOR_WAITING ? "waiting" : "acknowledge");
+          domain = side == SIDE_REF ? "reference" : "core";
+          fail($sformatf("the run exercised too little: no fall with %s at 1 on the %s side", state, domain));
         end
       end
     end
