@@ -87,7 +87,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # synchroniser of its domain, whose release is timed to its clock. The
 # assertion has to reach every register within half of the port's minimum
 # reset length (8 ns for the core reset, 40 ns for the other two), so that
-# bounds its paths; they have no hold check.
+# bounds its paths; they have no hold check. The fabric reset also enters a
+# two-flop synchroniser in the core and in the reference domain, which clears
+# the answering sides of the register crossings. Within the same bound it is
+# low there for at least 20 ns, two reference periods.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside 0 [get_ports fabric_rst_n]
 set_input_delay {*}$ref_outside 0 [get_ports ref_rst_n]
@@ -144,10 +147,12 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks fabric_clk]
 
 # reference to core: the controller's clock-enable and bypass flags reach the
 # core reset's asynchronous input, whose release the core's synchroniser times
-# (two core periods into the columns' reset gates, below)
+# (two core periods into the columns' reset gates, below), and its hold
+# request enters a two-flop synchroniser
 set_max_delay -ignore_clock_latency -from [get_clocks ref_clk] -to [get_clocks core_clk] 1000
 
-# reference to core: no hold check on the asynchronous reset input
+# reference to core: no hold check on the asynchronous reset input, nor
+# across the synchroniser
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 
 # Each column's reset is the kept OR-AND gate of its reset stage: the raw core
@@ -159,7 +164,7 @@ set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks core_clk]
 # stage register low and passes no edge: the columns and their slices are
 # released by the stage registers, on core paths. The request's assertion
 # from the reference domain needs no tighter bound: the controller lowers the
-# core enable five reference periods before it powers the PLL down, and the
+# core enable one reference period before it powers the PLL down, and the
 # raw lock's synchroniser first samples a fall up to one reference period
 # later. So two core periods bound both edges from the reference clock into
 # the columns' gates, and the release from the core reset port, whose
