@@ -488,9 +488,9 @@ Cases run on release 1.1
      - The distance is counted in 7 bits, as the segment's first row from the
        oldest unread row plus the marker's row step, so the fetch waits
        until the marker's row has been written.
-     - the testbench's ooo run (markers in the first to eighth beat of a
-       range behind three 40-beat segments of another connection, and six
-       losses behind four segments of another connection)
+     - the testbench's markers run (markers in the first to eighth beat of
+       a range behind three 40-beat segments of another connection) and ooo
+       run (six losses behind four segments of another connection)
    * - 19
      - The CRC field was read big-endian. RFC 5044 uses the CRC32c of RFC 3720
        (section 12.1), whose field is sent least significant byte first
@@ -503,8 +503,9 @@ Cases run on release 1.1
        model and the generated cases. ULPDU_Length and FPDUPTR stay
        big-endian.
      - every testbench run, whose generated cases carry the field least
-       significant byte first, with good and bad FPDUs in order, split over
-       segments and folded
+       significant byte first, and the errors run's FPDU whose CRC32c is
+       RFC 3720's 0x8A9136AA, sent whole and as a folded tail, beside a copy
+       with the field reversed
    * - 20
      - ``core_rst_n`` falls for 8 to 28 ns in the middle of a segment while
        the TCP receive engine keeps offering the same beat, as a PLL_CTRL
@@ -537,8 +538,10 @@ Cases run on release 1.1
        The crossing-reset AND gates of case 8 are gone, and the sign-off
        configuration names the fabric reset's synchronisers as a crossing of
        their own.
-     - the crossings check of the top's sign-off; a zero-delay
-       simulation cannot show the fault
+     - the register crossing bench (``make reg-crossing``): 82 fabric resets
+       at every phase of the issue, waiting and acknowledge cycles, each
+       answering side's state checked to change only on its own clock edge,
+       and its two planted faults (a torn PLL_CTRL write, a lost request)
    * - 22
      - A tear-down wrote the context as a set-up does, with the next
        sequence from CONN_SEQ and the phase from the write, so a read after
@@ -568,8 +571,8 @@ Cases run on release 1.1
      - A segment classified from the projected state reads no SRAM and
        starts during a write-back, so in-order decisions take 4 cycles for
        every segment length from 4 to 64 bytes at both widths.
-     - the testbench's single run (48-byte segments) and small run
-       (44-byte segments), each with its rate bound
+     - the testbench's single run (48-byte and 32-byte segments) and small
+       run (44-byte segments), each window with its minimum rate
    * - 25
      - A PLL_CTRL change cleared the PLL controller's core enable on a
        reference clock edge at the start of the Hold step, while the old core
