@@ -3,32 +3,38 @@ mpa_slice,bench_connection_bytes_per_cycle,15.92
 mpa_slice,bench_cycles,2208
 mpa_slice,bench_first_beat_latency_cycles,21
 mpa_slice,bench_ingress_bytes_per_cycle,64
-mpa_slice,cell_area_um2,10545.3
+mpa_slice,bench_short_segment_32_bytes_per_cycle,8.03
+mpa_slice,bench_short_segment_44_bytes_per_cycle,11.03
+mpa_slice,bench_short_segment_48_bytes_per_cycle,12.04
+mpa_slice,cell_area_um2,10554.9
 mpa_slice,core_area_um2,26572
 mpa_slice,die_area_um2,27311.5
 mpa_slice,excepted_endpoints,0
 mpa_slice,exceptions,2
-mpa_slice,hold_slack_ns,0.00547
+mpa_slice,hold_slack_ns,0.006932
 mpa_slice,period_ns,1
-mpa_slice,power_mw,20.4381
-mpa_slice,setup_slack_ns,0.033437
-mpa_slice,synth_cells,47509
+mpa_slice,power_mw,20.4793
+mpa_slice,setup_slack_ns,0.033815
+mpa_slice,synth_cells,47144
 mpa_slice,timed_endpoints,69846
-mpa_slice,wire_length_um,532286
+mpa_slice,wire_length_um,527275
 mpa_top,bench_connection_bytes_per_cycle,15.92
 mpa_top,bench_cycles,2208
 mpa_top,bench_first_beat_latency_cycles,21
 mpa_top,bench_ingress_bytes_per_cycle,64
-mpa_top,cell_area_um2,13652.6
+mpa_top,bench_short_segment_32_bytes_per_cycle,8.03
+mpa_top,bench_short_segment_44_bytes_per_cycle,11.03
+mpa_top,bench_short_segment_48_bytes_per_cycle,12.04
+mpa_top,cell_area_um2,13945.2
 mpa_top,core_area_um2,296882
 mpa_top,die_area_um2,299613
-mpa_top,excepted_endpoints,3317
-mpa_top,exceptions,23
-mpa_top,hold_slack_ns,0.005577
+mpa_top,excepted_endpoints,3314
+mpa_top,exceptions,22
+mpa_top,hold_slack_ns,0.005455
 mpa_top,max_delays_ns,37
 mpa_top,period_ns,10
-mpa_top,power_mw,186.277
-mpa_top,setup_slack_ns,0.021646
-mpa_top,synth_cells,43567
-mpa_top,timed_endpoints,109093
-mpa_top,wire_length_um,1.81647e+06
+mpa_top,power_mw,186.384
+mpa_top,setup_slack_ns,0.018199
+mpa_top,synth_cells,43588
+mpa_top,timed_endpoints,109119
+mpa_top,wire_length_um,1.85225e+06
