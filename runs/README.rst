@@ -6,8 +6,9 @@ The runs below took ``mpa_slice`` from its first synthesis to a routed layout
 that passes the sign-off command's slack, electrical and clock checks, and
 ``mpa_top`` from its first floorplan to a placement that meets timing on the
 slice's placed abstract. They also include the runs of the protocol models, the
-testbench and the mutant checks. The runs were made on 2026-12-25 and
-2026-12-26, RL5 running across midnight; the times are UTC. The record named in
+testbench and the mutant checks. The runs were made from 2026-12-25 to
+2026-12-27, RL5 running across midnight, and those from L1 on are on
+2026-12-27; the times are UTC. The record named in
 the last table gives the cause, fix and figures of each run that decided
 something.
 
@@ -1340,6 +1341,50 @@ Runs
      - 0
      - 55,997 / 68,318
      - 27,312 / 299,613
+   * - L1, L2
+     - 06:44 to 07:36
+     - both
+     - the mended RTL to GDS in the session's build; slice sign-off groups, and the top's logic and timing groups on the flow's slice views (run DF1)
+     - +33.8 / +16.0 (flow)
+     -
+     - +6.9 / +3.6 (flow)
+     -
+     -
+     - 56,557 /
+     -
+   * - RC3, RC4
+     - 07:52 to 08:54
+     - both
+     - the mended RTL recorded with --record: the slice's whole sign-off (SIGNOFF PASS, 28 checks) and the top's record groups on the slice's sign-off views
+     - +33.8 / +18.2
+     -
+     - +6.9 / +5.455
+     -
+     - 0
+     - 56,557 / 73,021
+     - 27,312 / 299,613
+   * - RL9
+     - 08:54 to 11:21
+     - both
+     - release run of release 1.2 (make signoff RELEASE=1, clean clone of 74bfef1): both levels SIGNOFF PASS under the release bars; the clock insertion check fails at SS (597.0 ps, skew 123.6 ps); layouts equal RC3's and RC4's
+     - +33.8 / +18.2
+     -
+     - +6.9 / +5.455
+     -
+     - 0
+     - 56,557 / 73,021
+     - 27,312 / 299,613
+   * - GC1
+     - 10:05 to 10:45
+     - both
+     - the slice's clock gates moved to the middle of their registers before its tree, both levels from the tree to GDS (not taken): insertion 558.1 ps and skew 99.8 ps at SS; sign-off hold +3.9 ps in the slice and -0.2 ps at the top on the flow's slice views
+     - +40.5 / +18.1
+     -
+     - +3.9 / -0.2
+     -
+     -
+     -
+     -
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -1543,3 +1588,12 @@ Records
      - RL8
      - Release 1.1 signed off at ``3f81274``: both levels pass under the
        release bars, and every own check and every hand-off check passes.
+   * - `DF1-defects-of-release-1-1.rst <DF1-defects-of-release-1-1.rst>`_
+     - L1, L2
+     - Eight faults of release 1.1's function, each mended at its cause with
+       a test that fails on release 1.1's RTL and passes on 1.2's.
+   * - `RL9-release-run.rst <RL9-release-run.rst>`_
+     - RC3, RC4, RL9, GC1
+     - Release 1.2 at ``74bfef1``: both levels pass under the release bars,
+       but the clock insertion and skew miss at SS, after the slice's tree
+       came out later; the trial GC1 shows a way back.
