@@ -10,6 +10,50 @@ the documents corrected where they left you to guess or described what the
 design does not do. The design review gives each fault's failing case and the
 test that covers it (cases 18 to 25).
 
+Release 1.2's sources are those of commit ``74bfef1``. It is not signed off.
+Its release run RL9 (``make signoff RELEASE=1`` from a clean clone) gave
+SIGNOFF PASS under the sign-off command's release bars for the slice and for
+the top, but the project's clock insertion check failed at SS: 597.0 ps
+against 595 and 123.6 ps of skew against 100. The slice's layout of the
+mended RTL clocks its latest registers 24 ps later than release 1.1's, and
+the top's stations follow the slice. The top also places 6,755 hold delay
+cells, 33 over half of release 1.0's. Both misses stand in
+``signoff/pending``, and release 1.1 stays the last signed-off release.
+
+.. list-table:: Figures of release 1.2 (RL9 and the session runs on its layouts)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - Slice setup and hold
+     - +33.8 ps, +6.9 ps
+     - +33.4 ps, +5.5 ps
+   * - Top setup and hold
+     - +18.2 ps, +5.455 ps
+     - +21.6 ps, +5.577 ps
+   * - Flat func setup and hold; shift hold
+     - +44.5 ps, +6.1 ps; +6.1 ps
+     - +31.1 ps, +5.9 ps; +5.9 ps
+   * - Clock insertion and skew at SS
+     - 597.0 ps, 123.6 ps (missed)
+     - 545.8 ps, 74.2 ps
+   * - Power with the slices
+     - 186.4 mW
+     - 186.3 mW
+   * - Placed cells, slice and top
+     - 56,557 and 73,021
+     - 55,997 and 68,318
+   * - Hold delay cells, slice and top
+     - 1,648 and 6,755
+     - 1,474 and 4,573
+   * - Per connection, 1,416-byte segments
+     - 15.91 bytes per cycle
+     - 15.91 bytes per cycle
+   * - 48-byte in-order segments of one connection
+     - 12.04 bytes per cycle
+     - 11.10 bytes per cycle (DF1)
+
 What changed and why
 --------------------
 

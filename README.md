@@ -11,149 +11,144 @@ eight copies of one hardened partition `mpa_slice`, 40 SRAMs and the core PLL
 
 ![mpa_top routed: two rows of four slices on the spine, the PLL at south centre](runs/images/top_routed.png)
 
-**Release 1.1, commit `3f81274`, is signed off.** Its release run RL8
-(`make signoff RELEASE=1` from a clean clone of `3f81274` with an empty build
-folder, from 19:13 to 22:09 UTC on 2026-12-26) rebuilt both levels and gave
-**SIGNOFF PASS** under the sign-off command's release bars for `mpa_slice`
-(29 checks) and then for `mpa_top` (31 checks); all 12 of the
-project's own checks passed on the same layouts, and its hand-off read all 12
-stand-alone SDC files back within 1 ps of the sign-off figures and found all
-12 Liberty models within 2% of their level's timing
-(`runs/RL8-release-run.rst`). Release 1.0 (commit `b5fb774`, run RL6) stays
-buildable: check out `b5fb774` in a clean clone and run
-`make signoff RELEASE=1`, or `make views-top` for its layouts alone.
+**Release 1.2, commit `74bfef1`, is not signed off.** It mends eight faults
+of release 1.1's function (`runs/DF1-defects-of-release-1-1.rst`, design
+review cases 18 to 25). Its release run RL9 (`make signoff RELEASE=1` from a
+clean clone of `74bfef1` with an empty build folder, started at 08:54 UTC on
+2026-12-27) rebuilt both levels and gave **SIGNOFF PASS** under the sign-off
+command's release bars for `mpa_slice` (29 checks) and for `mpa_top`
+(31 checks). The project's clock insertion check fails on the same
+layouts: the core clock reaches its latest register 597.0 ps after the PLL
+pin at SS, against 595 ps, and the arrivals spread over 123.6 ps, against
+100 (`runs/RL9-release-run.rst`). The other eleven own checks pass on them.
+They ran in the session's build of the same layouts, since RL9 was stopped
+before its own checks ended, and the hand-off was not run. The new slice's
+clock tree reaches its latest registers 24 ps later than release 1.1's, and
+the top, which delays its stations' trees to the slices' latest insertion,
+follows it. The top also
+places 6,755 hold delay cells, 33 more than half of release 1.0's.
 
-Release 1.1 removes the hold padding, the delay cells used as buffers and the
-SRAMs' idle clocks that a census of release 1.0 found
-(`runs/AC1-area-census.rst`, `runs/AR1-area-recovery.rst`): 31,790 fewer
-placed cells over the top and its eight slices, 41,464 fewer hold delay
-cells, and 186.3 mW in place of 276.9 mW on the sustained workload. Its top
-clock trunk is SLVT, which takes the clock insertion from 588.7 to 545.8 ps
-(`runs/CK1-clock-trunk.rst`), and the top is signed off on views of the slice
-written on the slice's sign-off parasitics (`runs/HO4-slice-signoff-views.rst`);
-the first release run of 1.1, RL7 at `acfa456`, had failed a hand-off
-read-back on the layout flow's views. The RTL changed after 1.0's freeze in
-the three SRAM wrappers alone, which clock their macros through a gate
-(`bb8768a`).
+Release 1.1 (commit `3f81274`, run RL8) is the last signed-off release. It
+carries the eight faults that 1.2 mends. Release 1.0 (commit `b5fb774`, run
+RL6) stays buildable too: check out its commit in a clean clone and run
+`make signoff RELEASE=1`.
 
 ## Targets and results
 
 Each figure names the run that gave it; `runs/` has the run table and a record
 of each run. Timing is at SS (0.63 V, 100 C) with 5% OCV for setup and at FF for
 hold, with extracted parasitics. Timing through the SRAMs rests on their
-typical-only Liberty view and is an estimate. RL8 ran on the sources of
-`3f81274`; its slice equals RL7's and run RC2's, and its top equals run K3's,
-byte for byte, and `runs/signoff.csv` was recorded on RC2's slice and K3's
-top. The last column gives release 1.0's figure from RL6.
+typical-only Liberty view and is an estimate. RL9 ran on the sources of
+`74bfef1`. Its layouts equal those of the record runs RC3 and RC4 on the
+same sources (checksums of the final DEF files), which wrote
+`runs/signoff.csv`. The own checks' figures come from the session's build
+of the same layouts, as the RL9 record says. The last column gives release 1.1's figure from RL8; the targets
+marked 1.1 compare with release 1.0 (RL6), whose figure stands in the
+Specification column.
 
-| Target | Specification | Release 1.1 (RL8) | Release 1.0 (RL6) |
+| Target | Specification | Release 1.2 (RL9) | Release 1.1 (RL8) |
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-| Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold; 1.1: setup not below 1.0's, hold at least +5 ps | setup +33.4 ps, hold +5.5 ps | +28.4 ps, +7.8 ps |
-| Slice static IR drop | 0.5% | VDD 0.20%, VSS 0.22% | 0.20%, 0.23% |
+| Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold; 1.1: setup not below 1.0's +28.4 ps, hold at least +5 ps | setup +33.8 ps, hold +6.9 ps | +33.4 ps, +5.5 ps |
+| Slice static IR drop | 0.5% | VDD 0.19%, VSS 0.22% | VDD 0.20%, VSS 0.22% |
 | Top sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
-| Top timing alone, both modes | the same | setup +21.6 ps (SS), hold +5.6 ps (FF) | +8.2 ps, +10.1 ps |
-| Top static IR drop | 2.0%, AVDD 2% | VDD 0.55%, VSS 0.77%; AVDD 0.03% | VDD 0.85%, VSS 1.19%; AVDD 0.03% |
-| Flat timing, both levels | no negative slack in either mode; 1.1: setup not below 1.0's, hold at least +5 ps | func setup +31.1 ps (SS), hold +5.9 ps (FF); shift hold +5.9 ps (FF) | +17.5 ps, +8.3 ps; +8.3 ps |
-| Insertion from the PLL pin | at most 595 ps; 1.1: not above 1.0's | 545.8 ps (SS), 371.1 ps (FF) | 587.7 ps, 379.8 ps |
-| Skew across both levels | at most 100 ps | 74.2 ps (SS), 57.4 ps (FF) | 83.0 ps, 57.7 ps |
-| Clock-tree slew, every tree pin of both levels | 60 ps at TT | 54.9 ps over 187,351 pins | 55.0 ps over 187,463 pins |
+| Top timing alone, both modes | the same; 1.1: setup not below 1.0's +8.2 ps | setup +18.2 ps (SS), hold +5.5 ps (FF) | +21.6 ps, +5.6 ps |
+| Top static IR drop | 2.0%, AVDD 2% | VDD 0.55%, VSS 0.77%; AVDD 0.03%, AVSS 0.05% | VDD 0.55%, VSS 0.77%; AVDD 0.03% |
+| Flat timing, both levels | no negative slack in either mode; 1.1: setup not below 1.0's +17.5 ps, hold at least +5 ps | func setup +44.5 ps (SS), hold +6.1 ps (FF); shift hold +6.1 ps (FF) | +31.1 ps, +5.9 ps; +5.9 ps |
+| Insertion from the PLL pin | at most 595 ps; 1.1: not above 1.0's 587.7 ps | **597.0 ps (SS), missed**; 395.5 ps (FF) | 545.8 ps, 371.1 ps |
+| Skew across both levels | at most 100 ps | **123.6 ps (SS), missed**; 83.3 ps (FF) | 74.2 ps, 57.4 ps |
+| Clock-tree slew, every tree pin of both levels | 60 ps at TT | 54.9 ps over 188,005 pins | 54.9 ps over 187,351 pins |
 | Per connection | 16 bytes per cycle | 15.91 (1,416-byte segments of one FPDU, 89 cycles each between the first beats of consecutive segments, bench `single`), 15.89 with 20-byte FPDUs (bench `small`, its window from the first to the last beat taken) | the same |
+| Short in-order segments | one decision of 4 cycles per segment | 12.04 bytes per cycle at 48 bytes and 8.03 at 32 (bench `single`), 11.03 at 44 (bench `small`) | 11.10 at 48 bytes (DF1) |
 | Sustained ingress | 64 bytes per cycle | 64.0, bench `workload` | 64.0 |
 | In-order first beat | at most 22 cycles | 21, bench `latency` | 21 |
 | Marker decision | within two cycles of the hole-list read | edge k+2, asserted in every run | the same |
-| SLVT share | at most 35% per level | top 7.9%, slice 6.7% | 7.5%, 8.7% |
+| SLVT share | at most 35% per level | top 7.8%, slice 9.6% | 7.9%, 6.7% |
 | Scan | 8 chains a partition, 4 at the top | all 68 chains shifted in simulation of the routed netlists | all 68 shifted |
-| Scan enable | arrival plus setup within 60% of the shift period | worst margin 3,598.5 ps at the top, 5,512.5 ps in the slice | 3,427.3 ps, 5,498.5 ps |
-| Coverage | 90% of lines and branches | slice 99.4% and 98.9% | the same |
-| Mutants | 26 of 30 and 14 of 20 | slice 27 and 17, top 26 and 17 | slice 27 and 17, top 26 and 17 |
-| Power on the sustained workload | 1.1: at most 265 mW with the slices (TT) | slice 20.4 mW, top with its slices 186.3 mW | 31.8 mW, 276.9 mW |
-| Slice cells | 25,000 planned; 1.1: at most 55,000 placed | 47,509 synthesized, 55,997 placed (missed, `signoff/pending`) | 46,926, 58,757 |
-| Top cells of its own | 16,000 planned; 1.1: at most 68,000 placed | 43,567 synthesized, 68,318 placed (missed, `signoff/pending`) | 43,987, 78,028 |
-| Hold delay cells | 1.1: at most half of 1.0's | slice 1,474, top 4,573 | 5,548, 13,445 |
-| Hand-off | each stand-alone SDC within 1 ps of sign-off, each model within 2% of its level's timing | read-back 12 of 12 within 1 ps (every gap under 0.001 ps); models 12 of 12 within 2% (widest 0.42% above 50 ps, 0.57 ps below it) | 12 of 12; models 4 of 4 (SS only) |
+| Scan enable | arrival plus setup within 60% of the shift period | worst margin 3,457.3 ps at the top, 5,495.6 ps in the slice | 3,598.5 ps, 5,512.5 ps |
+| Coverage | 90% of lines and branches | slice 99.4% and 98.8% | 99.4% and 98.9% |
+| Mutants | 26 of 30 and 14 of 20 | slice 27 and 17, top 26 and 18 | slice 27 and 17, top 26 and 17 |
+| Power on the sustained workload | 1.1: at most 265 mW with the slices (TT) | slice 20.5 mW, top with its slices 186.4 mW | 20.4 mW, 186.3 mW |
+| Slice cells | 25,000 planned; 1.1: at most 55,000 placed | 47,144 synthesized, 56,557 placed (missed, `signoff/pending`) | 47,509, 55,997 |
+| Top cells of its own | 16,000 planned; 1.1: at most 68,000 placed | 43,588 synthesized, 73,021 placed (missed, `signoff/pending`) | 43,567, 68,318 |
+| Hold delay cells | 1.1: at most half of 1.0's 5,548 and 13,445 | slice 1,648, **top 6,755, missed by 33** | 1,474, 4,573 |
+| Hand-off | each stand-alone SDC within 1 ps of sign-off, each model within 2% of its level's timing | not run for release 1.2 | read-back 12 of 12, models 12 of 12 |
 | Outlines | slice at most 27,312 um², die at most 299,650 um² | 220.86 x 123.66 um (27,312 um²), 951.696 x 314.82 um (299,613 um²) | the same |
 
 ## What is closed and what is open
 
 Closed:
-- Release 1.1, signed off in RL8 at `3f81274`: both levels under the release
-  bars, the 12 own checks and the hand-off's 12 read-backs and 12 model
-  comparisons, in one `make signoff RELEASE=1` from a clean clone.
-- Release 1.0, signed off in RL6 at `b5fb774`; how to rebuild it is given above.
-- Release 1.1's targets for setup, hold (at least +5 ps at each level alone
-  and flat), clock insertion (545.8 ps against 1.0's 587.7 ps), skew, power
-  and hold delay cells, on RL8's layouts.
+- The eight faults of release 1.1's function (DF1, design review cases 18
+  to 25), each mended at its cause with a test that failed on release 1.1's
+  RTL and passes on 1.2's: the marker fetch behind a full ingress buffer,
+  the CRC field's byte order, beats after a core reset in mid-segment, the
+  fabric reset at the register crossings, the tear-down's fields, a set-up
+  off the marker phase, in-order decisions during a write-back, and the core
+  ports at a PLL_CTRL change.
+- The document corrections of release 1.2 (`doc/release_notes.rst`).
+- Both levels of release 1.2 under the sign-off command's release bars (RL9).
+- Release 1.1, signed off in RL8 at `3f81274`, and release 1.0 in RL6 at
+  `b5fb774`.
 - The census of release 1.0 (AC1, `make census`) and the trials that chose
-  1.1's settings (AR1, CK1): hold repair only where it misses, delay cells for
-  hold repair alone, SRAM clock gates, the slice's ingress hold budget, setup
-  ECOs on the routed layouts of both levels, the SLVT clock trunk and the
-  top's hold margin of 7 ps.
-- The top's sign-off and hand-off on the slice's sign-off views (HO4).
+  1.1's settings (AR1, CK1); the top's sign-off and hand-off on the slice's
+  sign-off views (HO4).
 - The specification, interface, review and integration documents (`doc/`),
-  with the findings 7 to 17 in the design review, and the release notes of
-  1.0 and 1.1 (`doc/release_notes.rst`).
+  with the findings 7 to 25 in the design review, and the release notes.
 - Two protocol models, run by `make model` outside CI.
 - The full-size RTL of both levels at `DATAPATH_BYTES` = 16, with the
-  reference model and the self-checking testbench; the RTL changed after
-  1.0's freeze (`130dbe0`) in the SRAM wrappers alone (`bb8768a`).
-- 20-byte FPDUs at 15.89 bytes per cycle per connection (F1 to F3).
-- Kept reset and lock gates, with the test-mode reset proof checking them by
-  name on the synthesized and final netlists (RK1).
-- Shift mode timed as one shift clock, so every lockup-latch hop is timed
-  (SC1); the scan enable's arrival at every scan cell and clock gate (SE1).
-- Spare cells in both levels (SP1); the top's floorplan and scan check (CT1).
-- Flat timing across both levels in both modes, with the core reset
-  request's bound into the columns' reset gates (CR1, Design review case 12).
-- Hand-off views of both levels and the PLL (`make handoff`), each folder
-  with its manifest, with every stand-alone SDC read back against the
-  sign-off figures and all twelve Liberty models compared with their level's
-  own timing (HO3), after the adders' CON-to-SN arcs that the model writer
-  leaves out were added to them (MA1).
+  reference model, the self-checking testbench and the unit benches.
+- Kept reset and lock gates (9 since the crossing-reset gates went), with
+  the test-mode reset proof checking them by name on the synthesized and
+  final netlists (RK1).
+- Shift mode timed as one shift clock (SC1); the scan enable's arrival at
+  every scan cell and clock gate (SE1); spare cells in both levels (SP1).
+- Flat timing across both levels in both modes (CR1).
+- Hand-off views of both levels and the PLL (`make handoff`), with every
+  stand-alone SDC read back and all twelve Liberty models compared (HO3,
+  MA1).
 
 Open:
-- Two of release 1.1's targets are missed and stand in `signoff/pending`,
-  each after three or more attempts: the slice places 55,997 cells against
-  55,000 (AR1: B, C, D4) and the top 68,318 of its own against 68,000 (AR1:
-  A, B, E4 to E6; CK1: K2 to K4).
-- Both levels exceed the planned cell counts (`doc/design_review.rst`, R14):
-  516,294 cells placed over both levels against about 216,000.
-- `runs/signoff.csv` is not recorded by RL8 itself, since the sign-off
-  command writes no record in a release run. Its figures were recorded on
-  RC2's slice and K3's top, which RL8 rebuilt byte for byte, and RL8
-  compared every one of them (record 18 of 18 and 19 of 19).
+- Release 1.2 is not signed off: the clock insertion check fails at SS
+  (597.0 ps against 595, skew 123.6 ps against 100), in `signoff/pending`.
+  The slice's layout of the mended RTL clocks its latest registers, behind
+  clock gates whose trees need repeaters, 24 ps later than release 1.1's
+  (view insertion 273.2 ps against 249.4), and the top's column delays,
+  which match the stations' mean arrival to the slices' latest insertion,
+  follow it (RL9). A trial that moved each slice clock gate to the middle of
+  its registers (GC1) gave 558.1 ps and 99.8 ps, but hold of +3.9 ps in the
+  slice and -0.2 ps at the top; it was not taken.
+- The top places 6,755 hold delay cells against 6,722, half of release
+  1.0's, in `signoff/pending`.
+- Two of release 1.1's cell targets stay missed, in `signoff/pending`: the
+  slice places 56,557 cells against 55,000 and the top 73,021 of its own
+  against 68,000 (1.1: 55,997 and 68,318; AR1, CK1).
+- Both levels exceed the planned cell counts (`doc/design_review.rst`, R14).
+- `runs/signoff.csv` is not written by a release run. RL9's record check
+  compared its figures with those of the record runs on the same layouts.
 
 Known weaknesses:
-- Hold margins are thinner than 1.0's: +5.5 ps in the slice and +5.6 ps at
-  the top alone, on scan hops that hold repair left near its margin, and
-  +5.9 ps flat. Clock-tree slew is 54.9 ps against 60 (RL8).
-- The flat checks (flat timing, clock insertion, clock-tree slew) read both
-  levels' layout-flow extractions, as in 1.0, so that their figures compare
-  with 1.0's. On the sign-off runs' extractions a trial session on the
-  release's layouts gave flat hold +5.5 ps at FF in mode `func`, against
-  +5.9 ps (HO4).
-- The top is placed and routed on the layout flow's views of the slice and
-  signed off on its sign-off views, which ask up to 16.5 ps more hold at
-  some slice inputs (HO4); the top's own sign-off judges those paths.
-- The top's cell count moves by hundreds to thousands of cells with the
-  slice's timing model and the hold margin (AR1, CK1), so a change inside the
-  slice can take it further over 68,000.
-- The SRAM clock gates are an RTL change after the freeze. The bench's
-  eleven runs and the sign-off command's equivalence, gate-level and mutant
-  checks passed on it; no new bench case aims at the gates.
+- Hold margins stay thin: +6.9 ps in the slice, +5.5 ps at the top alone and
+  +6.1 ps flat. Clock-tree slew is 54.9 ps against 60.
+- The flat checks read both levels' layout-flow extractions (HO4), and the
+  top is placed and routed on the flow's views of the slice and signed off on
+  its sign-off views.
+- The top's cell count moves by thousands of cells with the slice's timing
+  model (4,703 more with release 1.2's slice, RL9).
+- The tear of a register crossing by the fabric reset cannot be shown in
+  zero-delay simulation; its bench checks the property that prevents it, and
+  the outcomes only through two planted faults (DF1). The core reset in
+  mid-segment is exercised with `core_rst_n` alone.
+- The rate windows allow 1% below one 4-cycle decision a segment.
 - Every timing model is the model writer's, finished with the adders'
-  CON-to-SN arcs by the project's own step (MA1).
-- The slice's timing model gives `rst_n` far less delay than flat timing
-  sees inside the slice before the clears (CR1). Reset paths into the slices
-  are judged by flat timing only.
-- The top's Liberty models carry no arcs for the core-clock ports, whose clock
-  starts inside the block, and list the reset crossings as not comparable
-  (HO2). An integrator times those from the stand-alone SDC.
-- Shift mode keeps two hold-only exceptions for named non-scan paths (SC1),
+  CON-to-SN arcs by the project's own step (MA1). The slice's model gives
+  `rst_n` far less delay than flat timing sees (CR1). The top's models carry
+  no arcs for the core-clock ports (HO2).
+- Shift mode keeps one hold-only exception for a named non-scan path (SC1),
   and the scan enable's check is made at SS only (SE1).
 - The scan-shift simulation runs without cell delays.
-- Four of the top's 30 mutants and three of its 20 control mutants survive
-  the bench (RL8), above the bars of 85% and 70%.
+- Four of the top's 30 mutants and two of its 20 control mutants survive
+  the bench, and three of each in the slice (RL9), above the bars of 85%
+  and 70%.
 
 ## Using the repository
 
@@ -170,7 +165,8 @@ It ends with a count of its steps. Other targets:
 | Target | Does |
 |---|---|
 | `make sim` | the testbench's eleven runs in Verilator |
-| `make units` | the unit benches of the CRC, slice, spine, column reset release and reference model |
+| `make units` | the unit benches of the CRC, slice, spine, column reset release, register crossings and reference model |
+| `make reg-crossing` | the register crossings under fabric resets at every phase of a transfer; `make reg-crossing-faults` plants its two faults |
 | `make column-release` | the column reset release bench on three seeds; `make column-release-faults` plants its three faults |
 | `make model` | the two protocol models (needs Debian's `rumur`) |
 | `make fourstate` | the four-state reset simulation of the top |
