@@ -13,7 +13,8 @@ test that covers it (cases 18 to 25).
 Release 1.2's sources are those of commit ``74bfef1``. It is not signed off.
 Its release run RL9 (``make signoff RELEASE=1`` from a clean clone) gave
 SIGNOFF PASS under the sign-off command's release bars for the slice and for
-the top, but the project's clock insertion check failed at SS: 597.0 ps
+the top, and eleven of the project's twelve own checks passed, but the clock
+insertion check failed at SS: 597.0 ps
 against 595 and 123.6 ps of skew against 100. The slice's layout of the
 mended RTL clocks its latest registers 24 ps later than release 1.1's, and
 the top's stations follow the slice. The top also places 6,755 hold delay

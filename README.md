@@ -17,16 +17,15 @@ review cases 18 to 25). Its release run RL9 (`make signoff RELEASE=1` from a
 clean clone of `74bfef1` with an empty build folder, started at 08:54 UTC on
 2026-12-27) rebuilt both levels and gave **SIGNOFF PASS** under the sign-off
 command's release bars for `mpa_slice` (29 checks) and for `mpa_top`
-(31 checks). The project's clock insertion check fails on the same
-layouts: the core clock reaches its latest register 597.0 ps after the PLL
-pin at SS, against 595 ps, and the arrivals spread over 123.6 ps, against
-100 (`runs/RL9-release-run.rst`). The other eleven own checks pass on them.
-They ran in the session's build of the same layouts, since RL9 was stopped
-before its own checks ended, and the hand-off was not run. The new slice's
+(31 checks), but the project's clock insertion check failed: the core clock
+reaches its latest register 597.0 ps after the PLL pin at SS, against 595
+ps, and the arrivals spread over 123.6 ps, against 100
+(`runs/RL9-release-run.rst`). The other eleven own checks passed, and RL9
+ended at 12:00 with exit 2. The hand-off was not run. The new slice's
 clock tree reaches its latest registers 24 ps later than release 1.1's, and
 the top, which delays its stations' trees to the slices' latest insertion,
-follows it. The top also
-places 6,755 hold delay cells, 33 more than half of release 1.0's.
+follows it. The top also places 6,755 hold delay cells, 33 more than half of
+release 1.0's.
 
 Release 1.1 (commit `3f81274`, run RL8) is the last signed-off release. It
 carries the eight faults that 1.2 mends. Release 1.0 (commit `b5fb774`, run
@@ -41,8 +40,7 @@ hold, with extracted parasitics. Timing through the SRAMs rests on their
 typical-only Liberty view and is an estimate. RL9 ran on the sources of
 `74bfef1`. Its layouts equal those of the record runs RC3 and RC4 on the
 same sources (checksums of the final DEF files), which wrote
-`runs/signoff.csv`. The own checks' figures come from the session's build
-of the same layouts, as the RL9 record says. The last column gives release 1.1's figure from RL8; the targets
+`runs/signoff.csv`. The last column gives release 1.1's figure from RL8; the targets
 marked 1.1 compare with release 1.0 (RL6), whose figure stands in the
 Specification column.
 
