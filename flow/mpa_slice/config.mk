@@ -85,10 +85,11 @@ export SPARE_GROUP = NAND2x1:low NOR2x1:high AND2x2:low OR2x2:high AOI22x1:low O
   INVx2:low INVx2:high BUFx2:low BUFx2:high AO22x1:low SDFHx1:low
 export SPARE_LIST = $(RESULTS_DIR)/spare_cells.txt
 
-# Repair leaves 10 ps of hold. At 6 ps the sign-off command read 2.4 ps less
-# than the flow at FF, and the hand-off asks for 5 ps. The clock-tree hook
-# adds 15 ps more at the SRAMs.
-export HOLD_SLACK_MARGIN = 10
+# Repair leaves 13 ps of hold. The flow's final report read 5 to 6 ps less
+# on the routed slice (run GC2: +4.0 ps with 10 ps here, +8.0 ps with 13),
+# and the hand-off asks for 5 ps. The clock-tree hook adds 15 ps more at the
+# SRAMs.
+export HOLD_SLACK_MARGIN = 13
 # Setup repair aims 20 ps past the period, a reserve for flat timing across
 # the hierarchy; at global route it also came out with fewer cells than at 0.
 export SETUP_SLACK_MARGIN = 20
