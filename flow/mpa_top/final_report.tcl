@@ -16,6 +16,9 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/6_eco.spef
 read_spef $::env(RESULTS_DIR)/6_eco.spef
+source $::env(PROJECT_DIR)/flow/hooks/eco_rewire.tcl
+set unwired_before [unwired_signal_nets]
 repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin 15 -skip_last_gasp
+rewire_after_eco $unwired_before
 report_worst_slack -max -digits 2
 report_worst_slack -min -digits 2
