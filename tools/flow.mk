@@ -207,9 +207,13 @@ report-top: $(TOP_RESULTS)/3_place.odb
 # databases, so each stage also has a list of its scripts' checksums and its
 # settings, which changes only when their content does; a stage starts again
 # when its input database or that list is newer than its result.
+# laypnr's tree builder places its buffers at most 60 um apart, so that the
+# repeaters that the clock-tree hook adds on long wires, which the builder
+# does not balance, are few (run GC2, with the clock gates also moved: 8
+# groups of pins against 53).
 SLICE_CTS_ARGS := -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
-  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 40 -max_slew 50
+  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 40 -max_slew 50 -distance_between_buffers 60
 SLICE_STAGE_FLOW = $(SLICE_FLOW) CTS_ARGS='$(SLICE_CTS_ARGS)' $(SLICE_SYNTH_DONE)
 SLICE_STAMPS := $(SLICE_WORK)/stamps
 
@@ -241,7 +245,7 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(SLICE_STAMPS)/route.s
 	$(SLICE_STAGE_FLOW) do-route
 
 # final database, its DEF for sign-off and the GDS
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb flow/mpa_slice/final_report.tcl
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb flow/mpa_slice/final_report.tcl flow/hooks/eco_rewire.tcl
 	$(SLICE_STAGE_FLOW) do-finish do-gds
 
 .PHONY: cts-slice route-slice gds-slice

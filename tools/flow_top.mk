@@ -18,7 +18,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb tools/top_route_parts.tcl f
   flow/mpa_top/global_route.tcl flow/hooks/route_repair.tcl flow/hooks/hold_repair.tcl
 	$(TOP_FLOW) $(TOP_SYNTH_DONE) PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/top_route_parts.tcl do-route
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/mpa_top/final_report.tcl
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/mpa_top/final_report.tcl flow/hooks/eco_rewire.tcl
 	$(TOP_FLOW) $(TOP_SYNTH_DONE) SLICE_GDS=$(TOP_SLICE_GDS) do-finish do-gds
 
 route-top: $(TOP_RESULTS)/5_route.odb
