@@ -97,8 +97,10 @@ export SPARE_LIST = $(RESULTS_DIR)/spare_cells.txt
 # Hold margin for flat timing across the hierarchy. Hold repair works on
 # estimated wires. With 6 ps and the SLVT trunk, a scan hop between two
 # station registers came out with 4.63 ps of hold at FF at sign-off (run
-# K2); with 7 ps the worst was 5.58 ps, on fewer placed cells (run K3).
-export HOLD_SLACK_MARGIN = 7
+# K2); with 7 ps the worst was 5.58 ps, on fewer placed cells (run K3). On
+# the slice with its clock gates moved, 7 ps left the out_ready input 3.5
+# ps of hold in flat timing at FF (run GC2), so repair keeps 10.
+export HOLD_SLACK_MARGIN = 10
 
 # Setup repair aims 20 ps past the period, as in the slice. At 0 the event
 # port's register behind its scan multiplexer, where hold repair had put
