@@ -1385,6 +1385,28 @@ Runs
      -
      -
      -
+   * - GC2 A, B, C, T1, T2
+     - 12:28 to 13:00
+     - both
+     - trials of the slice's gated clock trees: tree buffers at most 60 um apart (A), and the clock gates moved (B), and 13 ps of hold margin (C); the top on B's views as it was (T1) and with its trees bounded (T2); C and T1 kept
+     - +28.7 / +46.5 (flow)
+     -
+     - +8.0 / +6.5 (flow)
+     -
+     -
+     -
+     -
+   * - RC5, RC6
+     - 13:14 to 14:39
+     - both
+     - C's slice and the top with 10 ps of hold margin, laid out from 8cae0d5's files and recorded with --record: the slice's whole sign-off (SIGNOFF PASS, 28 checks) and the top's record groups; insertion 576.0 ps and skew 90.7 ps at SS
+     - +36.4 / +47.0
+     -
+     - +8.2 / +8.483
+     -
+     -
+     - 57,506 / 69,069
+     - 27,312 / 299,613
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -1597,3 +1619,9 @@ Records
      - Release 1.2 at ``74bfef1``: both levels pass under the release bars,
        but the clock insertion and skew miss at SS, after the slice's tree
        came out later; the trial GC1 shows a way back.
+   * - `GC2-slice-clock-trees.rst <GC2-slice-clock-trees.rst>`_
+     - GC2, RC5, RC6
+     - The slice's clock gates moved to the middle of their registers and
+       its tree's buffers at most 60 um apart bring the slice's clock
+       spread from 81 to 42 ps; with 13 ps of hold margin in the slice and
+       10 at the top, insertion and skew pass at SS (576.0 and 90.7 ps).
