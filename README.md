@@ -11,21 +11,19 @@ eight copies of one hardened partition `mpa_slice`, 40 SRAMs and the core PLL
 
 ![mpa_top routed: two rows of four slices on the spine, the PLL at south centre](runs/images/top_routed.png)
 
-**Release 1.2, commit `74bfef1`, is not signed off.** It mends eight faults
-of release 1.1's function (`runs/DF1-defects-of-release-1-1.rst`, design
-review cases 18 to 25). Its release run RL9 (`make signoff RELEASE=1` from a
-clean clone of `74bfef1` with an empty build folder, started at 08:54 UTC on
-2026-12-27) rebuilt both levels and gave **SIGNOFF PASS** under the sign-off
-command's release bars for `mpa_slice` (29 checks) and for `mpa_top`
-(31 checks), but the project's clock insertion check failed: the core clock
-reaches its latest register 597.0 ps after the PLL pin at SS, against 595
-ps, and the arrivals spread over 123.6 ps, against 100
-(`runs/RL9-release-run.rst`). The other eleven own checks passed, and RL9
-ended at 12:00 with exit 2. The hand-off was not run. The new slice's
-clock tree reaches its latest registers 24 ps later than release 1.1's, and
-the top, which delays its stations' trees to the slices' latest insertion,
-follows it. The top also places 6,755 hold delay cells, 33 more than half of
-release 1.0's.
+**Release 1.2 is not signed off yet.** It mends eight faults of release
+1.1's function (`runs/DF1-defects-of-release-1-1.rst`, design review cases
+18 to 25). Its first release run RL9 (`make signoff RELEASE=1` from a clean
+clone of `74bfef1`) gave **SIGNOFF PASS** under the release bars for both
+levels, but the project's clock insertion check failed at SS (597.0 ps
+against 595, skew 123.6 ps against 100; `runs/RL9-release-run.rst`). The
+layouts of `8cae0d5`, whose slice moves its clock gates to the middle of
+their registers before the tree and whose levels keep 13 and 10 ps of hold
+margin (`runs/GC2-slice-clock-trees.rst`), pass that check in the
+session's build: 576.0 ps and 90.7 ps of skew at SS. Both levels were
+recorded on them (RC5: the slice's whole sign-off, SIGNOFF PASS; RC6: the
+top's record groups). The table below gives RL9's figures until the release
+run on these layouts has ended.
 
 Release 1.1 (commit `3f81274`, run RL8) is the last signed-off release. It
 carries the eight faults that 1.2 mends. Release 1.0 (commit `b5fb774`, run
@@ -106,20 +104,11 @@ Closed:
   MA1).
 
 Open:
-- Release 1.2 is not signed off: the clock insertion check fails at SS
-  (597.0 ps against 595, skew 123.6 ps against 100), in `signoff/pending`.
-  The slice's layout of the mended RTL clocks its latest registers, behind
-  clock gates whose trees need repeaters, 24 ps later than release 1.1's
-  (view insertion 273.2 ps against 249.4), and the top's column delays,
-  which match the stations' mean arrival to the slices' latest insertion,
-  follow it (RL9). A trial that moved each slice clock gate to the middle of
-  its registers (GC1) gave 558.1 ps and 99.8 ps, but hold of +3.9 ps in the
-  slice and -0.2 ps at the top; it was not taken.
-- The top places 6,755 hold delay cells against 6,722, half of release
-  1.0's, in `signoff/pending`.
+- Release 1.2 is not signed off: its release run on the layouts of GC2
+  (RC5, RC6) has not been made yet.
 - Two of release 1.1's cell targets stay missed, in `signoff/pending`: the
-  slice places 56,557 cells against 55,000 and the top 73,021 of its own
-  against 68,000 (1.1: 55,997 and 68,318; AR1, CK1).
+  slice places 57,506 cells against 55,000 and the top 69,069 of its own
+  against 68,000 (census of RC5 and RC6; 1.1: 55,997 and 68,318; AR1, CK1).
 - Both levels exceed the planned cell counts (`doc/design_review.rst`, R14).
 - `runs/signoff.csv` is not written by a release run. RL9's record check
   compared its figures with those of the record runs on the same layouts.
