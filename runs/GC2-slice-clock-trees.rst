@@ -60,7 +60,9 @@ Changes
 
 - Each register clock gate of the slice moves to the mean position of the
   registers that it drives before the tree is built, and the placement is
-  legalised (the step of trial GC1, now in ``flow/hooks/cts_prepare.tcl``).
+  legalised (the step of trial GC1, whose patch
+  ``runs/patches/GC1-centre-clock-gates.patch`` applies at ``74bfef1``; it
+  stands in ``flow/hooks/cts_prepare.tcl`` from ``9891bee``).
 - The slice's tree builder places its buffers at most 60 um apart
   (``tools/flow.mk``), so that it buffers the long wires itself and
   balances them.

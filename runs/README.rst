@@ -1407,6 +1407,17 @@ Runs
      -
      - 57,506 / 69,069
      - 27,312 / 299,613
+   * - RL10
+     - 14:49 to 17:50
+     - both
+     - release run of release 1.2 (make signoff RELEASE=1, clean clone of ca63636): both levels SIGNOFF PASS under the release bars, 12 of 12 own checks (insertion 576.0 ps, skew 90.7 ps at SS), hand-off: 12 of 12 read-backs and 12 of 12 model comparisons; layouts equal RC5's and RC6's
+     - +36.4 / +47.0
+     -
+     - +8.2 / +8.483
+     -
+     - 0
+     - 57,506 / 69,069
+     - 27,312 / 299,613
 
 The cells and area of S0 and S2 are those of synthesis, with 6,475 um² of SRAM
 area from the SRAMs' Liberty. The routed rows take their figures from the final
@@ -1625,3 +1636,7 @@ Records
        its tree's buffers at most 60 um apart bring the slice's clock
        spread from 81 to 42 ps; with 13 ps of hold margin in the slice and
        10 at the top, insertion and skew pass at SS (576.0 and 90.7 ps).
+   * - `RL10-release-run.rst <RL10-release-run.rst>`_
+     - RL10
+     - Release 1.2 signed off at ``ca63636``: both levels pass under the
+       release bars, and every own check and every hand-off check passes.
