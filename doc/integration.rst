@@ -15,17 +15,17 @@ the Koherun-MPA specification. Neither is repeated here.
 Every figure from a run names that run, and nearly all of them stand in the
 tables below, so that a later release replaces them in one place. The runs and
 their records are listed in the project's run table. The release run of
-release 1.1 is RL8, which rebuilt both levels from a clean checkout of commit
-``3f81274``, signed both off under the release bars, passed every own check
-and every check of its hand-off; a figure that names RL8 comes from it, from
-the project's own checks on its layouts or from its hand-off. RL8's slice is
-that of runs RC2 and RL7 byte for byte, and its top that of run K3, so a
-figure that names RC2, RL7 or K3 was measured on the same slice, and one
-that names K3 on the same top. Release 1.1 changed the layout of both levels
-(runs AC1, AR1 and CK1), so figures that name RL6, RL1, CL6, CL7, TS3 or an
-older run describe release 1.0's or an earlier layout of the same design and
-were not measured again on RL8's. They are kept where RL8 gave no figure of
-its own, as the order of size to expect.
+release 1.2 is RL10, which rebuilt both levels from a clean checkout of
+commit ``ca63636``, signed both off under the release bars, passed every own
+check and every check of its hand-off; a figure that names RL10 comes from
+it, from the project's own checks on its layouts or from its hand-off.
+RL10's slice is that of run RC5 byte for byte, and its top that of run RC6,
+so a figure that names RC5 or RC6 was measured on the same layout. Release
+1.2 changed the layout of both levels (run GC2), so figures that name RL8,
+RL6, RL1, CL6, CL7, TS3 or an older run describe release 1.1's, 1.0's or an
+earlier layout of the same design and were not measured again on RL10's.
+They are kept where RL10 gave no figure of its own, as the order of size to
+expect.
 
 Outline and pins
 ================
@@ -210,36 +210,36 @@ budget.
      - Run
    * - VDD inside a slice
      - 0.5%
-     - 0.20% (1.41 mV)
-     - RL8
+     - 0.21% (1.44 mV)
+     - RL10
    * - VSS inside a slice
      - 0.5%
-     - 0.22% (1.52 mV)
-     - RL8
+     - 0.25% (1.76 mV)
+     - RL10
    * - VDD, bumps to the slices' pins
      - 2.0%
      - 0.55% (3.83 mV)
-     - RL8
+     - RL10
    * - VSS, bumps to the slices' pins
      - 2.0%
      - 0.77% (5.38 mV)
-     - RL8
+     - RL10
    * - Both levels, worst figures added
      - 2.5%
-     - VDD 0.75%, VSS 0.99%
-     - RL8
+     - VDD 0.75%, VSS 1.02%
+     - RL10
    * - AVDD, bumps to the PLL's pins
      - 2%
      - 0.03% (0.22 mV)
-     - RL8
+     - RL10
    * - AVSS
      - 2%
      - 0.05% (0.33 mV)
-     - RL8
+     - RL10
    * - Power on the sustained workload at TT
      -
-     - 186.3 mW, an estimate
-     - RL8
+     - 186.6 mW, an estimate
+     - RL10
 
 Clocks
 ======
@@ -293,14 +293,14 @@ budgets below.
      - Run
    * - Insertion from ``u_pll/clk_out`` to every flop and SRAM, both levels
      - 595 ps
-     - 471.6 to 545.8 ps
-     - 313.7 to 371.1 ps
-     - RL8, flat
+     - 485.3 to 576.0 ps
+     - 322.1 to 389.1 ps
+     - RL10, flat
    * - Skew over both levels
      - 100 ps
-     - 74.2 ps
-     - 57.4 ps
-     - RL8, flat
+     - 90.7 ps
+     - 67.1 ps
+     - RL10, flat
    * - Mean arrival at the core clock registers of both levels, midway
        between early and late, the reference of the port delays
      -
@@ -309,19 +309,19 @@ budgets below.
      - RL1, flat
    * - Port skew of the core clock, sign-off
      - 50 ps
-     - 29.8 ps
-     -
-     - RL8
+     - 29.7 ps
+     - 33.7 ps
+     - RL10
    * - Load and transition at ``u_pll/clk_out``
      - 10 fF, 20 ps
-     - 3.00 fF, 11.2 ps
-     - 3.50 fF, 7.5 ps
-     - RL8, PLL checks
+     - 3.60 fF, 12.9 ps
+     - 4.09 fF, 8.8 ps
+     - RL10, PLL checks
    * - Worst clock-tree pin of both levels, at TT
      - 60 ps
      - 54.9 ps
      -
-     - RL8, flat
+     - RL10, flat
 
 Shift mode
 ----------
@@ -499,32 +499,37 @@ each mode from the hand-off folder instead (see Rebuilding the views).
      - Mode
      - Value
      - Run
-   * - Worst setup slack, SS, into ``u_event_merge.evt_data[28]``
+   * - Worst setup slack, SS, into ``u_event_merge.evt_data[21]``
      - func
-     - +31.1 ps
-     - RL8, flat
-   * - Worst hold slack, FF, on a scan hop into
-       ``u_packer.held_data[81]`` of a slice
+     - +48.2 ps
+     - RL10, flat
+   * - Worst hold slack, FF, from ``out_ready`` into
+       ``u_egress_port.u_skid.count[1]``
      - func
-     - +5.9 ps
-     - RL8, flat
+     - +8.1 ps
+     - RL10, flat
+   * - Worst hold slack, SS, on the same path
+     - func
+     - +4.1 ps
+     - RL10, flat
    * - Worst setup slack, SS
      - shift
-     - +3,790.3 ps
-     - RL8, flat
-   * - Worst hold slack, FF
+     - +3,940.7 ps
+     - RL10, flat
+   * - Worst hold slack, FF, on a scan hop into
+       ``u_ingress.desc_queue[3535]`` of a slice
      - shift
-     - +5.9 ps
-     - RL8, flat
+     - +8.4 ps
+     - RL10, flat
    * - Worst setup and hold slack of the top alone, sign-off, on the
        slice's sign-off views
      - both
-     - +21.6 ps (SS), +5.6 ps (FF)
-     - RL8
+     - +47.0 ps (SS), +8.5 ps (FF)
+     - RL10
    * - Worst setup and hold slack of the slice alone, sign-off
      - both
-     - +33.4 ps (SS), +5.5 ps (FF)
-     - RL8
+     - +36.4 ps (SS), +8.2 ps (FF)
+     - RL10
 
 Connecting the neighbouring engines
 ===================================
@@ -557,7 +562,7 @@ Estimates
   estimate scaled, and the constraints derate the PLL's arcs by 10%. The PLL is
   an empty cell in the GDS. When the analog team's views arrive, put them in
   ``views/``, rebuild the top and run the PLL checks and flat timing again.
-* The power figure of RL8 comes from the sustained workload's activity at TT
+* The power figure of RL10 comes from the sustained workload's activity at TT
   and is an estimate. Each SRAM is clocked only in the cycles that read or
   write it, and counts its Liberty view's energy for those edges and the
   1.5 mW that the specification states for it.
@@ -565,11 +570,15 @@ Estimates
 Known weaknesses
 ----------------
 
-* Margins are thin in places (RL8). Hold repair mends only the ends that
+* Margins are thin in places (RL10). Hold repair mends only the ends that
   miss its margin, so many ends sit near it: the top alone holds at FF by
-  +5.6 ps and the slice alone by +5.5 ps, both on scan hops, and read flat
-  both levels hold by 5.9 ps in each mode. The clock tree's worst slew at TT
-  is 54.9 ps against 60.
+  +8.5 ps on a scan hop and the slice alone by +8.2 ps. Read flat, both
+  levels hold by +8.1 and +8.4 ps at FF in the two modes, and by +4.1 ps at
+  SS from ``out_ready`` into ``u_egress_port.u_skid.count[1]``, where the
+  top's own sign-off reads +11.5 ps (the difference was not analysed). The
+  clock skew over both levels is 90.7 ps at SS against 100, its latest
+  register in an ingress station of column 0, and the clock tree's worst
+  slew at TT is 54.9 ps against 60.
 * The flat checks (flat timing, clock insertion, clock-tree slew) read both
   levels' layout-flow extractions, which give the slice's data paths more
   delay than the sign-off runs' extractions do. A trial session of flat
@@ -636,15 +645,15 @@ Open items
 The open items are those of the README, section What is closed and what is
 open.
 
-* Both levels exceed the planned cell counts (Design review, R14). RL8
-  places 516,294 cells over both levels (eight slices of 55,997 and the
-  top's 68,318) against about 216,000. Release 1.1 asked for at most 55,000
+* Both levels exceed the planned cell counts (Design review, R14). RL10
+  places 529,117 cells over both levels (eight slices of 57,506 and the
+  top's 69,069) against about 216,000. Release 1.1 asked for at most 55,000
   and 68,000; these two targets are missed after three attempts or more
-  each and stand in ``signoff/pending`` (runs AR1 and CK1).
+  each and stand in ``signoff/pending`` (runs AR1, CK1 and GC2).
 * The sign-off command writes no record in a release run, so
-  ``runs/signoff.csv`` was not recorded by RL8 itself. Its figures were
-  recorded by runs RC2 (the slice) and K3 (the top) on layouts that RL8
-  rebuilt byte for byte, and RL8 compared every one of them and passed.
+  ``runs/signoff.csv`` was not recorded by RL10 itself. Its figures were
+  recorded by runs RC5 (the slice) and RC6 (the top) on layouts that RL10
+  rebuilt byte for byte, and RL10 compared every one of them.
 
 Rebuilding the views
 ====================
@@ -772,9 +781,9 @@ point, within half a pitch, so a point inside a macro or a keep-out gets no
 group. The cells are fixed (``FIRM``), and they and their tie nets are
 ``dont_touch``, so that repair, the clock tree and resizing neither move, size
 nor remove them. The scan flop alone has no ``dont_touch``, because the tree
-builder stops on a register that has it. In RL8 the slice holds 44 groups
-(616 cells, 1.1% of its 55,997 placed cells) and the top 58 groups (812 cells,
-1.2% of its 68,318).
+builder stops on a register that has it. In RL10 the slice holds 44 groups
+(616 cells, 1.1% of its 57,506 placed cells) and the top 58 groups (812 cells,
+1.2% of its 69,069).
 
 The cells of group ``N`` are named ``spare_gN_KIND``, with ``KIND`` one of
 ``nand2``, ``nor2``, ``and2``, ``or2``, ``aoi22``, ``oai22``, ``inv0``,

@@ -10,43 +10,44 @@ the documents corrected where they left you to guess or described what the
 design does not do. The design review gives each fault's failing case and the
 test that covers it (cases 18 to 25).
 
-Release 1.2's sources are those of commit ``74bfef1``. It is not signed off.
-Its release run RL9 (``make signoff RELEASE=1`` from a clean clone) gave
-SIGNOFF PASS under the sign-off command's release bars for the slice and for
-the top, and eleven of the project's twelve own checks passed, but the clock
-insertion check failed at SS: 597.0 ps
-against 595 and 123.6 ps of skew against 100. The slice's layout of the
-mended RTL clocks its latest registers 24 ps later than release 1.1's, and
-the top's stations follow the slice. The top also places 6,755 hold delay
-cells, 33 over half of release 1.0's. Both misses stand in
-``signoff/pending``, and release 1.1 stays the last signed-off release.
+Release 1.2's sources are those of commit ``ca63636``. Its release run
+RL10 (``make signoff RELEASE=1`` from a clean clone) gave SIGNOFF PASS under
+the sign-off command's release bars for the slice and for the top, passed
+all twelve of the project's own checks and every check of the hand-off. A
+first release run, RL9 on ``74bfef1``, had failed the clock insertion check
+(597.0 ps against 595 and 123.6 ps of skew against 100): the slice's
+layout of the mended RTL clocked its latest registers, behind clock gates
+with long wires and repeaters, 24 ps later than release 1.1's. The slice's
+clock gates now move to the middle of their registers before the tree is
+built, the tree's buffers stand at most 60 um apart, and the slice and the
+top keep 13 and 10 ps of hold margin (run GC2).
 
-.. list-table:: Figures of release 1.2 (RL9 and the session runs on its layouts)
+.. list-table:: Figures of release 1.2 (RL10)
    :header-rows: 1
 
    * - Figure
      - Release 1.2
      - Release 1.1
    * - Slice setup and hold
-     - +33.8 ps, +6.9 ps
+     - +36.4 ps, +8.2 ps
      - +33.4 ps, +5.5 ps
    * - Top setup and hold
-     - +18.2 ps, +5.455 ps
+     - +47.0 ps, +8.483 ps
      - +21.6 ps, +5.577 ps
    * - Flat func setup and hold; shift hold
-     - +44.5 ps, +6.1 ps; +6.1 ps
+     - +48.2 ps, +8.1 ps (FF) and +4.1 ps (SS); +8.4 ps
      - +31.1 ps, +5.9 ps; +5.9 ps
    * - Clock insertion and skew at SS
-     - 597.0 ps, 123.6 ps (missed)
+     - 576.0 ps, 90.7 ps
      - 545.8 ps, 74.2 ps
    * - Power with the slices
-     - 186.4 mW
+     - 186.6 mW
      - 186.3 mW
    * - Placed cells, slice and top
-     - 56,557 and 73,021
+     - 57,506 and 69,069
      - 55,997 and 68,318
    * - Hold delay cells, slice and top
-     - 1,648 and 6,755
+     - 2,293 and 4,028
      - 1,474 and 4,573
    * - Per connection, 1,416-byte segments
      - 15.91 bytes per cycle
@@ -85,6 +86,11 @@ What changed and why
 * During a PLL_CTRL change ``in_ready``, ``out_valid`` and ``evt_valid``
   fall on a core clock edge, since the old core clock still runs then
   (case 25).
+* The layout's clock trees: the slice's clock gates stand in the middle of
+  their registers, and the slice's tree builder places its buffers at most
+  60 um apart. On trial B of run GC2 the slice's registers were clocked
+  within 42 ps of each other at SS, where RL9's slice spread them over
+  81 ps. The function does not change.
 
 Documents
 ---------

@@ -11,64 +11,64 @@ eight copies of one hardened partition `mpa_slice`, 40 SRAMs and the core PLL
 
 ![mpa_top routed: two rows of four slices on the spine, the PLL at south centre](runs/images/top_routed.png)
 
-**Release 1.2 is not signed off yet.** It mends eight faults of release
-1.1's function (`runs/DF1-defects-of-release-1-1.rst`, design review cases
-18 to 25). Its first release run RL9 (`make signoff RELEASE=1` from a clean
-clone of `74bfef1`) gave **SIGNOFF PASS** under the release bars for both
-levels, but the project's clock insertion check failed at SS (597.0 ps
-against 595, skew 123.6 ps against 100; `runs/RL9-release-run.rst`). The
-layouts of `8cae0d5`, whose slice moves its clock gates to the middle of
-their registers before the tree and whose levels keep 13 and 10 ps of hold
-margin (`runs/GC2-slice-clock-trees.rst`), pass that check in the
-session's build: 576.0 ps and 90.7 ps of skew at SS. Both levels were
-recorded on them (RC5: the slice's whole sign-off, SIGNOFF PASS; RC6: the
-top's record groups). The table below gives RL9's figures until the release
-run on these layouts has ended.
+**Release 1.2, commit `ca63636`, is signed off.** It mends eight faults of
+release 1.1's function (`runs/DF1-defects-of-release-1-1.rst`, design review
+cases 18 to 25). Its release run RL10 (`make signoff RELEASE=1` from a clean
+clone of `ca63636` with an empty build folder, started at 14:49 UTC on
+2026-12-27) rebuilt both levels and gave **SIGNOFF PASS** under the sign-off
+command's release bars for `mpa_slice` (29 checks) and for `mpa_top`
+(31 checks); all twelve of the project's own checks passed, and the hand-off
+read back all 12 stand-alone SDC files and passed all 12 model comparisons
+(`runs/RL10-release-run.rst`). The first release run of 1.2, RL9 on
+`74bfef1`, failed the clock insertion check at SS (597.0 ps, skew 123.6 ps).
+Since then the slice's clock gates move to the middle of their registers
+before the tree is built, its tree's buffers stand at most 60 um apart, and
+the slice and the top keep 13 and 10 ps of hold margin
+(`runs/GC2-slice-clock-trees.rst`).
 
-Release 1.1 (commit `3f81274`, run RL8) is the last signed-off release. It
-carries the eight faults that 1.2 mends. Release 1.0 (commit `b5fb774`, run
-RL6) stays buildable too: check out its commit in a clean clone and run
-`make signoff RELEASE=1`.
+Release 1.1 (commit `3f81274`, run RL8) and release 1.0 (commit `b5fb774`,
+run RL6) stay buildable too: check out the commit in a clean clone and run
+`make signoff RELEASE=1`. Both carry the eight faults that 1.2 mends.
 
 ## Targets and results
 
 Each figure names the run that gave it; `runs/` has the run table and a record
 of each run. Timing is at SS (0.63 V, 100 C) with 5% OCV for setup and at FF for
 hold, with extracted parasitics. Timing through the SRAMs rests on their
-typical-only Liberty view and is an estimate. RL9 ran on the sources of
-`74bfef1`. Its layouts equal those of the record runs RC3 and RC4 on the
+typical-only Liberty view and is an estimate. RL10 ran on the sources of
+`ca63636`. Its layouts equal those of the record runs RC5 and RC6 on the
 same sources (checksums of the final DEF files), which wrote
 `runs/signoff.csv`. The last column gives release 1.1's figure from RL8; the targets
 marked 1.1 compare with release 1.0 (RL6), whose figure stands in the
 Specification column.
 
-| Target | Specification | Release 1.2 (RL9) | Release 1.1 (RL8) |
+| Target | Specification | Release 1.2 (RL10) | Release 1.1 (RL8) |
 |---|---|---|---|
 | Slice sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
-| Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold; 1.1: setup not below 1.0's +28.4 ps, hold at least +5 ps | setup +33.8 ps, hold +6.9 ps | +33.4 ps, +5.5 ps |
-| Slice static IR drop | 0.5% | VDD 0.19%, VSS 0.22% | VDD 0.20%, VSS 0.22% |
+| Slice timing, both modes | 1.0 GHz, uncertainty 30 ps setup and 10 ps hold; 1.1: setup not below 1.0's +28.4 ps, hold at least +5 ps | setup +36.4 ps, hold +8.2 ps | +33.4 ps, +5.5 ps |
+| Slice static IR drop | 0.5% | VDD 0.21%, VSS 0.25% | VDD 0.20%, VSS 0.22% |
 | Top sign-off | SIGNOFF PASS under the release bars | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 31 checks |
-| Top timing alone, both modes | the same; 1.1: setup not below 1.0's +8.2 ps | setup +18.2 ps (SS), hold +5.5 ps (FF) | +21.6 ps, +5.6 ps |
+| Top timing alone, both modes | the same; 1.1: setup not below 1.0's +8.2 ps | setup +47.0 ps (SS), hold +8.5 ps (FF) | +21.6 ps, +5.6 ps |
 | Top static IR drop | 2.0%, AVDD 2% | VDD 0.55%, VSS 0.77%; AVDD 0.03%, AVSS 0.05% | VDD 0.55%, VSS 0.77%; AVDD 0.03% |
-| Flat timing, both levels | no negative slack in either mode; 1.1: setup not below 1.0's +17.5 ps, hold at least +5 ps | func setup +44.5 ps (SS), hold +6.1 ps (FF); shift hold +6.1 ps (FF) | +31.1 ps, +5.9 ps; +5.9 ps |
-| Insertion from the PLL pin | at most 595 ps; 1.1: not above 1.0's 587.7 ps | **597.0 ps (SS), missed**; 395.5 ps (FF) | 545.8 ps, 371.1 ps |
-| Skew across both levels | at most 100 ps | **123.6 ps (SS), missed**; 83.3 ps (FF) | 74.2 ps, 57.4 ps |
-| Clock-tree slew, every tree pin of both levels | 60 ps at TT | 54.9 ps over 188,005 pins | 54.9 ps over 187,351 pins |
+| Flat timing, both levels | no negative slack in either mode; 1.1: setup not below 1.0's +17.5 ps, hold at least +5 ps | func setup +48.2 ps (SS), hold +8.1 ps (FF) and +4.1 ps (SS); shift hold +8.4 ps (FF) | +31.1 ps, +5.9 ps; +5.9 ps |
+| Insertion from the PLL pin | at most 595 ps; 1.1: not above 1.0's 587.7 ps | 576.0 ps (SS), 389.1 ps (FF) | 545.8 ps, 371.1 ps |
+| Skew across both levels | at most 100 ps | 90.7 ps (SS), 67.1 ps (FF) | 74.2 ps, 57.4 ps |
+| Clock-tree slew, every tree pin of both levels | 60 ps at TT | 54.9 ps over 193,879 pins | 54.9 ps over 187,351 pins |
 | Per connection | 16 bytes per cycle | 15.91 (1,416-byte segments of one FPDU, 89 cycles each between the first beats of consecutive segments, bench `single`), 15.89 with 20-byte FPDUs (bench `small`, its window from the first to the last beat taken) | the same |
 | Short in-order segments | one decision of 4 cycles per segment | 12.04 bytes per cycle at 48 bytes and 8.03 at 32 (bench `single`), 11.03 at 44 (bench `small`) | 11.10 at 48 bytes (DF1) |
 | Sustained ingress | 64 bytes per cycle | 64.0, bench `workload` | 64.0 |
 | In-order first beat | at most 22 cycles | 21, bench `latency` | 21 |
 | Marker decision | within two cycles of the hole-list read | edge k+2, asserted in every run | the same |
-| SLVT share | at most 35% per level | top 7.8%, slice 9.6% | 7.9%, 6.7% |
+| SLVT share | at most 35% per level | top 9.4%, slice 7.4% | 7.9%, 6.7% |
 | Scan | 8 chains a partition, 4 at the top | all 68 chains shifted in simulation of the routed netlists | all 68 shifted |
-| Scan enable | arrival plus setup within 60% of the shift period | worst margin 3,457.3 ps at the top, 5,495.6 ps in the slice | 3,598.5 ps, 5,512.5 ps |
+| Scan enable | arrival plus setup within 60% of the shift period | worst margin 3,574.6 ps at the top, 5,497.6 ps in the slice | 3,598.5 ps, 5,512.5 ps |
 | Coverage | 90% of lines and branches | slice 99.4% and 98.8% | 99.4% and 98.9% |
 | Mutants | 26 of 30 and 14 of 20 | slice 27 and 17, top 26 and 18 | slice 27 and 17, top 26 and 17 |
-| Power on the sustained workload | 1.1: at most 265 mW with the slices (TT) | slice 20.5 mW, top with its slices 186.4 mW | 20.4 mW, 186.3 mW |
-| Slice cells | 25,000 planned; 1.1: at most 55,000 placed | 47,144 synthesized, 56,557 placed (missed, `signoff/pending`) | 47,509, 55,997 |
-| Top cells of its own | 16,000 planned; 1.1: at most 68,000 placed | 43,588 synthesized, 73,021 placed (missed, `signoff/pending`) | 43,567, 68,318 |
-| Hold delay cells | 1.1: at most half of 1.0's 5,548 and 13,445 | slice 1,648, **top 6,755, missed by 33** | 1,474, 4,573 |
-| Hand-off | each stand-alone SDC within 1 ps of sign-off, each model within 2% of its level's timing | not run for release 1.2 | read-back 12 of 12, models 12 of 12 |
+| Power on the sustained workload | 1.1: at most 265 mW with the slices (TT) | slice 20.5 mW, top with its slices 186.6 mW | 20.4 mW, 186.3 mW |
+| Slice cells | 25,000 planned; 1.1: at most 55,000 placed | 47,144 synthesized, 57,506 placed (missed, `signoff/pending`) | 47,509, 55,997 |
+| Top cells of its own | 16,000 planned; 1.1: at most 68,000 placed | 43,577 synthesized, 69,069 placed (missed, `signoff/pending`) | 43,567, 68,318 |
+| Hold delay cells | 1.1: at most half of 1.0's 5,548 and 13,445 | slice 2,293, top 4,028 | 1,474, 4,573 |
+| Hand-off | each stand-alone SDC within 1 ps of sign-off, each model within 2% of its level's timing | read-back 12 of 12, models 12 of 12 | read-back 12 of 12, models 12 of 12 |
 | Outlines | slice at most 27,312 um², die at most 299,650 um² | 220.86 x 123.66 um (27,312 um²), 951.696 x 314.82 um (299,613 um²) | the same |
 
 ## What is closed and what is open
@@ -82,9 +82,12 @@ Closed:
   off the marker phase, in-order decisions during a write-back, and the core
   ports at a PLL_CTRL change.
 - The document corrections of release 1.2 (`doc/release_notes.rst`).
-- Both levels of release 1.2 under the sign-off command's release bars (RL9).
-- Release 1.1, signed off in RL8 at `3f81274`, and release 1.0 in RL6 at
-  `b5fb774`.
+- Release 1.2, signed off in RL10 at `ca63636`, after the slice's gated
+  clock trees were mended (GC2); release 1.1, signed off in RL8 at
+  `3f81274`, and release 1.0 in RL6 at `b5fb774`. The trial patch
+  `runs/patches/GC1-centre-clock-gates.patch` applies at `74bfef1`, outside
+  the build and CI; its step stands in the slice's clock-tree hook from
+  `9891bee`.
 - The census of release 1.0 (AC1, `make census`) and the trials that chose
   1.1's settings (AR1, CK1); the top's sign-off and hand-off on the slice's
   sign-off views (HO4).
@@ -104,23 +107,30 @@ Closed:
   MA1).
 
 Open:
-- Release 1.2 is not signed off: its release run on the layouts of GC2
-  (RC5, RC6) has not been made yet.
 - Two of release 1.1's cell targets stay missed, in `signoff/pending`: the
   slice places 57,506 cells against 55,000 and the top 69,069 of its own
   against 68,000 (census of RC5 and RC6; 1.1: 55,997 and 68,318; AR1, CK1).
 - Both levels exceed the planned cell counts (`doc/design_review.rst`, R14).
-- `runs/signoff.csv` is not written by a release run. RL9's record check
-  compared its figures with those of the record runs on the same layouts.
+- `runs/signoff.csv` is not written by a release run. RL10's record check
+  compared its figures with those of the record runs RC5 and RC6 on the same
+  layouts.
 
 Known weaknesses:
-- Hold margins stay thin: +6.9 ps in the slice, +5.5 ps at the top alone and
-  +6.1 ps flat. Clock-tree slew is 54.9 ps against 60.
+- Margins stay thin in places: hold +8.2 ps in the slice and +8.5 ps at the
+  top alone; read flat, +8.1 and +8.4 ps at FF in the two modes, and +4.1 ps
+  at SS from `out_ready` into `u_egress_port.u_skid.count[1]`, under the
+  5 ps that the FF figures keep (the top's own sign-off reads +11.5 ps
+  there; the difference was not analysed). The
+  skew over both levels is 90.7 ps at SS against 100, its latest register
+  in an ingress station of column 0 (GC2). Clock-tree slew is 54.9 ps against 60.
 - The flat checks read both levels' layout-flow extractions (HO4), and the
   top is placed and routed on the flow's views of the slice and signed off on
   its sign-off views.
 - The top's cell count moves by thousands of cells with the slice's timing
-  model (4,703 more with release 1.2's slice, RL9).
+  model and the hold margin (73,021 on RL9's slice, 69,069 on RL10's).
+- The routed setup ECO of the final stage can drop the wires of a net that
+  it changes (one scan mux net of the slice, GC2). The stage routes such
+  nets again and stops if one stays open.
 - The tear of a register crossing by the fabric reset cannot be shown in
   zero-delay simulation; its bench checks the property that prevents it, and
   the outcomes only through two planted faults (DF1). The core reset in
@@ -134,7 +144,7 @@ Known weaknesses:
   and the scan enable's check is made at SS only (SE1).
 - The scan-shift simulation runs without cell delays.
 - Four of the top's 30 mutants and two of its 20 control mutants survive
-  the bench, and three of each in the slice (RL9), above the bars of 85%
+  the bench, and three of each in the slice (RL10), above the bars of 85%
   and 70%.
 
 ## Using the repository
