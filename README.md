@@ -120,9 +120,9 @@ Known weaknesses:
   top alone; read flat, +8.1 and +8.4 ps at FF in the two modes, and +4.1 ps
   at SS from `out_ready` into `u_egress_port.u_skid.count[1]`, under the
   5 ps that the FF figures keep (the top's own sign-off reads +11.5 ps
-  there; the difference was not analysed). The
-  skew over both levels is 90.7 ps at SS against 100, its latest register
-  in an ingress station of column 0 (GC2). Clock-tree slew is 54.9 ps against 60.
+  there; the difference was not analysed). The skew over both levels is
+  90.7 ps at SS against 100, its latest register in an ingress station of
+  column 0 (GC2). Clock-tree slew is 54.9 ps against 60.
 - The flat checks read both levels' layout-flow extractions (HO4), and the
   top is placed and routed on the flow's views of the slice and signed off on
   its sign-off views.
