@@ -261,12 +261,13 @@ After the RTL freeze
      - Fix
      - Covered by
    * - 7
-     - A connection of 20-byte FPDUs runs at 9.99 bytes per cycle against 16.
-       A streaming group carried the words of one FPDU, so every group that
-       held the end of one FPDU and the start of the next took two cycles.
+     - Over the testbench's window, a connection of 20-byte FPDUs runs at
+       9.99 bytes per cycle against 16. A streaming group carried the words
+       of one FPDU, so every group that held the end of one FPDU and the
+       start of the next took two cycles.
        With that fixed, the egress credits still held a slice to three beats
        in four cycles, 0.75 per cycle, while one beat per 20-byte FPDU at 16
-       bytes per cycle needs 0.8 (14.98 bytes per cycle).
+       bytes per cycle needs 0.8 (window 14.98 bytes per cycle).
      - serious
      - A group can end one FPDU and begin the next. The delineator passes
        both parts in one cycle, the CRC engine starts the new FPDU's CRC in a

@@ -52,9 +52,15 @@ top keep 13 and 10 ps of hold margin (run GC2).
    * - Per connection, 1,416-byte segments
      - 15.91 bytes per cycle
      - 15.91 bytes per cycle
+   * - Per connection, 1,416-byte segments of 20-byte FPDUs
+     - 15.88 bytes per cycle (window 15.89, TR1)
+     - window 15.89 bytes per cycle
    * - 48-byte in-order segments of one connection
-     - 12.04 bytes per cycle
-     - 11.10 bytes per cycle (DF1)
+     - 12.00 bytes per cycle (window 12.04)
+     - 11.06 bytes per cycle (window 11.10, DF1)
+   * - 32-byte and 44-byte in-order segments of one connection
+     - 8.00 and 11.00 bytes per cycle (windows 8.03 and 11.03)
+     - 32 bytes: not recorded; 44 bytes: 10.12 (window 10.15, DF1)
 
 What changed and why
 --------------------
@@ -221,7 +227,7 @@ Figures
      - 186.3 mW with the slices (276.9)
      -
    * - Per-connection rate, ingress, first beat
-     - 15.91 B/cycle (15.89 with 20-byte FPDUs), 64 B/cycle, 21 cycles, as 1.0
+     - 15.91 B/cycle (window 15.89 with 20-byte FPDUs), 64 B/cycle, 21 cycles, as 1.0
      -
      -
 
@@ -345,7 +351,7 @@ project's checks on both levels read together.
      - 31.8 mW
      - 276.9 mW with the slices
    * - Per-connection rate, ingress, first beat
-     - 15.91 B/cycle (15.89 with 20-byte FPDUs), 64 B/cycle, 21 cycles
+     - 15.91 B/cycle (window 15.89 with 20-byte FPDUs), 64 B/cycle, 21 cycles
      -
 
 What changed since the first freeze
@@ -353,7 +359,8 @@ What changed since the first freeze
 
 * A streaming group can end one FPDU and begin the next, and a slice spends
   an egress credit in the cycle that it arrives, so a connection of 20-byte
-  FPDUs runs at 15.89 bytes per cycle (Design review, case 7).
+  FPDUs runs at 15.89 bytes per cycle over the testbench's window (Design
+  review, case 7).
 * The raw reset and lock gates are kit cells behind wrappers, kept through
   synthesis and repair (case 8).
 * Shift mode times its three clocks as one shift clock, so every lockup-latch

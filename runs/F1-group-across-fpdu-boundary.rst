@@ -5,7 +5,8 @@ F1: one streaming group across an FPDU boundary, 12:15 UTC
 The testbench's small run gained a connection of 20-byte FPDUs in 1,416-byte
 segments back to back, measured as in the single run. On the frozen RTL
 (commit ``2902b65``) it gives 9.99 bytes per cycle, against 15.92 for the
-single run's one-FPDU segments of the same length.
+single run's one-FPDU segments of the same length, both over the testbench's
+windows from the first to the last beat taken.
 
 Cause
 =====
@@ -56,10 +57,10 @@ not the stream, held the rate (run F2).
    * - Figure
      - Before
      - F1
-   * - small, 20-byte FPDUs (bytes per cycle)
+   * - small, 20-byte FPDUs (bytes per cycle, window)
      - 9.99
      - 13.16
-   * - single, workload
+   * - single, workload (bytes per cycle, windows)
      - 15.92, 64.00
      - 15.92, 64.00
    * - First-beat latency (cycles)

@@ -51,10 +51,10 @@ rule.
    * - Figure
      - F1
      - F2
-   * - small, 20-byte FPDUs (bytes per cycle)
+   * - small, 20-byte FPDUs (bytes per cycle, window)
      - 13.16
      - 14.98
-   * - single, workload, first-beat latency
+   * - single, workload (windows), first-beat latency
      - 15.92, 64.00, 21
      - 15.92, 64.00, 21
    * - Synthesized cells

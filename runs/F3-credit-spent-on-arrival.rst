@@ -56,13 +56,13 @@ placed with the worst path from ``out_credit`` to the packer's stall flag at
    * - Figure
      - Before
      - F3
-   * - small, 20-byte FPDUs (bytes per cycle)
+   * - small, 20-byte FPDUs (bytes per cycle, window)
      - 9.99
      - 15.89
-   * - single (bytes per cycle)
+   * - single (bytes per cycle, window)
      - 15.92
      - 15.92
-   * - workload (bytes per cycle)
+   * - workload (bytes per cycle, window)
      - 64.00
      - 64.00
    * - First-beat latency (cycles)

@@ -1532,7 +1532,7 @@ Records
    * - `F1-group-across-fpdu-boundary.rst <F1-group-across-fpdu-boundary.rst>`_
      - F0, F1
      - A streaming group ends one FPDU and begins the next, which took 20-byte
-       FPDUs from 9.99 to 13.16 bytes per cycle.
+       FPDUs from 9.99 to 13.16 bytes per cycle over the testbench's window.
    * - `F2-beat-held-for-credit.rst <F2-beat-held-for-credit.rst>`_
      - F2
      - The packer holds a beat for an egress credit while the stream goes on
@@ -1540,7 +1540,8 @@ Records
    * - `F3-credit-spent-on-arrival.rst <F3-credit-spent-on-arrival.rst>`_
      - F3, F0-R, F3-R, MU6
      - The slice spends an egress credit in the cycle that it arrives, so 20-byte
-       FPDUs run at 15.89 bytes per cycle against 15.92 for one-FPDU segments.
+       FPDUs run at 15.89 bytes per cycle against 15.92 for one-FPDU segments,
+       both over the testbench's windows.
    * - `HO1-handoff-views.rst <HO1-handoff-views.rst>`_
      - HO1
      - The hand-off views of every level, their constraints read back to the
@@ -1640,3 +1641,9 @@ Records
      - RL10
      - Release 1.2 signed off at ``ca63636``: both levels pass under the
        release bars, and every own check and every hand-off check passes.
+   * - `TR1-segment-rates.rst <TR1-segment-rates.rst>`_
+     - TR1
+     - The traces of the single and small runs on release 1.2's RTL give the
+       rates as the specification defines them: 4 cycles a short in-order
+       segment (12.00, 8.00 and 11.00 bytes per cycle), 15.91 and 15.88 for
+       1,416-byte segments.

@@ -157,7 +157,8 @@ figures within 2% of the record:
    * - Mutants
      - 27 of 30, 17 of 20
    * - Per connection, lowest run
-     - 15.89 bytes per cycle (bench ``small``), 15.92 in ``single``
+     - 15.89 bytes per cycle (bench ``small``), 15.92 in ``single``, over
+       the testbench's windows
    * - Clock pins
      - 37.9 ps at TT; port skew 23.9 ps at SS
    * - Power

@@ -54,8 +54,8 @@ Specification column.
 | Insertion from the PLL pin | at most 595 ps; 1.1: not above 1.0's 587.7 ps | 576.0 ps (SS), 389.1 ps (FF) | 545.8 ps, 371.1 ps |
 | Skew across both levels | at most 100 ps | 90.7 ps (SS), 67.1 ps (FF) | 74.2 ps, 57.4 ps |
 | Clock-tree slew, every tree pin of both levels | 60 ps at TT | 54.9 ps over 193,879 pins | 54.9 ps over 187,351 pins |
-| Per connection | 16 bytes per cycle | 15.91 (1,416-byte segments of one FPDU, 89 cycles each between the first beats of consecutive segments, bench `single`), 15.89 with 20-byte FPDUs (bench `small`, its window from the first to the last beat taken) | the same |
-| Short in-order segments | one decision of 4 cycles per segment | 12.04 bytes per cycle at 48 bytes and 8.03 at 32 (bench `single`), 11.03 at 44 (bench `small`) | 11.10 at 48 bytes (DF1) |
+| Per connection | 16 bytes per cycle | 15.91 (1,416-byte segments of one FPDU, 89 cycles each between the first beats of consecutive segments, bench `single`), 15.88 with 20-byte FPDUs (bench `small`, 3,478 cycles between the offers of its 9th and 48th segments, 89 or 90 a segment, TR1), whose window from the first to the last beat taken reads 15.89 | 15.91; window 15.89 with 20-byte FPDUs |
+| Short in-order segments | one decision of 4 cycles per segment | 12.00 bytes per cycle at 48 bytes and 8.00 at 32 (bench `single`), 11.00 at 44 (bench `small`): 956 cycles between the first beats of the first and the 240th segment of each window, 4 cycles a segment (RL10, TR1); the windows from the first to the last beat taken read 12.04, 8.03 and 11.03 | 11.06 at 48 bytes, window 11.10 (DF1, TR1) |
 | Sustained ingress | 64 bytes per cycle | 64.0, bench `workload` | 64.0 |
 | In-order first beat | at most 22 cycles | 21, bench `latency` | 21 |
 | Marker decision | within two cycles of the hole-list read | edge k+2, asserted in every run | the same |
